@@ -243,9 +243,10 @@ L[15:14]   Update of P by the step d (+1, -1 or M)
            bits cleared, where 2^k is the smallest power of two not below n:
            P = P + d, then P - n if that is B + n or more, or P + n if it is
            below B. d must lie within plus or minus n
-2          Bit-reversed: the low L[3:0] bits of P are incremented by d with the
-           carry running from the most significant of them towards bit 0, and
-           the upper bits are kept
+2          Bit-reversed: the low L[3:0] bits of P (at most 10) are incremented
+           by the same bits of d with the carry running from the most
+           significant of them towards bit 0, and the upper bits are kept. With
+           d = M = 2^(n-1), an n-bit field steps through FFT order
 3          As 0
 =========  =======================================================================
 
@@ -286,7 +287,9 @@ count falls by one and fetch returns to the start address. When the last
 pass completes, the level is popped and fetch goes on after the end address.
 Only the innermost level's end address is compared, so nested loops must end
 at different addresses. A fifth nested LOOP is not entered: its body runs
-once, and LOOP_OVERFLOW is set. A body of one instruction is allowed.
+once, and LOOP_OVERFLOW is set. A body of one instruction is allowed. A
+LOOPR whose count reads 0 runs its body once. LOOP, LOOPR and LPOP must not
+stand at a loop's end address.
 
 4.3 Branches
 ------------
@@ -295,6 +298,15 @@ A taken branch goes to its target, and no younger instruction executes. A
 branch does not change the loop stack, except that a taken branch at a
 loop's end address does not count as a completed pass. A branch out of a
 loop must be followed by LPOP at its target to drop the loop's level.
+
+4.4 Cycle counts
+----------------
+
+An instruction issues in one cycle unless the scoreboard holds it or a bank
+conflict stalls the execute stages for one cycle. The return from a loop's
+end address to its start costs no cycle. A taken branch, LOOP, LOOPR, LPOP
+and HALT act in D3 and restart the fetch, so the four cycles after each of
+them issue nothing.
 
 5 Add-compare-select and traceback
 ==================================
@@ -340,6 +352,8 @@ The ACS is set up through special registers (section 6).
 - ACS_CONTROL write: bit 0 mode (0 code, 1 equalizer), bit 1 start. Start
   clears the step count and ACS_CYCLES and sets PM[0] = 0 and the other
   metrics to -8,192, or all metrics to 0 when bit 2 is also set.
+- ACS_CONTROL and ACS_TABLE act at once and do not wait for queued steps,
+  so software writes them only while ACS_BUSY is clear.
 - ACS_TABLE write: bits 20:16 index, bits 15:0 value. Index 0 to 15 write
   LABEL[index] from bits 1:0, index 16 to 31 write EXPECTED[index - 16].
 - TRACEBACK write: bits 8:0 length N (1 to 256), bits 19:16 start state.
@@ -347,7 +361,8 @@ The ACS is set up through special registers (section 6).
   done, and reads one row per cycle back through N steps. From state s at
   step t it records bit s & 1 as the decided bit of step t and moves to
   (s >> 1) | (decision << 3). The decided bit of the i-th of the N steps,
-  oldest first, is bit i mod 32 of TB_WORD(i / 32).
+  oldest first, is bit i mod 32 of TB_WORD(i / 32). Bits above N read 0.
+  A new TRACEBACK write restarts the traceback.
 
 6 Special registers
 ===================

@@ -251,9 +251,10 @@ leaves EVENTS unchanged.
 The DMA issues one request per accepted transfer. A read is answered by one
 response, in request order, with sram_rsp_valid high for one cycle. A write
 gets no response. The DMA never has more reads outstanding than its
-response buffer holds (4 words). sram_req_ready is registered in the block,
-so a request issued in the cycle in which ready falls waits in a one-entry
-skid buffer.
+response buffer holds (4 words). The DMA issues from its own state and never
+looks at sram_req_ready, which only loads the port register and a one-entry
+skid buffer behind it. A request issued in the cycle in which ready falls
+waits in the skid buffer.
 
 6.2 Stray responses
 -------------------

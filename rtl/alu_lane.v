@@ -1,0 +1,237 @@
+// ------------------------------------------------------------------
+// alu_lane.v     ALU and shift lane, E2 stage
+// ------------------------------------------------------------------
+
+module alu_lane (
+    input  wire        advance,
+
+    // E2 operands, registered at the end of B
+    input  wire        valid,
+    input  wire [5:0]  operation,
+    input  wire [31:0] operand_a,
+    input  wire [31:0] operand_b,
+    input  wire [3:0]  destination,
+
+    // register write, end of E2
+    output reg  [31:0] result,
+    output wire [3:0]  result_destination,
+    output wire        result_valid,
+
+    // predicate flag write, end of E2
+    output wire [2:0]  flag_index,
+    output reg         flag_value,
+    output wire        flag_valid,
+
+    // ACS input word
+    output wire [31:0] acs_input_data,
+    output wire        acs_input_valid
+);
+
+    localparam OPERATION_MOV   = 6'd0;
+    localparam OPERATION_ADD   = 6'd1;
+    localparam OPERATION_SUB   = 6'd2;
+    localparam OPERATION_ADDS  = 6'd3;
+    localparam OPERATION_SUBS  = 6'd4;
+    localparam OPERATION_AND   = 6'd5;
+    localparam OPERATION_OR    = 6'd6;
+    localparam OPERATION_XOR   = 6'd7;
+    localparam OPERATION_SHL   = 6'd8;
+    localparam OPERATION_SHR   = 6'd9;
+    localparam OPERATION_ASR   = 6'd10;
+    localparam OPERATION_SHLS  = 6'd11;
+    localparam OPERATION_NORM  = 6'd12;
+    localparam OPERATION_RND   = 6'd13;
+    localparam OPERATION_SAT16 = 6'd14;
+    localparam OPERATION_ABS   = 6'd15;
+    localparam OPERATION_NEG   = 6'd16;
+    localparam OPERATION_EXTH  = 6'd17;
+    localparam OPERATION_EXTL  = 6'd18;
+    localparam OPERATION_PACK  = 6'd19;
+    localparam OPERATION_MIN   = 6'd20;
+    localparam OPERATION_MAX   = 6'd21;
+    localparam OPERATION_ACSIN = 6'd30;
+
+    // ------------------------------------------------------------------
+    // Adder and subtractor
+    // ------------------------------------------------------------------
+
+    // Both are built, so that no function decode reaches a carry chain.
+    wire [32:0] sum        = {operand_a[31], operand_a} + {operand_b[31], operand_b};
+    wire [32:0] difference = {operand_a[31], operand_a} - {operand_b[31], operand_b};
+
+    wire        sum_overflow        = sum[32] ^ sum[31];
+    wire        difference_overflow = difference[32] ^ difference[31];
+
+    wire [31:0] saturated_sum        = sum_overflow ? {sum[32], {31{~sum[32]}}} : sum[31:0];
+    wire [31:0] saturated_difference = difference_overflow ? {difference[32], {31{~difference[32]}}} : difference[31:0];
+
+    // 33-bit difference, so its sign is the signed compare
+    wire is_compare = operation[5:3] == 3'b011;
+    wire less       = difference[32];
+    wire equal      = operand_a == operand_b;
+
+    wire [31:0] minimum = less ? operand_a : operand_b;
+    wire [31:0] maximum = less ? operand_b : operand_a;
+
+    // ------------------------------------------------------------------
+    // Leading sign bits, for NORM and the SHLS overflow test
+    // ------------------------------------------------------------------
+
+    // Count the leading zeros of the sign-folded bits 30:0, with a one
+    // appended so that the count stops at 31 (0 and -1 both give 31).
+    wire [31:0] folded = {operand_a[30:0] ^ {31{operand_a[31]}}, 1'b1};
+
+    wire [7:0] nibble_nonzero;
+    wire [1:0] nibble_count [0:7];
+
+    genvar nibble;
+    generate
+        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin : nibble_counter
+            wire [3:0] bits = folded[4*nibble +: 4];
+
+            assign nibble_nonzero[nibble] = |bits;
+            assign nibble_count[nibble]   = bits[3] ? 2'd0
+                                          : bits[2] ? 2'd1
+                                          : bits[1] ? 2'd2
+                                          : 2'd3;
+        end
+    endgenerate
+
+    reg [4:0] sign_bits;
+
+    always @(*) begin
+        casez (nibble_nonzero)
+            8'b1???????: sign_bits = {3'd0, nibble_count[7]};
+            8'b01??????: sign_bits = {3'd1, nibble_count[6]};
+            8'b001?????: sign_bits = {3'd2, nibble_count[5]};
+            8'b0001????: sign_bits = {3'd3, nibble_count[4]};
+            8'b00001???: sign_bits = {3'd4, nibble_count[3]};
+            8'b000001??: sign_bits = {3'd5, nibble_count[2]};
+            8'b0000001?: sign_bits = {3'd6, nibble_count[1]};
+            default:     sign_bits = {3'd7, nibble_count[0]};
+        endcase
+    end
+
+    wire        operand_a_zero = operand_a == 32'd0;
+    wire [31:0] normalize      = operand_a_zero ? 32'd0 : {27'd0, sign_bits};
+
+    // ------------------------------------------------------------------
+    // Barrel shifter
+    // ------------------------------------------------------------------
+
+    // Left shifts run through the right shifter on bit-reversed data.
+    wire [5:0] count            = operand_b[5:0];
+    wire       saturating       = operation == OPERATION_SHLS;
+    wire       saturating_left  = saturating & ~count[5];
+    wire       saturating_right = saturating & count[5];
+    wire       shift_left       = (operation == OPERATION_SHL) | saturating_left;
+    wire       shift_signed     = (operation == OPERATION_ASR) | saturating_right;
+    wire       shift_fill       = shift_signed & operand_a[31];
+
+    // A negative SHLS count c shifts right by ~c + 1. The extra position
+    // is taken ahead of the shifter, which then sees ~c.
+    wire [5:0] shift_amount = saturating_right ? ~count : count;
+
+    wire [31:0] reversed_operand;
+    wire [31:0] shifted_right;
+    wire [31:0] shifted_left;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : reverse
+            assign reversed_operand[bit_index] = operand_a[31 - bit_index];
+            assign shifted_left[bit_index]     = shifted_right[31 - bit_index];
+        end
+    endgenerate
+
+    wire [31:0] shift_input  = shift_left ? reversed_operand
+                             : saturating_right ? {operand_a[31], operand_a[31:1]}
+                             : operand_a;
+    wire [31:0] shift_output = shift_input >> shift_amount[4:0];
+    wire [31:0] fill_mask    = ~(32'hFFFF_FFFF >> shift_amount[4:0]);
+
+    // counts of 32 and more leave only the fill
+    assign shifted_right = shift_amount[5] ? {32{shift_fill}} : shift_output | ({32{shift_fill}} & fill_mask);
+
+    wire [31:0] shifted = shift_left ? shifted_left : shifted_right;
+
+    // L_shl saturates when a sign bit would be shifted out
+    wire        shift_overflow  = saturating_left & (count[4:0] > sign_bits);
+    wire [31:0] saturated_shift = shift_overflow ? {operand_a[31], {31{~operand_a[31]}}} : shifted;
+
+    // ------------------------------------------------------------------
+    // Single-operand saturating functions
+    // ------------------------------------------------------------------
+
+    wire        round_overflow = operand_a[31:15] == 17'h0FFFF;
+    wire [15:0] round_sum      = operand_a[31:16] + {15'd0, operand_a[15]};
+    wire [15:0] rounded        = round_overflow ? 16'h7FFF : round_sum;
+
+    wire        fits_half  = (operand_a[31:15] == 17'h00000) | (operand_a[31:15] == 17'h1FFFF);
+    wire [31:0] saturated_half = fits_half ? operand_a : {{17{operand_a[31]}}, {15{~operand_a[31]}}};
+
+    wire        operand_a_minimum = operand_a == 32'h8000_0000;
+    wire [31:0] negated           = 32'd0 - operand_a;
+    wire [31:0] saturated_negate  = operand_a_minimum ? 32'h7FFF_FFFF : negated;
+    wire [31:0] absolute          = operand_a[31] ? saturated_negate : operand_a;
+
+    // ------------------------------------------------------------------
+    // Result selection
+    // ------------------------------------------------------------------
+
+    always @(*) begin
+        case (operation)
+            OPERATION_MOV:   result = operand_a;
+            OPERATION_ADD:   result = sum[31:0];
+            OPERATION_SUB:   result = difference[31:0];
+            OPERATION_ADDS:  result = saturated_sum;
+            OPERATION_SUBS:  result = saturated_difference;
+            OPERATION_AND:   result = operand_a & operand_b;
+            OPERATION_OR:    result = operand_a | operand_b;
+            OPERATION_XOR:   result = operand_a ^ operand_b;
+            OPERATION_SHL:   result = shifted;
+            OPERATION_SHR:   result = shifted;
+            OPERATION_ASR:   result = shifted;
+            OPERATION_SHLS:  result = saturated_shift;
+            OPERATION_NORM:  result = normalize;
+            OPERATION_RND:   result = {{16{rounded[15]}}, rounded};
+            OPERATION_SAT16: result = saturated_half;
+            OPERATION_ABS:   result = absolute;
+            OPERATION_NEG:   result = saturated_negate;
+            OPERATION_EXTH:  result = {{16{operand_a[31]}}, operand_a[31:16]};
+            OPERATION_EXTL:  result = {{16{operand_a[15]}}, operand_a[15:0]};
+            OPERATION_PACK:  result = {operand_a[15:0], operand_b[15:0]};
+            OPERATION_MIN:   result = minimum;
+            OPERATION_MAX:   result = maximum;
+            default:         result = operand_a;
+        endcase
+    end
+
+    always @(*) begin
+        case (operation[2:0])
+            3'd0:    flag_value = equal;
+            3'd1:    flag_value = ~equal;
+            3'd2:    flag_value = less;
+            3'd3:    flag_value = less | equal;
+            3'd4:    flag_value = ~less & ~equal;
+            default: flag_value = ~less;
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Write enables
+    // ------------------------------------------------------------------
+
+    wire writes_register = operation <= OPERATION_MAX;
+    wire writes_flag     = is_compare & (operation[2:1] != 2'b11);
+
+    assign result_destination = destination;
+    assign result_valid       = valid & advance & writes_register;
+
+    assign flag_index = destination[2:0];
+    assign flag_valid = valid & advance & writes_flag;
+
+    assign acs_input_data  = operand_a;
+    assign acs_input_valid = valid & advance & (operation == OPERATION_ACSIN);
+
+endmodule

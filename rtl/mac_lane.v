@@ -1,0 +1,235 @@
+// ------------------------------------------------------------------
+// mac_lane.v     fractional multiply-accumulate lane
+// ------------------------------------------------------------------
+
+module mac_lane (
+    input  wire        clock,
+    input  wire        reset_n,
+    input  wire        scan_enable,
+    input  wire        advance,
+
+    // E2 operands, registered at the end of B
+    input  wire        valid,
+    input  wire [2:0]  operation,
+    input  wire [15:0] operand_a,
+    input  wire [15:0] operand_b,
+    input  wire [3:0]  destination,
+
+    // E4 accumulate and write
+    output wire [15:0] accumulator_select,
+    input  wire [31:0] accumulator,
+    output wire [31:0] result,
+    output wire [3:0]  result_destination,
+    output wire        result_valid,
+    output wire        saturated
+);
+
+    localparam OPERATION_MPY  = 3'd1;
+    localparam OPERATION_MAC  = 3'd2;
+    localparam OPERATION_MSU  = 3'd3;
+    localparam OPERATION_MACR = 3'd4;
+
+    reg        e3_valid;
+    reg        e3_accumulate;
+    reg        e3_subtract;
+    reg        e3_round;
+    reg [3:0]  e3_destination;
+    reg [30:0] e3_partial_sum;
+    reg [30:0] e3_partial_carry;
+    reg        e3_product_overflow;
+
+    reg        e4_valid;
+    reg        e4_accumulate;
+    reg        e4_subtract;
+    reg        e4_round;
+    reg [3:0]  e4_destination;
+    reg [15:0] e4_accumulator_select;
+    reg [31:0] e4_addend;
+    reg        e4_product_overflow;
+
+    // ------------------------------------------------------------------
+    // Lane clock gate
+    // ------------------------------------------------------------------
+
+    // The gate also carries the execute hold, so every lane register keeps
+    // its value while advance is low.
+    wire gated_clock;
+    wire stage_enable = advance & (valid | e3_valid | e4_valid);
+
+    clock_gate lane_clock_gate (
+        .clock       (clock),
+        .enable      (stage_enable),
+        .test_enable (scan_enable),
+        .gated_clock (gated_clock)
+    );
+
+    // ------------------------------------------------------------------
+    // E2: operation decode and Booth partial products
+    // ------------------------------------------------------------------
+
+    wire is_mpy  = operation == OPERATION_MPY;
+    wire is_mac  = operation == OPERATION_MAC;
+    wire is_msu  = operation == OPERATION_MSU;
+    wire is_macr = operation == OPERATION_MACR;
+
+    wire e2_active     = valid & (is_mpy | is_mac | is_msu | is_macr);
+    wire e2_accumulate = is_mac | is_msu | is_macr;
+
+    // Radix-4 Booth rows of a * b, each a sign-extended multiple of a in
+    // {-2, -1, 0, 1, 2}. A negative row is the one's complement of its
+    // multiple, and its missing one is added through negate_bits.
+    wire [16:0] booth_bits = {operand_b, 1'b0};
+    wire [30:0] booth_row [0:7];
+    wire [30:0] negate_bits;
+
+    genvar digit;
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : booth
+            wire [2:0]  group    = booth_bits[2*digit +: 3];
+            wire        negative = group[2] & ~(group[1] & group[0]);
+            wire        single   = group[1] ^ group[0];
+            wire        double   = (group == 3'b011) | (group == 3'b100);
+            wire [16:0] multiple = double ? {operand_a, 1'b0}
+                                 : single ? {operand_a[15], operand_a}
+                                 : 17'd0;
+            wire [16:0] selected = multiple ^ {17{negative}};
+            wire [30:0] extended = {{14{selected[16]}}, selected};
+
+            assign booth_row[digit]     = extended << (2 * digit);
+            assign negate_bits[2*digit] = negative;
+
+            if (digit < 7) begin : spacer
+                assign negate_bits[2*digit+1] = 1'b0;
+            end
+        end
+    endgenerate
+
+    assign negate_bits[30:15] = 16'd0;
+
+    // Carry-save reduction of the nine rows to two, modulo 2^31, which is
+    // all that the fractional product keeps.
+    wire [30:0] level1_sum0   = booth_row[0] ^ booth_row[1] ^ booth_row[2];
+    wire [30:0] level1_carry0 = ((booth_row[0] & booth_row[1]) | (booth_row[0] & booth_row[2]) | (booth_row[1] & booth_row[2])) << 1;
+    wire [30:0] level1_sum1   = booth_row[3] ^ booth_row[4] ^ booth_row[5];
+    wire [30:0] level1_carry1 = ((booth_row[3] & booth_row[4]) | (booth_row[3] & booth_row[5]) | (booth_row[4] & booth_row[5])) << 1;
+    wire [30:0] level1_sum2   = booth_row[6] ^ booth_row[7] ^ negate_bits;
+    wire [30:0] level1_carry2 = ((booth_row[6] & booth_row[7]) | (booth_row[6] & negate_bits) | (booth_row[7] & negate_bits)) << 1;
+
+    wire [30:0] level2_sum0   = level1_sum0 ^ level1_carry0 ^ level1_sum1;
+    wire [30:0] level2_carry0 = ((level1_sum0 & level1_carry0) | (level1_sum0 & level1_sum1) | (level1_carry0 & level1_sum1)) << 1;
+    wire [30:0] level2_sum1   = level1_carry1 ^ level1_sum2 ^ level1_carry2;
+    wire [30:0] level2_carry1 = ((level1_carry1 & level1_sum2) | (level1_carry1 & level1_carry2) | (level1_sum2 & level1_carry2)) << 1;
+
+    wire [30:0] level3_sum   = level2_sum0 ^ level2_carry0 ^ level2_sum1;
+    wire [30:0] level3_carry = ((level2_sum0 & level2_carry0) | (level2_sum0 & level2_sum1) | (level2_carry0 & level2_sum1)) << 1;
+
+    wire [30:0] partial_sum   = level3_sum ^ level3_carry ^ level2_carry1;
+    wire [30:0] partial_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry1) | (level3_carry & level2_carry1)) << 1;
+
+    // L_mult saturates only for -1 times -1
+    wire product_overflow = (operand_a == 16'h8000) & (operand_b == 16'h8000);
+
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e3_valid            <= 1'b0;
+            e3_accumulate       <= 1'b0;
+            e3_subtract         <= 1'b0;
+            e3_round            <= 1'b0;
+            e3_destination      <= 4'd0;
+            e3_partial_sum      <= 31'd0;
+            e3_partial_carry    <= 31'd0;
+            e3_product_overflow <= 1'b0;
+        end else begin
+            e3_valid            <= e2_active;
+            e3_accumulate       <= e2_accumulate;
+            e3_subtract         <= is_msu;
+            e3_round            <= is_macr;
+            e3_destination      <= destination;
+            e3_partial_sum      <= partial_sum;
+            e3_partial_carry    <= partial_carry;
+            e3_product_overflow <= product_overflow;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // E3: final add and fractional saturation (L_mult)
+    // ------------------------------------------------------------------
+
+    wire [30:0] product_sum        = e3_partial_sum + e3_partial_carry;
+    wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_sum[30:0], 1'b0};
+
+    // MSU adds the one's complement here and the carry in E4. The product
+    // never equals 0x80000000, so its negation cannot overflow.
+    wire [31:0] addend = fractional_product ^ {32{e3_subtract}};
+
+    // One-hot accumulator read select for E4, so the read multiplexer in
+    // the register file is not driven from a 4-bit address of high fanout.
+    wire [15:0] destination_decode = 16'd1 << e3_destination;
+    wire [15:0] select_decode      = destination_decode & {16{e3_valid & e3_accumulate}};
+
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e4_valid              <= 1'b0;
+            e4_accumulate         <= 1'b0;
+            e4_subtract           <= 1'b0;
+            e4_round              <= 1'b0;
+            e4_destination        <= 4'd0;
+            e4_accumulator_select <= 16'd0;
+            e4_addend             <= 32'd0;
+            e4_product_overflow   <= 1'b0;
+        end else begin
+            e4_valid              <= e3_valid;
+            e4_accumulate         <= e3_accumulate;
+            e4_subtract           <= e3_subtract;
+            e4_round              <= e3_round;
+            e4_destination        <= e3_destination;
+            e4_accumulator_select <= select_decode;
+            e4_addend             <= addend;
+            e4_product_overflow   <= e3_product_overflow;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // E4: accumulate with 32-bit saturation, round
+    // ------------------------------------------------------------------
+
+    // Single-cycle loop from the register file through this adder and back
+    // into the register file. Never add a register on it.
+    wire [31:0] accumulator_operand = accumulator & {32{e4_accumulate}};
+
+    wire [32:0] accumulator_extended = {accumulator_operand[31], accumulator_operand};
+    wire [32:0] addend_extended      = {e4_addend[31], e4_addend};
+
+    wire [32:0] sum = accumulator_extended + addend_extended + {32'd0, e4_subtract};
+
+    wire        sum_overflow  = sum[32] ^ sum[31];
+    wire [31:0] saturated_sum = sum_overflow ? {sum[32], {31{~sum[32]}}} : sum[31:0];
+
+    // round(x) = extract_h(L_add(x, 0x8000)). The sum plus 0x8000 is formed
+    // beside the sum by a carry-save row, so no incrementer follows the
+    // saturation. It is used only when the sum did not overflow.
+    wire [32:0] round_constant = 33'h0_0000_8000;
+    wire [32:0] round_row      = accumulator_extended ^ addend_extended ^ round_constant;
+    wire [32:0] round_carry    = ((accumulator_extended & addend_extended) | ((accumulator_extended | addend_extended) & round_constant)) << 1;
+    wire [32:0] round_total    = round_row + round_carry + {32'd0, e4_subtract};
+
+    wire        round_overflow = round_total[32:31] == 2'b01;
+    wire [15:0] overflow_round = sum[32] ? 16'h8000 : 16'h7FFF;
+
+    wire [15:0] rounded = sum_overflow ? overflow_round
+                        : round_overflow ? 16'h7FFF
+                        : round_total[31:16];
+
+    assign accumulator_select = e4_accumulator_select;
+    assign result             = e4_round ? {{16{rounded[15]}}, rounded} : saturated_sum;
+    assign result_destination = e4_destination;
+    assign result_valid       = e4_valid & advance;
+
+    // Kept although the base revision leaves it unconnected, because the
+    // metal-only respin taps it for the sticky saturation flag.
+    (* keep *)
+    wire saturation_event = result_valid & (e4_product_overflow | sum_overflow | (e4_round & round_overflow));
+
+    assign saturated = saturation_event;
+
+endmodule

@@ -1,0 +1,388 @@
+// ------------------------------------------------------------------
+// operand_stage.v     lane slots from D3 to the E2 operands
+// ------------------------------------------------------------------
+
+module operand_stage (
+    input  wire         clock,
+    input  wire         reset_n,
+    input  wire         scan_enable,
+    input  wire         advance,
+
+    // ALU lane 0 slot from D3
+    input  wire         alu0_valid,
+    input  wire [5:0]   alu0_function,
+    input  wire [3:0]   alu0_destination,
+    input  wire [3:0]   alu0_source_a,
+    input  wire [3:0]   alu0_source_b,
+    input  wire         alu0_immediate_a,
+    input  wire         alu0_immediate_b,
+    input  wire [31:0]  alu0_immediate,
+
+    // ALU lane 1 slot from D3
+    input  wire         alu1_valid,
+    input  wire [5:0]   alu1_function,
+    input  wire [3:0]   alu1_destination,
+    input  wire [3:0]   alu1_source_a,
+    input  wire [3:0]   alu1_source_b,
+
+    // MAC slots from D3
+    input  wire         mac0_valid,
+    input  wire [16:0]  mac0_slot,
+    input  wire         mac1_valid,
+    input  wire [16:0]  mac1_slot,
+
+    // special register access from D3
+    input  wire         special_valid,
+    input  wire [1:0]   special_kind,
+    input  wire [6:0]   special_index,
+    input  wire [5:0]   special_event,
+
+    // register reads in B, ports in the order alu0 a, alu0 b, alu1 a,
+    // alu1 b, mac0 a, mac0 b, mac1 a, mac1 b
+    output wire [31:0]  read_address,
+    input  wire [255:0] read_data,
+
+    // loads of the instruction in B
+    input  wire         load0_valid,
+    input  wire [3:0]   load0_register,
+    input  wire [31:0]  load0_data,
+    input  wire         load1_valid,
+    input  wire [3:0]   load1_register,
+    input  wire [31:0]  load1_data,
+
+    // ALU lane operands in E2
+    output reg          e2_alu0_valid,
+    output reg  [5:0]   e2_alu0_function,
+    output reg  [31:0]  e2_alu0_operand_a,
+    output reg  [31:0]  e2_alu0_operand_b,
+    output reg  [3:0]   e2_alu0_destination,
+    output reg          e2_alu1_valid,
+    output reg  [5:0]   e2_alu1_function,
+    output reg  [31:0]  e2_alu1_operand_a,
+    output reg  [31:0]  e2_alu1_operand_b,
+    output reg  [3:0]   e2_alu1_destination,
+
+    // MAC lane operands in E2
+    output reg          e2_mac0_valid,
+    output reg  [2:0]   e2_mac0_operation,
+    output reg  [15:0]  e2_mac0_operand_a,
+    output reg  [15:0]  e2_mac0_operand_b,
+    output reg  [3:0]   e2_mac0_destination,
+    output reg          e2_mac1_valid,
+    output reg  [2:0]   e2_mac1_operation,
+    output reg  [15:0]  e2_mac1_operand_a,
+    output reg  [15:0]  e2_mac1_operand_b,
+    output reg  [3:0]   e2_mac1_destination,
+
+    // special register access in E2
+    output reg          e2_special_valid,
+    output reg  [1:0]   e2_special_kind,
+    output reg  [6:0]   e2_special_index,
+    output reg  [5:0]   e2_special_event
+);
+
+    // ------------------------------------------------------------------
+    // Stall gates
+    // ------------------------------------------------------------------
+
+    wire dispatch_clock;
+    wire alu0_clock;
+    wire alu1_clock;
+    wire mac0_clock;
+    wire mac1_clock;
+
+    reg b_alu0_valid;
+    reg b_alu1_valid;
+    reg b_mac0_valid;
+    reg b_mac1_valid;
+
+    clock_gate dispatch_clock_gate (
+        .clock       (clock),
+        .enable      (advance),
+        .test_enable (scan_enable),
+        .gated_clock (dispatch_clock)
+    );
+
+    clock_gate alu0_clock_gate (
+        .clock       (clock),
+        .enable      (advance & (b_alu0_valid | e2_alu0_valid)),
+        .test_enable (scan_enable),
+        .gated_clock (alu0_clock)
+    );
+
+    clock_gate alu1_clock_gate (
+        .clock       (clock),
+        .enable      (advance & (b_alu1_valid | e2_alu1_valid)),
+        .test_enable (scan_enable),
+        .gated_clock (alu1_clock)
+    );
+
+    clock_gate mac0_clock_gate (
+        .clock       (clock),
+        .enable      (advance & (b_mac0_valid | e2_mac0_valid)),
+        .test_enable (scan_enable),
+        .gated_clock (mac0_clock)
+    );
+
+    clock_gate mac1_clock_gate (
+        .clock       (clock),
+        .enable      (advance & (b_mac1_valid | e2_mac1_valid)),
+        .test_enable (scan_enable),
+        .gated_clock (mac1_clock)
+    );
+
+    // ------------------------------------------------------------------
+    // A, M and B registers
+    // ------------------------------------------------------------------
+
+    // Each slot in one word: ALU lane 0 {immediate b, immediate a, function,
+    // destination, a, b}, ALU lane 1 {function, destination, a, b}.
+    localparam ALU0_WIDTH = 20;
+    localparam ALU1_WIDTH = 18;
+
+    reg [ALU0_WIDTH-1:0] a_alu0;
+    reg [ALU0_WIDTH-1:0] m_alu0;
+    reg [ALU0_WIDTH-1:0] b_alu0;
+    reg [31:0]           a_immediate;
+    reg [31:0]           m_immediate;
+    reg [31:0]           b_immediate;
+    reg [ALU1_WIDTH-1:0] a_alu1;
+    reg [ALU1_WIDTH-1:0] m_alu1;
+    reg [ALU1_WIDTH-1:0] b_alu1;
+    reg [16:0]           a_mac0;
+    reg [16:0]           m_mac0;
+    reg [16:0]           b_mac0;
+    reg [16:0]           a_mac1;
+    reg [16:0]           m_mac1;
+    reg [16:0]           b_mac1;
+    reg [14:0]           a_special;
+    reg [14:0]           m_special;
+    reg [14:0]           b_special;
+
+    reg a_alu0_valid;
+    reg m_alu0_valid;
+    reg a_alu1_valid;
+    reg m_alu1_valid;
+    reg a_mac0_valid;
+    reg m_mac0_valid;
+    reg a_mac1_valid;
+    reg m_mac1_valid;
+    reg a_special_valid;
+    reg m_special_valid;
+    reg b_special_valid;
+
+    always @(posedge dispatch_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            a_alu0_valid    <= 1'b0;
+            m_alu0_valid    <= 1'b0;
+            b_alu0_valid    <= 1'b0;
+            a_alu1_valid    <= 1'b0;
+            m_alu1_valid    <= 1'b0;
+            b_alu1_valid    <= 1'b0;
+            a_mac0_valid    <= 1'b0;
+            m_mac0_valid    <= 1'b0;
+            b_mac0_valid    <= 1'b0;
+            a_mac1_valid    <= 1'b0;
+            m_mac1_valid    <= 1'b0;
+            b_mac1_valid    <= 1'b0;
+            a_special_valid <= 1'b0;
+            m_special_valid <= 1'b0;
+            b_special_valid <= 1'b0;
+        end else begin
+            a_alu0_valid    <= alu0_valid;
+            m_alu0_valid    <= a_alu0_valid;
+            b_alu0_valid    <= m_alu0_valid;
+            a_alu1_valid    <= alu1_valid;
+            m_alu1_valid    <= a_alu1_valid;
+            b_alu1_valid    <= m_alu1_valid;
+            a_mac0_valid    <= mac0_valid;
+            m_mac0_valid    <= a_mac0_valid;
+            b_mac0_valid    <= m_mac0_valid;
+            a_mac1_valid    <= mac1_valid;
+            m_mac1_valid    <= a_mac1_valid;
+            b_mac1_valid    <= m_mac1_valid;
+            a_special_valid <= special_valid;
+            m_special_valid <= a_special_valid;
+            b_special_valid <= m_special_valid;
+        end
+    end
+
+    always @(posedge dispatch_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            a_alu0      <= {ALU0_WIDTH{1'b0}};
+            m_alu0      <= {ALU0_WIDTH{1'b0}};
+            b_alu0      <= {ALU0_WIDTH{1'b0}};
+            a_immediate <= 32'd0;
+            m_immediate <= 32'd0;
+            b_immediate <= 32'd0;
+            a_alu1      <= {ALU1_WIDTH{1'b0}};
+            m_alu1      <= {ALU1_WIDTH{1'b0}};
+            b_alu1      <= {ALU1_WIDTH{1'b0}};
+            a_mac0      <= 17'd0;
+            m_mac0      <= 17'd0;
+            b_mac0      <= 17'd0;
+            a_mac1      <= 17'd0;
+            m_mac1      <= 17'd0;
+            b_mac1      <= 17'd0;
+            a_special   <= 15'd0;
+            m_special   <= 15'd0;
+            b_special   <= 15'd0;
+        end else begin
+            a_alu0      <= {alu0_immediate_b, alu0_immediate_a, alu0_function, alu0_destination,
+                            alu0_source_a, alu0_source_b};
+            m_alu0      <= a_alu0;
+            b_alu0      <= m_alu0;
+            a_immediate <= alu0_immediate;
+            m_immediate <= a_immediate;
+            b_immediate <= m_immediate;
+            a_alu1      <= {alu1_function, alu1_destination, alu1_source_a, alu1_source_b};
+            m_alu1      <= a_alu1;
+            b_alu1      <= m_alu1;
+            a_mac0      <= mac0_slot;
+            m_mac0      <= a_mac0;
+            b_mac0      <= m_mac0;
+            a_mac1      <= mac1_slot;
+            m_mac1      <= a_mac1;
+            b_mac1      <= m_mac1;
+            a_special   <= {special_kind, special_index, special_event};
+            m_special   <= a_special;
+            b_special   <= m_special;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // B: register read and load bypass
+    // ------------------------------------------------------------------
+
+    // Loads of the same instruction land at the end of B, so the operands
+    // take them from the load buses. Unit 1 wins when both load one register.
+    function [31:0] bypass;
+        input [3:0]  index;
+        input [31:0] register_value;
+        input        first_valid;
+        input [3:0]  first_register;
+        input [31:0] first_data;
+        input        second_valid;
+        input [3:0]  second_register;
+        input [31:0] second_data;
+        begin
+            if (second_valid & (second_register == index))
+                bypass = second_data;
+            else if (first_valid & (first_register == index))
+                bypass = first_data;
+            else
+                bypass = register_value;
+        end
+    endfunction
+
+    assign read_address = {b_mac1[4:1], b_mac1[9:6], b_mac0[4:1], b_mac0[9:6],
+                           b_alu1[3:0], b_alu1[7:4], b_alu0[3:0], b_alu0[7:4]};
+
+    wire [31:0] alu0_a = bypass(b_alu0[7:4], read_data[31:0],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] alu0_b = bypass(b_alu0[3:0], read_data[63:32],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] alu1_a = bypass(b_alu1[7:4], read_data[95:64],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] alu1_b = bypass(b_alu1[3:0], read_data[127:96],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] mac0_a = bypass(b_mac0[9:6], read_data[159:128],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] mac0_b = bypass(b_mac0[4:1], read_data[191:160],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] mac1_a = bypass(b_mac1[9:6], read_data[223:192],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+    wire [31:0] mac1_b = bypass(b_mac1[4:1], read_data[255:224],
+                                load0_valid, load0_register, load0_data,
+                                load1_valid, load1_register, load1_data);
+
+    // ------------------------------------------------------------------
+    // E2 operand registers
+    // ------------------------------------------------------------------
+
+    always @(posedge alu0_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e2_alu0_valid       <= 1'b0;
+            e2_alu0_function    <= 6'd0;
+            e2_alu0_operand_a   <= 32'd0;
+            e2_alu0_operand_b   <= 32'd0;
+            e2_alu0_destination <= 4'd0;
+        end else begin
+            e2_alu0_valid       <= b_alu0_valid;
+            e2_alu0_function    <= b_alu0[17:12];
+            e2_alu0_operand_a   <= b_alu0[18] ? b_immediate : alu0_a;
+            e2_alu0_operand_b   <= b_alu0[19] ? b_immediate : alu0_b;
+            e2_alu0_destination <= b_alu0[11:8];
+        end
+    end
+
+    always @(posedge alu1_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e2_alu1_valid       <= 1'b0;
+            e2_alu1_function    <= 6'd0;
+            e2_alu1_operand_a   <= 32'd0;
+            e2_alu1_operand_b   <= 32'd0;
+            e2_alu1_destination <= 4'd0;
+        end else begin
+            e2_alu1_valid       <= b_alu1_valid;
+            e2_alu1_function    <= b_alu1[17:12];
+            e2_alu1_operand_a   <= alu1_a;
+            e2_alu1_operand_b   <= alu1_b;
+            e2_alu1_destination <= b_alu1[11:8];
+        end
+    end
+
+    always @(posedge mac0_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e2_mac0_valid       <= 1'b0;
+            e2_mac0_operation   <= 3'd0;
+            e2_mac0_operand_a   <= 16'd0;
+            e2_mac0_operand_b   <= 16'd0;
+            e2_mac0_destination <= 4'd0;
+        end else begin
+            e2_mac0_valid       <= b_mac0_valid;
+            e2_mac0_operation   <= b_mac0[16:14];
+            e2_mac0_operand_a   <= b_mac0[5] ? mac0_a[31:16] : mac0_a[15:0];
+            e2_mac0_operand_b   <= b_mac0[0] ? mac0_b[31:16] : mac0_b[15:0];
+            e2_mac0_destination <= b_mac0[13:10];
+        end
+    end
+
+    always @(posedge mac1_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e2_mac1_valid       <= 1'b0;
+            e2_mac1_operation   <= 3'd0;
+            e2_mac1_operand_a   <= 16'd0;
+            e2_mac1_operand_b   <= 16'd0;
+            e2_mac1_destination <= 4'd0;
+        end else begin
+            e2_mac1_valid       <= b_mac1_valid;
+            e2_mac1_operation   <= b_mac1[16:14];
+            e2_mac1_operand_a   <= b_mac1[5] ? mac1_a[31:16] : mac1_a[15:0];
+            e2_mac1_operand_b   <= b_mac1[0] ? mac1_b[31:16] : mac1_b[15:0];
+            e2_mac1_destination <= b_mac1[13:10];
+        end
+    end
+
+    always @(posedge dispatch_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e2_special_valid <= 1'b0;
+            e2_special_kind  <= 2'd0;
+            e2_special_index <= 7'd0;
+            e2_special_event <= 6'd0;
+        end else begin
+            e2_special_valid <= b_special_valid;
+            e2_special_kind  <= b_special[14:13];
+            e2_special_index <= b_special[12:6];
+            e2_special_event <= b_special[5:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,122 @@
+// ------------------------------------------------------------------
+// register_file.v     sixteen 32-bit general registers
+// ------------------------------------------------------------------
+
+module register_file #(
+    parameter NUMBER_OF_READ_PORTS = 12
+) (
+    input  wire                               clock,
+    input  wire                               reset_n,
+
+    // read ports
+    input  wire [4*NUMBER_OF_READ_PORTS-1:0]  read_address,
+    output wire [32*NUMBER_OF_READ_PORTS-1:0] read_data,
+
+    // E4 accumulator reads, one-hot selects
+    input  wire [15:0]                        accumulator0_select,
+    output reg  [31:0]                        accumulator0_data,
+    input  wire [15:0]                        accumulator1_select,
+    output reg  [31:0]                        accumulator1_data,
+
+    // load writes, end of B
+    input  wire                               load0_enable,
+    input  wire [3:0]                         load0_address,
+    input  wire [31:0]                        load0_data,
+    input  wire                               load1_enable,
+    input  wire [3:0]                         load1_address,
+    input  wire [31:0]                        load1_data,
+
+    // ALU writes, end of E2
+    input  wire                               alu0_enable,
+    input  wire [3:0]                         alu0_address,
+    input  wire [31:0]                        alu0_data,
+    input  wire                               alu1_enable,
+    input  wire [3:0]                         alu1_address,
+    input  wire [31:0]                        alu1_data,
+
+    // MAC writes, end of E4
+    input  wire                               mac0_enable,
+    input  wire [3:0]                         mac0_address,
+    input  wire [31:0]                        mac0_data,
+    input  wire                               mac1_enable,
+    input  wire [3:0]                         mac1_address,
+    input  wire [31:0]                        mac1_data
+);
+
+    wire [511:0] contents;
+
+    // ------------------------------------------------------------------
+    // Registers and write selection
+    // ------------------------------------------------------------------
+
+    // Two writes to one register in one cycle are either slots of one kind
+    // in one instruction, where lane 1 wins, or belong to different
+    // instructions, which the scoreboard never lets happen. The younger
+    // stage is given priority all the same (load, then ALU, then MAC).
+    genvar index;
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : entry
+            wire load1_hit = load1_enable & (load1_address == index);
+            wire load0_hit = load0_enable & (load0_address == index);
+            wire alu1_hit  = alu1_enable & (alu1_address == index);
+            wire alu0_hit  = alu0_enable & (alu0_address == index);
+            wire mac1_hit  = mac1_enable & (mac1_address == index);
+            wire mac0_hit  = mac0_enable & (mac0_address == index);
+
+            wire load1_select = load1_hit;
+            wire load0_select = load0_hit & ~load1_hit;
+            wire alu1_select  = alu1_hit & ~load1_hit & ~load0_hit;
+            wire alu0_select  = alu0_hit & ~alu1_hit & ~load1_hit & ~load0_hit;
+            wire mac1_select  = mac1_hit & ~alu0_hit & ~alu1_hit & ~load1_hit & ~load0_hit;
+            wire mac0_select  = mac0_hit & ~mac1_hit & ~alu0_hit & ~alu1_hit & ~load1_hit & ~load0_hit;
+
+            wire write = load1_hit | load0_hit | alu1_hit | alu0_hit | mac1_hit | mac0_hit;
+
+            wire [31:0] write_data = ({32{load1_select}} & load1_data)
+                                   | ({32{load0_select}} & load0_data)
+                                   | ({32{alu1_select}} & alu1_data)
+                                   | ({32{alu0_select}} & alu0_data)
+                                   | ({32{mac1_select}} & mac1_data)
+                                   | ({32{mac0_select}} & mac0_data);
+
+            reg [31:0] value;
+
+            always @(posedge clock or negedge reset_n) begin
+                if (!reset_n)
+                    value <= 32'd0;
+                else if (write)
+                    value <= write_data;
+            end
+
+            assign contents[32*index +: 32] = value;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Read ports
+    // ------------------------------------------------------------------
+
+    genvar port;
+    generate
+        for (port = 0; port < NUMBER_OF_READ_PORTS; port = port + 1) begin : reader
+            assign read_data[32*port +: 32] = contents[32*read_address[4*port +: 4] +: 32];
+        end
+    endgenerate
+
+
+    // ------------------------------------------------------------------
+    // Accumulator reads
+    // ------------------------------------------------------------------
+
+    integer entry_index;
+
+    always @(*) begin
+        accumulator0_data = 32'd0;
+        accumulator1_data = 32'd0;
+        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin
+            accumulator0_data = accumulator0_data | (contents[32*entry_index +: 32] & {32{accumulator0_select[entry_index]}});
+            accumulator1_data = accumulator1_data | (contents[32*entry_index +: 32] & {32{accumulator1_select[entry_index]}});
+        end
+    end
+
+endmodule

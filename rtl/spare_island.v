@@ -1,0 +1,299 @@
+// ------------------------------------------------------------------
+// spare_island.v     spare gates and flop for metal-only changes
+// ------------------------------------------------------------------
+
+module spare_island (
+    input wire clock
+);
+
+    wire       tied_low;
+    wire       tied_high;
+    wire [5:0] inverter_out;
+    wire [3:0] nand2_out;
+    wire [3:0] nor2_out;
+    wire [2:0] and2_out;
+    wire [2:0] or2_out;
+    wire [1:0] nor4_out;
+    wire [1:0] nand4_out;
+    wire [1:0] xor2_out;
+    wire [2:0] mux2_out;
+    wire [1:0] aoi21_out;
+    wire [1:0] aoi22_out;
+    wire       flop_q;
+    wire       flop_q_n;
+
+    // tie cells
+    (* keep *)
+    sg13g2_tielo tie_low (
+        .L_LO (tied_low)
+    );
+
+    (* keep *)
+    sg13g2_tiehi tie_high (
+        .L_HI (tied_high)
+    );
+
+    // spare inverter
+    (* keep *)
+    sg13g2_inv_1 inverter_0 (
+        .A (tied_low),
+        .Y (inverter_out[0])
+    );
+
+    (* keep *)
+    sg13g2_inv_1 inverter_1 (
+        .A (tied_low),
+        .Y (inverter_out[1])
+    );
+
+    (* keep *)
+    sg13g2_inv_1 inverter_2 (
+        .A (tied_low),
+        .Y (inverter_out[2])
+    );
+
+    (* keep *)
+    sg13g2_inv_1 inverter_3 (
+        .A (tied_low),
+        .Y (inverter_out[3])
+    );
+
+    (* keep *)
+    sg13g2_inv_1 inverter_4 (
+        .A (tied_low),
+        .Y (inverter_out[4])
+    );
+
+    (* keep *)
+    sg13g2_inv_1 inverter_5 (
+        .A (tied_low),
+        .Y (inverter_out[5])
+    );
+
+    // spare nand2
+    (* keep *)
+    sg13g2_nand2_1 nand2_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nand2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_nand2_1 nand2_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nand2_out[1])
+    );
+
+    (* keep *)
+    sg13g2_nand2_1 nand2_2 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nand2_out[2])
+    );
+
+    (* keep *)
+    sg13g2_nand2_1 nand2_3 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nand2_out[3])
+    );
+
+    // spare nor2
+    (* keep *)
+    sg13g2_nor2_1 nor2_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nor2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_nor2_1 nor2_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nor2_out[1])
+    );
+
+    (* keep *)
+    sg13g2_nor2_1 nor2_2 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nor2_out[2])
+    );
+
+    (* keep *)
+    sg13g2_nor2_1 nor2_3 (
+        .A (tied_low),
+        .B (tied_low),
+        .Y (nor2_out[3])
+    );
+
+    // spare and2
+    (* keep *)
+    sg13g2_and2_1 and2_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (and2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_and2_1 and2_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (and2_out[1])
+    );
+
+    (* keep *)
+    sg13g2_and2_1 and2_2 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (and2_out[2])
+    );
+
+    // spare or2
+    (* keep *)
+    sg13g2_or2_1 or2_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (or2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_or2_1 or2_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (or2_out[1])
+    );
+
+    (* keep *)
+    sg13g2_or2_1 or2_2 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (or2_out[2])
+    );
+
+    // spare nor4
+    (* keep *)
+    sg13g2_nor4_1 nor4_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .C (tied_low),
+        .D (tied_low),
+        .Y (nor4_out[0])
+    );
+
+    (* keep *)
+    sg13g2_nor4_1 nor4_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .C (tied_low),
+        .D (tied_low),
+        .Y (nor4_out[1])
+    );
+
+    // spare nand4
+    (* keep *)
+    sg13g2_nand4_1 nand4_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .C (tied_low),
+        .D (tied_low),
+        .Y (nand4_out[0])
+    );
+
+    (* keep *)
+    sg13g2_nand4_1 nand4_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .C (tied_low),
+        .D (tied_low),
+        .Y (nand4_out[1])
+    );
+
+    // spare xor2
+    (* keep *)
+    sg13g2_xor2_1 xor2_0 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (xor2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_xor2_1 xor2_1 (
+        .A (tied_low),
+        .B (tied_low),
+        .X (xor2_out[1])
+    );
+
+    // spare mux2
+    (* keep *)
+    sg13g2_mux2_1 mux2_0 (
+        .A0 (tied_low),
+        .A1 (tied_low),
+        .S  (tied_low),
+        .X  (mux2_out[0])
+    );
+
+    (* keep *)
+    sg13g2_mux2_1 mux2_1 (
+        .A0 (tied_low),
+        .A1 (tied_low),
+        .S  (tied_low),
+        .X  (mux2_out[1])
+    );
+
+    (* keep *)
+    sg13g2_mux2_1 mux2_2 (
+        .A0 (tied_low),
+        .A1 (tied_low),
+        .S  (tied_low),
+        .X  (mux2_out[2])
+    );
+
+    // spare aoi21
+    (* keep *)
+    sg13g2_a21oi_1 aoi21_0 (
+        .A1 (tied_low),
+        .A2 (tied_low),
+        .B1 (tied_low),
+        .Y  (aoi21_out[0])
+    );
+
+    (* keep *)
+    sg13g2_a21oi_1 aoi21_1 (
+        .A1 (tied_low),
+        .A2 (tied_low),
+        .B1 (tied_low),
+        .Y  (aoi21_out[1])
+    );
+
+    // spare aoi22
+    (* keep *)
+    sg13g2_a22oi_1 aoi22_0 (
+        .A1 (tied_low),
+        .A2 (tied_low),
+        .B1 (tied_low),
+        .B2 (tied_low),
+        .Y  (aoi22_out[0])
+    );
+
+    (* keep *)
+    sg13g2_a22oi_1 aoi22_1 (
+        .A1 (tied_low),
+        .A2 (tied_low),
+        .B1 (tied_low),
+        .B2 (tied_low),
+        .Y  (aoi22_out[1])
+    );
+
+    // spare flop
+    (* keep *)
+    sg13g2_dfrbp_1 flop_0 (
+        .Q       (flop_q),
+        .Q_N     (flop_q_n),
+        .CLK     (clock),
+        .D       (tied_low),
+        .RESET_B (tied_high)
+    );
+
+endmodule
