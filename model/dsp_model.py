@@ -59,7 +59,7 @@ class Trellis:
 
     STATES = 16
 
-    def __init__(self, butterflies=4, tie_in=0):
+    def __init__(self, butterflies=2, tie_in=0):
         self.butterflies = butterflies
         self.tie_in = tie_in
         self.mode = 0
@@ -164,7 +164,7 @@ class Trellis:
 # ------------------------------------------------------------------
 
 class Core:
-    def __init__(self, butterflies=4, tie_in=0):
+    def __init__(self, butterflies=2, tie_in=0):
         self.program = [None] * WORDS
         self.wide = [None] * WORDS
         self.memory = {0: [None] * WORDS, 1: [None] * WORDS}
@@ -364,7 +364,8 @@ class Core:
             if width > 10:
                 raise ModelError(f"pc {self.current:#05x}: bit-reversed width {width}")
             mask = (1 << width) - 1
-            reversed_low = (bit_reverse(pointer & mask, width) + step) & mask
+            # reverse-carry add: the step is added in mirrored bit order
+            reversed_low = (bit_reverse(pointer & mask, width) + bit_reverse(step & mask, width)) & mask
             pointer = (pointer & ~mask) | bit_reverse(reversed_low, width)
         else:
             pointer = pointer + step

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module downham_dsp #(
-    parameter ACS_BUTTERFLIES = 4
+    parameter ACS_BUTTERFLIES = 2
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -97,6 +97,7 @@ module downham_dsp #(
     wire [31:0] d1_instruction;
     wire [9:0]  d1_pc;
     wire        d1_loop_end;
+    wire        restart;
     wire        d3_issue;
     wire        d3_loop_end;
     wire        d3_branch_taken;
@@ -207,6 +208,10 @@ module downham_dsp #(
     wire [3:0]  mac0_result_destination;
     wire        mac0_result_valid;
     wire [31:0] mac1_result;
+    wire [31:0] mac0_accumulator;
+    wire [31:0] mac1_accumulator;
+    wire [15:0] mac0_accumulator_select;
+    wire [15:0] mac1_accumulator_select;
     wire [3:0]  mac1_result_destination;
     wire        mac1_result_valid;
 
@@ -483,6 +488,7 @@ module downham_dsp #(
         .d1_instruction      (d1_instruction),
         .d1_pc               (d1_pc),
         .d1_loop_end         (d1_loop_end),
+        .restart             (restart),
         .d3_issue            (d3_issue),
         .d3_loop_end         (d3_loop_end),
         .d3_branch_taken     (d3_branch_taken),
@@ -509,6 +515,7 @@ module downham_dsp #(
         .wide_word_low       (wide_word_low[63:30]),
         .wide_word_high      (wide_word_high),
         .bank_stall          (bank_stall),
+        .restart             (restart),
         .hold                (hold),
         .decode_busy         (decode_busy),
         .d3_issue            (d3_issue),
@@ -570,8 +577,9 @@ module downham_dsp #(
     // Register file and lanes
     // ==================================================================
 
-    // Read ports 0 to 7 are the B operands, 8 and 9 the E4 accumulators,
-    // 10 and 11 the D3 reads.
+    // Read ports 0 to 7 are the B operands, 10 and 11 the D3 reads. Ports
+    // 8 and 9 are unread, because the E4 accumulators come from the one-hot
+    // ports, which keep a decoder off the accumulate loop.
     assign read_address[35:32] = mac0_result_destination;
     assign read_address[39:36] = mac1_result_destination;
 
@@ -583,11 +591,20 @@ module downham_dsp #(
     assign advance            = ~bank_stall;
     assign core_special_valid = e2_special_valid & advance;
 
+    // A special-register write is a MOV of Rs through ALU lane 0, so its
+    // value is already in the lane's operand register. Taking it from
+    // there keeps the ALU out of every special-register write path.
+    wire [31:0] special_write_data = e2_alu0_operand_a;
+
     register_file register_file (
         .clock         (core_clk),
         .reset_n       (core_reset_n),
         .read_address  (read_address),
         .read_data     (read_data),
+        .accumulator0_select (mac0_accumulator_select),
+        .accumulator0_data   (mac0_accumulator),
+        .accumulator1_select (mac1_accumulator_select),
+        .accumulator1_data   (mac1_accumulator),
         .load0_enable  (load0_valid & advance),
         .load0_address (load0_register),
         .load0_data    (load0_data),
@@ -712,7 +729,8 @@ module downham_dsp #(
         .operand_a          (e2_mac0_operand_a),
         .operand_b          (e2_mac0_operand_b),
         .destination        (e2_mac0_destination),
-        .accumulator        (read_data[287:256]),
+        .accumulator        (mac0_accumulator),
+        .accumulator_select (mac0_accumulator_select),
         .result             (mac0_result),
         .result_destination (mac0_result_destination),
         .result_valid       (mac0_result_valid),
@@ -729,7 +747,8 @@ module downham_dsp #(
         .operand_a          (e2_mac1_operand_a),
         .operand_b          (e2_mac1_operand_b),
         .destination        (e2_mac1_destination),
-        .accumulator        (read_data[319:288]),
+        .accumulator        (mac1_accumulator),
+        .accumulator_select (mac1_accumulator_select),
         .result             (mac1_result),
         .result_destination (mac1_result_destination),
         .result_valid       (mac1_result_valid),
@@ -949,7 +968,7 @@ module downham_dsp #(
         .step_word_1            (alu1_acs_data),
         .control_write          (acs_control_write),
         .table_write            (acs_table_write),
-        .write_data             (alu0_result),
+        .write_data             (special_write_data),
         .overrun_clear          (acs_overrun_clear),
         .overrun                (acs_overrun),
         .busy                   (acs_busy),
@@ -965,7 +984,7 @@ module downham_dsp #(
         .reset_n                (core_reset_n),
         .scan_enable            (scan_en),
         .traceback_write        (traceback_write),
-        .write_data             (alu0_result),
+        .write_data             (special_write_data),
         .word_select            (traceback_select),
         .word                   (traceback_word),
         .busy                   (traceback_busy),
@@ -998,7 +1017,7 @@ module downham_dsp #(
         .core_kind              (e2_special_kind),
         .core_index             (e2_special_index),
         .core_event             (e2_special_event),
-        .core_write_data        (alu0_result),
+        .core_write_data        (special_write_data),
         .core_read_data         (core_read_data),
         .host_write             (host_register_write),
         .host_address           (host_register_address),
@@ -1072,7 +1091,7 @@ module downham_dsp #(
         .host_write      (events_host_write),
         .host_write_data (host_register_write_data[3:0]),
         .core_write      (events_core_write),
-        .core_write_data (alu0_result[3:0]),
+        .core_write_data (special_write_data[3:0]),
         .evt_strobe      (event_operation),
         .evt_mode        (event_mode),
         .evt_mask        (event_mask),

@@ -65,6 +65,8 @@ random_table_end:
         AREG    P0, random_words
         LOOP    256, random_feed_end
         { LD R2, X:P0+ | ACSIN R2 }
+        NOP
+        NOP
 random_feed_end:
         NOP
         LI      R1, 0x00050100
@@ -106,6 +108,8 @@ expected_end:
         MOVS    ACS_CONTROL, R1
         LOOP    64, equalizer_feed_end
         { LD R2, X:P0+ | ACSIN R2 }
+        NOP
+        NOP
 equalizer_feed_end:
         NOP
         LI      R1, 0x00090040

@@ -7,10 +7,11 @@
 ; bits 15:0 of its word, and bits 31:16 hold random values that the ACS must
 ; ignore. EXPECTED[s] is the sum of taps 1 to 4 over the bits of state s
 ; (tap k against bit k - 1). The ACS runs in equalizer mode from state 0, one
-; ACSIN every 2 cycles, and traceback of 128 steps from state 0 returns the
+; ACSIN every 4 cycles, and traceback of 128 steps from state 0 returns the
 ; burst without error. evt_out[1] is pulsed just before the feed LOOP and just
-; after it, with only the LOOP between the pulses outside the 2-instruction
-; body (258 cycles apart with no stall).
+; after it, with only the LOOP between the pulses outside the 4-instruction
+; body (518 cycles apart with no stall, counting the EVT, the LOOP and its
+; four empty cycles).
 
         .equ    burst, 0x000
         .equ    decided, 0x100
@@ -34,6 +35,8 @@ table_end:
         EVT     PULSE, 2
         LOOP    128, feed_end
         { LD R2, X:P0+ | ACSIN R2 }
+        NOP
+        NOP
 feed_end:
         NOP
         EVT     PULSE, 2

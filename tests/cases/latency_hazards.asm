@@ -15,10 +15,11 @@
 ; an unrelated register that holds 2, in the measured sequence it takes R4.
 ; The testbench measures the cycles S from the evt_out[0] pulse to the rise of
 ; evt_out[1] in each. With no hold S is the same in both, and the measured
-; sequence is held until the load has reached the accumulator, so
-; S(measured) - S(reference) is the number of cycles from the load's address
-; stage to its accumulator write, and it must be at most 6. evt_out[1] is
-; cleared after each sequence.
+; sequence is held until the load has reached the accumulator. The MOVS reads
+; its register in stage B, three cycles after it leaves D3, and the load's
+; address stage follows D3 by one cycle, so the cycles from the load's address
+; stage to its accumulator write are S(measured) - S(reference) + 3, which must
+; be at most 6. evt_out[1] is cleared after each sequence.
 
         .equ    data, 0x000
         .equ    results, 0x100

@@ -10,21 +10,24 @@
 ;
 ; Filter timing. evt_out[0] is pulsed just before each inner LOOP and just after
 ; it (34 pairs of pulses). The only instruction between the two pulses outside
-; the 4-instruction body is the LOOP itself. The body runs 16 passes (64 cycles,
-; 128 MACs), so with no stall the pulses are 66 cycles apart (the first EVT, the
-; LOOP and 64 body cycles) and fir_macs_per_cycle = 128 / (spacing - 2).
+; the 4-instruction body is the LOOP itself, which restarts the fetch and so
+; leaves four empty cycles behind it. The body runs 16 passes (64 cycles, 128
+; MACs), so with no stall the pulses are 70 cycles apart (the first EVT, the
+; LOOP, four empty cycles and 64 body cycles) and
+; fir_macs_per_cycle = 128 / (spacing - 6).
 ;
 ; Decoder. 256 noisy soft-value pairs of the rate 1/2 code G0 = 1 + D^3 + D^4,
 ; G1 = 1 + D + D^3 + D^4 (252 message bits and 4 zero tail bits) go to the ACS
-; in code mode, one ACSIN every 2 cycles (the step rate of 4 butterflies).
+; in code mode, one ACSIN every 4 cycles (the step rate of 2 butterflies).
 ; Traceback of 256 steps from state 0 then gives the message without error.
 ; Soft values are +-500 plus Gaussian noise of deviation 330 (32 of the 512
 ; hard decisions are wrong). The label of state s is (s2^s3, s0^s2^s3).
 ;
 ; Decoder timing. evt_out[1] is pulsed just before the feed LOOP and just after
-; it. The only instruction between those pulses outside the 2-instruction body
-; is the LOOP, so with no stall they are 514 cycles apart (256 steps of 2
-; cycles plus 2). ACS_OVERRUN must stay clear (STATUS is read back).
+; it. The only instruction between those pulses outside the 4-instruction body
+; is the LOOP, so with no stall they are 1030 cycles apart (256 steps of 4
+; cycles, the EVT, the LOOP and its four empty cycles). ACS_OVERRUN must stay
+; clear (STATUS is read back).
 
         .equ    samples, 0x000
         .equ    full_scale, 0x040
@@ -78,6 +81,8 @@ label_end:
         EVT     PULSE, 2
         LOOP    256, feed_end
         { LD R3, X:P2+ | ACSIN R3 }
+        NOP
+        NOP
 feed_end:
         NOP
         EVT     PULSE, 2
