@@ -116,48 +116,33 @@ module alu_lane (
     wire [31:0] normalize      = operand_a_zero ? 32'd0 : {27'd0, sign_bits};
 
     // ------------------------------------------------------------------
-    // Barrel shifter
+    // Barrel shifters
     // ------------------------------------------------------------------
 
-    // Left shifts run through the right shifter on bit-reversed data.
-    wire [5:0] count            = operand_b[5:0];
-    wire       saturating       = operation == OPERATION_SHLS;
-    wire       saturating_left  = saturating & ~count[5];
-    wire       saturating_right = saturating & count[5];
-    wire       shift_left       = (operation == OPERATION_SHL) | saturating_left;
-    wire       shift_signed     = (operation == OPERATION_ASR) | saturating_right;
-    wire       shift_fill       = shift_signed & operand_a[31];
+    // Separate left and right shifters steered by the count alone, so the
+    // function decode only picks their results.
+    wire [5:0] count         = operand_b[5:0];
+    wire       saturating    = operation == OPERATION_SHLS;
+    wire       arithmetic    = (operation == OPERATION_ASR) | saturating;
+    wire       shift_fill    = arithmetic & operand_a[31];
+    wire       shift_beyond  = count[5] & ~saturating;
+
+    wire [31:0] shifted_left = count[5] ? 32'd0 : operand_a << count[4:0];
 
     // A negative SHLS count c shifts right by ~c + 1. The extra position
     // is taken ahead of the shifter, which then sees ~c.
-    wire [5:0] shift_amount = saturating_right ? ~count : count;
-
-    wire [31:0] reversed_operand;
-    wire [31:0] shifted_right;
-    wire [31:0] shifted_left;
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : reverse
-            assign reversed_operand[bit_index] = operand_a[31 - bit_index];
-            assign shifted_left[bit_index]     = shifted_right[31 - bit_index];
-        end
-    endgenerate
-
-    wire [31:0] shift_input  = shift_left ? reversed_operand
-                             : saturating_right ? {operand_a[31], operand_a[31:1]}
-                             : operand_a;
-    wire [31:0] shift_output = shift_input >> shift_amount[4:0];
-    wire [31:0] fill_mask    = ~(32'hFFFF_FFFF >> shift_amount[4:0]);
+    wire [31:0] right_input  = count[5] ? {shift_fill, operand_a[31:1]} : operand_a;
+    wire [4:0]  right_amount = count[5] ? ~count[4:0] : count[4:0];
+    wire [31:0] right_output = right_input >> right_amount;
+    wire [31:0] fill_mask    = ~(32'hFFFF_FFFF >> right_amount);
 
     // counts of 32 and more leave only the fill
-    assign shifted_right = shift_amount[5] ? {32{shift_fill}} : shift_output | ({32{shift_fill}} & fill_mask);
-
-    wire [31:0] shifted = shift_left ? shifted_left : shifted_right;
+    wire [31:0] shifted_right = shift_beyond ? {32{shift_fill}} : right_output | ({32{shift_fill}} & fill_mask);
 
     // L_shl saturates when a sign bit would be shifted out
-    wire        shift_overflow  = saturating_left & (count[4:0] > sign_bits);
-    wire [31:0] saturated_shift = shift_overflow ? {operand_a[31], {31{~operand_a[31]}}} : shifted;
+    wire        shift_overflow  = count[4:0] > sign_bits;
+    wire [31:0] saturated_left  = shift_overflow ? {operand_a[31], {31{~operand_a[31]}}} : shifted_left;
+    wire [31:0] saturated_shift = count[5] ? shifted_right : saturated_left;
 
     // ------------------------------------------------------------------
     // Single-operand saturating functions
@@ -167,7 +152,7 @@ module alu_lane (
     wire [15:0] round_sum      = operand_a[31:16] + {15'd0, operand_a[15]};
     wire [15:0] rounded        = round_overflow ? 16'h7FFF : round_sum;
 
-    wire        fits_half  = (operand_a[31:15] == 17'h00000) | (operand_a[31:15] == 17'h1FFFF);
+    wire        fits_half      = (operand_a[31:15] == 17'h00000) | (operand_a[31:15] == 17'h1FFFF);
     wire [31:0] saturated_half = fits_half ? operand_a : {{17{operand_a[31]}}, {15{~operand_a[31]}}};
 
     wire        operand_a_minimum = operand_a == 32'h8000_0000;
@@ -189,9 +174,9 @@ module alu_lane (
             OPERATION_AND:   result = operand_a & operand_b;
             OPERATION_OR:    result = operand_a | operand_b;
             OPERATION_XOR:   result = operand_a ^ operand_b;
-            OPERATION_SHL:   result = shifted;
-            OPERATION_SHR:   result = shifted;
-            OPERATION_ASR:   result = shifted;
+            OPERATION_SHL:   result = shifted_left;
+            OPERATION_SHR:   result = shifted_right;
+            OPERATION_ASR:   result = shifted_right;
             OPERATION_SHLS:  result = saturated_shift;
             OPERATION_NORM:  result = normalize;
             OPERATION_RND:   result = {{16{rounded[15]}}, rounded};

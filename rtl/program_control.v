@@ -14,7 +14,7 @@ module program_control (
     output reg         running,
     output wire        front_end_busy,
     output reg  [9:0]  program_counter,
-    output reg  [31:0] cycle_count,
+    output wire [31:0] cycle_count,
     output reg         loop_overflow,
     input  wire        loop_overflow_clear,
 
@@ -32,8 +32,9 @@ module program_control (
     output wire [31:0] d1_instruction,
     output reg  [9:0]  d1_pc,
     output reg         d1_loop_end,
+    output reg         restart,
 
-    // D3 results
+    // D3 results, registered here
     input  wire        d3_issue,
     input  wire        d3_loop_end,
     input  wire        d3_branch_taken,
@@ -52,9 +53,9 @@ module program_control (
     // ------------------------------------------------------------------
 
     // Entry 0 is the innermost level. The fetch copy runs ahead in F1. The
-    // architectural copy follows the instructions that leave D3, and it
-    // replaces the fetch copy on every redirect, so a pass counted for an
-    // instruction that a redirect discards is given back.
+    // issue copy follows the instructions that leave D3, one cycle behind
+    // them, and it replaces the fetch copy on every restart, so a pass
+    // counted for an instruction that a redirect discards is given back.
     reg [3:0]  fetch_level_valid;
     reg [39:0] fetch_start;
     reg [39:0] fetch_end;
@@ -64,43 +65,77 @@ module program_control (
     reg [39:0] issue_start;
     reg [39:0] issue_end;
     reg [39:0] issue_count;
+    reg        issue_more;
+
+    wire [3:0]  next_issue_valid;
+    wire [39:0] next_issue_start;
+    wire [39:0] next_issue_end;
+    wire [39:0] next_issue_count;
 
     // ------------------------------------------------------------------
-    // F1: fetch and loop-end compare
+    // D3 results
     // ------------------------------------------------------------------
 
-    wire fetch;
-    wire loop_end_hit;
-    wire loop_repeat;
-    wire [9:0] sequential_pc;
-    wire [9:0] next_pc;
+    // What D3 decides for the PC and the loop stacks is registered first,
+    // which keeps the scoreboard, the predicate and the register read of
+    // JR and LOOPR out of those paths. In the cycle after a redirect F1
+    // fetches straight from the registered target and compares against the
+    // restored stack, so a redirect still leaves four empty issue cycles
+    // behind it. Only RUNNING takes a HALT directly.
+    reg        issued;
+    reg        pass_counted;
+    reg        issued_push;
+    reg        issued_pop;
+    reg [9:0]  pushed_start;
+    reg [9:0]  pushed_end;
+    reg [9:0]  pushed_count;
+    reg [9:0]  restart_target;
 
-    assign fetch = running & ~hold;
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            issued          <= 1'b0;
+            pass_counted    <= 1'b0;
+            issued_push     <= 1'b0;
+            issued_pop      <= 1'b0;
+            restart         <= 1'b0;
+        end else begin
+            issued          <= d3_issue;
+            pass_counted    <= d3_issue & d3_loop_end & ~d3_branch_taken & ~host_start & next_issue_valid[0];
+            issued_push     <= d3_loop_push;
+            issued_pop      <= d3_loop_pop;
+            restart         <= d3_redirect;
+        end
+    end
 
-    assign loop_end_hit = fetch_level_valid[0] & (program_counter == fetch_end[9:0]);
-    assign loop_repeat  = loop_end_hit & (fetch_count[9:1] != 9'd0);
-
-    assign sequential_pc = program_counter + 10'd1;
-    assign next_pc       = loop_repeat ? fetch_start[9:0] : sequential_pc;
-
-    assign fetch_enable_bank0 = fetch & ~program_counter[9];
-    assign fetch_enable_bank1 = fetch & program_counter[9];
-    assign fetch_address      = program_counter[8:0];
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            pushed_start   <= 10'd0;
+            pushed_end     <= 10'd0;
+            pushed_count   <= 10'd0;
+            restart_target <= 10'd0;
+        end else begin
+            pushed_start   <= d3_loop_start;
+            pushed_end     <= d3_loop_end_address;
+            pushed_count   <= d3_loop_count;
+            restart_target <= d3_redirect_target;
+        end
+    end
 
     // ------------------------------------------------------------------
-    // D3: architectural loop update
+    // Issue copy of the loop stack
     // ------------------------------------------------------------------
 
-    // pass count of the innermost level
-    wire        pass_counted;
+    // Pass count of the innermost level. Whether an instruction counts a
+    // pass is decided against the level that will be innermost when it
+    // acts, and whether the level has more than one pass left is kept in a
+    // register of its own, both off the restart path.
     wire        pass_repeat;
     wire [3:0]  counted_valid;
     wire [39:0] counted_start;
     wire [39:0] counted_end;
     wire [39:0] counted_count;
 
-    assign pass_counted = d3_issue & d3_loop_end & ~d3_branch_taken & issue_level_valid[0];
-    assign pass_repeat  = issue_count[9:1] != 9'd0;
+    assign pass_repeat = issue_more;
 
     assign counted_valid = !pass_counted ? issue_level_valid
                          : pass_repeat   ? issue_level_valid
@@ -112,46 +147,74 @@ module program_control (
                          :                 {10'd0, issue_count[39:10]};
 
     // push and pop
-    wire        push;
-    wire        pop;
-    wire        overflow;
-    wire [3:0]  next_issue_valid;
-    wire [39:0] next_issue_start;
-    wire [39:0] next_issue_end;
-    wire [39:0] next_issue_count;
+    wire push;
+    wire overflow;
 
-    assign push     = d3_issue & d3_loop_push & ~counted_valid[3];
-    assign overflow = d3_issue & d3_loop_push & counted_valid[3];
-    assign pop      = d3_issue & d3_loop_pop;
+    assign push     = issued_push & ~counted_valid[3];
+    assign overflow = issued_push & counted_valid[3];
 
-    assign next_issue_valid = push ? {counted_valid[2:0], 1'b1}
-                            : pop  ? {1'b0, counted_valid[3:1]}
-                            :        counted_valid;
-    assign next_issue_start = push ? {counted_start[29:0], d3_loop_start}
-                            : pop  ? {10'd0, counted_start[39:10]}
-                            :        counted_start;
-    assign next_issue_end   = push ? {counted_end[29:0], d3_loop_end_address}
-                            : pop  ? {10'd0, counted_end[39:10]}
-                            :        counted_end;
-    assign next_issue_count = push ? {counted_count[29:0], d3_loop_count}
-                            : pop  ? {10'd0, counted_count[39:10]}
-                            :        counted_count;
+    assign next_issue_valid = push       ? {counted_valid[2:0], 1'b1}
+                            : issued_pop ? {1'b0, counted_valid[3:1]}
+                            :              counted_valid;
+    assign next_issue_start = push       ? {counted_start[29:0], pushed_start}
+                            : issued_pop ? {10'd0, counted_start[39:10]}
+                            :              counted_start;
+    assign next_issue_end   = push       ? {counted_end[29:0], pushed_end}
+                            : issued_pop ? {10'd0, counted_end[39:10]}
+                            :              counted_end;
+    assign next_issue_count = push       ? {counted_count[29:0], pushed_count}
+                            : issued_pop ? {10'd0, counted_count[39:10]}
+                            :              counted_count;
 
-    // Both copies sit behind clock gates, so the hold and the redirect
+    // ------------------------------------------------------------------
+    // F1: fetch and loop-end compare
+    // ------------------------------------------------------------------
+
+    // After a redirect the registered target and the restored stack stand
+    // in for the PC and the fetch copy.
+    wire [9:0]  current_pc    = restart ? restart_target : program_counter;
+    wire [3:0]  current_valid = restart ? next_issue_valid : fetch_level_valid;
+    wire [39:0] current_start = restart ? next_issue_start : fetch_start;
+    wire [39:0] current_end   = restart ? next_issue_end : fetch_end;
+    wire [39:0] current_count = restart ? next_issue_count : fetch_count;
+
+    wire fetch;
+    wire loop_end_hit;
+    wire loop_repeat;
+    wire [9:0] sequential_pc;
+    wire [9:0] next_pc;
+
+    assign fetch = running & ~hold;
+
+    assign loop_end_hit = current_valid[0] & (current_pc == current_end[9:0]);
+    assign loop_repeat  = loop_end_hit & (current_count[9:1] != 9'd0);
+
+    assign sequential_pc = current_pc + 10'd1;
+    assign next_pc       = loop_repeat ? current_start[9:0] : sequential_pc;
+
+    assign fetch_enable_bank0 = fetch & ~current_pc[9];
+    assign fetch_enable_bank1 = fetch & current_pc[9];
+    assign fetch_address      = current_pc[8:0];
+
+    // ------------------------------------------------------------------
+    // Stack registers
+    // ------------------------------------------------------------------
+
+    // Both copies sit behind clock gates, so the restart and the fetch
     // drive two gate enables instead of 120 load enables.
     wire issue_stack_clock;
     wire fetch_stack_clock;
 
     clock_gate issue_stack_clock_gate (
         .clock       (clock),
-        .enable      (host_start | d3_issue),
+        .enable      (host_start | issued),
         .test_enable (scan_enable),
         .gated_clock (issue_stack_clock)
     );
 
     clock_gate fetch_stack_clock_gate (
         .clock       (clock),
-        .enable      (host_start | d3_redirect | (fetch & loop_end_hit)),
+        .enable      (host_start | restart | (fetch & loop_end_hit)),
         .test_enable (scan_enable),
         .gated_clock (fetch_stack_clock)
     );
@@ -162,6 +225,7 @@ module program_control (
             issue_start       <= 40'd0;
             issue_end         <= 40'd0;
             issue_count       <= 40'd0;
+            issue_more        <= 1'b0;
         end else if (host_start) begin
             issue_level_valid <= 4'd0;
         end else begin
@@ -169,6 +233,7 @@ module program_control (
             issue_start       <= next_issue_start;
             issue_end         <= next_issue_end;
             issue_count       <= next_issue_count;
+            issue_more        <= next_issue_count[9:1] != 9'd0;
         end
     end
 
@@ -181,18 +246,21 @@ module program_control (
             fetch_count       <= 40'd0;
         end else if (host_start) begin
             fetch_level_valid <= 4'd0;
-        end else if (d3_redirect) begin
-            fetch_level_valid <= next_issue_valid;
-            fetch_start       <= next_issue_start;
-            fetch_end         <= next_issue_end;
-            fetch_count       <= next_issue_count;
-        end else if (loop_repeat) begin
-            fetch_count[9:0] <= fetch_count[9:0] - 10'd1;
+        end else if (fetch & loop_repeat) begin
+            fetch_level_valid <= current_valid;
+            fetch_start       <= current_start;
+            fetch_end         <= current_end;
+            fetch_count       <= {current_count[39:10], current_count[9:0] - 10'd1};
+        end else if (fetch & loop_end_hit) begin
+            fetch_level_valid <= {1'b0, current_valid[3:1]};
+            fetch_start       <= {10'd0, current_start[39:10]};
+            fetch_end         <= {10'd0, current_end[39:10]};
+            fetch_count       <= {10'd0, current_count[39:10]};
         end else begin
-            fetch_level_valid <= {1'b0, fetch_level_valid[3:1]};
-            fetch_start       <= {10'd0, fetch_start[39:10]};
-            fetch_end         <= {10'd0, fetch_end[39:10]};
-            fetch_count       <= {10'd0, fetch_count[39:10]};
+            fetch_level_valid <= current_valid;
+            fetch_start       <= current_start;
+            fetch_end         <= current_end;
+            fetch_count       <= current_count;
         end
     end
 
@@ -217,23 +285,36 @@ module program_control (
             running         <= 1'b1;
             program_counter <= host_start_address;
         end else begin
-            if (host_halt | (d3_issue & d3_halt))
+            if (host_halt | d3_halt)
                 running <= 1'b0;
-            if (d3_redirect)
-                program_counter <= d3_redirect_target;
-            else if (fetch)
-                program_counter <= next_pc;
+            program_counter <= fetch ? next_pc : current_pc;
         end
     end
 
+    // The upper half counts on a carry registered one cycle ahead, which
+    // keeps the 32-bit increment out of one cycle.
+    reg [15:0] cycle_low;
+    reg [15:0] cycle_high;
+    reg        cycle_carry;
+
     always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
-            cycle_count <= 32'd0;
-        else if (host_start)
-            cycle_count <= 32'd0;
-        else if (running)
-            cycle_count <= cycle_count + 32'd1;
+        if (!reset_n) begin
+            cycle_low   <= 16'd0;
+            cycle_high  <= 16'd0;
+            cycle_carry <= 1'b0;
+        end else if (host_start) begin
+            cycle_low   <= 16'd0;
+            cycle_high  <= 16'd0;
+            cycle_carry <= 1'b0;
+        end else if (running) begin
+            cycle_low   <= cycle_low + 16'd1;
+            cycle_carry <= cycle_low == 16'hFFFE;
+            if (cycle_carry)
+                cycle_high <= cycle_high + 16'd1;
+        end
     end
+
+    assign cycle_count = {cycle_high, cycle_low};
 
     // ------------------------------------------------------------------
     // F2 and D1
@@ -262,9 +343,9 @@ module program_control (
             f2_pc       <= 10'd0;
             f2_loop_end <= 1'b0;
         end else begin
-            f2_valid <= fetch & ~d3_redirect & ~host_start;
+            f2_valid <= fetch & ~host_start;
             if (fetch) begin
-                f2_pc       <= program_counter;
+                f2_pc       <= current_pc;
                 f2_loop_end <= loop_end_hit;
             end
         end
@@ -275,7 +356,7 @@ module program_control (
             parked_valid    <= 1'b0;
             parked_pc       <= 10'd0;
             parked_loop_end <= 1'b0;
-        end else if (d3_redirect | host_start | ~hold) begin
+        end else if (restart | host_start | ~hold) begin
             parked_valid <= 1'b0;
         end else if (f2_valid) begin
             parked_valid    <= 1'b1;
@@ -298,7 +379,7 @@ module program_control (
         if (!reset_n)
             skid_valid <= 1'b0;
         else
-            skid_valid <= hold & ~d3_redirect & ~host_start & (skid_valid | skid_load);
+            skid_valid <= hold & ~restart & ~host_start & (skid_valid | skid_load);
     end
 
     always @(posedge skid_clock or negedge reset_n) begin
@@ -313,7 +394,7 @@ module program_control (
             d1_valid    <= 1'b0;
             d1_pc       <= 10'd0;
             d1_loop_end <= 1'b0;
-        end else if (d3_redirect | host_start) begin
+        end else if (restart | host_start) begin
             d1_valid <= 1'b0;
         end else if (~hold) begin
             if (parked_valid) begin
@@ -328,6 +409,6 @@ module program_control (
         end
     end
 
-    assign front_end_busy = f2_valid | parked_valid | d1_valid | decode_busy;
+    assign front_end_busy = f2_valid | parked_valid | d1_valid | decode_busy | issued | restart;
 
 endmodule
