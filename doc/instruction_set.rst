@@ -303,7 +303,9 @@ loop must be followed by LPOP at its target to drop the loop's level.
 ----------------
 
 An instruction issues in one cycle unless the scoreboard holds it or a bank
-conflict stalls the execute stages for one cycle. The return from a loop's
+conflict stalls the execute stages for one cycle. A compare writes its flag
+one cycle after its E2 stage, so an instruction predicated on that flag
+issues at the earliest five cycles after the compare. The return from a loop's
 end address to its start costs no cycle. A taken branch, LOOP, LOOPR, LPOP
 and HALT act in D3 and restart the fetch, so the four cycles after each of
 them issue nothing.
