@@ -100,7 +100,11 @@ delivered after it, whatever the length of the pulse.
 
 No port accepts a transfer while the logic behind it is in reset.
 host_in_ready is low while either domain is in reset or the FIFO clear is in
-progress. host_out_valid is low during a host reset. sram_req_valid rises for
+progress. A core reset reaches the host side through a synchronizer, so
+host_in_ready falls within three host_clk cycles after the core domain enters
+reset. A word accepted in that window belongs to a packet that the reset cut
+and is discarded with the rest of that packet, so a host that sends a packet
+across a core reset must expect no reply and send it again. host_out_valid is low during a host reset. sram_req_valid rises for
 no new request during a core reset. Samples that arrive during a core reset
 are not stored and set no flag.
 
@@ -173,8 +177,8 @@ The wide table is 64 bits wide on each macro and has no write mask, so host
 writes to it go in aligned pairs. An even word is held and written together
 with the following odd word of the same packet. An even word without its odd
 partner is discarded. While the core runs, a write to space 0 or 1 is
-discarded and a read of space 0 or 1 returns zero words, and both set
-REFUSED.
+discarded and a read of space 0 or 1 is answered with a full REPLY whose
+data words are zero, and both set REFUSED.
 
 4 Registers
 ===========
