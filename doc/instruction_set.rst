@@ -303,12 +303,17 @@ loop must be followed by LPOP at its target to drop the loop's level.
 ----------------
 
 An instruction issues in one cycle unless the scoreboard holds it or a bank
-conflict stalls the execute stages for one cycle. A compare writes its flag
-one cycle after its E2 stage, so an instruction predicated on that flag
-issues at the earliest five cycles after the compare. The return from a loop's
-end address to its start costs no cycle. A taken branch, LOOP, LOOPR, LPOP
-and HALT act in D3 and restart the fetch, so the four cycles after each of
-them issue nothing.
+conflict stalls the execute stages for one cycle. Counted from the cycle in
+which the producer issues, an instruction predicated on a flag issues at the
+earliest six cycles after the compare that writes the flag, because the flag
+is written one cycle after the compare's E2 stage. JR and LOOPR take their
+register in D3 without a bypass, so they issue at the earliest six cycles
+after an ALU instruction and eight cycles after a MAC instruction that writes
+it. ALU and MAC results reach the operands of younger instructions through
+bypasses at B, so other consumers are not held by them. The return from a
+loop's end address to its start costs no cycle. A taken branch, LOOP, LOOPR,
+LPOP and HALT act in D3 and restart the fetch, so the four cycles after each
+of them issue nothing.
 
 5 Add-compare-select and traceback
 ==================================

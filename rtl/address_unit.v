@@ -19,11 +19,27 @@ module address_unit (
     input  wire        issue_half,
     input  wire [31:0] issue_store_data,
 
+    // Register writes landing at the end of D3, for store data
+    input  wire        alu0_result_pending,
+    input  wire [3:0]  alu0_result_destination,
+    input  wire [31:0] alu0_result,
+    input  wire        alu1_result_pending,
+    input  wire [3:0]  alu1_result_destination,
+    input  wire [31:0] alu1_result,
+    input  wire        mac0_result_pending,
+    input  wire [3:0]  mac0_result_destination,
+    input  wire [31:0] mac0_result,
+    input  wire        mac1_result_pending,
+    input  wire [3:0]  mac1_result_destination,
+    input  wire [31:0] mac1_result,
+
     // AREG issued from D3
     input  wire        areg_valid,
     input  wire [1:0]  areg_kind,
     input  wire [2:0]  areg_index,
     input  wire [15:0] areg_value,
+    input  wire        areg_from_register,
+    input  wire [3:0]  areg_source,
 
     // Access in stage A
     output wire        access_valid,
@@ -37,6 +53,168 @@ module address_unit (
 );
 
     // ------------------------------------------------------------------
+    // Pointer, modifier and mode registers
+    // ------------------------------------------------------------------
+
+    // L bits 13:10 have no function and are not stored
+
+    reg [9:0]  pointer  [0:7];
+    reg [9:0]  modifier [0:7];
+    reg [11:0] mode     [0:7];
+
+    reg        areg_pending;
+    reg [1:0]  areg_pending_kind;
+    reg [2:0]  areg_pending_index;
+    reg [15:0] areg_pending_value;
+
+    // ------------------------------------------------------------------
+    // Carry tree
+    // ------------------------------------------------------------------
+
+    // Kogge-Stone carries of a 12-bit sum, as {generate, propagate} after
+    // levels 1 and 2 and then the carries after levels 3 and 4. The word
+    // between the two halves is kept, because synthesis otherwise folds
+    // the tree into a ripple chain wherever the path looks shorter than
+    // the clock period. Sums modulo 1024 extend their operands by bit 9.
+    function [23:0] prefix_lower;
+        input [11:0] a;
+        input [11:0] b;
+        input        carry_in;
+        reg   [11:0] group_generate;
+        reg   [11:0] group_propagate;
+        reg   [11:0] next_generate;
+        reg   [11:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate    = a & b;
+            group_propagate   = a ^ b;
+            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
+            for (level = 0; level < 2; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 12; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_lower = {group_generate, group_propagate};
+        end
+    endfunction
+
+    function [11:0] prefix_upper;
+        input [23:0] groups;
+        reg   [11:0] group_generate;
+        reg   [11:0] group_propagate;
+        reg   [11:0] next_generate;
+        reg   [11:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate  = groups[23:12];
+            group_propagate = groups[11:0];
+            for (level = 2; level < 4; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 12; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_upper = group_generate;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // D3: step and mode of the slot
+    // ------------------------------------------------------------------
+
+    // Everything that depends on M and L alone is formed in D3, so stage A
+    // is left with the pointer and its adders. An AREG in stage A writes
+    // its register at the end of this cycle, so its value is forwarded.
+    wire forward_modifier = areg_pending & (areg_pending_kind == 2'd1) & (areg_pending_index == issue_pointer);
+    wire forward_mode     = areg_pending & (areg_pending_kind == 2'd2) & (areg_pending_index == issue_pointer);
+
+    wire [9:0]  issue_modifier = forward_modifier ? areg_pending_value[9:0] : modifier[issue_pointer];
+    wire [11:0] issue_mode     = forward_mode ? {areg_pending_value[15:14], areg_pending_value[9:0]} : mode[issue_pointer];
+
+    reg [9:0] issue_step;
+
+    always @(*) begin
+        case (issue_modify)
+            2'd1:    issue_step = 10'd1;
+            2'd2:    issue_step = 10'h3FF;
+            2'd3:    issue_step = issue_modifier;
+            default: issue_step = 10'd0;
+        endcase
+    end
+
+    // Modulo: the step less and plus the length, and the mask of the low k
+    // bits, where 2^k is the smallest power of two not below the length
+    wire [9:0]  issue_length    = issue_mode[9:0];
+    wire [11:0] step_wide       = {{2{issue_step[9]}}, issue_step};
+    wire [11:0] length_inverse  = ~{2'b00, issue_length};
+    wire [11:0] length_extended = {{2{issue_length[9]}}, issue_length};
+
+    (* keep *)
+    wire [23:0] step_less_groups = prefix_lower(step_wide, length_inverse, 1'b1);
+    wire [11:0] step_less_carry  = prefix_upper(step_less_groups);
+    wire [11:0] issue_step_less  = step_wide ^ length_inverse ^ {step_less_carry[10:0], 1'b1};
+
+    (* keep *)
+    wire [23:0] step_more_groups = prefix_lower(step_wide, length_extended, 1'b0);
+    wire [11:0] step_more_carry  = prefix_upper(step_more_groups);
+    wire [11:0] step_more_sum    = step_wide ^ length_extended ^ {step_more_carry[10:0], 1'b0};
+    wire [9:0]  issue_step_more  = step_more_sum[9:0];
+    wire [9:0]  issue_block_mask;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : block
+            assign issue_block_mask[bit_index] = issue_length > (10'd1 << bit_index);
+        end
+    endgenerate
+
+    // Bit-reversed: the field mask and the step in mirrored bit order
+    wire [3:0] field_width       = (issue_mode[3:0] > 4'd10) ? 4'd10 : issue_mode[3:0];
+    wire [9:0] issue_field_mask  = ~(10'h3FF << field_width);
+    wire [9:0] issue_field_step  = issue_step & issue_field_mask;
+    wire [9:0] issue_mirror_step;
+
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : mirror_step
+            assign issue_mirror_step[bit_index] = issue_field_step[9 - bit_index];
+        end
+    endgenerate
+
+    // Store data and the AREG source are read from the register file in
+    // D3, so a result that is written at the end of D3 (an ALU result in E3
+    // or a MAC result in E5) is taken from its register instead. The
+    // younger write wins, and lane 1 wins within one instruction.
+    function [32:0] forward;
+        input [3:0] index;
+        begin
+            if (alu1_result_pending & (alu1_result_destination == index))
+                forward = {1'b1, alu1_result};
+            else if (alu0_result_pending & (alu0_result_destination == index))
+                forward = {1'b1, alu0_result};
+            else if (mac1_result_pending & (mac1_result_destination == index))
+                forward = {1'b1, mac1_result};
+            else if (mac0_result_pending & (mac0_result_destination == index))
+                forward = {1'b1, mac0_result};
+            else
+                forward = 33'd0;
+        end
+    endfunction
+
+    wire [32:0] store_forward = forward(issue_register);
+    wire [32:0] areg_forward  = forward(areg_source);
+
+    // ------------------------------------------------------------------
     // Stage A registers
     // ------------------------------------------------------------------
 
@@ -44,15 +222,17 @@ module address_unit (
     reg [1:0]  slot_op;
     reg        slot_memory;
     reg [2:0]  slot_pointer;
-    reg [1:0]  slot_modify;
+    reg        slot_update;
+    reg [1:0]  slot_mode;
+    reg [9:0]  slot_step;
+    reg [11:0] slot_step_less;
+    reg [9:0]  slot_step_more;
+    reg [9:0]  slot_block_mask;
+    reg [9:0]  slot_field_mask;
+    reg [9:0]  slot_mirror_step;
     reg [3:0]  slot_register;
     reg        slot_half;
     reg [31:0] slot_store_data;
-
-    reg        areg_pending;
-    reg [1:0]  areg_pending_kind;
-    reg [2:0]  areg_pending_index;
-    reg [15:0] areg_pending_value;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -60,7 +240,14 @@ module address_unit (
             slot_op            <= 2'd0;
             slot_memory        <= 1'b0;
             slot_pointer       <= 3'd0;
-            slot_modify        <= 2'd0;
+            slot_update        <= 1'b0;
+            slot_mode          <= 2'd0;
+            slot_step          <= 10'd0;
+            slot_step_less     <= 12'd0;
+            slot_step_more     <= 10'd0;
+            slot_block_mask    <= 10'd0;
+            slot_field_mask    <= 10'd0;
+            slot_mirror_step   <= 10'd0;
             slot_register      <= 4'd0;
             slot_half          <= 1'b0;
             slot_store_data    <= 32'd0;
@@ -73,114 +260,105 @@ module address_unit (
             slot_op            <= issue_op;
             slot_memory        <= issue_memory;
             slot_pointer       <= issue_pointer;
-            slot_modify        <= issue_modify;
+            slot_update        <= issue_modify != 2'd0;
+            slot_mode          <= issue_mode[11:10];
+            slot_step          <= issue_step;
+            slot_step_less     <= issue_step_less;
+            slot_step_more     <= issue_step_more;
+            slot_block_mask    <= issue_block_mask;
+            slot_field_mask    <= issue_field_mask;
+            slot_mirror_step   <= issue_mirror_step;
             slot_register      <= issue_register;
             slot_half          <= issue_half;
-            slot_store_data    <= issue_store_data;
+            slot_store_data    <= store_forward[32] ? store_forward[31:0] : issue_store_data;
             areg_pending       <= areg_valid;
             areg_pending_kind  <= areg_kind;
             areg_pending_index <= areg_index;
-            areg_pending_value <= areg_value;
+            areg_pending_value <= (areg_from_register & areg_forward[32]) ? areg_forward[15:0] : areg_value;
         end
     end
 
     // ------------------------------------------------------------------
-    // Pointer, modifier and mode registers
+    // A: post-modify
     // ------------------------------------------------------------------
 
-    // L bits 13:10 have no function and are not stored
-
-    reg [9:0]  pointer  [0:7];
-    reg [9:0]  modifier [0:7];
-    reg [11:0] mode     [0:7];
-
-    wire [9:0]  pointer_value  = pointer[slot_pointer];
-    wire [9:0]  modifier_value = modifier[slot_pointer];
-    wire [11:0] mode_value     = mode[slot_pointer];
-
-    // ------------------------------------------------------------------
-    // Post-modify step
-    // ------------------------------------------------------------------
-
-    reg [9:0] step;
-
-    always @(*) begin
-        case (slot_modify)
-            2'd1:    step = 10'd1;
-            2'd2:    step = 10'h3FF;
-            2'd3:    step = modifier_value;
-            default: step = 10'd0;
-        endcase
-    end
-
-    wire [11:0] step_wide = {{2{step[9]}}, step};
+    wire [9:0]  pointer_value = pointer[slot_pointer];
+    wire [11:0] pointer_wide  = {{2{pointer_value[9]}}, pointer_value};
+    wire [11:0] step_slot     = {{2{slot_step[9]}}, slot_step};
 
     // Linear
-    wire [9:0] linear_next = pointer_value + step;
+    (* keep *)
+    wire [23:0] linear_groups = prefix_lower(pointer_wide, step_slot, 1'b0);
+    wire [11:0] linear_carry  = prefix_upper(linear_groups);
+    wire [11:0] linear_sum    = pointer_wide ^ step_slot ^ {linear_carry[10:0], 1'b0};
+    wire [9:0]  linear_next   = linear_sum[9:0];
 
-    // Modulo: the block of 2^k words holding the pointer starts at base
-    wire [9:0]  length      = mode_value[9:0];
-    wire [9:0]  length_less = length - 10'd1;
-    wire [9:0]  block_mask;
+    // Modulo. With the offset o of the pointer in its block, P + d is at
+    // or above the block start plus the length when o + d - n >= 0, and
+    // below the block start when o + d < 0. Both sums and all three
+    // results are formed side by side from the pointer.
+    wire [11:0] offset = {2'b00, pointer_value & slot_block_mask};
 
-    assign block_mask[9] = (length != 10'd0) & length_less[9];
-    assign block_mask[8] = (length != 10'd0) & (|length_less[9:8]);
-    assign block_mask[7] = (length != 10'd0) & (|length_less[9:7]);
-    assign block_mask[6] = (length != 10'd0) & (|length_less[9:6]);
-    assign block_mask[5] = (length != 10'd0) & (|length_less[9:5]);
-    assign block_mask[4] = (length != 10'd0) & (|length_less[9:4]);
-    assign block_mask[3] = (length != 10'd0) & (|length_less[9:3]);
-    assign block_mask[2] = (length != 10'd0) & (|length_less[9:2]);
-    assign block_mask[1] = (length != 10'd0) & (|length_less[9:1]);
-    assign block_mask[0] = (length != 10'd0) & (|length_less[9:0]);
+    (* keep *)
+    wire [23:0] offset_less_groups = prefix_lower(offset, slot_step_less, 1'b0);
+    wire [11:0] offset_less_carry  = prefix_upper(offset_less_groups);
+    wire        above_limit        = ~(offset[11] ^ slot_step_less[11] ^ offset_less_carry[10]);
 
-    wire [11:0] base        = {2'b00, pointer_value & ~block_mask};
-    wire [11:0] limit       = base + {2'b00, length};
-    wire [11:0] moved       = {2'b00, pointer_value} + step_wide;
-    wire        above_limit = ~moved[11] & (moved >= limit);
-    wire        below_base  = moved[11] | (moved < base);
+    (* keep *)
+    wire [23:0] offset_step_groups = prefix_lower(offset, step_slot, 1'b0);
+    wire [11:0] offset_step_carry  = prefix_upper(offset_step_groups);
+    wire        below_base         = offset[11] ^ step_slot[11] ^ offset_step_carry[10];
 
-    reg [9:0] modulo_next;
+    wire [11:0] less_slot = {{2{slot_step_less[9]}}, slot_step_less[9:0]};
+    wire [11:0] more_slot = {{2{slot_step_more[9]}}, slot_step_more};
 
-    always @(*) begin
-        if (above_limit)
-            modulo_next = moved[9:0] - length;
-        else if (below_base)
-            modulo_next = moved[9:0] + length;
-        else
-            modulo_next = moved[9:0];
-    end
+    (* keep *)
+    wire [23:0] pointer_less_groups = prefix_lower(pointer_wide, less_slot, 1'b0);
+    wire [11:0] pointer_less_carry  = prefix_upper(pointer_less_groups);
+    wire [11:0] pointer_less_sum    = pointer_wide ^ less_slot ^ {pointer_less_carry[10:0], 1'b0};
+    wire [9:0]  pointer_less        = pointer_less_sum[9:0];
+
+    (* keep *)
+    wire [23:0] pointer_more_groups = prefix_lower(pointer_wide, more_slot, 1'b0);
+    wire [11:0] pointer_more_carry  = prefix_upper(pointer_more_groups);
+    wire [11:0] pointer_more_sum    = pointer_wide ^ more_slot ^ {pointer_more_carry[10:0], 1'b0};
+    wire [9:0]  pointer_more        = pointer_more_sum[9:0];
+
+    wire [9:0] modulo_next = above_limit ? pointer_less
+                           : below_base  ? pointer_more
+                           : linear_next;
 
     // Bit-reversed: the field is added in mirrored bit order, so the
     // carry runs from its top bit towards bit 0
-    wire [3:0] field_width   = (mode_value[3:0] > 4'd10) ? 4'd10 : mode_value[3:0];
-    wire [9:0] field_mask    = ~(10'h3FF << field_width);
-    wire [9:0] field_pointer = pointer_value & field_mask;
-    wire [9:0] field_step    = step & field_mask;
-
+    wire [9:0] field_pointer = pointer_value & slot_field_mask;
     wire [9:0] mirrored_pointer;
-    wire [9:0] mirrored_step;
     wire [9:0] mirrored_sum;
     wire [9:0] field_sum;
 
-    genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : mirror
             assign mirrored_pointer[bit_index] = field_pointer[9 - bit_index];
-            assign mirrored_step[bit_index]    = field_step[9 - bit_index];
             assign field_sum[bit_index]        = mirrored_sum[9 - bit_index];
         end
     endgenerate
 
-    assign mirrored_sum = mirrored_pointer + mirrored_step;
+    wire [11:0] mirrored_pointer_wide = {{2{mirrored_pointer[9]}}, mirrored_pointer};
+    wire [11:0] mirrored_step_wide    = {{2{slot_mirror_step[9]}}, slot_mirror_step};
 
-    wire [9:0] reversed_next = (pointer_value & ~field_mask) | (field_sum & field_mask);
+    (* keep *)
+    wire [23:0] mirrored_groups = prefix_lower(mirrored_pointer_wide, mirrored_step_wide, 1'b0);
+    wire [11:0] mirrored_carry  = prefix_upper(mirrored_groups);
+    wire [11:0] mirrored_total  = mirrored_pointer_wide ^ mirrored_step_wide ^ {mirrored_carry[10:0], 1'b0};
+
+    assign mirrored_sum = mirrored_total[9:0];
+
+    wire [9:0] reversed_next = (pointer_value & ~slot_field_mask) | (field_sum & slot_field_mask);
 
     // Mode select
     reg [9:0] pointer_next;
 
     always @(*) begin
-        case (mode_value[11:10])
+        case (slot_mode)
             2'd1:    pointer_next = modulo_next;
             2'd2:    pointer_next = reversed_next;
             default: pointer_next = linear_next;
@@ -191,7 +369,7 @@ module address_unit (
     // Register updates
     // ------------------------------------------------------------------
 
-    wire pointer_update = slot_valid & ~hold & (slot_modify != 2'd0);
+    wire pointer_update = slot_valid & ~hold & slot_update;
     wire areg_update    = areg_pending & ~hold;
 
     integer index;

@@ -1,8 +1,11 @@
 // ------------------------------------------------------------------
-// alu_lane.v     ALU and shift lane, E2 stage
+// alu_lane.v     ALU and shift lane, E2 and E3 stages
 // ------------------------------------------------------------------
 
 module alu_lane (
+    input  wire        clock,
+    input  wire        reset_n,
+    input  wire        scan_enable,
     input  wire        advance,
 
     // E2 operands, registered at the end of B
@@ -12,10 +15,16 @@ module alu_lane (
     input  wire [31:0] operand_b,
     input  wire [3:0]  destination,
 
-    // register write, end of E2
-    output reg  [31:0] result,
+    // special register access through this lane, in E2
+    input  wire        special_read,
+    input  wire        special_write,
+    input  wire [31:0] special_data,
+
+    // register write, end of E3, and operand bypass
+    output wire [31:0] result,
     output wire [3:0]  result_destination,
     output wire        result_valid,
+    output wire        result_pending,
 
     // predicate flag write, end of E2
     output wire [2:0]  flag_index,
@@ -52,12 +61,122 @@ module alu_lane (
     localparam OPERATION_ACSIN = 6'd30;
 
     // ------------------------------------------------------------------
+    // Carry tree
+    // ------------------------------------------------------------------
+
+    // Kogge-Stone carries of a 33-bit sum, as {generate, propagate} after
+    // levels 1 to 3 and then the carries after levels 4 to 6. The word
+    // between the two halves is kept, because synthesis otherwise folds
+    // the tree into a ripple chain wherever the path looks shorter than
+    // the clock period.
+    function [65:0] prefix_lower;
+        input [32:0] a;
+        input [32:0] b;
+        input        carry_in;
+        reg   [32:0] group_generate;
+        reg   [32:0] group_propagate;
+        reg   [32:0] next_generate;
+        reg   [32:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate    = a & b;
+            group_propagate   = a ^ b;
+            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
+            for (level = 0; level < 3; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 33; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_lower = {group_generate, group_propagate};
+        end
+    endfunction
+
+    function [32:0] prefix_upper;
+        input [65:0] groups;
+        reg   [32:0] group_generate;
+        reg   [32:0] group_propagate;
+        reg   [32:0] next_generate;
+        reg   [32:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate  = groups[65:33];
+            group_propagate = groups[32:0];
+            for (level = 3; level < 6; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 33; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_upper = group_generate;
+        end
+    endfunction
+
+    // OR of bits 0 to i at each position i, levels 1 to 3 and then 4 and 5
+    function [31:0] any_lower;
+        input [31:0] bits;
+        reg   [31:0] partial;
+        reg   [31:0] next_partial;
+        integer      level;
+        integer      position;
+        begin
+            partial = bits;
+            for (level = 0; level < 3; level = level + 1) begin
+                next_partial = partial;
+                for (position = 1 << level; position < 32; position = position + 1)
+                    next_partial[position] = partial[position] | partial[position - (1 << level)];
+                partial = next_partial;
+            end
+            any_lower = partial;
+        end
+    endfunction
+
+    function [31:0] any_upper;
+        input [31:0] bits;
+        reg   [31:0] partial;
+        reg   [31:0] next_partial;
+        integer      level;
+        integer      position;
+        begin
+            partial = bits;
+            for (level = 3; level < 5; level = level + 1) begin
+                next_partial = partial;
+                for (position = 1 << level; position < 32; position = position + 1)
+                    next_partial[position] = partial[position] | partial[position - (1 << level)];
+                partial = next_partial;
+            end
+            any_upper = partial;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Adder and subtractor
     // ------------------------------------------------------------------
 
     // Both are built, so that no function decode reaches a carry chain.
-    wire [32:0] sum        = {operand_a[31], operand_a} + {operand_b[31], operand_b};
-    wire [32:0] difference = {operand_a[31], operand_a} - {operand_b[31], operand_b};
+    wire [32:0] extended_a = {operand_a[31], operand_a};
+    wire [32:0] extended_b = {operand_b[31], operand_b};
+    wire [32:0] inverted_b = ~extended_b;
+
+    (* keep *)
+    wire [65:0] sum_groups = prefix_lower(extended_a, extended_b, 1'b0);
+    wire [32:0] sum_carry  = prefix_upper(sum_groups);
+    wire [32:0] sum        = extended_a ^ extended_b ^ {sum_carry[31:0], 1'b0};
+
+    (* keep *)
+    wire [65:0] difference_groups = prefix_lower(extended_a, inverted_b, 1'b1);
+    wire [32:0] difference_carry  = prefix_upper(difference_groups);
+    wire [32:0] difference        = extended_a ^ inverted_b ^ {difference_carry[31:0], 1'b1};
 
     wire        sum_overflow        = sum[32] ^ sum[31];
     wire        difference_overflow = difference[32] ^ difference[31];
@@ -155,8 +274,15 @@ module alu_lane (
     wire        fits_half      = (operand_a[31:15] == 17'h00000) | (operand_a[31:15] == 17'h1FFFF);
     wire [31:0] saturated_half = fits_half ? operand_a : {{17{operand_a[31]}}, {15{~operand_a[31]}}};
 
+    // Two's complement negation inverts every bit above the lowest one.
+    // The OR of the bits below each position is a prefix tree, kept at
+    // its middle level like the carry trees.
+    (* keep *)
+    wire [31:0] lower_ones_partial = any_lower(operand_a);
+    wire [31:0] lower_ones         = any_upper(lower_ones_partial);
+
     wire        operand_a_minimum = operand_a == 32'h8000_0000;
-    wire [31:0] negated           = 32'd0 - operand_a;
+    wire [31:0] negated           = operand_a ^ {lower_ones[30:0], 1'b0};
     wire [31:0] saturated_negate  = operand_a_minimum ? 32'h7FFF_FFFF : negated;
     wire [31:0] absolute          = operand_a[31] ? saturated_negate : operand_a;
 
@@ -164,31 +290,33 @@ module alu_lane (
     // Result selection
     // ------------------------------------------------------------------
 
+    reg [31:0] lane_result;
+
     always @(*) begin
         case (operation)
-            OPERATION_MOV:   result = operand_a;
-            OPERATION_ADD:   result = sum[31:0];
-            OPERATION_SUB:   result = difference[31:0];
-            OPERATION_ADDS:  result = saturated_sum;
-            OPERATION_SUBS:  result = saturated_difference;
-            OPERATION_AND:   result = operand_a & operand_b;
-            OPERATION_OR:    result = operand_a | operand_b;
-            OPERATION_XOR:   result = operand_a ^ operand_b;
-            OPERATION_SHL:   result = shifted_left;
-            OPERATION_SHR:   result = shifted_right;
-            OPERATION_ASR:   result = shifted_right;
-            OPERATION_SHLS:  result = saturated_shift;
-            OPERATION_NORM:  result = normalize;
-            OPERATION_RND:   result = {{16{rounded[15]}}, rounded};
-            OPERATION_SAT16: result = saturated_half;
-            OPERATION_ABS:   result = absolute;
-            OPERATION_NEG:   result = saturated_negate;
-            OPERATION_EXTH:  result = {{16{operand_a[31]}}, operand_a[31:16]};
-            OPERATION_EXTL:  result = {{16{operand_a[15]}}, operand_a[15:0]};
-            OPERATION_PACK:  result = {operand_a[15:0], operand_b[15:0]};
-            OPERATION_MIN:   result = minimum;
-            OPERATION_MAX:   result = maximum;
-            default:         result = operand_a;
+            OPERATION_MOV:   lane_result = operand_a;
+            OPERATION_ADD:   lane_result = sum[31:0];
+            OPERATION_SUB:   lane_result = difference[31:0];
+            OPERATION_ADDS:  lane_result = saturated_sum;
+            OPERATION_SUBS:  lane_result = saturated_difference;
+            OPERATION_AND:   lane_result = operand_a & operand_b;
+            OPERATION_OR:    lane_result = operand_a | operand_b;
+            OPERATION_XOR:   lane_result = operand_a ^ operand_b;
+            OPERATION_SHL:   lane_result = shifted_left;
+            OPERATION_SHR:   lane_result = shifted_right;
+            OPERATION_ASR:   lane_result = shifted_right;
+            OPERATION_SHLS:  lane_result = saturated_shift;
+            OPERATION_NORM:  lane_result = normalize;
+            OPERATION_RND:   lane_result = {{16{rounded[15]}}, rounded};
+            OPERATION_SAT16: lane_result = saturated_half;
+            OPERATION_ABS:   lane_result = absolute;
+            OPERATION_NEG:   lane_result = saturated_negate;
+            OPERATION_EXTH:  lane_result = {{16{operand_a[31]}}, operand_a[31:16]};
+            OPERATION_EXTL:  lane_result = {{16{operand_a[15]}}, operand_a[15:0]};
+            OPERATION_PACK:  lane_result = {operand_a[15:0], operand_b[15:0]};
+            OPERATION_MIN:   lane_result = minimum;
+            OPERATION_MAX:   lane_result = maximum;
+            default:         lane_result = operand_a;
         endcase
     end
 
@@ -210,13 +338,51 @@ module alu_lane (
     wire writes_register = operation <= OPERATION_MAX;
     wire writes_flag     = is_compare & (operation[2:1] != 2'b11);
 
-    assign result_destination = destination;
-    assign result_valid       = valid & advance & writes_register;
+    // A special-register read writes its value in place of the result,
+    // and a special-register write leaves the register file alone.
+    wire        e2_write  = valid & ~special_write & (writes_register | special_read);
+    wire [31:0] e2_result = special_read ? special_data : lane_result;
 
     assign flag_index = destination[2:0];
     assign flag_valid = valid & advance & writes_flag;
 
     assign acs_input_data  = operand_a;
     assign acs_input_valid = valid & advance & (operation == OPERATION_ACSIN);
+
+    // ------------------------------------------------------------------
+    // E3: register write
+    // ------------------------------------------------------------------
+
+    // The result is registered before the register file, so the write-port
+    // multiplexer is not on the ALU path. The operands take it through
+    // their bypass while it waits here.
+    wire gated_clock;
+    reg  e3_valid;
+    reg  [3:0]  e3_destination;
+    reg  [31:0] e3_result;
+
+    clock_gate lane_clock_gate (
+        .clock       (clock),
+        .enable      (advance & (valid | e3_valid)),
+        .test_enable (scan_enable),
+        .gated_clock (gated_clock)
+    );
+
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e3_valid       <= 1'b0;
+            e3_destination <= 4'd0;
+            e3_result      <= 32'd0;
+        end else begin
+            e3_valid       <= e2_write;
+            e3_destination <= destination;
+            e3_result      <= e2_result;
+        end
+    end
+
+    assign result             = e3_result;
+    assign result_destination = e3_destination;
+    assign result_pending     = e3_valid;
+    assign result_valid       = e3_valid & advance;
 
 endmodule

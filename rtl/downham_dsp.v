@@ -143,6 +143,8 @@ module downham_dsp #(
     wire [1:0]  areg_kind;
     wire [2:0]  areg_index;
     wire [15:0] areg_value;
+    wire        areg_from_register;
+    wire [3:0]  areg_source;
     wire        special_valid;
     wire [1:0]  special_kind;
     wire [6:0]  special_index;
@@ -190,6 +192,7 @@ module downham_dsp #(
     wire [31:0] alu0_result;
     wire [3:0]  alu0_result_destination;
     wire        alu0_result_valid;
+    wire        alu0_result_pending;
     wire [2:0]  alu0_flag_index;
     wire        alu0_flag_value;
     wire        alu0_flag_valid;
@@ -198,6 +201,7 @@ module downham_dsp #(
     wire [31:0] alu1_result;
     wire [3:0]  alu1_result_destination;
     wire        alu1_result_valid;
+    wire        alu1_result_pending;
     wire [2:0]  alu1_flag_index;
     wire        alu1_flag_value;
     wire        alu1_flag_valid;
@@ -207,13 +211,19 @@ module downham_dsp #(
     wire [31:0] mac0_result;
     wire [3:0]  mac0_result_destination;
     wire        mac0_result_valid;
+    wire        mac0_result_pending;
+    wire        mac0_pending_valid;
+    wire [3:0]  mac0_pending_destination;
     wire [31:0] mac1_result;
+    wire [3:0]  mac1_result_destination;
+    wire        mac1_result_valid;
+    wire        mac1_result_pending;
+    wire        mac1_pending_valid;
+    wire [3:0]  mac1_pending_destination;
     wire [31:0] mac0_accumulator;
     wire [31:0] mac1_accumulator;
     wire [15:0] mac0_accumulator_select;
     wire [15:0] mac1_accumulator_select;
-    wire [3:0]  mac1_result_destination;
-    wire        mac1_result_valid;
 
     // The respin builds the sticky saturation flag from spares on these
     // nets, so they are kept although A0 reads neither.
@@ -567,6 +577,8 @@ module downham_dsp #(
         .areg_kind           (areg_kind),
         .areg_index          (areg_index),
         .areg_value          (areg_value),
+        .areg_from_register  (areg_from_register),
+        .areg_source         (areg_source),
         .special_valid       (special_valid),
         .special_kind        (special_kind),
         .special_index       (special_index),
@@ -611,9 +623,9 @@ module downham_dsp #(
         .load1_enable  (load1_valid & advance),
         .load1_address (load1_register),
         .load1_data    (load1_data),
-        .alu0_enable   (alu0_result_valid & ~special_write),
+        .alu0_enable   (alu0_result_valid),
         .alu0_address  (alu0_result_destination),
-        .alu0_data     (special_read ? core_read_data : alu0_result),
+        .alu0_data     (alu0_result),
         .alu1_enable   (alu1_result_valid),
         .alu1_address  (alu1_result_destination),
         .alu1_data     (alu1_result),
@@ -626,75 +638,94 @@ module downham_dsp #(
     );
 
     operand_stage operand_stage (
-        .clock               (core_clk),
-        .reset_n             (core_reset_n),
-        .scan_enable         (scan_en),
-        .advance             (advance),
-        .alu0_valid          (alu0_valid),
-        .alu0_function       (alu0_function),
-        .alu0_destination    (alu0_destination),
-        .alu0_source_a       (alu0_source_a),
-        .alu0_source_b       (alu0_source_b),
-        .alu0_immediate_a    (alu0_immediate_a),
-        .alu0_immediate_b    (alu0_immediate_b),
-        .alu0_immediate      (alu0_immediate),
-        .alu1_valid          (alu1_valid),
-        .alu1_function       (alu1_function),
-        .alu1_destination    (alu1_destination),
-        .alu1_source_a       (alu1_source_a),
-        .alu1_source_b       (alu1_source_b),
-        .mac0_valid          (mac0_valid),
-        .mac0_slot           (mac0_slot),
-        .mac1_valid          (mac1_valid),
-        .mac1_slot           (mac1_slot),
-        .special_valid       (special_valid),
-        .special_kind        (special_kind),
-        .special_index       (special_index),
-        .special_event       (special_event),
-        .read_address        (read_address[31:0]),
-        .read_data           (read_data[255:0]),
-        .load0_valid         (load0_valid),
-        .load0_register      (load0_register),
-        .load0_data          (load0_data),
-        .load1_valid         (load1_valid),
-        .load1_register      (load1_register),
-        .load1_data          (load1_data),
-        .e2_alu0_valid       (e2_alu0_valid),
-        .e2_alu0_function    (e2_alu0_function),
-        .e2_alu0_operand_a   (e2_alu0_operand_a),
-        .e2_alu0_operand_b   (e2_alu0_operand_b),
-        .e2_alu0_destination (e2_alu0_destination),
-        .e2_alu1_valid       (e2_alu1_valid),
-        .e2_alu1_function    (e2_alu1_function),
-        .e2_alu1_operand_a   (e2_alu1_operand_a),
-        .e2_alu1_operand_b   (e2_alu1_operand_b),
-        .e2_alu1_destination (e2_alu1_destination),
-        .e2_mac0_valid       (e2_mac0_valid),
-        .e2_mac0_operation   (e2_mac0_operation),
-        .e2_mac0_operand_a   (e2_mac0_operand_a),
-        .e2_mac0_operand_b   (e2_mac0_operand_b),
-        .e2_mac0_destination (e2_mac0_destination),
-        .e2_mac1_valid       (e2_mac1_valid),
-        .e2_mac1_operation   (e2_mac1_operation),
-        .e2_mac1_operand_a   (e2_mac1_operand_a),
-        .e2_mac1_operand_b   (e2_mac1_operand_b),
-        .e2_mac1_destination (e2_mac1_destination),
-        .e2_special_valid    (e2_special_valid),
-        .e2_special_kind     (e2_special_kind),
-        .e2_special_index    (e2_special_index),
-        .e2_special_event    (e2_special_event)
+        .clock                   (core_clk),
+        .reset_n                 (core_reset_n),
+        .scan_enable             (scan_en),
+        .advance                 (advance),
+        .alu0_valid              (alu0_valid),
+        .alu0_function           (alu0_function),
+        .alu0_destination        (alu0_destination),
+        .alu0_source_a           (alu0_source_a),
+        .alu0_source_b           (alu0_source_b),
+        .alu0_immediate_a        (alu0_immediate_a),
+        .alu0_immediate_b        (alu0_immediate_b),
+        .alu0_immediate          (alu0_immediate),
+        .alu1_valid              (alu1_valid),
+        .alu1_function           (alu1_function),
+        .alu1_destination        (alu1_destination),
+        .alu1_source_a           (alu1_source_a),
+        .alu1_source_b           (alu1_source_b),
+        .mac0_valid              (mac0_valid),
+        .mac0_slot               (mac0_slot),
+        .mac1_valid              (mac1_valid),
+        .mac1_slot               (mac1_slot),
+        .special_valid           (special_valid),
+        .special_kind            (special_kind),
+        .special_index           (special_index),
+        .special_event           (special_event),
+        .read_address            (read_address[31:0]),
+        .read_data               (read_data[255:0]),
+        .load0_valid             (load0_valid),
+        .load0_register          (load0_register),
+        .load0_data              (load0_data),
+        .load1_valid             (load1_valid),
+        .load1_register          (load1_register),
+        .load1_data              (load1_data),
+        .alu0_result_pending     (alu0_result_pending),
+        .alu0_result_destination (alu0_result_destination),
+        .alu0_result             (alu0_result),
+        .alu1_result_pending     (alu1_result_pending),
+        .alu1_result_destination (alu1_result_destination),
+        .alu1_result             (alu1_result),
+        .mac0_result_pending     (mac0_result_pending),
+        .mac0_result_destination (mac0_result_destination),
+        .mac0_result             (mac0_result),
+        .mac1_result_pending     (mac1_result_pending),
+        .mac1_result_destination (mac1_result_destination),
+        .mac1_result             (mac1_result),
+        .e2_alu0_valid           (e2_alu0_valid),
+        .e2_alu0_function        (e2_alu0_function),
+        .e2_alu0_operand_a       (e2_alu0_operand_a),
+        .e2_alu0_operand_b       (e2_alu0_operand_b),
+        .e2_alu0_destination     (e2_alu0_destination),
+        .e2_alu1_valid           (e2_alu1_valid),
+        .e2_alu1_function        (e2_alu1_function),
+        .e2_alu1_operand_a       (e2_alu1_operand_a),
+        .e2_alu1_operand_b       (e2_alu1_operand_b),
+        .e2_alu1_destination     (e2_alu1_destination),
+        .e2_mac0_valid           (e2_mac0_valid),
+        .e2_mac0_operation       (e2_mac0_operation),
+        .e2_mac0_operand_a       (e2_mac0_operand_a),
+        .e2_mac0_operand_b       (e2_mac0_operand_b),
+        .e2_mac0_destination     (e2_mac0_destination),
+        .e2_mac1_valid           (e2_mac1_valid),
+        .e2_mac1_operation       (e2_mac1_operation),
+        .e2_mac1_operand_a       (e2_mac1_operand_a),
+        .e2_mac1_operand_b       (e2_mac1_operand_b),
+        .e2_mac1_destination     (e2_mac1_destination),
+        .e2_special_valid        (e2_special_valid),
+        .e2_special_kind         (e2_special_kind),
+        .e2_special_index        (e2_special_index),
+        .e2_special_event        (e2_special_event)
     );
 
     alu_lane alu_lane_0 (
+        .clock              (core_clk),
+        .reset_n            (core_reset_n),
+        .scan_enable        (scan_en),
         .advance            (advance),
         .valid              (e2_alu0_valid),
         .operation          (e2_alu0_function),
         .operand_a          (e2_alu0_operand_a),
         .operand_b          (e2_alu0_operand_b),
         .destination        (e2_alu0_destination),
+        .special_read       (special_read),
+        .special_write      (special_write),
+        .special_data       (core_read_data),
         .result             (alu0_result),
         .result_destination (alu0_result_destination),
         .result_valid       (alu0_result_valid),
+        .result_pending     (alu0_result_pending),
         .flag_index         (alu0_flag_index),
         .flag_value         (alu0_flag_value),
         .flag_valid         (alu0_flag_valid),
@@ -703,15 +734,22 @@ module downham_dsp #(
     );
 
     alu_lane alu_lane_1 (
+        .clock              (core_clk),
+        .reset_n            (core_reset_n),
+        .scan_enable        (scan_en),
         .advance            (advance),
         .valid              (e2_alu1_valid),
         .operation          (e2_alu1_function),
         .operand_a          (e2_alu1_operand_a),
         .operand_b          (e2_alu1_operand_b),
         .destination        (e2_alu1_destination),
+        .special_read       (1'b0),
+        .special_write      (1'b0),
+        .special_data       (32'd0),
         .result             (alu1_result),
         .result_destination (alu1_result_destination),
         .result_valid       (alu1_result_valid),
+        .result_pending     (alu1_result_pending),
         .flag_index         (alu1_flag_index),
         .flag_value         (alu1_flag_value),
         .flag_valid         (alu1_flag_valid),
@@ -719,40 +757,56 @@ module downham_dsp #(
         .acs_input_valid    (alu1_acs_valid)
     );
 
-    mac_lane mac_lane_0 (
-        .clock              (core_clk),
-        .reset_n            (core_reset_n),
-        .scan_enable        (scan_en),
-        .advance            (advance),
-        .valid              (e2_mac0_valid),
-        .operation          (e2_mac0_operation),
-        .operand_a          (e2_mac0_operand_a),
-        .operand_b          (e2_mac0_operand_b),
-        .destination        (e2_mac0_destination),
-        .accumulator        (mac0_accumulator),
-        .accumulator_select (mac0_accumulator_select),
-        .result             (mac0_result),
-        .result_destination (mac0_result_destination),
-        .result_valid       (mac0_result_valid),
-        .saturated          (mac0_saturated)
+    mac_lane #(
+        .LANE (0)
+    ) mac_lane_0 (
+        .clock                        (core_clk),
+        .reset_n                      (core_reset_n),
+        .scan_enable                  (scan_en),
+        .advance                      (advance),
+        .valid                        (e2_mac0_valid),
+        .operation                    (e2_mac0_operation),
+        .operand_a                    (e2_mac0_operand_a),
+        .operand_b                    (e2_mac0_operand_b),
+        .destination                  (e2_mac0_destination),
+        .accumulator_select           (mac0_accumulator_select),
+        .accumulator                  (mac0_accumulator),
+        .pending_valid                (mac0_pending_valid),
+        .pending_destination          (mac0_pending_destination),
+        .neighbor_pending_valid       (mac1_pending_valid),
+        .neighbor_pending_destination (mac1_pending_destination),
+        .neighbor_result              (mac1_result),
+        .saturated                    (mac0_saturated),
+        .result                       (mac0_result),
+        .result_destination           (mac0_result_destination),
+        .result_valid                 (mac0_result_valid),
+        .result_pending               (mac0_result_pending)
     );
 
-    mac_lane mac_lane_1 (
-        .clock              (core_clk),
-        .reset_n            (core_reset_n),
-        .scan_enable        (scan_en),
-        .advance            (advance),
-        .valid              (e2_mac1_valid),
-        .operation          (e2_mac1_operation),
-        .operand_a          (e2_mac1_operand_a),
-        .operand_b          (e2_mac1_operand_b),
-        .destination        (e2_mac1_destination),
-        .accumulator        (mac1_accumulator),
-        .accumulator_select (mac1_accumulator_select),
-        .result             (mac1_result),
-        .result_destination (mac1_result_destination),
-        .result_valid       (mac1_result_valid),
-        .saturated          (mac1_saturated)
+    mac_lane #(
+        .LANE (1)
+    ) mac_lane_1 (
+        .clock                        (core_clk),
+        .reset_n                      (core_reset_n),
+        .scan_enable                  (scan_en),
+        .advance                      (advance),
+        .valid                        (e2_mac1_valid),
+        .operation                    (e2_mac1_operation),
+        .operand_a                    (e2_mac1_operand_a),
+        .operand_b                    (e2_mac1_operand_b),
+        .destination                  (e2_mac1_destination),
+        .accumulator_select           (mac1_accumulator_select),
+        .accumulator                  (mac1_accumulator),
+        .pending_valid                (mac1_pending_valid),
+        .pending_destination          (mac1_pending_destination),
+        .neighbor_pending_valid       (mac0_pending_valid),
+        .neighbor_pending_destination (mac0_pending_destination),
+        .neighbor_result              (mac0_result),
+        .saturated                    (mac1_saturated),
+        .result                       (mac1_result),
+        .result_destination           (mac1_result_destination),
+        .result_valid                 (mac1_result_valid),
+        .result_pending               (mac1_result_pending)
     );
 
     // ==================================================================
@@ -760,55 +814,83 @@ module downham_dsp #(
     // ==================================================================
 
     address_unit address_unit_0 (
-        .clock             (core_clk),
-        .reset_n           (core_reset_n),
-        .hold              (bank_stall),
-        .issue_valid       (unit0_valid),
-        .issue_op          (unit0_slot[13:12]),
-        .issue_memory      (unit0_slot[11]),
-        .issue_pointer     (unit0_slot[10:8]),
-        .issue_modify      (unit0_slot[7:6]),
-        .issue_register    (unit0_slot[5:2]),
-        .issue_half        (unit0_slot[1]),
-        .issue_store_data  (unit0_store_data),
-        .areg_valid        (areg_unit0),
-        .areg_kind         (areg_kind),
-        .areg_index        (areg_index),
-        .areg_value        (areg_value),
-        .access_valid      (unit0_access_valid),
-        .access_memory     (unit0_access_memory),
-        .access_address    (unit0_access_address),
-        .access_write      (unit0_access_write),
-        .access_write_low  (unit0_access_write_low),
-        .access_write_high (unit0_access_write_high),
-        .access_write_data (unit0_access_write_data),
-        .access_register   (unit0_access_register)
+        .clock                   (core_clk),
+        .reset_n                 (core_reset_n),
+        .hold                    (bank_stall),
+        .issue_valid             (unit0_valid),
+        .issue_op                (unit0_slot[13:12]),
+        .issue_memory            (unit0_slot[11]),
+        .issue_pointer           (unit0_slot[10:8]),
+        .issue_modify            (unit0_slot[7:6]),
+        .issue_register          (unit0_slot[5:2]),
+        .issue_half              (unit0_slot[1]),
+        .issue_store_data        (unit0_store_data),
+        .alu0_result_pending     (alu0_result_pending),
+        .alu0_result_destination (alu0_result_destination),
+        .alu0_result             (alu0_result),
+        .alu1_result_pending     (alu1_result_pending),
+        .alu1_result_destination (alu1_result_destination),
+        .alu1_result             (alu1_result),
+        .mac0_result_pending     (mac0_result_pending),
+        .mac0_result_destination (mac0_result_destination),
+        .mac0_result             (mac0_result),
+        .mac1_result_pending     (mac1_result_pending),
+        .mac1_result_destination (mac1_result_destination),
+        .mac1_result             (mac1_result),
+        .areg_valid              (areg_unit0),
+        .areg_kind               (areg_kind),
+        .areg_index              (areg_index),
+        .areg_value              (areg_value),
+        .areg_from_register      (areg_from_register),
+        .areg_source             (areg_source),
+        .access_valid            (unit0_access_valid),
+        .access_memory           (unit0_access_memory),
+        .access_address          (unit0_access_address),
+        .access_write            (unit0_access_write),
+        .access_write_low        (unit0_access_write_low),
+        .access_write_high       (unit0_access_write_high),
+        .access_write_data       (unit0_access_write_data),
+        .access_register         (unit0_access_register)
     );
 
     address_unit address_unit_1 (
-        .clock             (core_clk),
-        .reset_n           (core_reset_n),
-        .hold              (bank_stall),
-        .issue_valid       (unit1_valid),
-        .issue_op          (unit1_slot[13:12]),
-        .issue_memory      (unit1_slot[11]),
-        .issue_pointer     (unit1_slot[10:8]),
-        .issue_modify      (unit1_slot[7:6]),
-        .issue_register    (unit1_slot[5:2]),
-        .issue_half        (unit1_slot[1]),
-        .issue_store_data  (unit1_store_data),
-        .areg_valid        (areg_unit1),
-        .areg_kind         (areg_kind),
-        .areg_index        (areg_index),
-        .areg_value        (areg_value),
-        .access_valid      (unit1_access_valid),
-        .access_memory     (unit1_access_memory),
-        .access_address    (unit1_access_address),
-        .access_write      (unit1_access_write),
-        .access_write_low  (unit1_access_write_low),
-        .access_write_high (unit1_access_write_high),
-        .access_write_data (unit1_access_write_data),
-        .access_register   (unit1_access_register)
+        .clock                   (core_clk),
+        .reset_n                 (core_reset_n),
+        .hold                    (bank_stall),
+        .issue_valid             (unit1_valid),
+        .issue_op                (unit1_slot[13:12]),
+        .issue_memory            (unit1_slot[11]),
+        .issue_pointer           (unit1_slot[10:8]),
+        .issue_modify            (unit1_slot[7:6]),
+        .issue_register          (unit1_slot[5:2]),
+        .issue_half              (unit1_slot[1]),
+        .issue_store_data        (unit1_store_data),
+        .alu0_result_pending     (alu0_result_pending),
+        .alu0_result_destination (alu0_result_destination),
+        .alu0_result             (alu0_result),
+        .alu1_result_pending     (alu1_result_pending),
+        .alu1_result_destination (alu1_result_destination),
+        .alu1_result             (alu1_result),
+        .mac0_result_pending     (mac0_result_pending),
+        .mac0_result_destination (mac0_result_destination),
+        .mac0_result             (mac0_result),
+        .mac1_result_pending     (mac1_result_pending),
+        .mac1_result_destination (mac1_result_destination),
+        .mac1_result             (mac1_result),
+        .areg_valid              (areg_unit1),
+        .areg_kind               (areg_kind),
+        .areg_index              (areg_index),
+        .areg_value              (areg_value),
+        .areg_from_register      (areg_from_register),
+        .areg_source             (areg_source),
+        .access_valid            (unit1_access_valid),
+        .access_memory           (unit1_access_memory),
+        .access_address          (unit1_access_address),
+        .access_write            (unit1_access_write),
+        .access_write_low        (unit1_access_write_low),
+        .access_write_high       (unit1_access_write_high),
+        .access_write_data       (unit1_access_write_data),
+        .access_register         (unit1_access_register)
     );
 
     data_memory data_memory (

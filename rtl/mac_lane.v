@@ -2,7 +2,9 @@
 // mac_lane.v     fractional multiply-accumulate lane
 // ------------------------------------------------------------------
 
-module mac_lane (
+module mac_lane #(
+    parameter LANE = 0
+) (
     input  wire        clock,
     input  wire        reset_n,
     input  wire        scan_enable,
@@ -15,13 +17,21 @@ module mac_lane (
     input  wire [15:0] operand_b,
     input  wire [3:0]  destination,
 
-    // E4 accumulate and write
+    // E4 accumulate
     output wire [15:0] accumulator_select,
     input  wire [31:0] accumulator,
+    output wire        pending_valid,
+    output wire [3:0]  pending_destination,
+    input  wire        neighbor_pending_valid,
+    input  wire [3:0]  neighbor_pending_destination,
+    input  wire [31:0] neighbor_result,
+    output wire        saturated,
+
+    // E5 register write and operand bypass
     output wire [31:0] result,
     output wire [3:0]  result_destination,
     output wire        result_valid,
-    output wire        saturated
+    output wire        result_pending
 );
 
     localparam OPERATION_MPY  = 3'd1;
@@ -39,13 +49,18 @@ module mac_lane (
     reg        e3_product_overflow;
 
     reg        e4_valid;
-    reg        e4_accumulate;
     reg        e4_subtract;
     reg        e4_round;
     reg [3:0]  e4_destination;
     reg [15:0] e4_accumulator_select;
+    reg        e4_take_own;
+    reg        e4_take_neighbor;
     reg [31:0] e4_addend;
     reg        e4_product_overflow;
+
+    reg        e5_valid;
+    reg [3:0]  e5_destination;
+    reg [31:0] e5_result;
 
     // ------------------------------------------------------------------
     // Lane clock gate
@@ -54,7 +69,7 @@ module mac_lane (
     // The gate also carries the execute hold, so every lane register keeps
     // its value while advance is low.
     wire gated_clock;
-    wire stage_enable = advance & (valid | e3_valid | e4_valid);
+    wire stage_enable = advance & (valid | e3_valid | e4_valid | e5_valid);
 
     clock_gate lane_clock_gate (
         .clock       (clock),
@@ -62,6 +77,68 @@ module mac_lane (
         .test_enable (scan_enable),
         .gated_clock (gated_clock)
     );
+
+    // ------------------------------------------------------------------
+    // Carry tree
+    // ------------------------------------------------------------------
+
+    // Kogge-Stone carries of a 33-bit sum, as {generate, propagate} after
+    // levels 1 to 3 and then the carries after levels 4 to 6. The word
+    // between the two halves is kept, because synthesis otherwise folds
+    // the tree into a ripple chain wherever the path looks shorter than
+    // the clock period.
+    function [65:0] prefix_lower;
+        input [32:0] a;
+        input [32:0] b;
+        input        carry_in;
+        reg   [32:0] group_generate;
+        reg   [32:0] group_propagate;
+        reg   [32:0] next_generate;
+        reg   [32:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate    = a & b;
+            group_propagate   = a ^ b;
+            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
+            for (level = 0; level < 3; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 33; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_lower = {group_generate, group_propagate};
+        end
+    endfunction
+
+    function [32:0] prefix_upper;
+        input [65:0] groups;
+        reg   [32:0] group_generate;
+        reg   [32:0] group_propagate;
+        reg   [32:0] next_generate;
+        reg   [32:0] next_propagate;
+        integer      level;
+        integer      position;
+        begin
+            group_generate  = groups[65:33];
+            group_propagate = groups[32:0];
+            for (level = 3; level < 6; level = level + 1) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (position = 1 << level; position < 33; position = position + 1) begin
+                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
+                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_upper = group_generate;
+        end
+    endfunction
 
     // ------------------------------------------------------------------
     // E2: operation decode and Booth partial products
@@ -155,35 +232,54 @@ module mac_lane (
     // E3: final add and fractional saturation (L_mult)
     // ------------------------------------------------------------------
 
-    wire [30:0] product_sum        = e3_partial_sum + e3_partial_carry;
+    // Bits 32 and 31 only extend the operands, since the product keeps 31 bits
+    wire [32:0] product_a = {{2{e3_partial_sum[30]}}, e3_partial_sum};
+    wire [32:0] product_b = {{2{e3_partial_carry[30]}}, e3_partial_carry};
+
+    (* keep *)
+    wire [65:0] product_groups = prefix_lower(product_a, product_b, 1'b0);
+    wire [32:0] product_carry  = prefix_upper(product_groups);
+    wire [30:0] product_sum    = e3_partial_sum ^ e3_partial_carry ^ {product_carry[29:0], 1'b0};
     wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_sum[30:0], 1'b0};
 
     // MSU adds the one's complement here and the carry in E4. The product
     // never equals 0x80000000, so its negation cannot overflow.
     wire [31:0] addend = fractional_product ^ {32{e3_subtract}};
 
-    // One-hot accumulator read select for E4, so the read multiplexer in
-    // the register file is not driven from a 4-bit address of high fanout.
+    // The accumulator comes from the register file unless the MAC just
+    // ahead, in either lane, writes it. That result is still in its E5
+    // register, so it is taken from there, and lane 1 wins as it does in
+    // the register file. The register read select is one-hot, so the read
+    // multiplexer is not driven from a 4-bit address of high fanout.
+    wire read_enable   = e3_valid & e3_accumulate;
+    wire own_hit       = e4_valid & (e4_destination == e3_destination);
+    wire neighbor_hit  = neighbor_pending_valid & (neighbor_pending_destination == e3_destination);
+    wire take_own      = read_enable & own_hit & ((LANE == 1) | ~neighbor_hit);
+    wire take_neighbor = read_enable & neighbor_hit & ((LANE == 0) | ~own_hit);
+    wire take_register = read_enable & ~own_hit & ~neighbor_hit;
+
     wire [15:0] destination_decode = 16'd1 << e3_destination;
-    wire [15:0] select_decode      = destination_decode & {16{e3_valid & e3_accumulate}};
+    wire [15:0] select_decode      = destination_decode & {16{take_register}};
 
     always @(posedge gated_clock or negedge reset_n) begin
         if (!reset_n) begin
             e4_valid              <= 1'b0;
-            e4_accumulate         <= 1'b0;
             e4_subtract           <= 1'b0;
             e4_round              <= 1'b0;
             e4_destination        <= 4'd0;
             e4_accumulator_select <= 16'd0;
+            e4_take_own           <= 1'b0;
+            e4_take_neighbor      <= 1'b0;
             e4_addend             <= 32'd0;
             e4_product_overflow   <= 1'b0;
         end else begin
             e4_valid              <= e3_valid;
-            e4_accumulate         <= e3_accumulate;
             e4_subtract           <= e3_subtract;
             e4_round              <= e3_round;
             e4_destination        <= e3_destination;
             e4_accumulator_select <= select_decode;
+            e4_take_own           <= take_own;
+            e4_take_neighbor      <= take_neighbor;
             e4_addend             <= addend;
             e4_product_overflow   <= e3_product_overflow;
         end
@@ -193,14 +289,19 @@ module mac_lane (
     // E4: accumulate with 32-bit saturation, round
     // ------------------------------------------------------------------
 
-    // Single-cycle loop from the register file through this adder and back
-    // into the register file. Never add a register on it.
-    wire [31:0] accumulator_operand = accumulator & {32{e4_accumulate}};
+    // Single-cycle loop from the E5 register of either lane through this
+    // adder and back into the E5 register. Never add a register on it.
+    wire [31:0] accumulator_operand = accumulator
+                                    | ({32{e4_take_own}} & e5_result)
+                                    | ({32{e4_take_neighbor}} & neighbor_result);
 
     wire [32:0] accumulator_extended = {accumulator_operand[31], accumulator_operand};
     wire [32:0] addend_extended      = {e4_addend[31], e4_addend};
 
-    wire [32:0] sum = accumulator_extended + addend_extended + {32'd0, e4_subtract};
+    (* keep *)
+    wire [65:0] sum_groups = prefix_lower(accumulator_extended, addend_extended, e4_subtract);
+    wire [32:0] sum_carry  = prefix_upper(sum_groups);
+    wire [32:0] sum        = accumulator_extended ^ addend_extended ^ {sum_carry[31:0], e4_subtract};
 
     wire        sum_overflow  = sum[32] ^ sum[31];
     wire [31:0] saturated_sum = sum_overflow ? {sum[32], {31{~sum[32]}}} : sum[31:0];
@@ -211,7 +312,11 @@ module mac_lane (
     wire [32:0] round_constant = 33'h0_0000_8000;
     wire [32:0] round_row      = accumulator_extended ^ addend_extended ^ round_constant;
     wire [32:0] round_carry    = ((accumulator_extended & addend_extended) | ((accumulator_extended | addend_extended) & round_constant)) << 1;
-    wire [32:0] round_total    = round_row + round_carry + {32'd0, e4_subtract};
+
+    (* keep *)
+    wire [65:0] round_groups = prefix_lower(round_row, round_carry, e4_subtract);
+    wire [32:0] round_chain  = prefix_upper(round_groups);
+    wire [32:0] round_total  = round_row ^ round_carry ^ {round_chain[31:0], e4_subtract};
 
     wire        round_overflow = round_total[32:31] == 2'b01;
     wire [15:0] overflow_round = sum[32] ? 16'h8000 : 16'h7FFF;
@@ -220,16 +325,40 @@ module mac_lane (
                         : round_overflow ? 16'h7FFF
                         : round_total[31:16];
 
-    assign accumulator_select = e4_accumulator_select;
-    assign result             = e4_round ? {{16{rounded[15]}}, rounded} : saturated_sum;
-    assign result_destination = e4_destination;
-    assign result_valid       = e4_valid & advance;
+    wire [31:0] lane_result = e4_round ? {{16{rounded[15]}}, rounded} : saturated_sum;
+
+    assign accumulator_select  = e4_accumulator_select;
+    assign pending_valid       = e4_valid;
+    assign pending_destination = e4_destination;
 
     // Kept although the base revision leaves it unconnected, because the
     // metal-only respin taps it for the sticky saturation flag.
     (* keep *)
-    wire saturation_event = result_valid & (e4_product_overflow | sum_overflow | (e4_round & round_overflow));
+    wire saturation_event = e4_valid & advance & (e4_product_overflow | sum_overflow | (e4_round & round_overflow));
 
     assign saturated = saturation_event;
+
+    // ------------------------------------------------------------------
+    // E5: register write
+    // ------------------------------------------------------------------
+
+    // The write to the register file takes a cycle of its own, so the
+    // write-port multiplexer stays out of the accumulate loop.
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e5_valid       <= 1'b0;
+            e5_destination <= 4'd0;
+            e5_result      <= 32'd0;
+        end else begin
+            e5_valid       <= e4_valid;
+            e5_destination <= e4_destination;
+            e5_result      <= lane_result;
+        end
+    end
+
+    assign result             = e5_result;
+    assign result_destination = e5_destination;
+    assign result_pending     = e5_valid;
+    assign result_valid       = e5_valid & advance;
 
 endmodule

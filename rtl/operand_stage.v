@@ -50,6 +50,20 @@ module operand_stage (
     input  wire [3:0]   load1_register,
     input  wire [31:0]  load1_data,
 
+    // ALU results in E3 and MAC results in E5, written at the end of B
+    input  wire         alu0_result_pending,
+    input  wire [3:0]   alu0_result_destination,
+    input  wire [31:0]  alu0_result,
+    input  wire         alu1_result_pending,
+    input  wire [3:0]   alu1_result_destination,
+    input  wire [31:0]  alu1_result,
+    input  wire         mac0_result_pending,
+    input  wire [3:0]   mac0_result_destination,
+    input  wire [31:0]  mac0_result,
+    input  wire         mac1_result_pending,
+    input  wire [3:0]   mac1_result_destination,
+    input  wire [31:0]  mac1_result,
+
     // ALU lane operands in E2
     output reg          e2_alu0_valid,
     output reg  [5:0]   e2_alu0_function,
@@ -251,25 +265,30 @@ module operand_stage (
     end
 
     // ------------------------------------------------------------------
-    // B: register read and load bypass
+    // B: register read and bypass
     // ------------------------------------------------------------------
 
-    // Loads of the same instruction land at the end of B, so the operands
-    // take them from the load buses. Unit 1 wins when both load one register.
+    // Results that are written at the end of B are taken from their
+    // registers: the loads of this instruction, the ALU results of the
+    // instruction two ahead and the MAC results of the instruction four
+    // ahead. The youngest write wins, and lane or unit 1 wins within one
+    // instruction. The load buses arrive last, so they are selected last.
     function [31:0] bypass;
         input [3:0]  index;
         input [31:0] register_value;
-        input        first_valid;
-        input [3:0]  first_register;
-        input [31:0] first_data;
-        input        second_valid;
-        input [3:0]  second_register;
-        input [31:0] second_data;
         begin
-            if (second_valid & (second_register == index))
-                bypass = second_data;
-            else if (first_valid & (first_register == index))
-                bypass = first_data;
+            if (load1_valid & (load1_register == index))
+                bypass = load1_data;
+            else if (load0_valid & (load0_register == index))
+                bypass = load0_data;
+            else if (alu1_result_pending & (alu1_result_destination == index))
+                bypass = alu1_result;
+            else if (alu0_result_pending & (alu0_result_destination == index))
+                bypass = alu0_result;
+            else if (mac1_result_pending & (mac1_result_destination == index))
+                bypass = mac1_result;
+            else if (mac0_result_pending & (mac0_result_destination == index))
+                bypass = mac0_result;
             else
                 bypass = register_value;
         end
@@ -278,30 +297,14 @@ module operand_stage (
     assign read_address = {b_mac1[4:1], b_mac1[9:6], b_mac0[4:1], b_mac0[9:6],
                            b_alu1[3:0], b_alu1[7:4], b_alu0[3:0], b_alu0[7:4]};
 
-    wire [31:0] alu0_a = bypass(b_alu0[7:4], read_data[31:0],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] alu0_b = bypass(b_alu0[3:0], read_data[63:32],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] alu1_a = bypass(b_alu1[7:4], read_data[95:64],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] alu1_b = bypass(b_alu1[3:0], read_data[127:96],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] mac0_a = bypass(b_mac0[9:6], read_data[159:128],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] mac0_b = bypass(b_mac0[4:1], read_data[191:160],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] mac1_a = bypass(b_mac1[9:6], read_data[223:192],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
-    wire [31:0] mac1_b = bypass(b_mac1[4:1], read_data[255:224],
-                                load0_valid, load0_register, load0_data,
-                                load1_valid, load1_register, load1_data);
+    wire [31:0] alu0_a = bypass(b_alu0[7:4], read_data[31:0]);
+    wire [31:0] alu0_b = bypass(b_alu0[3:0], read_data[63:32]);
+    wire [31:0] alu1_a = bypass(b_alu1[7:4], read_data[95:64]);
+    wire [31:0] alu1_b = bypass(b_alu1[3:0], read_data[127:96]);
+    wire [31:0] mac0_a = bypass(b_mac0[9:6], read_data[159:128]);
+    wire [31:0] mac0_b = bypass(b_mac0[4:1], read_data[191:160]);
+    wire [31:0] mac1_a = bypass(b_mac1[9:6], read_data[223:192]);
+    wire [31:0] mac1_b = bypass(b_mac1[4:1], read_data[255:224]);
 
     // ------------------------------------------------------------------
     // E2 operand registers

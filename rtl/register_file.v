@@ -26,7 +26,7 @@ module register_file #(
     input  wire [3:0]                         load1_address,
     input  wire [31:0]                        load1_data,
 
-    // ALU writes, end of E2
+    // ALU writes, end of E3
     input  wire                               alu0_enable,
     input  wire [3:0]                         alu0_address,
     input  wire [31:0]                        alu0_data,
@@ -34,7 +34,7 @@ module register_file #(
     input  wire [3:0]                         alu1_address,
     input  wire [31:0]                        alu1_data,
 
-    // MAC writes, end of E4
+    // MAC writes, end of E5
     input  wire                               mac0_enable,
     input  wire [3:0]                         mac0_address,
     input  wire [31:0]                        mac0_data,
@@ -49,10 +49,11 @@ module register_file #(
     // Registers and write selection
     // ------------------------------------------------------------------
 
-    // Two writes to one register in one cycle are either slots of one kind
-    // in one instruction, where lane 1 wins, or belong to different
-    // instructions, which the scoreboard never lets happen. The younger
-    // stage is given priority all the same (load, then ALU, then MAC).
+    // Writes of different instructions can land on one register in one
+    // cycle (a load two instructions behind an ALU op, or four behind a
+    // MAC), and the younger one must stay, so a load wins over an ALU
+    // result and an ALU result over a MAC result. Within one instruction
+    // lane or unit 1 wins.
     genvar index;
     generate
         for (index = 0; index < 16; index = index + 1) begin : entry

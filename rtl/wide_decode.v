@@ -89,6 +89,8 @@ module wide_decode (
     output wire [1:0]  areg_kind,
     output wire [2:0]  areg_index,
     output wire [15:0] areg_value,
+    output wire        areg_from_register,
+    output wire [3:0]  areg_source,
 
     // special register access and events, carried to E2
     output wire        special_valid,
@@ -550,7 +552,7 @@ module wide_decode (
 
     function wide_hazard;
         input [127:30] word;
-        input [15:0]   any;
+        input [15:0]   store;
         input [15:0]   b;
         input [15:0]   alu;
         reg            alu0_used;
@@ -562,8 +564,8 @@ module wide_decode (
             alu1_used = word[75:58] != 18'd0;
             mac0_used = mac_operation(word[127:125]);
             mac1_used = mac_operation(word[110:108]);
-            wide_hazard = (word[57] & any[word[49:46]])
-                        | (word[43] & any[word[35:32]])
+            wide_hazard = (word[57] & store[word[49:46]])
+                        | (word[43] & store[word[35:32]])
                         | (alu0_used & b[word[83:80]])
                         | (alu0_used & uses_second(word[93:88]) & b[word[79:76]])
                         | (alu1_used & b[word[65:62]])
@@ -606,21 +608,25 @@ module wide_decode (
     // Scoreboard
     // ------------------------------------------------------------------
 
-    // One set of pending writes for each stage from A to E4. A load writes
-    // at the end of B, an ALU result at the end of E2, a flag one cycle
-    // later and a MAC result at the end of E4. Reads see the register flops, so an older
-    // write is ready for a read in stage r once it lands before stage r.
-    // The last stage of each kind lives only in the unions below.
+    // One set of pending writes for each stage from A to E5. A load writes
+    // at the end of B, an ALU result and a flag at the end of E3 and a MAC
+    // result at the end of E5. Reads see the register flops, so an older
+    // write is ready for a read once it has landed. Store data and the B
+    // operands also take ALU results in E3 and MAC results in E5 from their
+    // registers, so for them those stages are not pending. The last stage
+    // of each kind lives only in the unions below.
     reg [15:0] load_a;
     reg [15:0] load_m;
     reg [15:0] alu_a;
     reg [15:0] alu_m;
     reg [15:0] alu_b;
+    reg [15:0] alu_e2;
     reg [15:0] mac_a;
     reg [15:0] mac_m;
     reg [15:0] mac_b;
     reg [15:0] mac_e2;
     reg [15:0] mac_e3;
+    reg [15:0] mac_e4;
     reg [7:0]  flag_a;
     reg [7:0]  flag_m;
     reg [7:0]  flag_b;
@@ -630,18 +636,21 @@ module wide_decode (
     // built from the next state of the stage sets, so each check is one
     // lookup and the hold is one AND-OR tree.
     reg [15:0] busy_any;
+    reg [15:0] busy_store;
     reg [15:0] busy_b;
     reg [15:0] busy_alu;
     reg [7:0]  busy_flag;
 
     // The wide-form check runs on the captured word and on the skid copy
     // side by side, so the skid select comes after the lookups.
-    wire hazard_wide = wide_skid_valid ? wide_hazard(wide_skid, busy_any, busy_b, busy_alu)
-                                       : wide_hazard({wide_word_high, wide_word_low[63:30]}, busy_any, busy_b, busy_alu);
+    wire hazard_wide = wide_skid_valid ? wide_hazard(wide_skid, busy_store, busy_b, busy_alu)
+                                       : wide_hazard({wide_word_high, wide_word_low[63:30]}, busy_store, busy_b, busy_alu);
 
     // scalar forms, whose enables are low for a wide instruction
-    wire hazard_scalar = (d3_source_used & busy_any[d3_read_index])
-                       | (d3_unit_store & busy_any[d3_read_index])
+    // An AREG source is forwarded like store data, JR and LOOPR sources are not
+    wire hazard_scalar = (d3_source_used & ~is_areg & busy_any[d3_read_index])
+                       | (d3_source_used & is_areg & busy_store[d3_read_index])
+                       | (d3_unit_store & busy_store[d3_read_index])
                        | (d3_reads_a & busy_b[d3_scalar_source_a])
                        | (d3_reads_b & busy_b[d3_scalar_source_b])
                        | (d3_mac_active & busy_b[d3_instruction[9:6]])
@@ -668,45 +677,53 @@ module wide_decode (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            load_a    <= 16'd0;
-            load_m    <= 16'd0;
-            alu_a     <= 16'd0;
-            alu_m     <= 16'd0;
-            alu_b     <= 16'd0;
-            mac_a     <= 16'd0;
-            mac_m     <= 16'd0;
-            mac_b     <= 16'd0;
-            mac_e2    <= 16'd0;
-            mac_e3    <= 16'd0;
-            flag_a    <= 8'd0;
-            flag_m    <= 8'd0;
-            flag_b    <= 8'd0;
-            flag_e2   <= 8'd0;
-            busy_any  <= 16'd0;
-            busy_b    <= 16'd0;
-            busy_alu  <= 16'd0;
-            busy_flag <= 8'd0;
+            load_a     <= 16'd0;
+            load_m     <= 16'd0;
+            alu_a      <= 16'd0;
+            alu_m      <= 16'd0;
+            alu_b      <= 16'd0;
+            alu_e2     <= 16'd0;
+            mac_a      <= 16'd0;
+            mac_m      <= 16'd0;
+            mac_b      <= 16'd0;
+            mac_e2     <= 16'd0;
+            mac_e3     <= 16'd0;
+            mac_e4     <= 16'd0;
+            flag_a     <= 8'd0;
+            flag_m     <= 8'd0;
+            flag_b     <= 8'd0;
+            flag_e2    <= 8'd0;
+            busy_any   <= 16'd0;
+            busy_store <= 16'd0;
+            busy_b     <= 16'd0;
+            busy_alu   <= 16'd0;
+            busy_flag  <= 8'd0;
         end else if (~bank_stall) begin
-            load_a    <= new_load;
-            load_m    <= load_a;
-            alu_a     <= new_alu;
-            alu_m     <= alu_a;
-            alu_b     <= alu_m;
-            mac_a     <= new_mac;
-            mac_m     <= mac_a;
-            mac_b     <= mac_m;
-            mac_e2    <= mac_b;
-            mac_e3    <= mac_e2;
-            flag_a    <= new_flag;
-            flag_m    <= flag_a;
-            flag_b    <= flag_m;
-            flag_e2   <= flag_b;
-            busy_any  <= new_load | new_alu | new_mac
-                       | load_a | load_m | alu_a | alu_m | alu_b
-                       | mac_a | mac_m | mac_b | mac_e2 | mac_e3;
-            busy_b    <= new_alu | new_mac | mac_a | mac_m;
-            busy_alu  <= new_mac | mac_a;
-            busy_flag <= new_flag | flag_a | flag_m | flag_b | flag_e2;
+            load_a     <= new_load;
+            load_m     <= load_a;
+            alu_a      <= new_alu;
+            alu_m      <= alu_a;
+            alu_b      <= alu_m;
+            alu_e2     <= alu_b;
+            mac_a      <= new_mac;
+            mac_m      <= mac_a;
+            mac_b      <= mac_m;
+            mac_e2     <= mac_b;
+            mac_e3     <= mac_e2;
+            mac_e4     <= mac_e3;
+            flag_a     <= new_flag;
+            flag_m     <= flag_a;
+            flag_b     <= flag_m;
+            flag_e2    <= flag_b;
+            busy_any   <= new_load | new_alu | new_mac
+                        | load_a | load_m | alu_a | alu_m | alu_b | alu_e2
+                        | mac_a | mac_m | mac_b | mac_e2 | mac_e3 | mac_e4;
+            busy_store <= new_load | new_alu | new_mac
+                        | load_a | load_m | alu_a | alu_m | alu_b
+                        | mac_a | mac_m | mac_b | mac_e2 | mac_e3;
+            busy_b     <= new_alu | new_mac | mac_a | mac_m;
+            busy_alu   <= new_mac | mac_a;
+            busy_flag  <= new_flag | flag_a | flag_m | flag_b | flag_e2;
         end
     end
 
@@ -746,6 +763,9 @@ module wide_decode (
     assign areg_kind  = d3_instruction[22:21];
     assign areg_index = d3_instruction[20:18];
     assign areg_value = d3_instruction[17] ? read_data_0[15:0] : d3_instruction[15:0];
+
+    assign areg_from_register = d3_instruction[17];
+    assign areg_source        = d3_instruction[3:0];
 
     assign special_valid = execute & (is_movs | is_event);
     assign special_kind  = is_event ? SPECIAL_EVENT : (is_movs_write ? SPECIAL_WRITE : SPECIAL_READ);
