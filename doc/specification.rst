@@ -96,9 +96,14 @@ E4     Accumulate with 32-bit saturation
 
 A load reaches the accumulator in six cycles (A, M, B, E2, E3, E4). The
 accumulate loop in E4 and the ACS recursion are single-cycle and are never
-split. Loads write at B, ALU results at E2 and MAC results at E4. The
-scoreboard in D3 holds an instruction while a register or flag that it uses
-has an older write pending that the bypass cannot supply. The hold stops only
+split. Loads write the register file at B. ALU results are registered at the
+end of E2 and MAC results at the end of E4, reach younger instructions from
+those registers through bypasses at B, and are written to the register file
+one cycle later. Each MAC lane takes its own or the other lane's previous
+result straight from these registers, so the accumulate loop holds no
+register-file write multiplexer. The scoreboard in D3 holds an instruction
+while a register or flag that it uses has an older write pending that the
+bypass cannot supply. The hold stops only
 F1 to D3, and the back end drains, so no stall signal crosses the die. A MAC
 reads the value that its own instruction loads, through the bypass at B.
 
