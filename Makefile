@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------
+# Makefile     build targets of downham_dsp
+# ------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+BUILD_DIR     ?= build/flow
+NUM_CORES     ?= 8
+OPENROAD      ?= openroad
+YOSYS         ?= yosys
+SIGNOFF       ?= signoff
+RTL_FILES     ?= $(sort $(wildcard rtl/*.v))
+
+SHELL          = /bin/bash
+.SHELLFLAGS    = -o pipefail -c
+
+DESIGN_CONFIG  = flow/config.mk
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+WORK_HOME      = $(abspath $(BUILD_DIR))/orfs
+SYNTH_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/downham_dsp/base
+SYNTH_ODB      = $(SYNTH_RESULTS)/1_synth.odb
+SYNTH_NETLIST  = $(SYNTH_RESULTS)/1_2_yosys.v
+SIGNOFF_CONFIG = signoff/downham_dsp.toml
+
+include $(DESIGN_CONFIG)
+
+export FLOW_HOME PLATFORM_DIR BUILD_DIR NUM_CORES SYNTH_ODB SYNTH_NETLIST PROJECT_DIR
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) WORK_HOME=$(WORK_HOME) \
+       NUM_CORES=$(NUM_CORES) RTL_FILES="$(abspath $(RTL_FILES))"
+
+STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
+        $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-bad macro-paths layout-image clean-flow
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+synth: $(SYNTH_ODB)
+
+$(SYNTH_ODB): $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl flow/check_synth.tcl
+	$(ORFS) synth
+	mkdir -p $(BUILD_DIR)/reports
+	$(OPENROAD) -no_init -no_splash -exit flow/check_synth.tcl | tee $(BUILD_DIR)/reports/synth_check.txt
+	mkdir -p $(BUILD_DIR)/synth
+	cp $(SYNTH_NETLIST) $(BUILD_DIR)/synth/downham_dsp.v
+	touch $@
+
+# ------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+$(BUILD_DIR)/floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+	$(STAGE) -log $(BUILD_DIR)/logs/floorplan.log flow/floorplan.tcl
+
+pdn: $(BUILD_DIR)/pdn.odb
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
+	$(STAGE) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl
+
+place: $(BUILD_DIR)/placed.odb
+
+$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/placed.odb &: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+	$(STAGE) -log $(BUILD_DIR)/logs/place.log flow/place.tcl
+	for stage in global_place placed; do \
+	  for mode in func shift; do \
+	    STAGE_DB=$$stage MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl \
+	      > $(BUILD_DIR)/reports/timing_$${stage}_$$mode.txt || exit 1; \
+	  done; \
+	done
+	grep -h "^timing" $(BUILD_DIR)/reports/timing_*.txt
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+early: $(BUILD_DIR)/placed.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb
+
+check-floorplan: $(BUILD_DIR)/placed.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The bad case must fail: a settings file with a layer above Metal5
+# and a macro turned R90.
+check-floorplan-bad:
+	mkdir -p $(BUILD_DIR)/reports
+	if CHECK_SETTINGS=tests/cases/bad_floorplan.mk CHECK_DEF=tests/cases/bad_floorplan.def \
+	   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan_bad.txt; then \
+	  cat $(BUILD_DIR)/reports/check_floorplan_bad.txt; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	grep "^PASS\|^FAIL\|^NOTE" $(BUILD_DIR)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL  orientation" $(BUILD_DIR)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL  max_routing_layer" $(BUILD_DIR)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan failed the bad floorplan on orientation and layers, as it must"
+
+macro-paths: $(BUILD_DIR)/global_place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/macro_paths.tcl | tee $(BUILD_DIR)/reports/macro_paths.txt
+
+
+layout-image: $(BUILD_DIR)/placed.png
+
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/layout_boxes.tcl flow/layout_image.py
+	IMAGE_DB=$(BUILD_DIR)/placed.odb IMAGE_BOXES=$(BUILD_DIR)/reports/placed_boxes.txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_boxes.tcl
+	klayout -zz -r flow/layout_image.py -rd boxes=$(BUILD_DIR)/reports/placed_boxes.txt -rd png=$(abspath $@)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb

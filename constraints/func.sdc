@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# func.sdc     functional mode constraints
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+create_clock -name core_clk -period 8.547 [get_ports core_clk]
+create_clock -name host_clk -period 19.23 [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.58 [get_clocks host_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk host_clk}]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Functional mode: scan shift off, clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode: resets pass through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/ports.tcl
