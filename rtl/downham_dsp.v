@@ -1224,6 +1224,9 @@ module downham_dsp #(
     // Spare islands
     // ==================================================================
 
+    // 56 islands, so that every logic cell of the L lies within 150 um
+    // of one
+
     spare_island spare_island_00 (
         .clock (core_clk)
     );
@@ -1285,6 +1288,166 @@ module downham_dsp #(
     );
 
     spare_island spare_island_15 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_16 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_17 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_18 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_19 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_20 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_21 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_22 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_23 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_24 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_25 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_26 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_27 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_28 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_29 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_30 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_31 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_32 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_33 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_34 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_35 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_36 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_37 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_38 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_39 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_40 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_41 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_42 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_43 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_44 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_45 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_46 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_47 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_48 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_49 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_50 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_51 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_52 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_53 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_54 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_55 (
         .clock (core_clk)
     );
 
