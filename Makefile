@@ -110,3 +110,34 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/layout_boxes.tcl flow/layo
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb
+
+# ------------------------------------------------------------------
+# Test cases, bench and continuous integration
+# ------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff-ci
+SIGNOFF_JOBS ?= 4
+
+.PHONY: cases bench ci ci-function ci-flow
+
+cases:
+	python3 model/make_cases.py
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# The committed case files must be what the model makes of their
+# source. The function checks and the flow share the machine: mutants
+# run on four jobs while placement runs on eight threads.
+ci-function:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/function
+
+ci-flow: place
+	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
