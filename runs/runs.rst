@@ -14,5 +14,5 @@ counted without ABC buffers at synthesis and with all cells after placement.
 Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflow  DRC      Cell area   Cells
                                                                                            (um2)
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ==========  =======
-001    2026-12-19  82ad7ae  synthesis    not run   not run     not run   not run   not run  751,210     53,690
+001    2026-12-19  9cd74c1  synthesis    not run   not run     not run   not run   not run  751,210     53,690
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ==========  =======
