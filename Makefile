@@ -141,3 +141,5 @@ ci-flow: place
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+include tests/xcheck/xcheck.mk
