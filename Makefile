@@ -132,6 +132,7 @@ bench:
 ci-function:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/function
 
