@@ -101,7 +101,8 @@ Sub    Name     Operation
 5      LOOPR    As LOOP, with the pass count in Rs[9:0], Rs in bits 19:16
 6      LPOP     Pop the innermost loop level
 7      BRL      R15 = address of the next instruction, PC = bits 9:0
-8      EVT      Bits 5:4 mode (0 set, 1 clear, 2 pulse), bits 3:0 mask
+8      EVT      Bits 5:4 mode (0 set, 1 clear, 2 pulse), bits 3:0 mask.
+                Acts in E2, like a special-register write
 =====  =======  ===============================================================
 
 Sub-operations 9 to 15 execute as NOP.

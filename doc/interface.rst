@@ -70,6 +70,9 @@ bypassed and the pins reset their domains directly.
 
 At power-on both resets are asserted together. A state that only power-on
 clears (section 6.3) is cleared while both domains are in reset at once.
+Every output reads 0 while its domain is in reset. The edge on which a reset
+leaves its domain still acts as a reset edge, so a sample at that edge is not
+stored.
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -104,7 +107,8 @@ progress. A core reset reaches the host side through a synchronizer, so
 host_in_ready falls within three host_clk cycles after the core domain enters
 reset. A word accepted in that window belongs to a packet that the reset cut
 and is discarded with the rest of that packet, so a host that sends a packet
-across a core reset must expect no reply and send it again. host_out_valid is low during a host reset. sram_req_valid rises for
+across a core reset must expect no reply and send it again. A host reset clears host_out_valid, host_out_last and host_out_data, which
+read 0 until the port next offers a word. sram_req_valid rises for
 no new request during a core reset. Samples that arrive during a core reset
 are not stored and set no flag.
 
@@ -152,8 +156,9 @@ Code     Name     Packet
 A READ is answered with one REPLY packet. Its header repeats the space and
 address and gives the number of words less one in bits 23:16. A WRITE header
 with host_in_last writes nothing. A READ whose header carries host_in_last, a
-packet with an unknown command or space, and a START while the core runs are
-discarded to their last word and set PACKET_ERROR. Words past the 256th of a
+packet with an unknown command or space, a START or HALT with more than one
+word, and a START while the core runs are discarded to their last word and
+set PACKET_ERROR. Words past the 256th of a
 WRITE are discarded and set PACKET_ERROR. START clears the loop stack and the
 cycle counter, and HALT lets every instruction already past fetch complete.
 

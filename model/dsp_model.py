@@ -148,12 +148,13 @@ class Trellis:
             raise ModelError(f"traceback length {length} outside 1 to 256")
         if length > self.steps:
             raise ModelError(f"traceback of {length} steps after only {self.steps}")
+        self.traceback_words = [0] * 8
         step = self.steps - 1
         for i in range(length):
             position = length - 1 - i
             word = position // 32
             bit = position % 32
-            self.traceback_words[word] = (self.traceback_words[word] & ~(1 << bit)) | ((state & 1) << bit)
+            self.traceback_words[word] |= (state & 1) << bit
             decision = (self.survivors[step % 256] >> state) & 1
             state = (state >> 1) | (decision << 3)
             step -= 1

@@ -144,6 +144,30 @@ module downham_dsp_tb;
         .payload          ({sram_req_write, sram_req_addr, sram_req_wdata})
     );
 
+    // A host reset clears the outbound port, which then reads 0 until it
+    // offers a word. The reset has reached the logic by the third edge.
+    int host_reset_edges      = 0;
+    bit host_out_cleared      = 1'b0;
+    int host_out_clear_errors = 0;
+    always @(posedge host_clk) begin
+        if (!host_rst_n)
+            host_reset_edges <= host_reset_edges + 1;
+        else
+            host_reset_edges <= 0;
+    end
+    always @(negedge host_clk) begin
+        if (host_reset_edges >= 3)
+            host_out_cleared = 1'b1;
+        if (host_out_valid && host_rst_n)
+            host_out_cleared = 1'b0;
+        if (host_out_cleared && (host_out_valid || host_out_last || host_out_data != 32'd0)) begin
+            host_out_clear_errors++;
+            if (host_out_clear_errors <= 5)
+                $display("BENCH FAIL: %0t host_out reads valid %b last %b data %h after a host reset",
+                         $realtime, host_out_valid, host_out_last, host_out_data);
+        end
+    end
+
     // other outputs known after reset
     logic outputs_checked = 1'b0;
     int   unknown_errors  = 0;
@@ -173,7 +197,7 @@ module downham_dsp_tb;
 
     function automatic int total_errors();
         return errors + host_in_checker.errors + host_out_checker.errors + sram_req_checker.errors
-             + system_sram.errors + unknown_errors + framing_errors;
+             + system_sram.errors + unknown_errors + framing_errors + host_out_clear_errors;
     endfunction
 
     task automatic finish_run();
@@ -246,6 +270,8 @@ module downham_dsp_tb;
     // Resets
     // ==================================================================
 
+    bit powered = 1'b0;
+
     task automatic power_on();
         host_in_valid = 1'b0;
         host_in_last  = 1'b0;
@@ -253,11 +279,25 @@ module downham_dsp_tb;
         core_rst_n    = 1'b0;
         host_rst_n    = 1'b0;
         host_wait(6);
+        if (!powered)
+            check_outputs_in_reset();
+        powered    = 1'b1;
         host_rst_n = 1'b1;
         core_align();
         core_rst_n = 1'b1;
         wait_host_ready(200);
         outputs_checked = 1'b1;
+    endtask
+
+    // The first power-on of a run finds every output at 0 while both
+    // domains are in reset, so no output register is left out of the reset.
+    task automatic check_outputs_in_reset();
+        if ({evt_out, sram_req_valid, sram_req_write, sram_req_addr, sram_req_wdata} !== '0)
+            fail($sformatf("in power-on reset evt_out %b, sram_req valid %b write %b address %h data %h",
+                           evt_out, sram_req_valid, sram_req_write, sram_req_addr, sram_req_wdata));
+        if ({host_in_ready, host_out_valid, host_out_last, host_out_data} !== '0)
+            fail($sformatf("in power-on reset host_in_ready %b, host_out valid %b last %b data %h",
+                           host_in_ready, host_out_valid, host_out_last, host_out_data));
     endtask
 
     task automatic wait_host_ready(input int limit);
@@ -935,6 +975,7 @@ module downham_dsp_tb;
     localparam int LOAD_TO_ACCUMULATOR_LIMIT = 6;
 
     task automatic test_latency();
+        longint cycles;
         longint reference_spacing;
         longint measured_spacing;
         longint latency;
@@ -956,6 +997,42 @@ module downham_dsp_tb;
                            LOAD_TO_ACCUMULATOR_LIMIT));
         if (measured_spacing < reference_spacing)
             fail("measured sequence is shorter than the reference");
+
+        // every slot's write port into every register, then both ALU lanes
+        run_case("register_ports", 200000, cycles);
+    endtask
+
+    // ------------------------------------------------------------------
+    // loops: loop stack, then issue cycles of documented sequences
+    // ------------------------------------------------------------------
+
+    // issue_spacing frames each sequence with a pulse of evt_out[2] before
+    // it and of evt_out[3] after it. The spacings follow the cycle counts of
+    // the instruction set; 0 marks a sequence that is only run.
+    localparam int ISSUE_SEQUENCES = 12;
+    localparam int ISSUE_SPACING [ISSUE_SEQUENCES] = '{1, 8, 2, 2, 4, 6, 6, 12, 6, 7, 3, 0};
+
+    task automatic test_loops();
+        longint cycles;
+        test_plain("loops_branches", 200000);
+
+        events.clear();
+        run_case("issue_spacing", 20000, cycles);
+        check_pulse_widths(2);
+        check_pulse_widths(3);
+        if (events.rises[2].size() != ISSUE_SEQUENCES || events.rises[3].size() != ISSUE_SEQUENCES) begin
+            fail($sformatf("issue spacing: evt_out[2] rose %0d times and evt_out[3] %0d times, expected %0d each",
+                           events.rises[2].size(), events.rises[3].size(), ISSUE_SEQUENCES));
+            return;
+        end
+        for (int index = 0; index < ISSUE_SEQUENCES; index++) begin
+            longint spacing;
+            spacing = events.rises[3][index] - events.rises[2][index];
+            if (ISSUE_SPACING[index] != 0 && spacing != ISSUE_SPACING[index])
+                fail($sformatf("issue spacing: sequence %0d takes %0d cycles, expected %0d", index + 1, spacing,
+                               ISSUE_SPACING[index]));
+        end
+        $display("issue spacing: %0d sequences checked", ISSUE_SEQUENCES);
     endtask
 
     // ------------------------------------------------------------------
@@ -1319,7 +1396,10 @@ module downham_dsp_tb;
     endtask
 
     task automatic dma_stray_response();
-        int waited = 0;
+        logic [31:0] data [$];
+        logic [31:0] words [$];
+        int          waited = 0;
+        int          first_write;
         expect_register(REGISTER_STATUS, 32'h1 << STATUS_STRAY_RESPONSE, 32'd0, "stray flag before injection");
         system_sram.inject_stray = 1'b1;
         while (system_sram.strays_sent == 0) begin
@@ -1335,6 +1415,42 @@ module downham_dsp_tb;
         register_write(REGISTER_STATUS, 32'h1 << STATUS_STRAY_RESPONSE);
         expect_register(REGISTER_STRAY_RESPONSES, 32'hFF, 32'd0, "stray count after clear");
         expect_register(REGISTER_STATUS, 32'h1 << STATUS_STRAY_RESPONSE, 32'd0, "stray flag after clear");
+
+        // a stray that comes in the middle of a write transfer is dropped too
+        for (int index = 0; index < 32; index++)
+            words.push_back(pattern(8'hF4, index));
+        write_block(SPACE_X, 16'h2C0, words);
+        first_write = system_sram.writes_taken;
+        system_sram.ready_percent = 50;
+        start_dma(16'h3300, 1'b0, 16'h2C0, 1'b1, 32);
+        waited = 0;
+        while (system_sram.writes_taken < first_write + 4) begin
+            core_wait(1);
+            waited++;
+            if (waited > 2000)
+                fatal("DMA write with a stray response never started");
+        end
+        system_sram.inject_stray = 1'b1;
+        wait_dma_idle("DMA write with a stray response");
+        system_sram.ready_percent = 100;
+        expect_register(REGISTER_STRAY_RESPONSES, 32'hFF, 32'd1, "stray response during a write transfer");
+        register_write(REGISTER_STATUS, 32'h1 << STATUS_STRAY_RESPONSE);
+        for (int index = 0; index < 32; index++)
+            if (system_sram.memory[16'h3300 + index] !== words[index])
+                fail($sformatf("DMA write with a stray response: system SRAM %h reads %h, expected %h",
+                               16'h3300 + index, system_sram.memory[16'h3300 + index], words[index]));
+
+        // the dropped responses leave no read counted, so a read transfer goes through
+        for (int index = 0; index < 8; index++)
+            system_sram.memory[16'h3200 + index] = pattern(8'hF3, index);
+        start_dma(16'h3200, 1'b1, 16'h2C0, 1'b0, 8);
+        wait_dma_idle("DMA read after a stray response");
+        read_block(SPACE_Y, 16'h2C0, 8, data);
+        foreach (data[index])
+            if (data[index] !== pattern(8'hF3, index))
+                fail($sformatf("DMA read after a stray response: Y %h reads %h, expected %h", 16'h2C0 + index,
+                               data[index], pattern(8'hF3, index)));
+        expect_register(REGISTER_STRAY_RESPONSES, 32'hFF, 32'd0, "stray count after a read transfer");
     endtask
 
     // Power-on clears the outstanding count, so the answers to reads from
@@ -1449,6 +1565,10 @@ module downham_dsp_tb;
                                              32'h0010_0000};
     localparam int UPPER_PROGRAM = 16'h200;
 
+    // RUNNING with the flags that a well-formed START or HALT leaves clear
+    localparam logic [31:0] RUN_AND_ERRORS = (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_PACKET_ERROR)
+                                           | (32'h1 << STATUS_REFUSED);
+
     task automatic expect_error_flag(input int flag_bit, input string what);
         expect_register(REGISTER_STATUS, 32'h1 << flag_bit, 32'h1 << flag_bit, what);
         register_write(REGISTER_STATUS, 32'h1 << flag_bit);
@@ -1542,11 +1662,13 @@ module downham_dsp_tb;
         words.push_back(32'h0BAD_0300);
         expect_words(SPACE_X, 16'h300, words, "WRITE header alone");
 
-        // unknown command, unknown space, READ without count
+        // unknown command with data and alone, unknown space, READ without count
         host_put(header(4'h5, SPACE_X, 16'h300), 1'b0);
         host_put(32'h1234_5678, 1'b0);
         host_put(32'h1234_5678, 1'b1);
         expect_error_flag(STATUS_PACKET_ERROR, "unknown command");
+        host_put(header(4'h6, SPACE_X, 16'h300), 1'b1);
+        expect_error_flag(STATUS_PACKET_ERROR, "unknown command alone");
         host_put(header(COMMAND_WRITE, 4'd7, 16'h300), 1'b0);
         host_put(32'h1234_5678, 1'b1);
         expect_error_flag(STATUS_PACKET_ERROR, "unknown space in a WRITE");
@@ -1559,7 +1681,7 @@ module downham_dsp_tb;
 
         // START, and START again while running
         host_put(header(COMMAND_START, 4'd0, 16'h000), 1'b1);
-        expect_register(REGISTER_STATUS, 32'h1 << STATUS_RUNNING, 32'h1 << STATUS_RUNNING, "START");
+        expect_register(REGISTER_STATUS, RUN_AND_ERRORS, 32'h1 << STATUS_RUNNING, "START");
         register_read(REGISTER_CYCLES, value);
         register_read(REGISTER_CYCLES, second);
         if (second <= value)
@@ -1591,7 +1713,7 @@ module downham_dsp_tb;
 
         // HALT
         host_put(header(COMMAND_HALT, 4'd0, 16'h000), 1'b1);
-        expect_register(REGISTER_STATUS, 32'h1 << STATUS_RUNNING, 32'd0, "HALT");
+        expect_register(REGISTER_STATUS, RUN_AND_ERRORS, 32'd0, "HALT");
         register_read(REGISTER_CYCLES, value);
         core_wait(50);
         register_read(REGISTER_CYCLES, second);
@@ -1613,13 +1735,13 @@ module downham_dsp_tb;
         host_write(SPACE_PROGRAM, 16'(UPPER_PROGRAM), words);
         expect_words(SPACE_PROGRAM, UPPER_PROGRAM, words, "upper program bank write");
         host_put(header(COMMAND_START, 4'd0, 16'(UPPER_PROGRAM)), 1'b1);
-        expect_register(REGISTER_STATUS, 32'h1 << STATUS_RUNNING, 32'h1 << STATUS_RUNNING, "START in the upper bank");
+        expect_register(REGISTER_STATUS, RUN_AND_ERRORS, 32'h1 << STATUS_RUNNING, "START in the upper bank");
         core_wait(200);
         register_read(REGISTER_PC, value);
         if (value < UPPER_PROGRAM || value > UPPER_PROGRAM + 4)
             fail($sformatf("PC reads %h while the upper bank program runs", value));
         host_put(header(COMMAND_HALT, 4'd0, 16'h000), 1'b1);
-        expect_register(REGISTER_STATUS, 32'h1 << STATUS_RUNNING, 32'd0, "HALT in the upper bank");
+        expect_register(REGISTER_STATUS, RUN_AND_ERRORS, 32'd0, "HALT in the upper bank");
 
         // writable registers
         register_write(REGISTER_EVENTS, 32'h5);
@@ -1674,6 +1796,25 @@ module downham_dsp_tb;
         core_wait(40);
         expect_register(REGISTER_SAMPLE_COUNT, 32'h1F, 32'd0, "samples fed during a core reset");
         expect_register(REGISTER_STATUS, 32'h1 << STATUS_SAMPLE_OVERFLOW, 32'd0, "overflow after reset");
+
+        // A sample in every cycle from before the pin falls up to the edge on
+        // which the reset leaves the core, the second after the pin rises.
+        // The reset clears the earlier ones and drops the rest.
+        core_align();
+        dfe_valid = 1'b1;
+        for (int index = 0; index < 24; index++) begin
+            dfe_data = 32'h0BAD_0100 + index;
+            if (index == 4)
+                core_rst_n = 1'b0;
+            if (index == 22)
+                core_rst_n = 1'b1;
+            core_align();
+        end
+        dfe_valid = 1'b0;
+        dfe_data  = $urandom();
+        core_wait(40);
+        expect_register(REGISTER_SAMPLE_COUNT, 32'h1F, 32'd0, "samples up to the end of a core reset");
+        expect_register(REGISTER_STATUS, 32'h1 << STATUS_SAMPLE_OVERFLOW, 32'd0, "overflow after a streamed reset");
 
         // 17 samples: the last is dropped and flags an overflow
         feed_case_samples(16);
@@ -1774,7 +1915,7 @@ module downham_dsp_tb;
     initial begin
         wait (started);
         if (test_name == "loops") begin
-            test_plain("loops_branches", 200000);
+            test_loops();
             finish_run();
         end
     end

@@ -25,7 +25,7 @@
         .equ    store_results, 0x200
         .equ    conflict_y, 0x280
         .equ    alu_count, 378
-        .equ    mode_count, 170
+        .equ    mode_count, 223
 
         .x      operand_a, 0x00000000, 0x00000001, 0xFFFFFFFF, 0x7FFFFFFF
         .x      operand_a + 4, 0x80000000, 0x80000000, 0x7FFFFFFF, 0x80000000
@@ -448,6 +448,60 @@ mode20_end:
         LOOP    3, mode21_end
         LD.1    R1, X:P7+
 mode21_end:
+        ST.1    R1, Y:P1+
+
+; Unit 1 downwards: linear, modulo below the base, bit-reversed
+        AREG.1  L2, 0x0000
+        AREG.1  P2, 0x001
+        LOOP    8, mode22_end
+        LD.1    R1, X:P2-
+mode22_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L2, 0x4003
+        AREG.1  P2, marks + 0x05
+        LOOP    8, mode23_end
+        LD.1    R1, X:P2-
+mode23_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L4, 0x400A
+        AREG.1  P4, marks + 0x21
+        AREG.1  M4, -4
+        LOOP    8, mode24_end
+        LD.1    R1, X:P4+M
+mode24_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L6, 0x4064
+        AREG.1  P6, marks + 0xE0
+        AREG.1  M6, -100
+        LOOP    3, mode25_end
+        LD.1    R1, X:P6+M
+mode25_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L3, 0x4011
+        AREG.1  P3, marks + 0xC3
+        AREG.1  M3, 7
+        LOOP    8, mode26_end
+        LD.1    R1, X:P3+M
+mode26_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L7, 0x8004
+        AREG.1  P7, marks + 0x50
+        LOOP    10, mode27_end
+        LD.1    R1, X:P7-
+mode27_end:
+        ST.1    R1, Y:P1+
+
+        AREG.1  L7, 0x8004
+        AREG.1  P7, marks + 0x60
+        AREG.1  M7, 2
+        LOOP    8, mode28_end
+        LD.1    R1, X:P7+M
+mode28_end:
         ST.1    R1, Y:P1+
 
 ; ------------------------------------------------------------------
