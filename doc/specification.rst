@@ -119,15 +119,15 @@ cycle with no stall.
 The nine macros are listed in the following table. All are clocked by
 core_clk. BIST inputs are tied inactive, and A_DLY and B_DLY are tied to 1.
 
-==============================  ================================  ===========  ================
-Instance                        Macro                             Size (um)    Use
-==============================  ================================  ===========  ================
-program_memory_bank0, bank1     RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  Program
-wide_table_low, wide_table_high RM_IHPSG13_1P_256x64_c2_bm_bist   784.5x118.8  Wide instructions
-x_memory_bank0, bank1           RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  X data
-y_memory_bank0, bank1           RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  Y data
-survivor_memory                 RM_IHPSG13_2P_256x16_c2_bm_bist   420.0x137.0  ACS decisions
-==============================  ================================  ===========  ================
+================================  ================================  ===========  =================
+Instance                          Macro                             Size (um)    Use
+================================  ================================  ===========  =================
+program_memory_bank0, bank1       RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  Program
+wide_table_low, wide_table_high   RM_IHPSG13_1P_256x64_c2_bm_bist   784.5x118.8  Wide instructions
+x_memory_bank0, bank1             RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  X data
+y_memory_bank0, bank1             RM_IHPSG13_1P_512x32_c2_bm_bist   416.6x191.3  Y data
+survivor_memory                   RM_IHPSG13_2P_256x16_c2_bm_bist   420.0x137.0  ACS decisions
+================================  ================================  ===========  =================
 
 The macros cover 722,200 um2. The slow-corner clock-to-output read from the
 kit's Liberty at the smallest load is 6.38 ns for the 512x32 macro, 5.15 ns
