@@ -16,9 +16,75 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Timing-driven mode stays off, as in the scan flow known to work on
-# this kit.
-global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+# The chains are stitched after placement, so timing-driven mode can
+# weight the critical nets here.
+global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
+
+# ------------------------------------------------------------------
+# Shared tie cells
+# ------------------------------------------------------------------
+
+# The floorplan gives every tied pin its own tie cell, mostly the reset
+# pins of flops that have no reset and the macros' BIST pins. Now that
+# the loads are placed they are binned on a 40 um grid, and each bin
+# takes one tie cell for up to eight loads, the kit's fanout limit.
+# Kept cells and ports keep their own ties.
+proc share_ties {master_name pin_name} {
+    set block [ord::get_db_block]
+    set bin [expr {40 * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst} continue
+            if {[$load isDoNotTouch]} {
+                set loads {}
+                break
+            }
+            lappend loads $iterm
+        }
+        if {[llength $loads] == 0} continue
+        lappend ties $inst
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $iterm
+        }
+    }
+    set free $ties
+    set kept 0
+    dict for {key loads} $bins {
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            if {[llength $free] == 0} break
+            set free [lassign $free tie]
+            set net [[$tie findITerm $pin_name] getNet]
+            set group [lrange $loads $first [expr {$first + 7}]]
+            foreach iterm $group {
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            $tie setLocation {*}[[[lindex $group 0] getInst] getLocation]
+            incr kept
+        }
+    }
+    foreach tie $free {
+        set net [[$tie findITerm $pin_name] getNet]
+        odb::dbInst_destroy $tie
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "ties: [llength $ties] $master_name cells shared as $kept"
+}
+
+share_ties sg13g2_tiehi L_HI
+share_ties sg13g2_tielo L_LO
 
 estimate_parasitics -placement
 report_worst_slack -max
@@ -47,11 +113,13 @@ foreach name {scan_en test_mode} {
         -buffer_name ${name}_input -net_name ${name}_buffered
 }
 
-# Gain-based buffering sizes the fanout trees to their loads, where
-# the plain pass builds them from the smallest buffer. A plain pass
-# then clears the slew left over.
-repair_design -buffer_gain 4.0
 repair_design
+
+# scan_en and test_mode are held by case analysis in both modes, so
+# repair passes over their nets. They are released for one more pass.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set slew_left   [sta::max_slew_violation_count]
 set cap_left    [sta::max_capacitance_violation_count]
@@ -59,8 +127,11 @@ set fanout_left [sta::max_fanout_violation_count]
 puts "repair: $slew_left slew, $cap_left capacitance, $fanout_left fanout violations left"
 
 # ------------------------------------------------------------------
-# Legalization
+# Setup repair and legalization
 # ------------------------------------------------------------------
+
+# The margin leaves room for the clock tree and for legalization.
+repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 check_placement -verbose
