@@ -144,3 +144,4 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
