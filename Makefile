@@ -84,8 +84,8 @@ early: $(BUILD_DIR)/placed.odb
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The bad case must fail: a settings file with a layer above Metal5
-# and a macro turned R90.
+# The bad case must fail: a settings file with a layer above Metal5,
+# a macro turned R90 and a logic cell with no spare island.
 check-floorplan-bad:
 	mkdir -p $(BUILD_DIR)/reports
 	if CHECK_SETTINGS=tests/cases/bad_floorplan.mk CHECK_DEF=tests/cases/bad_floorplan.def \
@@ -95,7 +95,8 @@ check-floorplan-bad:
 	grep "^PASS\|^FAIL\|^NOTE" $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep -q "^FAIL  orientation" $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep -q "^FAIL  max_routing_layer" $(BUILD_DIR)/reports/check_floorplan_bad.txt
-	@echo "check_floorplan failed the bad floorplan on orientation and layers, as it must"
+	grep -q "^FAIL  spare_reach" $(BUILD_DIR)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan failed the bad floorplan on orientation, layers and spare reach, as it must"
 
 macro-paths: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/macro_paths.tcl | tee $(BUILD_DIR)/reports/macro_paths.txt

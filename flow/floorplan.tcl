@@ -386,49 +386,244 @@ fence sram_channel $dma_box [registers_of {dma_engine.*}]
 # Spare islands
 # ------------------------------------------------------------------
 
-# Islands sit on a grid over the free part of the L. Candidate points
-# on a 20 um grid are grouped by k-means, whose centres spread the
-# islands evenly over the logic. Each island is then packed into a
-# block of rows at the nearest free point and fixed there.
-set island_width 40.0
-set island_rows  4
+# Every row point that can hold logic, the channels and capture bands
+# included, must lie within 150 um of an island centre. k-means spreads
+# islands by the mean distance and leaves the channels out of reach, so
+# the islands start at the points farthest from those already placed,
+# and each then moves to the centre of the smallest circle around the
+# points nearest to it. An island in a channel region joins the region.
+set island_width  40.0
+set island_height [expr {4 * $row_height}]
+set island_reach  150.0
 
-set blocked_boxes {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc microns {box} {
+    set scale [expr {1.0 / $::dbu}]
+    return [list [expr {[$box xMin] * $scale}] [expr {[$box yMin] * $scale}] \
+        [expr {[$box xMax] * $scale}] [expr {[$box yMax] * $scale}]]
 }
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend hard_boxes [microns [$blockage getBBox]]
     }
 }
-lappend blocked_boxes {*}$capture_bands
+set capture_boxes {}
+foreach band $capture_bands {
+    lappend capture_boxes [lmap value $band {expr {$value / double($dbu)}}]
+}
+set region_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend region_boxes [list [$region getName] {*}[microns $box]]
+    }
+}
 
-proc free_box {x y} {
-    global notch_x notch_y width blocked_boxes island_width island_rows
-    set x1 [expr {$x + $island_width}]
-    set y1 [expr {$y + $island_rows * 3.78}]
-    if {$x1 > $width || $y1 > 2 * $notch_y} { return 0 }
-    if {$x1 > $notch_x && $y1 > $notch_y} { return 0 }
-    foreach box $blocked_boxes {
+# Free stretches of each row, as {y x0 x1} with y at the row centre
+set segments {}
+foreach row [$block getRows] {
+    lassign [microns [$row getBBox]] x0 y0 x1 y1
+    set spans [list [list $x0 $x1]]
+    foreach box $hard_boxes {
         lassign $box box_x0 box_y0 box_x1 box_y1
-        if {[um $x] < $box_x1 && $box_x0 < [um $x1] && [um $y] < $box_y1 && $box_y0 < [um $y1]} {
+        if {$box_y0 >= $y1 || $box_y1 <= $y0} continue
+        set kept {}
+        foreach span $spans {
+            lassign $span span_x0 span_x1
+            if {$box_x1 <= $span_x0 || $box_x0 >= $span_x1} {
+                lappend kept $span
+                continue
+            }
+            if {$box_x0 > $span_x0} { lappend kept [list $span_x0 $box_x0] }
+            if {$box_x1 < $span_x1} { lappend kept [list $box_x1 $span_x1] }
+        }
+        set spans $kept
+    }
+    foreach span $spans {
+        lappend segments [list [expr {($y0 + $y1) / 2}] {*}$span]
+    }
+}
+
+# Points spread over the stretches of every stride-th row, so that no
+# point of a stretch lies more than step / 2 from one of them
+proc reach_points {step stride} {
+    set points {}
+    foreach segment $::segments {
+        lassign $segment y x0 x1
+        if {int(floor($y / $::row_height)) % $stride} continue
+        set count [expr {max(1, int(ceil(($x1 - $x0) / $step)))}]
+        set pitch [expr {($x1 - $x0) / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend points [list [expr {$x0 + ($index + 0.5) * $pitch}] $y]
+        }
+    }
+    return $points
+}
+
+# A block fits where it has rows, crosses no keep-out, capture band or
+# other island, and lies wholly inside a channel region or outside all.
+proc island_fits {x y taken} {
+    global width height notch_x notch_y hard_boxes capture_boxes region_boxes island_width island_height
+    set x1 [expr {$x + $island_width}]
+    set y1 [expr {$y + $island_height}]
+    if {$x < 0 || $y < 0 || $x1 > $width || $y1 > $height + 0.001} { return 0 }
+    if {$x1 > $notch_x && $y1 > $notch_y} { return 0 }
+    foreach box [concat $hard_boxes $capture_boxes $taken] {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$x < $box_x1 - 0.001 && $box_x0 < $x1 - 0.001 && $y < $box_y1 - 0.001 && $box_y0 < $y1 - 0.001} {
+            return 0
+        }
+    }
+    foreach region $region_boxes {
+        lassign $region name box_x0 box_y0 box_x1 box_y1
+        if {$x >= $box_x1 || $box_x0 >= $x1 || $y >= $box_y1 || $box_y0 >= $y1} continue
+        if {$x < $box_x0 - 0.001 || $x1 > $box_x1 + 0.001 || $y < $box_y0 - 0.001 || $y1 > $box_y1 + 0.001} {
             return 0
         }
     }
     return 1
 }
 
-set points {}
-for {set y 0.0} {$y < $height} {set y [expr {$y + 18.9}]} {
-    for {set x 0.0} {$x < $width} {set x [expr {$x + 20.16}]} {
-        set row_y [expr {floor($y / 3.78) * 3.78}]
-        if {[free_box $x $row_y]} {
-            lappend points [list $x $row_y]
+set search_steps {}
+for {set column -50} {$column <= 50} {incr column} {
+    for {set row -30} {$row <= 30} {incr row} {
+        set dx [expr {$column * 5 * $site_width}]
+        set dy [expr {$row * $row_height}]
+        lappend search_steps [list [expr {hypot($dx, $dy)}] $dx $dy]
+    }
+}
+set search_steps [lsort -real -index 0 $search_steps]
+
+# Lower-left corner of the free block whose centre is nearest (x, y)
+proc nearest_fit {x y taken} {
+    global site_width row_height island_width island_height island_offset search_steps
+    set x0 [expr {round(($x - [lindex $island_offset 0]) / $site_width) * $site_width}]
+    set y0 [expr {round(($y - [lindex $island_offset 1]) / $row_height) * $row_height}]
+    foreach step $search_steps {
+        lassign $step distance dx dy
+        if {[island_fits [expr {$x0 + $dx}] [expr {$y0 + $dy}] $taken]} {
+            return [list [expr {$x0 + $dx}] [expr {$y0 + $dy}]]
         }
     }
+    puts "Error: no room for a spare island near ($x, $y)"
+    exit 1
+}
+
+proc block_box {corner} {
+    lassign $corner x y
+    return [list $x $y [expr {$x + $::island_width}] [expr {$y + $::island_height}]]
+}
+
+proc block_centre {corner} {
+    lassign $corner x y
+    lassign $::island_offset dx dy
+    return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+}
+
+proc farthest_distance {points centres} {
+    set farthest 0.0
+    foreach point $points {
+        lassign $point x y
+        set best 1e18
+        foreach centre $centres {
+            lassign $centre cx cy
+            set best [expr {min($best, ($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy))}]
+        }
+        set farthest [expr {max($farthest, $best)}]
+    }
+    return [expr {sqrt($farthest)}]
+}
+
+# Centre of the smallest circle around the points, after Badoiu and
+# Clarkson, from the points in the outer half only
+proc enclosing_centre {points x y} {
+    set far 0.0
+    foreach point $points {
+        lassign $point px py
+        set far [expr {max($far, hypot($px - $x, $py - $y))}]
+    }
+    set outer {}
+    foreach point $points {
+        lassign $point px py
+        if {hypot($px - $x, $py - $y) > 0.5 * $far} {
+            lappend outer $point
+        }
+    }
+    for {set step 1} {$step <= 50} {incr step} {
+        set far -1.0
+        foreach point $outer {
+            lassign $point px py
+            set distance [expr {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y)}]
+            if {$distance > $far} {
+                set far $distance
+                set far_x $px
+                set far_y $py
+            }
+        }
+        set x [expr {$x + ($far_x - $x) / ($step + 1.0)}]
+        set y [expr {$y + ($far_y - $y) / ($step + 1.0)}]
+    }
+    return [list $x $y]
+}
+
+# Cells go left to right into the rows of the block. Offsets are from
+# the block's lower-left corner.
+proc pack_offsets {cells} {
+    global island_width island_height row_height dbu
+    set offsets {}
+    set x 0.0
+    set y 0.0
+    foreach cell $cells {
+        set cell_width [expr {[[[sta::sta_to_db_inst $cell] getMaster] getWidth] / double($dbu)}]
+        if {$x + $cell_width > $island_width + 0.001} {
+            set x 0.0
+            set y [expr {$y + $row_height}]
+        }
+        lappend offsets [list $x $y $cell_width]
+        set x [expr {$x + $cell_width}]
+    }
+    if {$y + $row_height > $island_height + 0.001} {
+        puts "Error: spare island of [llength $cells] cells overflows its block"
+        exit 1
+    }
+    return $offsets
+}
+
+proc pack_centre {offsets} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach offset $offsets {
+        lassign $offset x y cell_width
+        set sum_x [expr {$sum_x + $x + $cell_width / 2}]
+        set sum_y [expr {$sum_y + $y + $::row_height / 2}]
+    }
+    return [list [expr {$sum_x / [llength $offsets]}] [expr {$sum_y / [llength $offsets]}]]
+}
+
+# Each row of the block takes the orientation of the site row under it.
+proc pack_island {name cells corner} {
+    global block region_boxes
+    lassign $corner x y
+    set region NULL
+    foreach region_box $region_boxes {
+        lassign $region_box region_name box_x0 box_y0 box_x1 box_y1
+        if {$x >= $box_x0 - 0.001 && $x < $box_x1 && $y >= $box_y0 - 0.001 && $y < $box_y1} {
+            set region [$block findRegion $region_name]
+        }
+    }
+    foreach cell $cells offset [pack_offsets $cells] {
+        lassign $offset dx dy
+        set inst [sta::sta_to_db_inst $cell]
+        set row_y [um [expr {$y + $dy}]]
+        $inst setOrient [row_orientation $row_y]
+        $inst setLocation [um [expr {$x + $dx}]] $row_y
+        $inst setPlacementStatus FIRM
+        if {$region ne "NULL"} {
+            $region addInst $inst
+        }
+    }
+    set joined [expr {$region eq "NULL" ? "" : " in [$region getName]"}]
+    puts [format "floorplan: %s of %d cells at (%.2f, %.2f) um%s" $name [llength $cells] $x $y $joined]
 }
 
 set island_names {}
@@ -441,85 +636,137 @@ foreach cell [get_cells spare_island_*.*] {
 set island_names [lsort $island_names]
 set island_count [llength $island_names]
 
-set step [expr {[llength $points] / $island_count}]
-set centres {}
-for {set index 0} {$index < $island_count} {incr index} {
-    lappend centres [lindex $points [expr {$index * $step + $step / 2}]]
+# The ACS island sits under the survivor memory, beside the ACS logic,
+# and is placed first.
+set acs_cells [get_cells acs_unit.acs_spare_island.*]
+set island_offset [pack_centre [pack_offsets $acs_cells]]
+set survivor_box [microns [[$block findInst survivor_memory.macro] getBBox]]
+set acs_x [expr {([lindex $survivor_box 0] + [lindex $survivor_box 2]) / 2}]
+set acs_y [expr {[lindex $survivor_box 1] - $pin_keepout - 20.0 + [lindex $island_offset 1]}]
+set acs_corner [nearest_fit $acs_x $acs_y {}]
+set acs_centre [block_centre $acs_corner]
+set island_offset [pack_centre [pack_offsets [get_cells [lindex $island_names 0].*]]]
+
+# Farthest-point start
+set points [reach_points 9.6 2]
+set nearest {}
+foreach point $points {
+    lassign $point x y
+    lappend nearest [expr {hypot($x - [lindex $acs_centre 0], $y - [lindex $acs_centre 1])}]
 }
-for {set pass 0} {$pass < 30} {incr pass} {
-    set sums [lrepeat $island_count {0.0 0.0 0}]
-    foreach point $points {
+set taken [list [block_box $acs_corner]]
+set corners {}
+for {set island 0} {$island < $island_count} {incr island} {
+    set far -1.0
+    set index 0
+    foreach distance $nearest {
+        if {$distance > $far} {
+            set far $distance
+            set far_index $index
+        }
+        incr index
+    }
+    set corner [nearest_fit {*}[lindex $points $far_index] $taken]
+    lappend corners $corner
+    lappend taken [block_box $corner]
+    lassign [block_centre $corner] cx cy
+    set index 0
+    foreach point $points distance $nearest {
         lassign $point x y
-        set best 0
-        set best_distance 1e12
-        for {set index 0} {$index < $island_count} {incr index} {
-            lassign [lindex $centres $index] cx cy
-            set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+        lset nearest $index [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+        incr index
+    }
+}
+
+# Minimax refinement. Points that the ACS island holds well inside the
+# best radius so far are left out of the groups.
+proc refine_islands {corners passes} {
+    global points acs_centre acs_corner
+    set best_corners $corners
+    set best_radius 1e18
+    set stale 0
+    for {set pass 0} {$pass < $passes && $stale < 6} {incr pass} {
+        set centres {}
+        foreach corner $corners {
+            lappend centres [block_centre $corner]
+        }
+        lassign $acs_centre acs_x acs_y
+        set groups [dict create]
+        set radius 0.0
+        foreach point $points {
+            lassign $point x y
+            set acs_distance [expr {hypot($x - $acs_x, $y - $acs_y)}]
+            set best 1e18
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+                incr index
             }
+            set best [expr {sqrt($best)}]
+            set radius [expr {max($radius, min($best, $acs_distance))}]
+            if {$acs_distance < $best && $acs_distance < 0.95 * $best_radius} continue
+            dict lappend groups $best_index $point
         }
-        lassign [lindex $sums $best] sx sy n
-        lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
+        incr stale
+        if {$radius < $best_radius} {
+            set best_radius $radius
+            set best_corners $corners
+            set stale 0
+        }
+        set taken [list [block_box $acs_corner]]
+        set moved {}
+        set index 0
+        foreach corner $corners centre $centres {
+            if {[dict exists $groups $index]} {
+                set centre [enclosing_centre [dict get $groups $index] {*}$centre]
+            }
+            set corner [nearest_fit {*}$centre $taken]
+            lappend moved $corner
+            lappend taken [block_box $corner]
+            incr index
+        }
+        set corners $moved
     }
-    set centres {}
-    foreach sum $sums {
-        lassign $sum sx sy n
-        lappend centres [list [expr {$sx / max($n, 1)}] [expr {$sy / max($n, 1)}]]
-    }
+    puts [format "floorplan: spare islands refined in %d passes, %.1f um on the coarse points" $pass $best_radius]
+    return $best_corners
+}
+set corners [refine_islands $corners 40]
+
+# Packing and proof of reach
+pack_island acs_spare_island $acs_cells $acs_corner
+foreach island $island_names corner $corners {
+    pack_island $island [get_cells $island.*] $corner
 }
 
-proc nearest_free {x y} {
-    set best {}
-    set best_distance 1e12
-    foreach point $::points {
-        lassign $point px py
-        set distance [expr {($x - $px) ** 2 + ($y - $py) ** 2}]
-        if {$distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-# Cells go left to right into the rows of the block, each row taking
-# the orientation of the site row under it.
-proc pack_island {name cells x y} {
-    global block island_width
-    set row_y [um $y]
-    set x_start [um $x]
-    set x_end [um [expr {$x + $island_width}]]
-    set cursor $x_start
-    set row_orient [row_orientation $row_y]
+set island_centres {}
+set spare_area 0.0
+foreach island [concat $island_names acs_unit.acs_spare_island] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells [get_cells $island.*]
     foreach cell $cells {
-        set inst [sta::sta_to_db_inst $cell]
-        set cell_width [[$inst getMaster] getWidth]
-        if {$cursor + $cell_width > $x_end} {
-            set cursor $x_start
-            set row_y [expr {$row_y + [um 3.78]}]
-            set row_orient [row_orientation $row_y]
-        }
-        $inst setOrient $row_orient
-        $inst setLocation $cursor $row_y
-        $inst setPlacementStatus FIRM
-        set cursor [expr {$cursor + $cell_width}]
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set spare_area [expr {$spare_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
     }
-    puts [format "floorplan: %s of %d cells at (%.1f, %.1f) um" $name [llength $cells] $x $y]
+    lappend island_centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
 }
 
-foreach island $island_names centre $centres {
-    set point [nearest_free {*}$centre]
-    set points [lsearch -all -inline -not -exact $points $point]
-    pack_island $island [get_cells $island.*] {*}$point
+# A cell centre lies on a row centre, at most 2.4 um along the row from
+# one of these points.
+set reach [expr {[farthest_distance [reach_points 4.8 1] $island_centres] + 2.4}]
+puts [format "floorplan: %d spare islands, %.0f um2 (%.2f%% of cell area), every row point within %.1f um of one" \
+    [llength $island_centres] $spare_area [expr {100 * $spare_area / $cell_area}] $reach]
+if {$reach > $island_reach} {
+    puts "Error: spare islands leave row points beyond $island_reach um"
+    exit 1
 }
-
-# The ACS island sits under the survivor memory, beside the ACS logic.
-set survivor_box [[$block findInst survivor_memory.macro] getBBox]
-set acs_x [expr {([$survivor_box xMin] + [$survivor_box xMax]) / 2.0 / $dbu - $island_width / 2}]
-set acs_y [expr {[$survivor_box yMin] / double($dbu) - $pin_keepout - 20.0}]
-pack_island acs_spare_island [get_cells acs_unit.acs_spare_island.*] {*}[nearest_free $acs_x $acs_y]
 
 # ------------------------------------------------------------------
 # Pins

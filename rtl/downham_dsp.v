@@ -1224,8 +1224,8 @@ module downham_dsp #(
     // Spare islands
     // ==================================================================
 
-    // 56 islands, so that every logic cell of the L lies within 150 um
-    // of one
+    // 68 islands, so that every row of the L, channels included, lies
+    // within 150 um of one
 
     spare_island spare_island_00 (
         .clock (core_clk)
@@ -1448,6 +1448,54 @@ module downham_dsp #(
     );
 
     spare_island spare_island_55 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_56 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_57 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_58 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_59 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_60 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_61 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_62 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_63 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_64 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_65 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_66 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_67 (
         .clock (core_clk)
     );
 

@@ -8,17 +8,17 @@ module spare_island (
 
     wire       tied_low;
     wire       tied_high;
-    wire [5:0] inverter_out;
-    wire [3:0] nand2_out;
-    wire [3:0] nor2_out;
-    wire [2:0] and2_out;
-    wire [2:0] or2_out;
-    wire [1:0] nor4_out;
-    wire [1:0] nand4_out;
+    wire [3:0] inverter_out;
+    wire [2:0] nand2_out;
+    wire [2:0] nor2_out;
+    wire [1:0] and2_out;
+    wire [1:0] or2_out;
+    wire       nor4_out;
+    wire       nand4_out;
     wire [1:0] xor2_out;
-    wire [2:0] mux2_out;
-    wire [1:0] aoi21_out;
-    wire [1:0] aoi22_out;
+    wire [1:0] mux2_out;
+    wire       aoi21_out;
+    wire       aoi22_out;
     wire       flop_q;
     wire       flop_q_n;
 
@@ -58,17 +58,7 @@ module spare_island (
         .Y (inverter_out[3])
     );
 
-    (* keep *)
-    sg13g2_inv_1 inverter_4 (
-        .A (tied_low),
-        .Y (inverter_out[4])
-    );
 
-    (* keep *)
-    sg13g2_inv_1 inverter_5 (
-        .A (tied_low),
-        .Y (inverter_out[5])
-    );
 
     // spare nand2
     (* keep *)
@@ -92,12 +82,6 @@ module spare_island (
         .Y (nand2_out[2])
     );
 
-    (* keep *)
-    sg13g2_nand2_1 nand2_3 (
-        .A (tied_low),
-        .B (tied_low),
-        .Y (nand2_out[3])
-    );
 
     // spare nor2
     (* keep *)
@@ -121,12 +105,6 @@ module spare_island (
         .Y (nor2_out[2])
     );
 
-    (* keep *)
-    sg13g2_nor2_1 nor2_3 (
-        .A (tied_low),
-        .B (tied_low),
-        .Y (nor2_out[3])
-    );
 
     // spare and2
     (* keep *)
@@ -143,12 +121,6 @@ module spare_island (
         .X (and2_out[1])
     );
 
-    (* keep *)
-    sg13g2_and2_1 and2_2 (
-        .A (tied_low),
-        .B (tied_low),
-        .X (and2_out[2])
-    );
 
     // spare or2
     (* keep *)
@@ -165,12 +137,6 @@ module spare_island (
         .X (or2_out[1])
     );
 
-    (* keep *)
-    sg13g2_or2_1 or2_2 (
-        .A (tied_low),
-        .B (tied_low),
-        .X (or2_out[2])
-    );
 
     // spare nor4
     (* keep *)
@@ -179,17 +145,9 @@ module spare_island (
         .B (tied_low),
         .C (tied_low),
         .D (tied_low),
-        .Y (nor4_out[0])
+        .Y (nor4_out)
     );
 
-    (* keep *)
-    sg13g2_nor4_1 nor4_1 (
-        .A (tied_low),
-        .B (tied_low),
-        .C (tied_low),
-        .D (tied_low),
-        .Y (nor4_out[1])
-    );
 
     // spare nand4
     (* keep *)
@@ -198,17 +156,9 @@ module spare_island (
         .B (tied_low),
         .C (tied_low),
         .D (tied_low),
-        .Y (nand4_out[0])
+        .Y (nand4_out)
     );
 
-    (* keep *)
-    sg13g2_nand4_1 nand4_1 (
-        .A (tied_low),
-        .B (tied_low),
-        .C (tied_low),
-        .D (tied_low),
-        .Y (nand4_out[1])
-    );
 
     // spare xor2
     (* keep *)
@@ -242,13 +192,6 @@ module spare_island (
         .X  (mux2_out[1])
     );
 
-    (* keep *)
-    sg13g2_mux2_1 mux2_2 (
-        .A0 (tied_low),
-        .A1 (tied_low),
-        .S  (tied_low),
-        .X  (mux2_out[2])
-    );
 
     // spare aoi21
     (* keep *)
@@ -256,16 +199,9 @@ module spare_island (
         .A1 (tied_low),
         .A2 (tied_low),
         .B1 (tied_low),
-        .Y  (aoi21_out[0])
+        .Y  (aoi21_out)
     );
 
-    (* keep *)
-    sg13g2_a21oi_1 aoi21_1 (
-        .A1 (tied_low),
-        .A2 (tied_low),
-        .B1 (tied_low),
-        .Y  (aoi21_out[1])
-    );
 
     // spare aoi22
     (* keep *)
@@ -274,17 +210,9 @@ module spare_island (
         .A2 (tied_low),
         .B1 (tied_low),
         .B2 (tied_low),
-        .Y  (aoi22_out[0])
+        .Y  (aoi22_out)
     );
 
-    (* keep *)
-    sg13g2_a22oi_1 aoi22_1 (
-        .A1 (tied_low),
-        .A2 (tied_low),
-        .B1 (tied_low),
-        .B2 (tied_low),
-        .Y  (aoi22_out[1])
-    );
 
     // spare flop
     (* keep *)

@@ -276,8 +276,8 @@ if {$stitched == 0} {
 # Spare reach
 # ------------------------------------------------------------------
 
-# Measured, not judged here: 16 islands and the ACS island cannot hold
-# every logic cell of this L within 150 um.
+# Every logic cell lies within 150 um of an island centre, the mean of
+# the island's cell centres. A design without islands fails.
 set island_boxes [dict create]
 foreach inst $cells {
     if {![regexp {^(spare_island_\d+|acs_unit\.acs_spare_island)\.} [$inst getName] -> island]} continue
@@ -310,8 +310,10 @@ if {[llength $centres]} {
         if {$nearest > 150.0} { incr beyond }
         set farthest [expr {max($farthest, $nearest)}]
     }
-    puts [format "NOTE  %-18s %d islands, farthest cell %.0f um, %d cells beyond 150 um" spare_reach \
+    result spare_reach [expr {$beyond == 0}] [format "%d islands, farthest cell %.1f um, %d cells beyond 150 um" \
         [llength $centres] $farthest $beyond]
+} else {
+    result spare_reach 0 "no spare island found"
 }
 
 # ------------------------------------------------------------------
