@@ -35,12 +35,35 @@ STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
 .PHONY: synth floorplan pdn place early check-floorplan check-floorplan-bad macro-paths layout-image clean-flow
 
 # ------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates. Each stamp holds the checksums of one stage's own inputs and is
+# rewritten only when they differ, and the stage depends on its stamp
+# and on the database of the stage before.
+STAMPS = $(BUILD_DIR)/stamps
+
+synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl \
+                   flow/check_synth.tcl
+floorplan_inputs = flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+pdn_inputs       = flow/pdn.tcl
+place_inputs     = flow/place.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
 
 synth: $(SYNTH_ODB)
 
-$(SYNTH_ODB): $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl flow/check_synth.tcl
+$(SYNTH_ODB): $(STAMPS)/synth.sha256
 	$(ORFS) synth
 	mkdir -p $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -no_splash -exit flow/check_synth.tcl | tee $(BUILD_DIR)/reports/synth_check.txt
@@ -54,17 +77,17 @@ $(SYNTH_ODB): $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/por
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
-$(BUILD_DIR)/floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+$(BUILD_DIR)/floorplan.odb: $(SYNTH_ODB) $(STAMPS)/floorplan.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/floorplan.log flow/floorplan.tcl
 
 pdn: $(BUILD_DIR)/pdn.odb
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/pdn.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl
 
 place: $(BUILD_DIR)/placed.odb
 
-$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/placed.odb &: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+$(BUILD_DIR)/global_place.odb $(BUILD_DIR)/placed.odb &: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/place.log flow/place.tcl
 	for stage in global_place placed; do \
 	  for mode in func shift; do \
