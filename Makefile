@@ -44,6 +44,8 @@ STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
 # and on the database of the stage before.
 STAMPS = $(BUILD_DIR)/stamps
 
+.DEFAULT_GOAL := synth
+
 synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl \
                    flow/check_synth.tcl
 floorplan_inputs = flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
@@ -169,3 +171,4 @@ ci:
 
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include flow/backend.mk

@@ -24,7 +24,7 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
+set_load 0.010 [concat [all_inputs] [all_outputs]]
 
 # ------------------------------------------------------------------
 # Port budgets

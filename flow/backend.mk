@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# backend.mk     clock tree, routing and hand-off targets
+# ------------------------------------------------------------------
+
+# Included by the Makefile after its own stages. Each stage restarts
+# from the database that the previous one wrote into BUILD_DIR.
+
+FINAL_DIR    = $(BUILD_DIR)/final
+KLAYOUT      ?= klayout
+PYTHON_EXE   ?= python3
+TECH_LEF     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS     = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+export FINAL_DIR
+
+.PHONY: cts route final
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+cts: $(BUILD_DIR)/cts.odb
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/post_cts.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+	$(STAGE) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl
+	$(STAGE) -log $(BUILD_DIR)/logs/post_cts.log flow/post_cts.tcl
+	grep -h "^clock\|^timing\|^hold" $(BUILD_DIR)/reports/cts.txt
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+route: $(BUILD_DIR)/routed.odb
+
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/cts.odb flow/route.tcl flow/load.tcl
+	$(STAGE) -log $(BUILD_DIR)/logs/route.log flow/route.tcl
+	grep -h "^overflow\|^timing\|^router\|^antenna" $(BUILD_DIR)/reports/route.txt
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+final: $(FINAL_DIR)/downham_dsp.gds
+
+# One session writes the layout views, then one session for each
+# corner its parasitics and Liberty view.
+$(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed.odb flow/final.tcl flow/load.tcl
+	mkdir -p $(FINAL_DIR)
+	$(STAGE) -log $(BUILD_DIR)/logs/final.log flow/final.tcl
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/final.tcl \
+	    > $(BUILD_DIR)/logs/final_$$corner.log || exit 1; \
+	done
+	mkdir -p $(FINAL_DIR)/constraints
+	cp constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(FINAL_DIR)/constraints/
+	grep -h "^timing final" $(BUILD_DIR)/logs/final_*.log
+
+# The technology file's LEF paths count from the DEF's folder, so it
+# is written there. Streamed from elsewhere, the GDS would lose its
+# vias with only a warning. KLayout would also read every LEF beside
+# the DEF, the block's own abstract among them, so that is turned off.
+# The SRAM LEFs name bit-cell placeholders that have no layout.
+$(FINAL_DIR)/downham_dsp.gds: $(FINAL_DIR)/downham_dsp.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FINAL_DIR)/downham_dsp.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(FINAL_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	sed -i 's|<read-lef-with-def>true<|<read-lef-with-def>false<|' $(FINAL_DIR)/downham_dsp.lyt
+	mkdir -p $(BUILD_DIR)/logs
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(KLAYOUT) -zz -rd design_name=downham_dsp \
+	  -rd in_def=$(FINAL_DIR)/downham_dsp.def \
+	  -rd in_files="$(CELL_GDS) $(ADDITIONAL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FINAL_DIR)/downham_dsp.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
