@@ -22,7 +22,11 @@ export FINAL_DIR
 
 cts: $(BUILD_DIR)/cts.odb
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/post_cts.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+route_inputs = flow/route.tcl flow/load.tcl
+final_inputs = flow/final.tcl flow/load.tcl
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl
 	$(STAGE) -log $(BUILD_DIR)/logs/post_cts.log flow/post_cts.tcl
 	grep -h "^clock\|^timing\|^hold" $(BUILD_DIR)/reports/cts.txt
@@ -33,7 +37,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/post_cts.tcl flo
 
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/cts.odb flow/route.tcl flow/load.tcl
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/route.log flow/route.tcl
 	grep -h "^overflow\|^timing\|^router\|^antenna" $(BUILD_DIR)/reports/route.txt
 
@@ -45,7 +49,7 @@ final: $(FINAL_DIR)/downham_dsp.gds
 
 # One session writes the layout views, then one session for each
 # corner its parasitics and Liberty view.
-$(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed.odb flow/final.tcl flow/load.tcl
+$(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/final.sha256
 	mkdir -p $(FINAL_DIR)
 	$(STAGE) -log $(BUILD_DIR)/logs/final.log flow/final.tcl
 	for corner in slow fast; do \
