@@ -16,8 +16,10 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The chains are stitched after placement, so timing-driven mode can
-# weight the critical nets here.
+# Timing-driven mode buffers the design twice during placement, keeps
+# those buffers and weights the critical nets. It raises its own
+# density target on the way, so the units are packed tighter. The scan
+# chains are stitched after placement and play no part here.
 global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------
@@ -25,10 +27,11 @@ global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -p
 # ------------------------------------------------------------------
 
 # The floorplan gives every tied pin its own tie cell, mostly the reset
-# pins of flops that have no reset and the macros' BIST pins. Now that
-# the loads are placed they are binned on a 40 um grid, and each bin
-# takes one tie cell for up to eight loads, the kit's fanout limit.
-# Kept cells and ports keep their own ties.
+# pins of flops that have no reset. Now that the loads are placed they
+# are binned on a 40 um grid, and each bin takes one tie cell for up to
+# eight loads, the kit's fanout limit. Kept cells and ports keep their
+# own ties, and so do macro pins: shared, the ties in the crowded
+# wide-table channel broke the macros' 0.38 ns slew limit.
 proc share_ties {master_name pin_name} {
     set block [ord::get_db_block]
     set bin [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -42,7 +45,7 @@ proc share_ties {master_name pin_name} {
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
             if {$load eq $inst} continue
-            if {[$load isDoNotTouch]} {
+            if {[[$load getMaster] isBlock] || [$load isDoNotTouch]} {
                 set loads {}
                 break
             }

@@ -49,6 +49,11 @@ endpoints left::
     timing placed func slow wns 0.042 tns 0.000
     timing placed shift slow wns 3.080 tns 0.000
 
+A side run on this run's floorplan without timing-driven placement (gain pass
+and plain pass, repair_timing before legalization and again after it) ended
+at -0.59 ns and a TNS of -1.2 ns, with address_unit_0.areg_pending worst. The
+timing-driven placement is therefore what closed the last 0.6 ns.
+
 The figures before and after are given in the following table (slow corner,
 ideal clocks, 5% derates and setup uncertainty in).
 

@@ -14,4 +14,11 @@ counted without ABC buffers at synthesis and with all cells after placement.
 Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflow  DRC      Area (um2)   Cells
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
 001    2026-12-19  9cd74c1  synthesis    not run   not run     not run   not run   not run  751,210      53,690
+002    2026-12-20  fbd3263  placement    +0.042    0           not run   not run   not run  1,035,781    74,093
+003    2026-12-20  fbd3263  placement    +0.042    0           not run   not run   not run  1,028,952    73,152
+004    2026-12-20  working  placement    +0.052    0           not run   not run   not run  1,027,847    73,887
+                   tree
+005    2026-12-20  9c1a689  placement    +0.025    0           not run   not run   not run  1,023,389    73,501
+006    2026-12-20  working  global       -1.347    -74.0       +0.030    217,402   not run  not          about
+                   tree     route                                                              recorded     75,000
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======

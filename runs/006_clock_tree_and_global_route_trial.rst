@@ -1,8 +1,8 @@
 .. ------------------------------------------------------------------
-.. 005_clock_tree_and_global_route_trial.rst     first tree and route trial
+.. 006_clock_tree_and_global_route_trial.rst     first tree and route trial
 .. ------------------------------------------------------------------
 
-Run 005: first clock tree and global route trial
+Run 006: first clock tree and global route trial
 ================================================
 
 The back-end stages (flow/cts.tcl, flow/post_cts.tcl, flow/route.tcl,
