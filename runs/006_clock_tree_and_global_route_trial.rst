@@ -55,6 +55,8 @@ iterations gave::
     Metal5          685219        497755           72.64%     49381
     Total          1837597       1525906           83.04%    217402
     Total wirelength: 13422600 um
+    timing global   slow setup wns  -5.674 tns   -743.236  hold wns  -0.789
+    timing global   fast setup wns   0.797 tns      0.000  hold wns  -0.870
 
 With the lighter adjustments 0.45, 0.35 and 0.10 the total overflow fell to
 130,931, and with Metal1 added to 178,344. The demand is high over the whole

@@ -19,6 +19,8 @@ Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflo
 004    2026-12-20  working  placement    +0.052    0           not run   not run   not run  1,027,847    73,887
                    tree
 005    2026-12-20  9c1a689  placement    +0.025    0           not run   not run   not run  1,023,389    73,501
-006    2026-12-20  working  global       -1.347    -74.0       +0.030    217,402   not run  not          about
+006    2026-12-20  working  global       -5.674    -743.2      -0.789    217,402   not run  not          about
+                   tree     route                                                              recorded     75,000
+007    2026-12-20  working  global       -5.883    -93.8       -0.670    907       not run  not          about
                    tree     route                                                              recorded     75,000
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======

@@ -15,30 +15,36 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from commit 94b7db4 and the runs named beside them.
-The design is not signed off: routing, the clock tree, hold, the power grid
-analysis, DRC and LVS have not been run, and a full `signoff run` has not
-been made. signoff/pending lists what is open.
+The figures below come from commit 9c1a689 (placement, runs/005) and the
+runs named beside them. The design is placed on its designed floorplan with
+timing met at the slow corner, and is not signed off: it has not been
+routed, the clock tree and hold exist only as a trial (runs/006 and
+runs/007), and power, IR drop, DRC and LVS have not been run, nor has a full
+`signoff run`. signoff/pending lists every open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | placed WNS no worse than -0.43 ns | +0.042 ns, TNS 0 (placement parasitics, ideal clocks) | runs/002 |
-| Scan shift setup, slow corner | met | +3.08 ns | runs/002 |
-| Cells | about 32,000 planned, 64,000 ceiling | 53,690 at synthesis without ABC buffers; 74,093 placed with buffers and ties | runs/001, runs/002 |
-| ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 | runs/001 |
-| Utilization of the L | 50% at the floorplan | 52.6% after placement | runs/002 |
+| core_clk setup, slow corner, func | placed WNS no worse than -0.43 ns | +0.025 ns, TNS 0 (placement parasitics, ideal clocks, scan flops, 5% OCV) | runs/005 |
+| Scan shift setup, slow corner | met | +3.018 ns | runs/005 |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,717 at synthesis without ABC buffers, 73,501 placed with buffers and ties | runs/005 |
+| ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | runs/001 |
+| Utilization of the L | 50% at the floorplan | 49.9% at the floorplan, 52.2% after placement | runs/005 |
+| Spare islands | 2% of cell area, every logic cell within 150 um | 68 islands and the ACS island, farthest cell 140.4 um | runs/005 |
 | fir_macs_per_cycle | at least 2.0 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | bench test=latency |
-| Bench | every run passes | 12 of 12 | signoff --only bench, CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants, CI |
-| Coverage | 90% lines and branches | 98.8% lines, 98.3% branches | signoff --only coverage, on e818dc9's tests |
-| Capture register distance (DR-10) | at the macro pins | 22.6 to 26.5 um, 7.5 to 8.2 fF, F2 and M slack 1.23 ns | make macro-paths on runs/002 |
-| Spare islands within 150 um | every logic cell | not met: 57 islands, farthest cell 393 um | make check-floorplan on runs/002 |
-| Hold 50 ps, IR drop 3%, DRC, LVS | met | not run | |
+| Bench | every run passes | 12 of 12 | CI |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | signoff --only coverage on e818dc9 |
+| Capture registers (DR-10) | at the macro pins | 22.6 to 26.5 um, 7.5 to 8.2 fF, F2 and M read slack 1.23 ns | make macro-paths, runs/002 |
+| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.030 ns at both corners after 225 delay cells (trial) | runs/007 |
+| Routing, IR drop 3%, DRC, LVS | met | not run to completion | runs/006, runs/007 |
 
 The four-state reset check (scripts/reset_xcheck.sh) passes on the RTL and
-fails, as it must, on a design that is never reset.
+fails, as it must, on a design that is never reset. The scan shift
+simulation (scripts/scan_shift_sim.sh) passes through all eight chains of a
+stitched copy of a placed database, and fails on a cut chain and on a wrong
+chain length, but the stitching stage is not yet part of the flow.
 
 ## Build
 
@@ -57,6 +63,14 @@ off.
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
 | `make macro-paths` | Distance, load and slack from every macro output to its capture register |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `route`, `final` | Clock tree, routing, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make reset-xcheck` | Four-state simulation in Icarus: no control output unknown after reset |
+| `make scan-shift` | Flush and pattern through every scan chain of the stitched netlist |
+| `make bench` | `signoff run --only lock,design,bench` |
+
+Flow stages are redone when the content of their inputs changes, not their
+dates. Each `-bad` target (for example `make check-floorplan-bad`) runs a
+check on a bad input and succeeds only if the check fails.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache); everything in it is rebuilt from the committed files.
