@@ -50,7 +50,7 @@ synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraint
                    flow/check_synth.tcl
 floorplan_inputs = flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
 pdn_inputs       = flow/pdn.tcl
-place_inputs     = flow/place.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+place_inputs     = flow/place.tcl flow/scan.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -163,7 +163,7 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
-	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad scan-shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
 ci:

@@ -89,6 +89,14 @@ proc share_ties {master_name pin_name} {
 share_ties sg13g2_tiehi L_HI
 share_ties sg13g2_tielo L_LO
 
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# Chains are stitched by location once the flops have their places,
+# and the scan_en tree is then built by the second repair pass below.
+source $::env(PROJECT_DIR)/flow/scan.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

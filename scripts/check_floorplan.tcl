@@ -255,16 +255,32 @@ result scan_flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
     "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
 
 # Chains are judged once stitched: each scan_in then drives a scan
-# input and each scan_out is driven by a flop.
+# input, through the port buffer that placement puts on it.
+proc reaches_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return 1
+        }
+        set inst [$iterm getInst]
+        if {$depth > 0 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    if {[reaches_scan_input [$output getNet] [expr {$depth - 1}]]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    foreach iterm [[$input getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            incr stitched
-        }
-    }
+    incr stitched [reaches_scan_input [$input getNet] 2]
 }
 if {$stitched == 0} {
     puts [format "NOTE  %-18s %s" chains "not stitched yet, scan_out tied low"]

@@ -2,10 +2,9 @@
 # scan.mk     scan shift simulation targets
 # ------------------------------------------------------------------
 
-SCAN_DIR    ?= build/scan
-SCAN_DB     ?= $(SCAN_DIR)/scanned.odb
-SCAN_CHAINS ?= $(SCAN_DIR)/scan_chains.txt
-SCAN_SIM    ?= $(SCAN_DIR)/sim
+SCAN_DB     ?= $(BUILD_DIR)/placed.odb
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_SIM    ?= $(BUILD_DIR)/scan_sim
 
 .PHONY: scan-shift scan-shift-bad
 
