@@ -23,4 +23,5 @@ Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflo
                    tree     route                                                              recorded     75,000
 007    2026-12-20  working  global       -5.883    -93.8       -0.670    907       not run  not          about
                    tree     route                                                              recorded     75,000
+008    2026-12-20  703472e  placement    +0.021    0           not run   not run   not run  1,033,852    74,906
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======

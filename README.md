@@ -15,16 +15,18 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from commit 9c1a689 (placement, runs/005) and the
-runs named beside them. The design is placed on its designed floorplan with
-timing met at the slow corner, and is not signed off: it has not been
-routed, the clock tree and hold exist only as a trial (runs/006 and
-runs/007), and power, IR drop, DRC and LVS have not been run, nor has a full
-`signoff run`. signoff/pending lists every open item with its figure.
+The figures below come from commit 9c1a689 (placement, runs/005, repeated
+exactly by a CI run from a clean clone of f5891df) and commit 703472e (scan
+chains, runs/008), and the runs named beside them. The design is placed on
+its designed floorplan with timing met at the slow corner, and is not signed
+off: it has not been routed, the clock tree and hold exist only as a trial
+(runs/006 and runs/007), and power, IR drop, DRC and LVS have not been run,
+nor has a full `signoff run`. signoff/pending lists every open item with its
+figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | placed WNS no worse than -0.43 ns | +0.025 ns, TNS 0 (placement parasitics, ideal clocks, scan flops, 5% OCV) | runs/005 |
+| core_clk setup, slow corner, func | placed WNS no worse than -0.43 ns | +0.025 ns, TNS 0 (placement parasitics, ideal clocks, scan flops, 5% OCV); +0.021 ns with the chains stitched | runs/005, runs/008 |
 | Scan shift setup, slow corner | met | +3.018 ns | runs/005 |
 | Cells | about 32,000 planned, 64,000 ceiling | 60,717 at synthesis without ABC buffers, 73,501 placed with buffers and ties | runs/005 |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | runs/001 |
@@ -36,15 +38,15 @@ runs/007), and power, IR drop, DRC and LVS have not been run, nor has a full
 | Bench | every run passes | 12 of 12 | CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | signoff --only coverage on e818dc9 |
-| Capture registers (DR-10) | at the macro pins | 22.6 to 26.5 um, 7.5 to 8.2 fF, F2 and M read slack 1.23 ns | make macro-paths, runs/002 |
+| Capture registers (DR-10) | at the macro pins | 22.6 to 26.5 um, 7.5 to 8.2 fF, F2 and M read slack 1.23 ns | make macro-paths, runs/002 and the CI run of f5891df |
 | Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.030 ns at both corners after 225 delay cells (trial) | runs/007 |
 | Routing, IR drop 3%, DRC, LVS | met | not run to completion | runs/006, runs/007 |
+| Scan chains | 8, none across a clock | 7 of 949 or 950 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass | runs/008 |
 
 The four-state reset check (scripts/reset_xcheck.sh) passes on the RTL and
 fails, as it must, on a design that is never reset. The scan shift
-simulation (scripts/scan_shift_sim.sh) passes through all eight chains of a
-stitched copy of a placed database, and fails on a cut chain and on a wrong
-chain length, but the stitching stage is not yet part of the flow.
+simulation (scripts/scan_shift_sim.sh) runs in CI on the placed netlist, and
+fails, as it must, on a cut chain and on a wrong chain length.
 
 ## Build
 
