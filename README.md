@@ -48,6 +48,16 @@ fails, as it must, on a design that is never reset. The scan shift
 simulation (scripts/scan_shift_sim.sh) runs in CI on the placed netlist, and
 fails, as it must, on a cut chain and on a wrong chain length.
 
+Known weaknesses, found by reading the code and not yet changed:
+
+- The parallel-prefix adder is written out as a function three times, in
+  rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
+  widths. One parameterized module would serve all three. It was left as it
+  is because any change to these adders needs the bench and a new placement
+  to show the timing of runs/005 still holds.
+- The DR-9 check that the macro-enable and port registers of the final
+  netlist take the clock-edge reset has not been written.
+
 ## Build
 
 The tools the project needs are those of the `chip` machine image:
