@@ -103,6 +103,15 @@ report_tns -max
 write_db $::env(BUILD_DIR)/global_place.odb
 
 # ------------------------------------------------------------------
+# Nets across edge macros
+# ------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/crossings.tcl
+for {set round 1} {$round <= 3} {incr round} {
+    if {[macro_crossing_buffers placed] == 0} break
+}
+
+# ------------------------------------------------------------------
 # Port buffers and electrical repair
 # ------------------------------------------------------------------
 
@@ -143,6 +152,13 @@ puts "repair: $slew_left slew, $cap_left capacitance, $fanout_left fanout violat
 
 # The margin leaves room for the clock tree and for legalization.
 repair_timing -setup -setup_margin 0.1
+
+# Repair buffers follow the straight line between pins, so nets that
+# it rebuilt across an edge macro are cut again.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[macro_crossing_buffers repaired] == 0} break
+}
+repair_design
 
 detailed_placement
 check_placement -verbose

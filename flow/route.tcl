@@ -92,6 +92,8 @@ write_guides [file join $::env(BUILD_DIR) route.guide]
 
 estimate_parasitics -global_routing
 timing_report global
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} \
+    -digits 3 > [file join $::env(BUILD_DIR) reports route_paths_global.txt]
 
 if {[lindex $overflow 2] > 0} {
     write_db $::env(BUILD_DIR)/global_route_congested.odb
