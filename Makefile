@@ -32,7 +32,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && \
         $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-bad macro-paths layout-image clean-flow
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-bad macro-paths layout-image clean-flow \
+        power-sources power-sources-check
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -50,7 +51,7 @@ synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraint
                    flow/check_synth.tcl
 floorplan_inputs = flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
 pdn_inputs       = flow/pdn.tcl
-place_inputs     = flow/place.tcl flow/scan.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -121,7 +122,20 @@ check-floorplan-bad:
 	grep -q "^FAIL  orientation" $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep -q "^FAIL  max_routing_layer" $(BUILD_DIR)/reports/check_floorplan_bad.txt
 	grep -q "^FAIL  spare_reach" $(BUILD_DIR)/reports/check_floorplan_bad.txt
-	@echo "check_floorplan failed the bad floorplan on orientation, layers and spare reach, as it must"
+	grep -q "^FAIL  spare_area" $(BUILD_DIR)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan failed the bad floorplan on orientation, layers, spare reach and spare area, as it must"
+
+# The IR-drop feed points follow the grid's TopMetal1 straps. The
+# committed list must be the one that the grid gives.
+POWER_SOURCES = signoff/downham_dsp.power.toml
+
+power-sources: $(BUILD_DIR)/pdn.odb
+	SOURCES_FILE=$(POWER_SOURCES) $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
+power-sources-check: $(BUILD_DIR)/pdn.odb
+	mkdir -p $(BUILD_DIR)/reports
+	SOURCES_FILE=$(BUILD_DIR)/reports/power_sources.toml $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+	diff $(POWER_SOURCES) $(BUILD_DIR)/reports/power_sources.toml
 
 macro-paths: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/macro_paths.tcl | tee $(BUILD_DIR)/reports/macro_paths.txt
@@ -159,16 +173,40 @@ ci-function:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-bad
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
-	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad scan-shift
+	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad scan-shift power-sources-check \
+	  reset-sources reset-sources-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# From a clean checkout: every stage to the GDS, the own checks with
+# their bad inputs, and the full sign-off run. Every part runs even
+# when an earlier one fails, and any failure fails the target.
+OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
+             scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
+             reset-sources reset-sources-bad
+
+.PHONY: signoff own-checks
+
+own-checks: $(FINAL_DIR)/downham_dsp.gds
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DIR)/downham_dsp.odb
+
+signoff: $(FINAL_DIR)/downham_dsp.gds
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include flow/backend.mk
+include flow/checks.mk

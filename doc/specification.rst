@@ -272,8 +272,8 @@ needed. No chain ends on a synchronizer's first stage.
 
 Spare islands take 2% of the cell area, and no logic cell lies more than
 150 um from an island. Each island holds inverters, NAND2, NOR2, AND2, OR2,
-NOR4, NAND4, XOR2, MUX2 and AOI cells, tie cells, and a spare flop that is on
-a clock leaf and, after scan insertion, in a chain. The ACS has an island of
+NOR4, NAND4, XOR2, MUX2 and AOI cells, tie cells, and two spare flops that are
+on a clock leaf and, after scan insertion, in a chain. The ACS has an island of
 its own with one spare tie-high cell per compare-select.
 
 9 Size

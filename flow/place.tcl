@@ -111,6 +111,10 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[macro_crossing_buffers placed] == 0} break
 }
 
+# The buffers were added through the database, which leaves the
+# resizer's parasitics stale (EST-0104), so they are estimated again.
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------
 # Port buffers and electrical repair
 # ------------------------------------------------------------------
@@ -158,6 +162,7 @@ repair_timing -setup -setup_margin 0.1
 for {set round 1} {$round <= 3} {incr round} {
     if {[macro_crossing_buffers repaired] == 0} break
 }
+estimate_parasitics -placement
 repair_design
 
 detailed_placement

@@ -19,8 +19,8 @@ module spare_island (
     wire [1:0] mux2_out;
     wire       aoi21_out;
     wire       aoi22_out;
-    wire       flop_q;
-    wire       flop_q_n;
+    wire [1:0] flop_q;
+    wire [1:0] flop_q_n;
 
     // tie cells
     (* keep *)
@@ -214,11 +214,20 @@ module spare_island (
     );
 
 
-    // spare flop
+    // spare flops
     (* keep *)
     sg13g2_dfrbp_1 flop_0 (
-        .Q       (flop_q),
-        .Q_N     (flop_q_n),
+        .Q       (flop_q[0]),
+        .Q_N     (flop_q_n[0]),
+        .CLK     (clock),
+        .D       (tied_low),
+        .RESET_B (tied_high)
+    );
+
+    (* keep *)
+    sg13g2_dfrbp_1 flop_1 (
+        .Q       (flop_q[1]),
+        .Q_N     (flop_q_n[1]),
         .CLK     (clock),
         .D       (tied_low),
         .RESET_B (tied_high)

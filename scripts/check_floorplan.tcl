@@ -333,6 +333,22 @@ if {[llength $centres]} {
 }
 
 # ------------------------------------------------------------------
+# Spare area
+# ------------------------------------------------------------------
+
+# Every cell of an island counts, its scan flops included. The cell
+# area leaves out macros and the fill and decap cells.
+set spare_area 0.0
+foreach inst $cells {
+    if {![regexp {^(spare_island_\d+|acs_unit\.acs_spare_island)\.} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+result spare_area [expr {$spare_share >= 2.0}] [format "%.2f%% of cell area, %.0f of %.0f um2, 2%% required" \
+    $spare_share [expr {$spare_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]
+
+# ------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------
 

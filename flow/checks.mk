@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# checks.mk     clock tree and reset source checks
+# ------------------------------------------------------------------
+
+# Included by the Makefile. The checks read whatever database or
+# netlist is there and fail when it is missing, so they start no flow
+# stage of their own.
+
+CHECKS_DIR    ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CLOCKS_DB     ?= $(BUILD_DIR)/final/downham_dsp.odb
+RESET_NETLIST ?= $(BUILD_DIR)/synth/downham_dsp.v
+
+CHECK_SESSION = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: check-clocks check-clocks-bad reset-sources reset-sources-bad
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# One session for each corner, as in the hand-off views. The session
+# writes its constraint report into CHECKS_DIR, not into the flow's.
+check-clocks:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  BUILD_DIR=$(CHECKS_DIR) CHECK_DB=$(CLOCKS_DB) CHECK_CORNER=$$corner \
+	    $(CHECK_SESSION) scripts/check_clocks.tcl > $(CHECKS_DIR)/check_clocks_$$corner.txt || status=1; \
+	  grep "^PASS\|^FAIL\|^NOTE\|^check_clocks" $(CHECKS_DIR)/check_clocks_$$corner.txt; \
+	done; \
+	exit $$status
+
+# The placed database has no tree, so both clocks must fail on it. A
+# database that is not there must fail too.
+check-clocks-bad:
+	mkdir -p $(CHECKS_DIR)
+	if BUILD_DIR=$(CHECKS_DIR) CHECK_DB=$(BUILD_DIR)/placed.odb CHECK_CORNER=slow \
+	   $(CHECK_SESSION) scripts/check_clocks.tcl > $(CHECKS_DIR)/check_clocks_bad.txt; then \
+	  cat $(CHECKS_DIR)/check_clocks_bad.txt; echo "check_clocks passed a design without a clock tree"; exit 1; \
+	fi
+	grep "^PASS\|^FAIL\|^NOTE\|^check_clocks" $(CHECKS_DIR)/check_clocks_bad.txt
+	! grep -q "cannot continue" $(CHECKS_DIR)/check_clocks_bad.txt
+	grep -q "^FAIL  core_clk_tree .*no built tree" $(CHECKS_DIR)/check_clocks_bad.txt
+	grep -q "^FAIL  host_clk_tree .*no built tree" $(CHECKS_DIR)/check_clocks_bad.txt
+	if BUILD_DIR=$(CHECKS_DIR) CHECK_DB=$(CHECKS_DIR)/missing.odb \
+	   $(CHECK_SESSION) scripts/check_clocks.tcl > $(CHECKS_DIR)/check_clocks_missing.txt; then \
+	  cat $(CHECKS_DIR)/check_clocks_missing.txt; echo "check_clocks passed a missing database"; exit 1; \
+	fi
+	grep -q "^FAIL  input .*cannot read" $(CHECKS_DIR)/check_clocks_missing.txt
+	@echo "check_clocks failed the design without a tree and the missing database, as it must"
+
+# ------------------------------------------------------------------
+# Reset source of the macro enable and address registers
+# ------------------------------------------------------------------
+
+reset-sources:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_NETLIST=$(RESET_NETLIST) $(CHECK_SESSION) scripts/check_reset_sources.tcl \
+	  | tee $(CHECKS_DIR)/reset_sources.txt | grep -v "^\[INFO"
+
+# The bad netlist clears one macro enable register straight from the
+# reset pin.
+reset-sources-bad:
+	mkdir -p $(CHECKS_DIR)
+	if CHECK_NETLIST=tests/cases/bad_reset_sources.v CHECK_TOP=bad_reset_sources \
+	   $(CHECK_SESSION) scripts/check_reset_sources.tcl > $(CHECKS_DIR)/reset_sources_bad.txt; then \
+	  cat $(CHECKS_DIR)/reset_sources_bad.txt; echo "check_reset_sources passed a reset from the pin"; exit 1; \
+	fi
+	grep "^PASS\|^FAIL\|^check_reset_sources" $(CHECKS_DIR)/reset_sources_bad.txt
+	! grep -q "cannot continue" $(CHECKS_DIR)/reset_sources_bad.txt
+	grep -q "^FAIL  x_memory_bank0 .*x_memory_bank0.enable RESET_B from port core_rst_n" $(CHECKS_DIR)/reset_sources_bad.txt
+	@echo "check_reset_sources failed the enable register reset from the pin, as it must"
