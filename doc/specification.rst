@@ -249,6 +249,15 @@ for their own logic, so the capture registers sit at the pins. Soft blockages
 go only into the gaps that hold no logic (between X0 and X1, between Y0 and
 Y1, and between the program banks).
 
+A macro blocks Metal1 to Metal4, so a wire can only pass it on Metal5, which
+runs east to west. The wide-table halves and program bank 0 lie on the west
+edge, so the channels beside them open only to the east. A net with pins on
+both sides of such a macro, all within its width, is cut after placement by
+two buffers just outside the macro's east keep-out, one level with each
+side. Otherwise the placer draws these nets straight across the macro, and the
+global router, which searches only near a net's bounding box, leaves them
+there as overflow.
+
 8 Power, clock tree, scan and spares
 ====================================
 
@@ -290,8 +299,12 @@ A1 is a script on the A0 routed database. It uses spare cells only, adds and
 moves no cell, leaves the clock tree alone, is proved equivalent to the
 changed RTL, and is signed off again in the same outline and pins. Change 1
 makes the ACS pick the lower predecessor on equal metrics, by moving each
-compare-select's tie_in net from its tie-low cell to a spare tie-high cell,
+compare-select's tie_in net from its tie-low cell to a spare cell that gives
+a constant 1 (a tie-high cell, or a spare inverter whose input is tied low),
 which adds no gate to the ACS loop. Change 2 adds a sticky saturation flag
 from either MAC lane, read in STATUS bit 9 and cleared by a write of 1. A0
 reads that bit as 0 and already decodes the write that clears the other
-sticky flags.
+sticky flags. Each lane registers its saturation event on the free clock,
+so the flag, which sits at the status logic far from lane 1, gets a whole
+cycle for that wire. These nets and the tie of bit 9 are kept through the
+flow for the respin.

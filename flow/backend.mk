@@ -14,7 +14,7 @@ CELL_GDS     = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 export FINAL_DIR
 
-.PHONY: cts route final
+.PHONY: cts grt route final
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -23,6 +23,7 @@ export FINAL_DIR
 cts: $(BUILD_DIR)/cts.odb
 
 cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
+grt_inputs   = flow/global_route.tcl flow/load.tcl
 route_inputs = flow/route.tcl flow/load.tcl
 final_inputs = flow/final.tcl flow/load.tcl
 
@@ -35,11 +36,17 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256
 # Routing
 # ------------------------------------------------------------------
 
+grt: $(BUILD_DIR)/global_route.odb
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/grt.sha256
+	$(STAGE) -log $(BUILD_DIR)/logs/global_route.log flow/global_route.tcl
+	grep -h "^overflow\|^timing\|^antenna" $(BUILD_DIR)/reports/global_route.txt
+
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha256
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/route.log flow/route.tcl
-	grep -h "^overflow\|^timing\|^router\|^antenna" $(BUILD_DIR)/reports/route.txt
+	grep -h "^timing\|^router\|^antenna" $(BUILD_DIR)/reports/route.txt
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -43,10 +43,12 @@ note "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk"
 
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf
 # clusters take 8 sinks at most. The trunk from the core_clk pin at
-# the inner corner is buffered every 100 um.
+# the inner corner is buffered every 200 um. At 100 um the west end
+# of the middle band sat 25 buffers deep and core_clk spread 0.93 ns
+# at the registers, against 19 buffers and 0.76 ns at 200 um.
 set cluster_size     8
 set cluster_diameter 60
-set buffer_distance  100
+set buffer_distance  200
 
 clock_tree_synthesis \
     -sink_clustering_enable \
@@ -57,6 +59,22 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 report_cts -out_file [file join $::env(BUILD_DIR) reports cts_builder.txt]
+
+# ------------------------------------------------------------------
+# Tree nets across edge macros
+# ------------------------------------------------------------------
+
+# The tree builder joins its clusters without regard to the macros, so
+# tree nets that cross the wide table or program bank 0 are cut at the
+# open end, like the signal nets at placement.
+source $::env(PROJECT_DIR)/flow/crossings.tcl
+set clock_cuts 0
+for {set round 1} {$round <= 3} {incr round} {
+    set cut [macro_crossing_buffers tree clock sg13g2_buf_8]
+    incr clock_cuts $cut
+    if {$cut == 0} break
+}
+note "cts: $clock_cuts tree nets cut at the open end of an edge macro"
 
 # ------------------------------------------------------------------
 # SRAMs on the register tree
@@ -166,6 +184,91 @@ foreach macro_name $sram_macros {
     note [format "cts: %-22s clocked by %s beside %s (%d capture registers on that leaf)" \
         [lindex [split $macro_name .] 0] $buffer_name [$leaf_buffer getName] $captures]
 }
+
+# ------------------------------------------------------------------
+# Clock gate balancing
+# ------------------------------------------------------------------
+
+# The tree builder balances the branches behind a clock gate against
+# the free branches only coarsely: behind the dispatch gate the
+# registers were clocked 0.33 ns ahead of the free ones. Each gate
+# whose registers run early by more than half a buffer gets one more
+# buffer in front of its clock pin, round by round, until its mean
+# arrival lies within that of the free registers, as long as its
+# latest register stays ahead of the latest free one.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return root
+        }
+        set driver_inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+            return [$driver_inst getName]
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    return root
+}
+
+proc late_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        return {}
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+set gate_step 0.12
+set balance_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+    sta::find_timing_cmd 1
+    set groups [dict create]
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        dict lappend groups [clock_source [sta::sta_to_db_pin $pin]] $arrival
+    }
+    set means [dict create]
+    set latest [dict create]
+    dict for {source arrivals} $groups {
+        set sum 0.0
+        foreach arrival $arrivals {
+            set sum [expr {$sum + $arrival}]
+        }
+        dict set means $source [expr {$sum / [llength $arrivals]}]
+        dict set latest $source [tcl::mathfunc::max {*}$arrivals]
+    }
+    if {![dict exists $means root]} {
+        puts "Error: no register on the free core_clk tree"
+        exit 1
+    }
+    set target [dict get $means root]
+    set limit  [dict get $latest root]
+    set added 0
+    dict for {source mean} $means {
+        if {$source eq "root" || $target - $mean < $gate_step / 2} continue
+        if {[dict get $latest $source] + $gate_step > $limit} continue
+        set gate [$block findInst $source]
+        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+        set name clkbuf_balance_$balance_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $source/CLK] \
+            -buffer_name $name -net_name ${name}_net
+        incr balance_buffers
+        incr added
+    }
+    puts [format "balance round %d: free registers at %.3f ns, %d gates delayed" $round $target $added]
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+note "clock gate balancing: $balance_buffers buffers in front of clock gates"
 
 detailed_placement
 check_placement -verbose

@@ -31,6 +31,19 @@ foreach cell [get_cells $tie_in_cells] {
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
+# The respin's saturation flag taps the lanes' registered events and
+# the clear decode, and replaces the tie that STATUS bit 9 reads.
+# Without dont_touch, tie repair and buffer removal merge these nets
+# into others and the respin cannot find them.
+set respin_nets [get_nets -quiet {mac0_saturated mac1_saturated saturation_clear saturation_flag_tie.tied_low}]
+set respin_tie  [get_cells -quiet saturation_flag_tie.*]
+if {[llength $respin_nets] != 4 || [llength $respin_tie] != 1} {
+    puts "Error: [llength $respin_nets] of 4 respin nets and [llength $respin_tie] of 1 tie cell found"
+    exit 1
+}
+set_dont_touch $respin_nets
+set_dont_touch $respin_tie
+
 # ------------------------------------------------------------------
 # Netlist clean-up
 # ------------------------------------------------------------------
@@ -111,8 +124,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------
 
 # Pins are on the bottom edge, so R0 faces them south and MX north.
-set wide_channel  70.0
-set fetch_channel 145.0
+# The wide channel carries the capture banks' outputs and the table's
+# write data east to its open end on Metal3 and Metal5. At 70 um its
+# mouth overflowed in global routing, so it takes 20 um from the fetch
+# channel.
+set wide_channel  90.0
+set fetch_channel 125.0
 
 set wide_height    118.78
 set program_height 191.34
@@ -332,10 +349,12 @@ puts "floorplan: $capture_count capture registers fixed at their macro pins"
 
 # Registers of the channel logic are fenced into their channel, so the
 # capture registers stay at the macro pins.
+# A region also takes the tie cells of the macro pins that face it, so
+# that they stay at their pins and off the channel's open end.
 proc fence {name box cells} {
     if {[llength $cells] == 0} {
-        puts "floorplan: $name holds no cells and is left out"
-        return 0
+        puts "Error: $name holds no cells"
+        exit 1
     }
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType EXCLUSIVE
@@ -345,7 +364,26 @@ proc fence {name box cells} {
         $region addInst [sta::sta_to_db_inst $cell]
         incr count
     }
-    puts "floorplan: $name holds $count cells"
+
+    lassign $box x0 y0 x1 y1
+    set reach [um 16.0]
+    set ties 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![[[$load getInst] getMaster] isBlock]} continue
+                lassign [$load getAvgXY] found x y
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+                    $region addInst $inst
+                    incr ties
+                    break
+                }
+            }
+        }
+    }
+    puts "floorplan: $name holds $count cells and $ties macro-pin tie cells"
     return $count
 }
 
@@ -353,9 +391,7 @@ proc registers_of {patterns} {
     set found {}
     foreach pattern $patterns {
         foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" $pattern] {
-            if {[[sta::sta_to_db_inst $cell] getPlacementStatus] ne "FIRM"} {
-                lappend found $cell
-            }
+            lappend found $cell
         }
     }
     return $found

@@ -48,14 +48,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # ------------------------------------------------------------------
 
 # Horizontal Metal5 straps cross the macros' upright Metal4 supply
-# pins. A 15 um pitch lands straps on the short VDD! pins as well as
-# on VDDARRAY! and VSS!.
+# pins. A 30 um pitch still lands a strap pair on the short VDD! pins,
+# which are 38.8 um long, as well as on VDDARRAY! and VSS!. Metal5 is
+# the only layer over a macro for the wires that leave the channels,
+# and the 15 um pitch held back 27% of it.
 set sram_masters {}
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     lappend sram_masters [get_property $cell ref_name]
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 15.0 -offset 5.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -108,7 +108,7 @@ write_db $::env(BUILD_DIR)/global_place.odb
 
 source $::env(PROJECT_DIR)/flow/crossings.tcl
 for {set round 1} {$round <= 3} {incr round} {
-    if {[macro_crossing_buffers placed] == 0} break
+    if {[macro_crossing_buffers placed signal sg13g2_buf_4] == 0} break
 }
 
 # The buffers were added through the database, which leaves the
@@ -160,7 +160,7 @@ repair_timing -setup -setup_margin 0.1
 # Repair buffers follow the straight line between pins, so nets that
 # it rebuilt across an edge macro are cut again.
 for {set round 1} {$round <= 3} {incr round} {
-    if {[macro_crossing_buffers repaired] == 0} break
+    if {[macro_crossing_buffers repaired signal sg13g2_buf_4] == 0} break
 }
 estimate_parasitics -placement
 repair_design

@@ -336,7 +336,20 @@ module mac_lane #(
     (* keep *)
     wire saturation_event = e4_valid & advance & (e4_product_overflow | sum_overflow | (e4_round & round_overflow));
 
-    assign saturated = saturation_event;
+    // The event is registered on the free clock, so that the respin's flag
+    // at the status logic gets a whole cycle for the wire from the lane.
+    (* keep *)
+    reg saturation_registered;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            saturation_registered <= 1'b0;
+        end else begin
+            saturation_registered <= saturation_event;
+        end
+    end
+
+    assign saturated = saturation_registered;
 
     // ------------------------------------------------------------------
     // E5: register write

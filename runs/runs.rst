@@ -24,4 +24,6 @@ Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflo
 007    2026-12-20  working  global       -5.883    -93.8       -0.670    907       not run  not          about
                    tree     route                                                              recorded     75,000
 008    2026-12-20  703472e  placement    +0.021    0           not run   not run   not run  1,033,852    74,906
+009    2026-12-20  4647c1b  global       -4.879    -540.9      -0.405    1,563     not run  1,045,559    75,460
+                            route                                                              (placed)     (placed)
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
