@@ -51,9 +51,10 @@ The findings are listed in the following table.
      - A zero detect for the respin's tie rule costs 16 XOR2 per
        compare-select from spares, 0.9 to 1.3 ns in the ACS loop.
      - Each compare-select forms lower + ~upper + tie_in, with tie_in from a
-       kept tie cell. A1 moves tie_in to a spare tie-high cell.
+       kept tie cell. A1 moves tie_in to a spare cell that gives 1.
      - flow/check_synth.tcl in make synth finds the kept tie_in cells and
-       nets. The respin rehearsal on a routed database has not been run.
+       nets. The respin rehearsal (eco/respin.tcl, runs/ records) moves
+       them on the A0 database and times the ACS loop.
    * - DR-4
      - high
      - A host reset mid-load lets the core-side packet engine write a status
@@ -102,8 +103,10 @@ The findings are listed in the following table.
      - Every register of a domain takes the reset on a clock edge.
      - Bench test=core_reset: reset at several points of a store loop (each
        word old or new, no other word touched) and test=dma for a DMA
-       burst. The netlist check of those registers' reset source has not
-       been written.
+       burst. make reset-sources checks in the synthesized netlist that
+       every register before a macro's enable and address pins is reset
+       from the core reset synchronizer or not at all (in CI, with a bad
+       netlist that must fail).
    * - DR-10
      - medium
      - Soft blockages in the logic channels push capture registers 940 um
@@ -117,7 +120,9 @@ The findings are listed in the following table.
      - Hold at the SRAM pins needs about two delay cells a pin at a built
        tree's slews.
      - About 900 hold cells are allowed for.
-     - Post-tree hold report at the SRAM pins at both corners: not run yet.
+     - flow/post_cts.tcl reports hold at every SRAM input pin at both
+       corners before and after repair, and the delay cells in front of
+       them (runs/ records of the tree stage).
    * - R2-1
      - high
      - A core reset during a store moves the macro address asynchronously

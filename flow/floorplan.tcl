@@ -57,8 +57,13 @@ remove_buffers
 
 # Scan flops go in before the grid is built, where scan_replace
 # crashes on this kit. The chains are stitched later.
+# scan_replace passes over a flop whose output net is dont_touch, so
+# the lanes' saturation nets are released for it.
+set saturation_nets [get_nets {mac0_saturated mac1_saturated}]
+unset_dont_touch $saturation_nets
 set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
+set_dont_touch $saturation_nets
 
 # ------------------------------------------------------------------
 # Outline

@@ -52,12 +52,14 @@ proc connect_supplies {} {
 # ------------------------------------------------------------------
 
 # Crowding on Metal2 slows the detailed router most, so the lower
-# layers keep the most room in reserve.
+# layers keep the most room in reserve. The wide channel carries its
+# traffic on Metal3 and Metal5 alone, and at 0.50 on Metal3 it
+# overflowed, so Metal3 keeps 0.35.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 
 # The tree builder gives its trunk nets a non-default rule. Where such
 # a net is congested, the global router relaxes it and restarts its
