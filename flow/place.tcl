@@ -95,7 +95,21 @@ share_ties sg13g2_tielo L_LO
 
 # Chains are stitched by location once the flops have their places,
 # and the scan_en tree is then built by the second repair pass below.
+# The chain takes its next scan input from a flop's output net, so the
+# kept nets that flops drive are released while it is stitched.
+set kept_flop_nets {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+        $net setDoNotTouch 0
+        lappend kept_flop_nets $net
+    }
+}
 source $::env(PROJECT_DIR)/flow/scan.tcl
+foreach net $kept_flop_nets {
+    $net setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

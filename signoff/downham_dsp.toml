@@ -6,10 +6,14 @@ include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow's build folder, which a run elsewhere names with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/downham_dsp.v"
-odb   = "build/flow/final/downham_dsp.odb"
-gds   = "build/flow/final/downham_dsp.gds"
+synth = "$build/synth/downham_dsp.v"
+odb   = "$build/final/downham_dsp.odb"
+gds   = "$build/final/downham_dsp.gds"
 
 # ------------------------------------------------------------------
 # Macros
