@@ -203,7 +203,7 @@ own-checks: $(FINAL_DIR)/downham_dsp.gds
 signoff: $(FINAL_DIR)/downham_dsp.gds
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 include tests/xcheck/xcheck.mk

@@ -341,6 +341,42 @@ foreach inst $placed_macros {
             incr capture_count
         }
     }
+
+    # The tie cells of the macro's pins go in the rows beyond the band,
+    # packed along each row from their pins, and are fixed there too.
+    set tie_targets {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set tie [$driver getInst]
+        if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [$tie isDoNotTouch]} continue
+        if {[$tie getPlacementStatus] eq "FIRM"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend tie_targets [list $pin_x $tie]
+    }
+    set tie_targets [lsort -integer -index 0 $tie_targets]
+    set row $band_rows
+    set row_start [expr {($box_start + $site - 1) / $site * $site}]
+    set cursor $row_start
+    foreach target $tie_targets {
+        lassign $target pin_x tie
+        set tie_width [[$tie getMaster] getWidth]
+        set x [expr {max(round(($pin_x - $tie_width / 2) / double($site)) * $site, $cursor)}]
+        if {$x + $tie_width > [$box xMax]} {
+            incr row
+            set x $row_start
+        }
+        set y [expr {$first_row + $direction * $row * $row_step}]
+        $tie setOrient [row_orientation $y]
+        $tie setLocation $x $y
+        $tie setPlacementStatus FIRM
+        set cursor [expr {$x + $tie_width}]
+    }
+    if {[llength $tie_targets]} {
+        set band_rows [expr {$row + 1}]
+    }
+
     set last_row [expr {$first_row + $direction * ($band_rows - 1) * $row_step}]
     set capture_bottom [expr {min($first_row, $last_row)}]
     set capture_top [expr {max($first_row, $last_row) + $row_step}]
@@ -881,5 +917,31 @@ foreach bterm [$block getBTerms] {
 if {$unplaced} {
     exit 1
 }
+
+# ------------------------------------------------------------------
+# Wide channel kept for its own cells
+# ------------------------------------------------------------------
+
+# A plain region does not keep other cells out: in run 010 the wide
+# channel held 680 cells of other logic, whose wires all had to leave
+# by its east end. Its own cells (capture banks, macro-pin ties and
+# islands) are fixed, so a soft blockage over it keeps the global
+# placer out while the legalizer may still use it. A fence group with
+# only fixed members makes the global placer diverge (GPL-0304).
+set wide_region [$block findRegion wide_channel]
+set wide_box [lindex [$wide_region getBoundaries] 0]
+set wide_blockage [odb::dbBlockage_create $block [$wide_box xMin] [$wide_box yMin] [$wide_box xMax] [$wide_box yMax]]
+$wide_blockage setSoft
+set movable 0
+foreach inst [$wide_region getRegionInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        incr movable
+    }
+}
+if {$movable} {
+    puts "Error: $movable cells of the wide channel are not fixed"
+    exit 1
+}
+puts "floorplan: wide channel blocked for other cells, [llength [$wide_region getRegionInsts]] fixed cells of its own"
 
 write_db $::env(BUILD_DIR)/floorplan.odb

@@ -101,7 +101,58 @@ proc routed {args} {
     return $overflow
 }
 
-set overflow [routed -congestion_iterations 50 -allow_congestion -verbose \
+# ------------------------------------------------------------------
+# Grid origin
+# ------------------------------------------------------------------
+
+# A macro's pins lie on its edge. Where the gcell that holds a pin lies
+# mostly over the macro, whose Metal1 to Metal4 are blocked, the router
+# finds no free edge out of it and counts overflow there whatever way
+# it goes (the wide table's pin gcells were 70 and 80% over the macro at
+# the default origin). The grid's y origin is set so that, over all
+# macro pins, the least of their gcells lies over the macro. A pin must
+# also keep its centre on the open side of the gcell line.
+set tile [expr {15 * [[[ord::get_db_tech] findLayer Metal2] getPitch]}]
+set pin_margin [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+set edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            incr pins
+        }
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        lappend edges [list [$box yMax] top $pins]
+    } else {
+        lappend edges [list [$box yMin] bottom $pins]
+    }
+}
+set origin_y 0
+set best_cost {}
+for {set origin 0} {$origin < $tile} {incr origin [expr {$tile / 72}]} {
+    set cost 0.0
+    foreach edge $edges {
+        lassign $edge y side pins
+        set offset [expr {($y - $origin) % $tile}]
+        set over [expr {$side eq "top" ? $offset : $tile - $offset}]
+        if {$over < $pin_margin || $over > $tile - $pin_margin} {
+            set over $tile
+        }
+        set cost [expr {$cost + $pins * double($over) / $tile}]
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set origin_y $origin
+    }
+}
+note [format "grid origin y %.2f um, pin gcells %.0f%% over their macros" \
+    [expr {$origin_y / double([$block getDbUnitsPerMicron])}] \
+    [expr {100.0 * $best_cost / [tcl::mathop::+ {*}[lmap edge $edges {lindex $edge 2}]]}]]
+
+set overflow [routed -grid_origin [list 0 $origin_y] -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file [file join $::env(BUILD_DIR) reports congestion.rpt]]
 note "overflow global route: horizontal [lindex $overflow 0] vertical [lindex $overflow 1] total [lindex $overflow 2]"
 
