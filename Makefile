@@ -210,3 +210,18 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include flow/backend.mk
 include flow/checks.mk
+
+# ------------------------------------------------------------------
+# A1 respin
+# ------------------------------------------------------------------
+
+include eco/eco.mk
+
+# The respin script on the A0 clock tree database, as a rehearsal
+# while A0 is not routed
+.PHONY: eco-rehearsal
+
+eco-rehearsal: $(ECO_DIR)/rehearsal.odb
+
+$(ECO_DIR)/rehearsal.odb: $(BUILD_DIR)/cts.odb eco/respin.tcl flow/load.tcl
+	$(call eco_script,$<,$(ECO_DIR)/rehearsal)

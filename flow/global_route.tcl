@@ -76,6 +76,12 @@ note "non-default rules taken off $ndr_nets clock nets"
 
 # The congestion table that the router prints last gives the overflow.
 proc routed {args} {
+    set report_file ""
+    set index [lsearch -exact $args -congestion_report_file]
+    if {$index >= 0} {
+        set report_file [lindex $args [expr {$index + 1}]]
+        file delete $report_file
+    }
     utl::teeStringBegin
     global_route {*}$args
     set route_log [utl::teeStringEnd]
@@ -85,74 +91,26 @@ proc routed {args} {
             set overflow [list $horizontal $vertical $total]
         }
     }
-    # An incremental run may print no table. Its congestion report
-    # then holds one entry for each overflowing edge.
+    # An incremental run prints no table. The router writes its
+    # congestion report, one entry for each overflowing edge, only when
+    # overflow is left, so the report is removed before each run.
     if {$overflow eq ""} {
-        set index [lsearch -exact $args -congestion_report_file]
-        if {$index < 0 || ![file exists [lindex $args [expr {$index + 1}]]]} {
-            puts "Error: no congestion table or report from the global router"
+        if {[lsearch -exact $args -end_incremental] < 0 || $report_file eq ""} {
+            puts "Error: no congestion table from the global router"
             exit 1
         }
-        set handle [open [lindex $args [expr {$index + 1}]]]
-        set entries [regexp -all -line {^violation type:} [read $handle]]
-        close $handle
+        set entries 0
+        if {[file exists $report_file]} {
+            set handle [open $report_file]
+            set entries [regexp -all -line {^violation type:} [read $handle]]
+            close $handle
+        }
         set overflow [list - - $entries]
     }
     return $overflow
 }
 
-# ------------------------------------------------------------------
-# Grid origin
-# ------------------------------------------------------------------
-
-# A macro's pins lie on its edge. Where the gcell that holds a pin lies
-# mostly over the macro, whose Metal1 to Metal4 are blocked, the router
-# finds no free edge out of it and counts overflow there whatever way
-# it goes (the wide table's pin gcells were 70 and 80% over the macro at
-# the default origin). The grid's y origin is set so that, over all
-# macro pins, the least of their gcells lies over the macro. A pin must
-# also keep its centre on the open side of the gcell line.
-set tile [expr {15 * [[[ord::get_db_tech] findLayer Metal2] getPitch]}]
-set pin_margin [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
-set edges {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            incr pins
-        }
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        lappend edges [list [$box yMax] top $pins]
-    } else {
-        lappend edges [list [$box yMin] bottom $pins]
-    }
-}
-set origin_y 0
-set best_cost {}
-for {set origin 0} {$origin < $tile} {incr origin [expr {$tile / 72}]} {
-    set cost 0.0
-    foreach edge $edges {
-        lassign $edge y side pins
-        set offset [expr {($y - $origin) % $tile}]
-        set over [expr {$side eq "top" ? $offset : $tile - $offset}]
-        if {$over < $pin_margin || $over > $tile - $pin_margin} {
-            set over $tile
-        }
-        set cost [expr {$cost + $pins * double($over) / $tile}]
-    }
-    if {$best_cost eq "" || $cost < $best_cost} {
-        set best_cost $cost
-        set origin_y $origin
-    }
-}
-note [format "grid origin y %.2f um, pin gcells %.0f%% over their macros" \
-    [expr {$origin_y / double([$block getDbUnitsPerMicron])}] \
-    [expr {100.0 * $best_cost / [tcl::mathop::+ {*}[lmap edge $edges {lindex $edge 2}]]}]]
-
-set overflow [routed -grid_origin [list 0 $origin_y] -congestion_iterations 50 -allow_congestion -verbose \
+set overflow [routed -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file [file join $::env(BUILD_DIR) reports congestion.rpt]]
 note "overflow global route: horizontal [lindex $overflow 0] vertical [lindex $overflow 1] total [lindex $overflow 2]"
 

@@ -26,6 +26,8 @@ Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflo
 008    2026-12-20  703472e  placement    +0.021    0           not run   not run   not run  1,033,852    74,906
 009    2026-12-20  4647c1b  global       -4.879    -540.9      -0.405    1,563     not run  1,045,559    75,460
                             route                                                              (placed)     (placed)
-010    2026-12-20  68245c4  global       -5.180    -992.7      -0.284    5,181     not run  not          not
+010    2026-12-20  working  global       -5.180    -992.7      -0.284    5,181     not run  not          not
                    tree     route                                                              recorded     recorded
+011    2026-12-20  0dc4e43  respin       +3.791    not run     +0.254    not run   not run  no cell      77,959
+                            rehearsal    (flag)                (flag)                      added
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
