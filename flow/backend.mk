@@ -14,7 +14,7 @@ CELL_GDS     = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 export FINAL_DIR
 
-.PHONY: cts grt route final
+.PHONY: cts grt route final layout-image-final
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -90,3 +90,10 @@ $(FINAL_DIR)/downham_dsp.gds: $(FINAL_DIR)/downham_dsp.def
 	  -rd tech_file=$(FINAL_DIR)/downham_dsp.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+
+# Picture of the routed layout, for the README
+layout-image-final: $(FINAL_DIR)/downham_dsp.png
+
+$(FINAL_DIR)/downham_dsp.png: $(FINAL_DIR)/downham_dsp.gds flow/gds_image.py
+	$(KLAYOUT) -zz -r flow/gds_image.py -rd gds=$(abspath $<) \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(abspath $@)

@@ -58,8 +58,6 @@ connect_supplies
 set drc_report [file join $::env(BUILD_DIR) reports route_drc.rpt]
 set route_args [list \
     -output_drc $drc_report \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 \
     -verbose 1]
 

@@ -90,3 +90,13 @@ output_ns = [0.0, 4.7]
 name      = "scan_*"
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------
+# Outline, held from the RTL freeze on
+# ------------------------------------------------------------------
+
+# The L of 2,497.92 x 1,784.16 um less its northeast quarter
+[[goal]]
+figure = "die_area_um2"
+min    = 3342000
+max    = 3343000
