@@ -30,4 +30,8 @@ Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflo
                    tree     route                                                              recorded     recorded
 011    2026-12-20  0dc4e43  respin       +3.791    not run     +0.254    not run   not run  no cell      77,959
                             rehearsal    (flag)                (flag)                      added
+012    2026-12-20  51cf6dc  global       -0.008    -0.008      -0.003    0         25       1,043,184    75,022
+                            route,                             (fast)              (router) (placed)     (placed)
+                            detailed
+                            route
 =====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
