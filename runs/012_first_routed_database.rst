@@ -76,12 +76,16 @@ took from a few seconds to 14 minutes::
     Short               21      1
     Total wire length = 6003977 um, 593,080 vias
 
-The 64th pass was still running when this record was written, about two
-hours after the route stage started, so the routed database, the
-antenna rounds after it, the hand-off views, the GDS and the sign-off run
-on them did not exist yet. The 25 violations have not been read: they are
-shorts and spacing faults on Metal2, where the router could not settle in
-the passes it was given.
+The 64 passes ended at 09:55, two hours and twenty minutes after the route
+stage started, and the first-pass database was written. check_antennas then
+found 44 nets over the ratio, and the first repair round started. The
+database of the first pass was taken through flow/final.tcl and streamed to
+GDS in its own folder (build/r016f), with no orphan cell, and the picture
+in runs/layout.png is drawn from that GDS. The sign-off run on it had only
+started when this record was written, so DRC, LVS, IR drop, power and
+extracted timing have no result here. The 25 violations have not been read:
+they are shorts and spacing faults on Metal2, where the router could not
+settle in the passes it was given.
 
 
 The following table follows the slow-corner setup and the fast-corner hold

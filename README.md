@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Placed A0 layout (run 005)](runs/layout.png)
+![Routed A0 layout, first detailed-route pass of run 012, from its GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -18,11 +18,12 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 The figures below come from run 012 (runs/012: the files of commit 51cf6dc,
 built in one folder from synthesis through detailed routing) unless a row
 names another run. The design is placed, clocked and globally routed with no
-overflow on its designed floorplan. Detailed routing had run its 64 passes
-down to 25 violations but had not written the routed database when these
-figures were taken, so there is no GDS yet and the full sign-off run has
-not been made on this layout. It is not signed off. signoff/pending lists
-every open item with its figure.
+overflow on its designed floorplan. Detailed routing ran its 64 passes down
+to 25 violations, and a GDS was streamed from that first-pass database (the
+picture above). The antenna rounds that follow it were still running, and
+the sign-off run on that GDS had only been started, when these figures were
+taken, so DRC, LVS, IR drop and extracted timing have no result yet. It is
+not signed off. signoff/pending lists every open item with its figure.
 
 The RTL is frozen at commit 68245c4, the last commit that changed rtl/.
 From here on an RTL change needs a reason from a report, a review finding or
@@ -40,10 +41,10 @@ in signoff/downham_dsp.toml.
 | Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.37% of cell area (24,738 um2); farthest cell 142.8 um from one of 69 islands | check-floorplan, run 012 |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 012 |
 | Global routing | no overflow | 0 overflow, 37.5% usage | runs/012 |
-| Detailed routing | no violation | 25 after 64 passes (21 shorts and 3 spacing on Metal2, 1 short on Metal3); routed database not yet written | runs/012 |
-| Antenna | none | 335 diodes put in at global route; not checked on the routed wires | runs/012 |
+| Detailed routing | no violation | 25 after 64 passes (21 shorts and 3 spacing on Metal2, 1 short on Metal3), 6.0 m of wire | runs/012 |
+| Antenna | none | 335 diodes put in at global route; 44 nets over the ratio after detailed routing, before the repair rounds | runs/012 |
 | Static IR drop | 3% per rail | not run (needs the routed database); feed points under the chip's TopMetal2 straps are in signoff/downham_dsp.power.toml | not run |
-| DRC, LVS | clean | not run (no GDS yet) | not run |
+| DRC, LVS | clean | not run yet on the first-pass GDS | not run |
 | Power | reported | not run | not run |
 | Core clock spread at the registers | 0.50 ns (own target) | 0.808 ns slow, 0.504 ns fast; insertion 2.48 to 3.29 ns slow | check-clocks on the tree of run 012 |
 | Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.030 ns at both corners after 40 delay cells on 24 pins | runs/012 |
