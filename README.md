@@ -81,6 +81,11 @@ changed:
   respin takes its constant 1 from spare inverters elsewhere, and the flag
   island of the respin lies 136.9 um from its loads, close to the 150 um
   reach (runs/011).
+- The flow stages repeat small blocks: the supply reconnection that
+  releases kept cells around global_connect (pdn, place, post_cts,
+  global_route, route), and the note and timing-report procedures of the
+  tree and routing stages. One shared Tcl file would serve them. It was not
+  changed at landing because the stages would have to be run again.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
