@@ -49,9 +49,9 @@ STAMPS = $(BUILD_DIR)/stamps
 
 synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl \
                    flow/check_synth.tcl
-floorplan_inputs = flow/floorplan.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
-pdn_inputs       = flow/pdn.tcl
-place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/report_timing.tcl constraints/shift.sdc
+floorplan_inputs = flow/floorplan.tcl flow/load.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
+pdn_inputs       = flow/pdn.tcl flow/load.tcl flow/common.tcl
+place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/common.tcl flow/report_timing.tcl constraints/shift.sdc
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -223,5 +223,5 @@ include eco/eco.mk
 
 eco-rehearsal: $(ECO_DIR)/rehearsal.odb
 
-$(ECO_DIR)/rehearsal.odb: $(BUILD_DIR)/cts.odb eco/respin.tcl flow/load.tcl
+$(ECO_DIR)/rehearsal.odb: $(BUILD_DIR)/cts.odb eco/respin.tcl flow/load.tcl flow/common.tcl
 	$(call eco_script,$<,$(ECO_DIR)/rehearsal)

@@ -74,7 +74,7 @@ $(ECO_DIR)/synth/downham_dsp.v: $(ECO_DIR)/patched.stamp $(DESIGN_CONFIG) constr
 
 eco-respin: $(ECO_OUTPUT).odb
 
-$(ECO_OUTPUT).odb: $(ECO_INPUT_DB) eco/respin.tcl flow/load.tcl
+$(ECO_OUTPUT).odb: $(ECO_INPUT_DB) eco/respin.tcl flow/load.tcl flow/common.tcl
 	$(call eco_script,$(ECO_INPUT_DB),$(ECO_OUTPUT))
 
 # ------------------------------------------------------------------

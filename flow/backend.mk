@@ -22,10 +22,12 @@ export FINAL_DIR
 
 cts: $(BUILD_DIR)/cts.odb
 
-cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl constraints/func.sdc constraints/ports.tcl
-grt_inputs   = flow/global_route.tcl flow/load.tcl
-route_inputs = flow/route.tcl flow/load.tcl
-final_inputs = flow/final.tcl flow/load.tcl
+cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
+grt_inputs   = flow/global_route.tcl flow/load.tcl flow/common.tcl
+route_inputs = flow/route.tcl flow/load.tcl flow/common.tcl
+route_repair_inputs = flow/route_repair.tcl flow/load.tcl flow/common.tcl
+timing_eco_inputs = flow/timing_eco.tcl flow/load.tcl flow/common.tcl
+final_inputs = flow/final.tcl flow/load.tcl flow/common.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl
@@ -44,9 +46,21 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/grt.sha256
 
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sha256
+# The first pass, then the repair of antennas and of the violations
+# that it left, and the timing ECO, each a stage of its own.
+$(BUILD_DIR)/routed_first_pass.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/route.log flow/route.tcl
-	grep -h "^timing\|^router\|^antenna" $(BUILD_DIR)/reports/route.txt
+	grep -h "^router\|^antenna" $(BUILD_DIR)/reports/route.txt
+
+$(BUILD_DIR)/routed_repaired.odb: $(BUILD_DIR)/routed_first_pass.odb $(STAMPS)/route_repair.sha256
+	$(STAGE) -log $(BUILD_DIR)/logs/route_repair.log flow/route_repair.tcl
+	grep -h "^round\|^router\|^antenna\|^first" $(BUILD_DIR)/reports/route_repair.txt
+
+# Setup and hold mended on extracted parasitics, as a scripted ECO on
+# the routed database
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_repaired.odb $(STAMPS)/timing_eco.sha256
+	$(STAGE) -log $(BUILD_DIR)/logs/timing_eco.log flow/timing_eco.tcl
+	grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco.txt
 
 # ------------------------------------------------------------------
 # Hand-off views

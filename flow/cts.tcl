@@ -10,12 +10,6 @@ set block [ord::get_db_block]
 set report_name [file join $::env(BUILD_DIR) reports cts.txt]
 set report [open $report_name w]
 
-proc note {text} {
-    puts $text
-    puts $::report $text
-    flush $::report
-}
-
 # ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------

@@ -14,39 +14,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set report_name [file join $::env(BUILD_DIR) reports global_route.txt]
 set report [open $report_name w]
 
-proc note {text} {
-    puts $text
-    puts $::report $text
-    flush $::report
-}
-
-proc timing_report {stage} {
-    foreach corner {slow fast} {
-        note [format "timing %-8s %-4s setup wns %7.3f tns %10.3f  hold wns %7.3f tns %10.3f" \
-            $stage $corner \
-            [sta::worst_slack -max -scene $corner] \
-            [sta::total_negative_slack -max -scene $corner] \
-            [sta::worst_slack -min -scene $corner] \
-            [sta::total_negative_slack -min -scene $corner]]
-    }
-}
-
-# Supply pins of new cells join their nets. Kept spare and tie cells
-# are released for the connection only.
-proc connect_supplies {} {
-    set kept {}
-    foreach inst [$::block getInsts] {
-        if {[$inst isDoNotTouch]} {
-            lappend kept $inst
-            $inst setDoNotTouch 0
-        }
-    }
-    global_connect
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
-}
-
 # ------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------

@@ -5,6 +5,8 @@
 # Callers set input_db, and may set mode (func) and corners (slow
 # fast), before sourcing.
 
+source $::env(PROJECT_DIR)/flow/common.tcl
+
 if {![info exists corners]} {
     set corners {slow fast}
 }

@@ -18,17 +18,7 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}       -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$}       -ground
 # Kept spare and tie cells are released for the connection only.
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend kept $inst
-        $inst setDoNotTouch 0
-    }
-}
-global_connect
-foreach inst $kept {
-    $inst setDoNotTouch 1
-}
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

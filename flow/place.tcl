@@ -190,17 +190,7 @@ report_tns -max
 # Supplies of the new cells
 # ------------------------------------------------------------------
 
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend kept $inst
-        $inst setDoNotTouch 0
-    }
-}
-global_connect
-foreach inst $kept {
-    $inst setDoNotTouch 1
-}
+connect_supplies
 
 set floating 0
 foreach inst [$block getInsts] {

@@ -17,12 +17,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set report [open [file join $::env(BUILD_DIR) reports cts.txt] a]
 
-proc note {text} {
-    puts $text
-    puts $::report $text
-    flush $::report
-}
-
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
@@ -81,17 +75,6 @@ proc clock_report {stage} {
             note [format "clock %-10s %-4s %-8s insertion %s to %s ns  skew %s ns" \
                 $stage $corner $clock {*}$latency $skew]
         }
-    }
-}
-
-proc timing_report {stage} {
-    foreach corner {slow fast} {
-        note [format "timing %-10s %-4s setup wns %7.3f tns %10.3f  hold wns %7.3f tns %10.3f" \
-            $stage $corner \
-            [sta::worst_slack -max -scene $corner] \
-            [sta::total_negative_slack -max -scene $corner] \
-            [sta::worst_slack -min -scene $corner] \
-            [sta::total_negative_slack -min -scene $corner]]
     }
 }
 
@@ -195,17 +178,7 @@ hold_at_srams repaired
 # Supplies of the new cells
 # ------------------------------------------------------------------
 
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend kept $inst
-        $inst setDoNotTouch 0
-    }
-}
-global_connect
-foreach inst $kept {
-    $inst setDoNotTouch 1
-}
+connect_supplies
 
 close $report
 write_db $::env(BUILD_DIR)/cts.odb

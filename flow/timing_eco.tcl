@@ -1,0 +1,184 @@
+# ------------------------------------------------------------------
+# timing_eco.tcl     setup and hold repair on the routed database
+# ------------------------------------------------------------------
+
+# Starts from the repaired routing. The layout is extracted with the
+# kit's rules, and where setup or hold is missed at either corner the
+# resizer mends it with those parasitics. Only new and resized cells
+# move, and only the nets whose connections or cells changed are
+# routed again; the rest of the wiring stays as it is. Where nothing
+# is missed the database is written unchanged.
+
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/routed_repaired.odb
+source $::env(PROJECT_DIR)/flow/load.tcl
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set report_name [file join $::env(BUILD_DIR) reports timing_eco.txt]
+set report [open $report_name w]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set spef [file join $::env(BUILD_DIR) timing_eco.spef]
+
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::spef
+    read_spef $::spef
+}
+
+extract
+set_propagated_clock [all_clocks]
+timing_report extracted
+
+set setup_missed [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0}]
+set hold_missed  [expr {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
+
+if {!$setup_missed && !$hold_missed} {
+    note "eco: nothing missed, database unchanged"
+    close $report
+    write_db  $::env(BUILD_DIR)/routed.odb
+    write_def $::env(BUILD_DIR)/routed.def
+    exit 0
+}
+
+# ------------------------------------------------------------------
+# What the layout holds before the repair
+# ------------------------------------------------------------------
+
+proc connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+remove_fillers
+array set before_master {}
+array set before_place {}
+array set before_status {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set before_master($name) [[$inst getMaster] getName]
+    set before_place($name) [$inst getLocation]
+    set before_status($name) [$inst getPlacementStatus]
+}
+array set before_net {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set before_net([$net getName]) [connections $net]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+if {$setup_missed} {
+    repair_timing -setup -setup_margin 0.02 -verbose
+}
+# The kept respin nets (the saturation events) also feed scan inputs,
+# whose hold the resizer can mend only with the nets released. A hold
+# buffer goes between a net and the loads that it delays, so each net
+# keeps its name and its driver, which is checked after the repair.
+proc driver_inst {net} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        return NULL
+    }
+    return [$output getInst]
+}
+if {$hold_missed} {
+    set released {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 0
+            lappend released [list $net [$net getName] [driver_inst $net]]
+        }
+    }
+    repair_timing -hold -hold_margin 0.03 -verbose
+    foreach entry $released {
+        lassign $entry net name driver
+        if {[$net getName] ne $name || [driver_inst $net] ne $driver} {
+            puts "Error: kept net $name lost its name or driver in hold repair"
+            exit 1
+        }
+        $net setDoNotTouch 1
+    }
+    note "eco: [llength $released] kept nets released for hold repair, each still on its driver"
+}
+
+# Cells that were there and kept their master are locked while the
+# new and resized ones are legalized.
+set locked 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+detailed_placement
+check_placement -verbose
+set added 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before_status($name)]} {
+        $inst setPlacementStatus $before_status($name)
+        if {$before_master($name) ne [[$inst getMaster] getName] || $before_place($name) ne [$inst getLocation]} {
+            lappend changed_cells $name
+        }
+    } else {
+        incr added
+    }
+}
+note "eco: $added cells added, [llength $changed_cells] resized or moved, $locked locked"
+
+# Nets whose connections changed, or that reach a new, resized or
+# moved cell, are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![info exists before_net($name)] || $before_net($name) ne [connections $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {![info exists before_master($inst_name)] || $inst_name in $changed_cells} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $touched
+}
+note "eco: $rerouted nets routed again"
+global_route -end_incremental
+
+connect_supplies
+set drc_report [file join $::env(BUILD_DIR) reports timing_eco_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+note "eco: router violations: [drt::detailed_route_num_drvs]"
+note "eco: antenna nets: [check_antennas]"
+
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+extract
+timing_report eco
+
+close $report
+write_db  $::env(BUILD_DIR)/routed.odb
+write_def $::env(BUILD_DIR)/routed.def

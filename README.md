@@ -81,11 +81,6 @@ changed:
   respin takes its constant 1 from spare inverters elsewhere, and the flag
   island of the respin lies 136.9 um from its loads, close to the 150 um
   reach (runs/011).
-- The flow stages repeat small blocks: the supply reconnection that
-  releases kept cells around global_connect (pdn, place, post_cts,
-  global_route, route), and the note and timing-report procedures of the
-  tree and routing stages. One shared Tcl file would serve them. It was not
-  changed at landing because the stages would have to be run again.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
@@ -105,7 +100,7 @@ off.
 | `make signoff` | Every stage from a clean checkout to the GDS, every own check with its bad input, then the full `signoff run` |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
-| `make cts`, `grt`, `route`, `final` | Clock tree, global routing with its repair, detailed routing, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `grt`, `route`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations, then a scripted timing ECO on extracted parasitics), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
 | `make check-clocks` | Insertion delay and spread at the register clock pins, one corner a session |
