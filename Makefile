@@ -193,7 +193,7 @@ ci:
 # when an earlier one fails, and any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
              scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
-             reset-sources reset-sources-bad
+             reset-sources reset-sources-bad route-report-bad
 
 .PHONY: signoff own-checks
 
@@ -208,6 +208,7 @@ signoff: $(FINAL_DIR)/downham_dsp.gds
 
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/route/route.mk
 include flow/backend.mk
 include flow/checks.mk
 

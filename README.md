@@ -63,8 +63,10 @@ targets show: the four-state reset check on a design that is never reset,
 the scan shift simulation on a cut chain and a wrong chain length, the
 floorplan check on a macro turned R90, a layer above Metal5 and a logic cell
 without a spare island in reach and with no spare area, the clock check on
-a design without a tree, and the reset-source check on a netlist whose macro
-enable register is reset from the pin.
+a design without a tree, the reset-source check on a netlist whose macro
+enable register is reset from the pin, and the reader of the router's
+violation report in flow/route_repair.tcl on a report with an unknown line,
+an unknown net, a wrong count and no file (`make route-report-bad`).
 
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
