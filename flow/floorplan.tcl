@@ -117,8 +117,10 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
 # Tracks and routing layers
 # ------------------------------------------------------------------
 
+set track_x 0.48
+set track_y 0.42
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
@@ -159,6 +161,39 @@ set macro_plan [dict create \
     program_memory_bank0 [list 0.0          $program_y    MX] \
     program_memory_bank1 [list $x1_x        $program_y    MX]]
 
+# Shift that puts the signal pins of a placed macro across a
+# horizontal track, or 0 where they already lie across one. The pins
+# of one macro stand in one row on one edge.
+proc pin_row_shift {inst} {
+    global dbu track_y
+    set rows {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    set rows [lsort -unique $rows]
+    if {[llength $rows] != 1} {
+        puts "Error: [$inst getName] has its signal pins in [llength $rows] rows"
+        exit 1
+    }
+    lassign [lindex $rows 0] low high
+    set low  [expr {$low / double($dbu)}]
+    set high [expr {$high / double($dbu)}]
+    if {ceil($low / $track_y - 1e-6) * $track_y <= $high + 1e-6} {
+        return 0
+    }
+    # The nearer track, and the lower one at equal distance, so that a
+    # macro at the top edge stays inside the outline.
+    set centre [expr {($low + $high) / 2}]
+    set down [expr {floor($centre / $track_y) * $track_y - $centre}]
+    set up   [expr {ceil($centre / $track_y) * $track_y - $centre}]
+    if {abs($up) < abs($down) - 1e-6} {
+        return $up
+    }
+    return $down
+}
+
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 if {[llength $macros] != [dict size $macro_plan]} {
     puts "Error: [llength $macros] macros in the netlist, [dict size $macro_plan] planned"
@@ -175,6 +210,18 @@ foreach cell $macros {
     set x [expr {round($x / 0.005) * 0.005}]
     set y [expr {round($y / 0.005) * 0.005}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    # The SRAM pins stand on a 0.51 um pitch, so about half of them miss
+    # the Metal2 tracks in x, and the router can reach those only along
+    # a horizontal track through the pin. The pin row is therefore put
+    # on one, by a shift of at most half a track pitch. Without it the
+    # wide tables' 2 x 157 such pins had no access point on the grid
+    # (DRT-0418).
+    set shift [pin_row_shift [sta::sta_to_db_inst $cell]]
+    if {$shift != 0} {
+        set y [expr {round(($y + $shift) / 0.005) * 0.005}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        puts [format "floorplan: %s moved %+.3f um to put its pin row on a horizontal track" $name $shift]
+    }
     [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
 

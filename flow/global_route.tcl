@@ -108,7 +108,7 @@ set overflow [routed -end_incremental \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_hold 0.03
 global_route -start_incremental
 detailed_placement
 set overflow [routed -end_incremental \

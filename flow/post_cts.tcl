@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 
 # A margin of 30 ps covers the gap between the estimate and extracted
 # parasitics at the fast corner.
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_hold 0.03
 
 # ------------------------------------------------------------------
 # Inserted cells

@@ -84,35 +84,8 @@ global_route -start_incremental
 if {$setup_missed} {
     repair_timing -setup -setup_margin 0.02 -verbose
 }
-# The kept respin nets (the saturation events) also feed scan inputs,
-# whose hold the resizer can mend only with the nets released. A hold
-# buffer goes between a net and the loads that it delays, so each net
-# keeps its name and its driver, which is checked after the repair.
-proc driver_inst {net} {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} {
-        return NULL
-    }
-    return [$output getInst]
-}
 if {$hold_missed} {
-    set released {}
-    foreach net [$block getNets] {
-        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-            $net setDoNotTouch 0
-            lappend released [list $net [$net getName] [driver_inst $net]]
-        }
-    }
-    repair_timing -hold -hold_margin 0.03 -verbose
-    foreach entry $released {
-        lassign $entry net name driver
-        if {[$net getName] ne $name || [driver_inst $net] ne $driver} {
-            puts "Error: kept net $name lost its name or driver in hold repair"
-            exit 1
-        }
-        $net setDoNotTouch 1
-    }
-    note "eco: [llength $released] kept nets released for hold repair, each still on its driver"
+    repair_hold 0.03
 }
 
 # Cells that were there and kept their master are locked while the
