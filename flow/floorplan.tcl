@@ -219,6 +219,7 @@ foreach cell $macros {
     set shift [pin_row_shift [sta::sta_to_db_inst $cell]]
     if {$shift != 0} {
         set y [expr {round(($y + $shift) / 0.005) * 0.005}]
+        [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         puts [format "floorplan: %s moved %+.3f um to put its pin row on a horizontal track" $name $shift]
     }
