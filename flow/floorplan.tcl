@@ -218,9 +218,10 @@ foreach cell $macros {
     # (DRT-0418).
     set shift [pin_row_shift [sta::sta_to_db_inst $cell]]
     if {$shift != 0} {
-        set y [expr {round(($y + $shift) / 0.005) * 0.005}]
-        [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
-        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $origin_x [expr {$origin_y + [um $shift]}]
         puts [format "floorplan: %s moved %+.3f um to put its pin row on a horizontal track" $name $shift]
     }
     [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
