@@ -5,7 +5,10 @@
 # Starts from the first detailed-routing pass. Each round puts diodes
 # on the nets over the antenna ratio, takes the wires off every signal
 # net that the router's violation report names, and routes again. The
-# rounds end when both are clean or after the last round.
+# rounds end when both are clean or after the last round. Each route
+# runs the router's first passes over the whole block again, and in
+# runs 012 and 013 its last 25 or so violations outlasted 50 passes
+# of up to 14 minutes each, so a round stops after 12 passes.
 
 set ::clock_tree_built 1
 set input_db $::env(BUILD_DIR)/routed_first_pass.odb
@@ -22,7 +25,7 @@ read_guides [file join $::env(BUILD_DIR) route.guide]
 
 set diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rounds 4
+set rounds 2
 
 # Signal nets named in a violation report of the router, which must
 # count as many violations as the router gave. A report that is
@@ -117,7 +120,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     note "round $round: wires taken off $ripped nets"
 
     set drc_report [file join $::env(BUILD_DIR) reports route_repair_drc_$round.rpt]
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
     lassign [violation_nets $drc_report [drt::detailed_route_num_drvs]] violations nets
 }
 

@@ -141,7 +141,7 @@ global_route -end_incremental
 
 connect_supplies
 set drc_report [file join $::env(BUILD_DIR) reports timing_eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
 note "eco: router violations: [drt::detailed_route_num_drvs]"
 note "eco: antenna nets: [check_antennas]"
 
