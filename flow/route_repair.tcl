@@ -51,7 +51,9 @@ proc violation_nets {file expected} {
         if {[regexp {^violation type:} $line]} {
             incr count
         } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
+            # Net names keep the backslashes of their escaped brackets,
+            # as the database spells them, so they are not read as a list.
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
                     lappend names $name
                 }
@@ -70,6 +72,9 @@ proc violation_nets {file expected} {
     set nets {}
     foreach name [lsort -unique $names] {
         set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$::block findNet [string map {\\ ""} $name]]
+        }
         if {$net eq "NULL"} {
             puts "Error: $file names net $name, which is not in the database"
             exit 1
