@@ -20,6 +20,7 @@ set report_name [file join $::env(BUILD_DIR) reports timing_eco.txt]
 set report [open $report_name w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_guides [file join $::env(BUILD_DIR) route.guide]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set spef [file join $::env(BUILD_DIR) timing_eco.spef]
 
@@ -139,9 +140,52 @@ foreach net [$block getNets] {
 note "eco: $rerouted nets routed again"
 global_route -end_incremental
 
+# In run 013 the router stopped on reading the wires of 43 nets that
+# the ECO had not touched, all with a pin at a macro edge (DRT-1010, a
+# non-orthogonal wire). Their wires are taken off and they are routed
+# again from their guides; any other stop of the router stops the stage.
+proc route_again {args} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set names {}
+        foreach line [split $text \n] {
+            if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+                lappend names $name
+            }
+        }
+        if {[llength $names] == 0} {
+            puts "Error: detailed_route: $message"
+            exit 1
+        }
+        set taken 0
+        foreach name [lsort -unique $names] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                puts "Error: the router names net $name, which is not in the database"
+                exit 1
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        note "eco: the router could not read the wires of [llength [lsort -unique $names]] nets (DRT-1010); wires taken off $taken, routed again"
+    }
+    puts "Error: detailed_route stopped three times"
+    exit 1
+}
+
 connect_supplies
 set drc_report [file join $::env(BUILD_DIR) reports timing_eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+route_again -output_drc $drc_report -droute_end_iter 12 -verbose 1
 note "eco: router violations: [drt::detailed_route_num_drvs]"
 note "eco: antenna nets: [check_antennas]"
 
