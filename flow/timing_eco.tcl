@@ -20,7 +20,6 @@ set report_name [file join $::env(BUILD_DIR) reports timing_eco.txt]
 set report [open $report_name w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-read_guides [file join $::env(BUILD_DIR) route.guide]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set spef [file join $::env(BUILD_DIR) timing_eco.spef]
 
@@ -138,6 +137,11 @@ foreach net [$block getNets] {
     incr rerouted $touched
 }
 note "eco: $rerouted nets routed again"
+# The router takes the guides of the untouched nets from the global
+# route stage. They are read only now: read before the repair, they
+# make the resizer estimate from them, which stops it (RSZ-0074). The
+# touched nets get new guides from the incremental global route.
+read_guides [file join $::env(BUILD_DIR) route.guide]
 global_route -end_incremental
 
 # In run 013 the router stopped on reading the wires of 43 nets that
