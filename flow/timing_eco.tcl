@@ -137,11 +137,11 @@ foreach net [$block getNets] {
     incr rerouted $touched
 }
 note "eco: $rerouted nets routed again"
-# The router takes the guides of the untouched nets from the global
-# route stage. They are read only now: read before the repair, they
-# make the resizer estimate from them, which stops it (RSZ-0074). The
-# touched nets get new guides from the incremental global route.
-read_guides [file join $::env(BUILD_DIR) route.guide]
+# The guides of the untouched nets are those that the global route
+# stage kept in the database. The guide file is not read here: read
+# before the repair, it made the resizer estimate from it, which
+# stopped it (RSZ-0074), and read after, it stopped the incremental
+# global route (GRT-0183), both in run 013.
 global_route -end_incremental
 
 # In run 013 the router stopped on reading the wires of 43 nets that
