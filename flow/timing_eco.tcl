@@ -21,13 +21,24 @@ set report [open $report_name w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set spef [file join $::env(BUILD_DIR) timing_eco.spef]
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, which for the kit's nominal extraction rules are its
+# capacitances times 1.12 and 0.88, and with 5% on-chip variation. The
+# stage times the same way, so that it repairs what sign-off would
+# find: in run 013 the nominal extraction gave -0.391 ns at the slow
+# corner where sign-off found -1.024 ns.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
+define_process_corner -ext_model_index 0 X
 proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::spef
-    read_spef $::spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        set spef [file join $::env(BUILD_DIR) timing_eco_$corner.spef]
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
 }
 
 extract
@@ -81,8 +92,9 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------
 
 global_route -start_incremental
+repair_design
 if {$setup_missed} {
-    repair_timing -setup -setup_margin 0.02 -verbose
+    repair_timing -setup -setup_margin 0.05 -verbose
 }
 if {$hold_missed} {
     repair_hold 0.03
