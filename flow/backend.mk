@@ -27,7 +27,7 @@ grt_inputs   = flow/global_route.tcl flow/load.tcl flow/common.tcl
 route_inputs = flow/route.tcl flow/load.tcl flow/common.tcl
 route_repair_inputs = flow/route_repair.tcl flow/load.tcl flow/common.tcl
 timing_eco_inputs = flow/timing_eco.tcl flow/load.tcl flow/common.tcl
-final_inputs = flow/final.tcl flow/load.tcl flow/common.tcl
+final_inputs = flow/final.tcl flow/stacks.tcl flow/load.tcl flow/common.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl

@@ -29,6 +29,13 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 
 if {![info exists ::env(VIEW_CORNER)]} {
+    # Ports on the die's edge lie under the stacks of the outermost
+    # rail: sign-off of run 013 found four such pins of the south edge
+    # shorted to VSS on Metal2. Stacks within 1 um of a port pin go.
+    source $::env(PROJECT_DIR)/flow/stacks.tcl
+    lassign [remove_supply_stacks [port_pin_boxes] [expr {round(1.0 * [$block getDbUnitsPerMicron])}]] stacks shapes
+    puts "final: $stacks supply stacks within 1 um of a port pin taken out ($shapes shapes)"
+
     # The router's patches are lost in extraction, so the layout is
     # written before any session extracts it.
     write_db  $final_dir/downham_dsp.odb
