@@ -156,12 +156,34 @@ note "eco: $rerouted nets routed again"
 # global route (GRT-0183), both in run 013.
 global_route -end_incremental
 
-# In run 013 the router stopped on reading the wires of 43 nets that
-# the ECO had not touched, all with a pin at a macro edge (DRT-1010, a
-# non-orthogonal wire). Their wires are taken off and they are routed
-# again from their guides; any other stop of the router stops the stage.
+# In run 013 the router stopped on reading the wires of untouched nets,
+# 43 at a first start and 36 more at a second, each with a pin at a
+# macro edge or a port (DRT-1010, a non-orthogonal wire, which it
+# reports for some 40 nets at a time). The wires of every signal net
+# with a macro or port pin are therefore taken off ahead of routing,
+# and the nets are routed again from their guides. Should the router
+# still stop on such a wire, that net's wires are taken off too; any
+# other stop of the router stops the stage.
+set edge_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    if {!$edge} {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set edge 1
+                break
+            }
+        }
+    }
+    if {$edge} {
+        odb::dbWire_destroy [$net getWire]
+        incr edge_nets
+    }
+}
+note "eco: wires taken off $edge_nets nets with a macro or port pin"
 proc route_again {args} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$args} message]
         set text [utl::teeStringEnd]
@@ -195,7 +217,7 @@ proc route_again {args} {
         }
         note "eco: the router could not read the wires of [llength [lsort -unique $names]] nets (DRT-1010); wires taken off $taken, routed again"
     }
-    puts "Error: detailed_route stopped three times"
+    puts "Error: detailed_route stopped four times"
     exit 1
 }
 
