@@ -2,7 +2,7 @@
 # downham_dsp.toml     sign-off configuration of the A0 revision
 # ------------------------------------------------------------------
 
-include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml"]
+include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml"]
 design  = "design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # downham_dsp_a1.toml     sign-off configuration of the A1 respin
 # ------------------------------------------------------------------
 
-include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml"]
+include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml"]
 design  = "eco/downham_dsp_a1.json"
 patience = 4
 
