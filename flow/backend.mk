@@ -47,18 +47,22 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/grt.sha256
 route: $(BUILD_DIR)/routed.odb
 
 # The first pass, then the repair of antennas and of the violations
-# that it left, and the timing ECO, each a stage of its own.
+# that it left, each a stage of its own.
 $(BUILD_DIR)/routed_first_pass.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/route.log flow/route.tcl
 	grep -h "^router\|^antenna" $(BUILD_DIR)/reports/route.txt
 
-$(BUILD_DIR)/routed_repaired.odb: $(BUILD_DIR)/routed_first_pass.odb $(STAMPS)/route_repair.sha256
+$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pass.odb $(STAMPS)/route_repair.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/route_repair.log flow/route_repair.tcl
-	grep -h "^round\|^router\|^antenna\|^first" $(BUILD_DIR)/reports/route_repair.txt
+	grep -h "^pin\|^round\|^router\|^antenna\|^first" $(BUILD_DIR)/reports/route_repair.txt
 
 # Setup and hold mended on extracted parasitics, as a scripted ECO on
-# the routed database
-$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_repaired.odb $(STAMPS)/timing_eco.sha256
+# the routed database. Not in the chain to the GDS: its detailed
+# routing did not converge in run 013 (flow/timing_eco.tcl).
+.PHONY: timing-eco
+timing-eco: $(BUILD_DIR)/routed_eco.odb
+
+$(BUILD_DIR)/routed_eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/timing_eco.log flow/timing_eco.tcl
 	grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco.txt
 

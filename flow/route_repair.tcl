@@ -210,9 +210,10 @@ note "antenna nets left: $antenna_nets"
 note "antenna diodes: [llength [get_cells -quiet -filter "ref_name == $diode" *]]"
 
 # ------------------------------------------------------------------
-# Repaired database
+# Routed database
 # ------------------------------------------------------------------
 
 connect_supplies
 close $report
-write_db $::env(BUILD_DIR)/routed_repaired.odb
+write_db  $::env(BUILD_DIR)/routed.odb
+write_def $::env(BUILD_DIR)/routed.def

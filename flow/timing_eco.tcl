@@ -2,15 +2,20 @@
 # timing_eco.tcl     setup and hold repair on the routed database
 # ------------------------------------------------------------------
 
-# Starts from the repaired routing. The layout is extracted with the
+# Starts from the routed database. The layout is extracted with the
 # kit's rules, and where setup or hold is missed at either corner the
 # resizer mends it with those parasitics. Only new and resized cells
 # move, and only the nets whose connections or cells changed are
 # routed again; the rest of the wiring stays as it is. Where nothing
-# is missed the database is written unchanged.
+# is missed the database is written unchanged. It writes
+# routed_eco.odb and is not part of the chain to the GDS: in run 013
+# its repair met timing in the session (+0.050 ns at the slow corner),
+# but its detailed routing of the 2,900 touched and edge nets did not
+# converge (over 1,000,000 violations after the first pass) and was
+# stopped.
 
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/routed_repaired.odb
+set input_db $::env(BUILD_DIR)/routed.odb
 source $::env(PROJECT_DIR)/flow/load.tcl
 
 set block [ord::get_db_block]
@@ -51,8 +56,8 @@ set hold_missed  [expr {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_s
 if {!$setup_missed && !$hold_missed} {
     note "eco: nothing missed, database unchanged"
     close $report
-    write_db  $::env(BUILD_DIR)/routed.odb
-    write_def $::env(BUILD_DIR)/routed.def
+    write_db  $::env(BUILD_DIR)/routed_eco.odb
+    write_def $::env(BUILD_DIR)/routed_eco.def
     exit 0
 }
 
@@ -235,5 +240,5 @@ extract
 timing_report eco
 
 close $report
-write_db  $::env(BUILD_DIR)/routed.odb
-write_def $::env(BUILD_DIR)/routed.def
+write_db  $::env(BUILD_DIR)/routed_eco.odb
+write_def $::env(BUILD_DIR)/routed_eco.def

@@ -102,7 +102,8 @@ off.
 | `make signoff` | Every stage from a clean checkout to the GDS, every own check with its bad input, then the full `signoff run` |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
-| `make cts`, `grt`, `route`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations, then a scripted timing ECO on extracted parasitics), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `grt`, `route`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make timing-eco` | Scripted setup and hold ECO on the routed database, timed as sign-off times; not in the chain to the GDS, since its detailed routing did not converge in run 013 |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
 | `make check-clocks` | Insertion delay and spread at the register clock pins, one corner a session |
