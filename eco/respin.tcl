@@ -569,8 +569,10 @@ foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
 close $handle
 
 if {$routed} {
+    # The router takes its layers from set_routing_layers; its own
+    # layer options stop it (DRT-0509).
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     detailed_route -output_drc [file join $::env(BUILD_DIR) reports [file tail $output]_drc.rpt] \
-        -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter 64 -verbose 1
     note "route  router violations: [drt::detailed_route_num_drvs]"
     note "route  antenna nets: [check_antennas]"
