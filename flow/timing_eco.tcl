@@ -12,7 +12,13 @@
 # its repair met timing in the session (+0.050 ns at the slow corner),
 # but its detailed routing of the 2,900 touched and edge nets did not
 # converge (over 1,000,000 violations after the first pass) and was
-# stopped.
+# stopped. The likely cause, not yet tested: the stage extracts the
+# layout in the session that then routes it, and extraction rewrites
+# the router's wires (final.tcl writes its database before extracting
+# for that reason). The respin script, which does not extract, routed
+# the same database in a fresh session with no DRT-1010 and a few dozen
+# violations. The next start should extract in a session of its own
+# and read the SPEF files here.
 
 set ::clock_tree_built 1
 set input_db $::env(BUILD_DIR)/routed.odb
