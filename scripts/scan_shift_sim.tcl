@@ -10,18 +10,35 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 
 # The chain is followed from its scan_in port, SI to Q, and the SI of
-# its middle flop is left open.
+# its middle flop is left open. On a routed database the port buffers
+# and the hold cells of repair stand in the chain, so the scan inputs
+# are searched through buffers and delay cells, up to four deep.
+proc scan_inputs {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found $iterm
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$depth > 0 && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_inputs $output [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 if {[info exists ::env(SCAN_CUT_CHAIN)]} {
     set chain $::env(SCAN_CUT_CHAIN)
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set flops {}
     while {$net ne "NULL"} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend next $iterm
-            }
-        }
+        set next [scan_inputs $net 4]
         if {[llength $next] != 1} break
         set shift_pin [lindex $next 0]
         lappend flops $shift_pin
