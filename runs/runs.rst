@@ -10,28 +10,31 @@ record of its own beside this file. Slack is at the slow corner in the func
 mode, from placement parasitics unless the stage says otherwise. Cells are
 counted without ABC buffers at synthesis and with all cells after placement.
 
-=====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
-Run    Date        Commit   Stage        WNS (ns)  TNS (ns)    Hold      Overflow  DRC      Area (um2)   Cells
-=====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
-001    2026-12-19  9cd74c1  synthesis    not run   not run     not run   not run   not run  751,210      53,690
-002    2026-12-20  fbd3263  placement    +0.042    0           not run   not run   not run  1,035,781    74,093
-003    2026-12-20  fbd3263  placement    +0.042    0           not run   not run   not run  1,028,952    73,152
-004    2026-12-20  working  placement    +0.052    0           not run   not run   not run  1,027,847    73,887
+=====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
+Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold        Overflow  DRC       Area (um2)     Cells
+=====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
+001    2026-12-19  9cd74c1  synthesis      not run     not run       not run     not run   not run   751,210        53,690
+002    2026-12-20  fbd3263  placement      +0.042      0             not run     not run   not run   1,035,781      74,093
+003    2026-12-20  fbd3263  placement      +0.042      0             not run     not run   not run   1,028,952      73,152
+004    2026-12-20  working  placement      +0.052      0             not run     not run   not run   1,027,847      73,887
                    tree
-005    2026-12-20  9c1a689  placement    +0.025    0           not run   not run   not run  1,023,389    73,501
-006    2026-12-20  working  global       -5.674    -743.2      -0.789    217,402   not run  not          about
-                   tree     route                                                              recorded     75,000
-007    2026-12-20  working  global       -5.883    -93.8       -0.670    907       not run  not          about
-                   tree     route                                                              recorded     75,000
-008    2026-12-20  703472e  placement    +0.021    0           not run   not run   not run  1,033,852    74,906
-009    2026-12-20  4647c1b  global       -4.879    -540.9      -0.405    1,563     not run  1,045,559    75,460
-                            route                                                              (placed)     (placed)
-010    2026-12-20  working  global       -5.180    -992.7      -0.284    5,181     not run  not          not
-                   tree     route                                                              recorded     recorded
-011    2026-12-20  0dc4e43  respin       +3.791    not run     +0.254    not run   not run  no cell      77,959
-                            rehearsal    (flag)                (flag)                      added
-012    2026-12-20  51cf6dc  global       -0.008    -0.008      -0.003    0         25       1,043,184    75,022
-                            route,                             (fast)              (router) (placed)     (placed)
+005    2026-12-20  9c1a689  placement      +0.025      0             not run     not run   not run   1,023,389      73,501
+006    2026-12-20  working  global         -5.674      -743.2        -0.789      217,402   not run   not            about
+                   tree     route                                                                    recorded       75,000
+007    2026-12-20  working  global         -5.883      -93.8         -0.670      907       not run   not            about
+                   tree     route                                                                    recorded       75,000
+008    2026-12-20  703472e  placement      +0.021      0             not run     not run   not run   1,033,852      74,906
+009    2026-12-20  4647c1b  global         -4.879      -540.9        -0.405      1,563     not run   1,045,559      75,460
+                            route                                                                    (placed)       (placed)
+010    2026-12-20  working  global         -5.180      -992.7        -0.284      5,181     not run   not            not
+                   tree     route                                                                    recorded       recorded
+011    2026-12-20  0dc4e43  respin         +3.791      not run       +0.254      not run   not run   no cell        77,959
+                            rehearsal      (flag)                    (flag)                          added
+012    2026-12-20  51cf6dc  global         -0.008      -0.008        -0.003      0         25        1,043,184      75,022
+                            route,                                   (fast)                (router)  (placed)       (placed)
                             detailed
                             route
-=====  ==========  =======  ===========  ========  ==========  ========  ========  =======  ===========  =======
+013    2026-12-20  13e0565  detailed       -1.024      -73.45        -0.049      0         0         1,138,400      75,361
+                            route,                                   (fast)                (router)   (signoff)      (placed)
+                            sign-off                                                       326 M1.b
+=====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

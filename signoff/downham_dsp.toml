@@ -95,8 +95,13 @@ output_ns = [0.0, 4.0]
 # Outline, held from the RTL freeze on
 # ------------------------------------------------------------------
 
-# The L of 2,497.92 x 1,784.16 um less its northeast quarter
+# Sign-off's die_area_um2 is the area of the die's bounding box,
+# 2,497.92 x 1,784.16 um, which the L of 3,342,517 um2 fills but for
+# its northeast quarter; scripts/check_floorplan.tcl holds the L itself
+# (six vertices) and its utilization. A goal on the L's own area, as
+# first written, could never be met by this figure (run 013 read
+# 4.4567e6).
 [[goal]]
 figure = "die_area_um2"
-min    = 3342000
-max    = 3343000
+min    = 4456000
+max    = 4457500

@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout, first detailed-route pass of run 012, from its GDS](runs/layout.png)
+![Routed A0 layout of run 013, from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -15,15 +15,22 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 012 (runs/012: the files of commit 51cf6dc,
-built in one folder from synthesis through detailed routing) unless a row
-names another run. The design is placed, clocked and globally routed with no
-overflow on its designed floorplan. Detailed routing ran its 64 passes down
-to 25 violations, and a GDS was streamed from that first-pass database (the
-picture above). The antenna rounds that follow it were still running, and
-the sign-off run on that GDS had only been started, when these figures were
-taken, so DRC, LVS, IR drop and extracted timing have no result yet. It is
-not signed off. signoff/pending lists every open item with its figure.
+The figures below come from run 013 (runs/013: the frozen RTL of commit
+68245c4 and the flow files of commit 13e0565, built in one folder from
+synthesis to the GDS) unless a row names another run. The design is
+placed, clocked, routed with no router violation and no antenna
+violation, and streamed to a GDS (the picture above). Two full sign-off
+runs were made on it, in both modes at the slow, typical and fast
+corners: one on the GDS as first streamed (all checks ran to the end),
+and one after two supply stacks over port pins were taken out and the
+clock-domain crossings were listed (all checks but the decks and the
+record had finished at landing; LVS passed). Between them every check
+passes except these, which stay open: setup at the slow corner misses by
+1.024 ns and hold at the fast corner by 0.049 ns; slew, capacitance and
+fanout limits are missed at 63 pins and clock slew at 3; and DRC finds
+326 Metal1 spacing errors (M1.b) where the Metal1 rails end at the SRAMs'
+side edges. It is not signed off. signoff/pending lists every open item
+with its figure.
 
 The RTL is frozen at commit 68245c4, the last commit that changed rtl/.
 From here on an RTL change needs a reason from a report, a review finding or
@@ -32,31 +39,35 @@ in signoff/downham_dsp.toml.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | WNS at least 0 | -0.008 ns, TNS -0.008 ns at global route after repair (global-route parasitics); -0.082 ns after the tree; not yet from extracted parasitics | runs/012 |
-| Hold, both corners | at least 0 | +0.064 ns slow, -0.003 ns fast at global route after repair; not yet from extracted parasitics | runs/012 |
-| Scan shift | setup and hold met | +3.446 ns setup at placement; not yet timed on the routed layout | runs/012 |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,699 at synthesis without ABC buffers; 75,022 placed; not counted yet in the final netlist | runs/012 |
+| Setup, slow corner, func | WNS at least 0 | -1.024 ns, TNS -73.45 ns, 343 of 14,669 endpoints (wide_table_high.read_data[8] to wide_table_low A_REN) | signoff, run 013 |
+| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 013 |
+| Hold, fast corner | at least 0 | -0.049 ns, 8 endpoints, func and shift (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]) | signoff, run 013 |
+| Hold, slow corner | at least 0 | met | signoff, run 013 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 53 pins over slew (worst 4.05 ns against 2.51), 6 over capacitance (352 fF against 300), 4 clock buffers driving 16 (limit 8) | signoff electrical, run 013 |
+| Clock slew at the registers | 150 ps | 170.8 ps at 3 of 7,094 clock pins at the typical corner | signoff clocks, run 013 |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,699 at synthesis without ABC buffers (size check passes); 75,361 placed | check-floorplan, run 013 |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | runs/001 |
-| Utilization of the L | 50% at the floorplan | 49.9% at the floorplan, 52.8% placed | check-floorplan, run 012 |
-| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.37% of cell area (24,738 um2); farthest cell 142.8 um from one of 69 islands | check-floorplan, run 012 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 012 |
-| Global routing | no overflow | 0 overflow, 37.5% usage | runs/012 |
-| Detailed routing | no violation | 25 after 64 passes (21 shorts and 3 spacing on Metal2, 1 short on Metal3), 6.0 m of wire | runs/012 |
-| Antenna | none | 335 diodes put in at global route; 44 nets over the ratio after detailed routing, before the repair rounds | runs/012 |
-| Static IR drop | 3% per rail | not run (needs the routed database); feed points under the chip's TopMetal2 straps are in signoff/downham_dsp.power.toml | not run |
-| DRC, LVS | clean | not run yet on the first-pass GDS | not run |
-| Power | reported | not run | not run |
-| Core clock spread at the registers | 0.50 ns (own target) | 0.808 ns slow, 0.504 ns fast; insertion 2.48 to 3.29 ns slow | check-clocks on the tree of run 012 |
-| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.030 ns at both corners after 40 delay cells on 24 pins | runs/012 |
+| Utilization of the L | 50% at the floorplan | 49.9% at the floorplan, 52.9% placed | check-floorplan, run 013 |
+| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.36% of cell area (24,741 um2); farthest cell 142.4 um from one of 69 islands | check-floorplan, run 013 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 013 |
+| Global routing | no overflow | 0 overflow, 37.5% usage | runs/013 |
+| Detailed routing | no violation | 25 after the first pass, 0 after the route repair; signoff routing passes | runs/013 |
+| Antenna | none | 387 diodes, 0 nets over the ratio; signoff antenna passes | runs/013 |
+| Static IR drop | 3% per rail | 0.08% VDD, 0.09% VSS (0.95 and 1.07 mV worst) at 65.1 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | signoff ir, run 013 |
+| DRC | clean | 326 of M1.b (Metal1 space 0.18 um), all where Metal1 rails end at SRAM side edges; no other rule | signoff drc, run 013 (GDS as first streamed) |
+| LVS | clean | clean; the GDS as first streamed had 4 port pins shorted to VSS under supply stacks, taken out by final.tcl | signoff lvs, run 013 |
+| Core clock spread at the registers | 0.50 ns (own target) | 0.999 ns slow, 0.440 ns fast (extracted); insertion 2.18 to 3.18 ns slow | check-clocks, run 013 final database |
+| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.050 ns slow, +0.030 ns fast after 41 delay cells on 26 pins | runs/013 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | make macro-paths, run 012 |
-| Scan chains | 8, none across a clock | 7 of 959 or 960 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass | make scan-shift, run 012 placement |
+| Scan chains | 8, none across a clock | 7 of 959 or 960 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass on the routed netlist | make scan-shift, run 013 final database |
+| Clock-domain crossings | every one listed, with its structure | 568 crossings under 4 entries (signoff/downham_dsp.crossings.toml); signoff crossings passes | signoff, run 013 |
 | fir_macs_per_cycle | at least 2.0 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | bench test=latency |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items | signoff bench |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 items; gate-level runs on both netlists pass | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants |
-| Respin A1 rehearsal | spares only, equivalent | 8 spares, no cell added or moved; equiv, frozen and goals pass; flag setup +3.791 ns | runs/011 |
+| Respin A1 rehearsal | spares only, equivalent | RESPIN_ROW | runs/011, runs/013 |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show: the four-state reset check on a design that is never reset,
@@ -75,10 +86,29 @@ changed:
   rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
   widths. One parameterized module would serve all three. The RTL is now
   frozen, so this stays unless a report calls for a change there.
-- The core clock spreads 0.81 ns at its registers at the slow corner, over
-  the 0.50 ns that scripts/check_clocks.tcl allows. The wide-table capture
-  banks are the latest registers, since their tree nets pass two more
-  buffers at the wide channel's open end.
+- The core clock spreads 1.00 ns at its registers at the slow corner on
+  the extracted layout of run 013 (0.44 ns fast), over the 0.50 ns that
+  scripts/check_clocks.tcl allows. The wide-table capture banks are the
+  latest registers, since their tree nets pass two more buffers at the
+  wide channel's open end.
+- The flow does not time with sign-off's 5% on-chip variation or its
+  maximum-RC scaling before routing: the nominal extraction of run 013 read
+  -0.391 ns where sign-off read -1.024 ns. Only flow/timing_eco.tcl times
+  that way, and its detailed routing did not converge in run 013 (likely
+  because it extracts in the session that routes; see the script).
+- The grid's Metal1 rails end at the SRAMs' side edges, 0.06 um from the
+  macros' own Metal1, which breaks M1.b 326 times. A halo on the macro grid
+  (define_pdn_grid -halo) did not move the rail ends in a trial of pdn.tcl
+  on the run-013 floorplan, so the fix is still to be found.
+- Supply stacks over signal pins are taken out after routing, in two
+  places with the same logic: route_repair.tcl (macro pin edges) and
+  flow/stacks.tcl, which final.tcl uses (port pins). The grid itself should
+  leave those stacks out; until then route_repair.tcl should use
+  flow/stacks.tcl too, which needs the route repair stage run again.
+- The timing ECO, the route repair and the respin read a routed database
+  in a fresh session; the router then rejected the wires of some nets at
+  macro edges and ports (DRT-1010) in the ECO, which takes their wires
+  off first.
 - The ACS spare island lies over 500 um from the compare-selects, so the
   respin takes its constant 1 from spare inverters elsewhere, and the flag
   island of the respin lies 136.9 um from its loads, close to the 150 um
