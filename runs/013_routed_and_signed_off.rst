@@ -180,3 +180,31 @@ pass in both runs.
 Own checks on the final database: the scan chains flush and take a
 pattern through all eight chains; check_clocks reads the core clock's
 spread at 0.999 ns slow and 0.440 ns fast, over its 0.50 ns target.
+
+Respin rehearsal on the routed database
+---------------------------------------
+
+eco/respin.tcl ran on this routed database (make eco-respin, with
+ECO_INPUT_DB naming it). Its first start stopped in detailed routing on
+DRT-0509 (layer options that the router no longer takes), which the
+script now sets through set_routing_layers; the second start went
+through::
+
+    net    4 compare-select tie_in nets, from spare inverters of spare_island_05
+    spare  spare_island_16: the sticky saturation flag from its flop and gates
+    timing after: slow setup wns -0.011 ns, ACS recursion 1.470 ns (unchanged)
+    timing into the flag: 3.046 ns
+    timing hold into the flag, fast: 0.245 ns
+    route  router violations: 0
+    route  antenna nets: 0
+
+The A1 views were written from it (make eco-final), and signoff of the A1
+configuration with --only equiv,frozen,goals gave::
+
+    PASS  frozen  9 of 9 items (cells_added 0, cells_moved 0, nets_rerouted 19)
+    PASS  equiv   6 of 6 items (the A1 layout against the A1 synthesis)
+    goals   the cells_added, cells_removed and cells_moved goals pass; the
+            three bench figures were not measured in this subset (no bench)
+
+The slack figures of the script are its own estimate, not sign-off's. The
+rest of the A1 sign-off (bench, timing, decks) was not run.

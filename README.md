@@ -67,7 +67,7 @@ in signoff/downham_dsp.toml.
 | Bench | every run passes | 12 of 12 runs, 16 of 16 items; gate-level runs on both netlists pass | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants |
-| Respin A1 rehearsal | spares only, equivalent | RESPIN_ROW | runs/011, runs/013 |
+| Respin A1 rehearsal | spares only, equivalent | on the run-013 routed database: 8 spares, no cell added, removed or moved, 19 nets routed again with 0 router violations and 0 antenna nets; signoff frozen and equiv pass on the A1 layout; flag setup +3.046 ns, hold +0.245 ns, ACS loop unchanged | runs/013 (tree database: runs/011) |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show: the four-state reset check on a design that is never reset,
