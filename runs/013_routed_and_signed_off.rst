@@ -171,11 +171,14 @@ now holds the bounding box, the figure that die_area_um2 measures, and
 rails end at the SRAMs' side edges, 0.06 um from the macros' own Metal1.
 
 The second run, with --record, ran on the GDS with the two stacks taken
-out and the crossings listed. At landing every check had finished but
-drc, and with it the record: routing and LVS then passed, and the other
-checks gave the figures above. The gate-level bench (gatesim), equivalence
-with the synthesized netlist, the RTL comparison, the IR drop and power
-pass in both runs.
+out and the crossings listed, and wrote its 18 figures to
+runs/signoff.csv. Its open items were slack, electrical, clocks and drc,
+with the figures above (drc: the same 326 M1.b on the final GDS), and the
+outline goal, read before the goal was corrected. Routing, LVS and
+crossings passed; every other 'failed' check failed only on a stale
+pending row. The gate-level bench (gatesim), equivalence with the
+synthesized netlist, the RTL comparison, the IR drop and power pass in
+both runs.
 
 Own checks on the final database: the scan chains flush and take a
 pattern through all eight chains; check_clocks reads the core clock's
