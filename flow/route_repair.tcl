@@ -99,12 +99,13 @@ proc violation_nets {file expected} {
 # away. Those stacks are taken out. The rows along a pin edge hold no
 # logic (a 15 um keep-out), and the rail stays joined to the straps
 # beyond the macro's end.
+source $::env(PROJECT_DIR)/flow/stacks.tcl
+
 proc pin_edge_stacks {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round(1.0 * $dbu)}]
-    set removed 0
-    set stacks 0
+    # Each macro's pin edge, as a line along the macro's width
+    set edges {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
@@ -116,46 +117,9 @@ proc pin_edge_stacks {} {
         }
         set centre [expr {[tcl::mathfunc::min {*}$rows]}]
         set edge [expr {abs($centre - [$box yMin]) < abs($centre - [$box yMax]) ? [$box yMin] : [$box yMax]}]
-        foreach net_name {VDD VSS} {
-            foreach swire [[$block findNet $net_name] getSWires] {
-                # Stacks are found by their lowest via, the one from
-                # Metal1 to Metal2.
-                set footprints {}
-                foreach shape [$swire getWires] {
-                    if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
-                    if {![string match via1_2_* [[$shape getBlockVia] getName]]} continue
-                    if {[$shape xMax] < [$box xMin] || [$shape xMin] > [$box xMax]} continue
-                    set distance [expr {min(abs([$shape yMin] - $edge), abs([$shape yMax] - $edge))}]
-                    if {$distance >= $reach} continue
-                    set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                    lappend footprints [list [$shape xMin] [$shape xMax] \
-                        [expr {$middle - $dbu}] [expr {$middle + $dbu}]]
-                }
-                incr stacks [llength $footprints]
-                # Every via and patch of the stack goes; the rail on
-                # Metal1 and the strap on TopMetal1 stay.
-                set doomed {}
-                foreach shape [$swire getWires] {
-                    if {![$shape isVia]} {
-                        set layer [[$shape getTechLayer] getName]
-                        if {$layer in {Metal1 TopMetal1}} continue
-                    }
-                    foreach footprint $footprints {
-                        lassign $footprint x1 x2 y1 y2
-                        if {[$shape xMin] >= $x1 - 20 && [$shape xMax] <= $x2 + 20 &&
-                            [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
-                            lappend doomed $shape
-                            break
-                        }
-                    }
-                }
-                foreach shape $doomed {
-                    odb::dbSBox_destroy $shape
-                    incr removed
-                }
-            }
-        }
+        lappend edges [list [$box xMin] $edge [$box xMax] $edge]
     }
+    lassign [remove_supply_stacks $edges [expr {round(1.0 * $dbu)}]] stacks removed
     note "pin edges: $stacks supply stacks within 1 um of a macro pin edge taken out ($removed shapes)"
 }
 pin_edge_stacks

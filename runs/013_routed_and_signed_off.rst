@@ -92,6 +92,12 @@ the antenna ratio::
 The rows along a pin edge hold no logic (15 um keep-out), and the rail
 stays joined to the straps beyond the macro's end.
 
+After the run, route_repair.tcl was changed to take out these stacks
+through flow/stacks.tcl, the procedure that final.tcl uses for port pins.
+Run alone on this run's first-pass database, the changed procedure took
+out the same 11 stacks (66 shapes); the route repair stage itself was not
+run again with it.
+
 Timing ECO, stopped
 -------------------
 

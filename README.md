@@ -101,11 +101,9 @@ changed:
   macros' own Metal1, which breaks M1.b 326 times. A halo on the macro grid
   (define_pdn_grid -halo) did not move the rail ends in a trial of pdn.tcl
   on the run-013 floorplan, so the fix is still to be found.
-- Supply stacks over signal pins are taken out after routing, in two
-  places with the same logic: route_repair.tcl (macro pin edges) and
-  flow/stacks.tcl, which final.tcl uses (port pins). The grid itself should
-  leave those stacks out; until then route_repair.tcl should use
-  flow/stacks.tcl too, which needs the route repair stage run again.
+- Supply stacks over signal pins are taken out after routing
+  (flow/stacks.tcl: at macro pin edges in route_repair.tcl, at port pins in
+  final.tcl). The grid itself should leave those stacks out.
 - The timing ECO, the route repair and the respin read a routed database
   in a fresh session; the router then rejected the wires of some nets at
   macro edges and ports (DRT-1010) in the ECO, which takes their wires
