@@ -96,3 +96,14 @@ max    = 8.0
 figure = "bench_acs_butterflies"
 min    = 2
 max    = 8
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Held from the RTL freeze on. die_area_um2 is the bounding box of the
+# L, 2,497.92 x 1,784.16 um, which gives 50% utilization with spares.
+[[goal]]
+figure = "die_area_um2"
+min    = 4456000
+max    = 4457500

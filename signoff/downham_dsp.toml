@@ -90,18 +90,3 @@ output_ns = [0.0, 4.7]
 name      = "scan_*"
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-# ------------------------------------------------------------------
-# Outline, held from the RTL freeze on
-# ------------------------------------------------------------------
-
-# Sign-off's die_area_um2 is the area of the die's bounding box,
-# 2,497.92 x 1,784.16 um, which the L of 3,342,517 um2 fills but for
-# its northeast quarter; scripts/check_floorplan.tcl holds the L itself
-# (six vertices) and its utilization. A goal on the L's own area, as
-# first written, could never be met by this figure (run 013 read
-# 4.4567e6).
-[[goal]]
-figure = "die_area_um2"
-min    = 4456000
-max    = 4457500
