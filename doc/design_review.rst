@@ -160,3 +160,16 @@ The findings are listed in the following table.
      - An offered or skid-buffered request stays valid until accepted.
        Writes get no response and are not counted.
      - Bench test=dma: core reset with reads outstanding and ready low.
+   * - R3-1
+     - high
+     - The wide-table read enable waited for the D3 hold of the same cycle.
+       The path from the capture register through the hazard lookup and the
+       hold to A_REN missed setup by 1.02 ns at the slow corner.
+     - D1 reads the table whenever it holds a wide form, held or not. The
+       capture registers load only in a cycle after the front end moved or
+       after a host read request, through a clock gate enabled from
+       registers. The copy of a held D3 word loads on the same registered
+       condition. Issue timing is unchanged.
+     - Bench, every run with the same output and cycle counts (test=latency
+       holds wide instructions for one and several cycles). Slow-corner
+       setup of the routed layout.

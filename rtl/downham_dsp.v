@@ -110,6 +110,7 @@ module downham_dsp #(
     wire [9:0]  d3_loop_count;
     wire        d3_loop_pop;
     wire        wide_enable;
+    wire        wide_capture;
     wire [7:0]  wide_address;
     wire [63:0] wide_word_low;
     wire [63:0] wide_word_high;
@@ -388,6 +389,7 @@ module downham_dsp #(
     wire [31:0] program_write_data;
     wire        wide_low_enable;
     wire        wide_high_enable;
+    wire        wide_table_capture;
     wire        wide_write;
     wire [7:0]  wide_table_address;
     wire [63:0] wide_write_data;
@@ -413,21 +415,25 @@ module downham_dsp #(
     );
 
     sram_256x64 wide_table_low (
-        .clock      (core_clk),
-        .enable     (wide_low_enable),
-        .write      (wide_write),
-        .address    (wide_table_address),
-        .write_data (wide_write_data),
-        .read_data  (wide_word_low)
+        .clock       (core_clk),
+        .scan_enable (scan_en),
+        .enable      (wide_low_enable),
+        .capture     (wide_table_capture),
+        .write       (wide_write),
+        .address     (wide_table_address),
+        .write_data  (wide_write_data),
+        .read_data   (wide_word_low)
     );
 
     sram_256x64 wide_table_high (
-        .clock      (core_clk),
-        .enable     (wide_high_enable),
-        .write      (wide_write),
-        .address    (wide_table_address),
-        .write_data (wide_write_data),
-        .read_data  (wide_word_high)
+        .clock       (core_clk),
+        .scan_enable (scan_en),
+        .enable      (wide_high_enable),
+        .capture     (wide_table_capture),
+        .write       (wide_write),
+        .address     (wide_table_address),
+        .write_data  (wide_write_data),
+        .read_data   (wide_word_high)
     );
 
     instruction_memory_port instruction_memory_port (
@@ -437,6 +443,7 @@ module downham_dsp #(
         .fetch_enable_bank1      (fetch_enable_bank1),
         .fetch_address           (fetch_address),
         .wide_enable             (wide_enable),
+        .wide_capture            (wide_capture),
         .wide_address            (wide_address),
         .request_valid           (memory_request_valid),
         .request_ready           (memory_request_ready),
@@ -463,6 +470,7 @@ module downham_dsp #(
         .program_word_bank1      (program_word_bank1),
         .wide_low_enable         (wide_low_enable),
         .wide_high_enable        (wide_high_enable),
+        .wide_table_capture      (wide_table_capture),
         .wide_write              (wide_write),
         .wide_table_address      (wide_table_address),
         .wide_write_data         (wide_write_data),
@@ -521,6 +529,7 @@ module downham_dsp #(
         .d1_pc               (d1_pc),
         .d1_loop_end         (d1_loop_end),
         .wide_enable         (wide_enable),
+        .wide_capture        (wide_capture),
         .wide_address        (wide_address),
         .wide_word_low       (wide_word_low[63:30]),
         .wide_word_high      (wide_word_high),

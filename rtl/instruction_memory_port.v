@@ -11,6 +11,7 @@ module instruction_memory_port (
     input  wire        fetch_enable_bank1,
     input  wire [8:0]  fetch_address,
     input  wire        wide_enable,
+    input  wire        wide_capture,
     input  wire [7:0]  wide_address,
 
     // host memory requests, spaces 0 to 3
@@ -45,6 +46,7 @@ module instruction_memory_port (
     // wide-table pins
     output wire        wide_low_enable,
     output wire        wide_high_enable,
+    output wire        wide_table_capture,
     output wire        wide_write,
     output wire [7:0]  wide_table_address,
     output wire [63:0] wide_write_data,
@@ -139,6 +141,10 @@ module instruction_memory_port (
             default: instruction_word = return_bank ? program_word_bank1 : program_word_bank0;
         endcase
     end
+
+    // A host read is captured in the cycle after its request whatever the
+    // front end does, since a bank stall can still be holding it then.
+    assign wide_table_capture = wide_capture | (access_valid & access_wide);
 
     assign response_valid = return_valid | data_read_valid;
     assign response_data  = return_valid ? instruction_word : data_read_data;

@@ -4,7 +4,9 @@
 
 module sram_256x64 (
     input  wire        clock,
+    input  wire        scan_enable,
     input  wire        enable,
+    input  wire        capture,
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [63:0] write_data,
@@ -34,8 +36,18 @@ module sram_256x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // Capture at the pin
-    always @(posedge clock) begin
+    // The capture register loads only on request, so its word survives
+    // reads made for a later instruction.
+    wire capture_clock;
+
+    clock_gate capture_clock_gate (
+        .clock       (clock),
+        .enable      (capture),
+        .test_enable (scan_enable),
+        .gated_clock (capture_clock)
+    );
+
+    always @(posedge capture_clock) begin
         read_data <= macro_data;
     end
 

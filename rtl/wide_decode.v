@@ -15,6 +15,7 @@ module wide_decode (
 
     // wide table
     output wire        wide_enable,
+    output wire        wide_capture,
     output wire [7:0]  wide_address,
     input  wire [63:30] wide_word_low,
     input  wire [63:0] wide_word_high,
@@ -130,7 +131,21 @@ module wide_decode (
     // D1: wide-table address
     // ------------------------------------------------------------------
 
-    assign wide_enable  = d1_valid & (d1_instruction[27:24] == OPCODE_WIDE) & ~hold;
+    // D1 reads the table in every cycle that it holds a wide form, held or
+    // not, which keeps the stall decision off the macro pins. A read made
+    // while D1 is held is not D2's, so the capture registers load only in
+    // the cycle after the front end moved.
+    reg held;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            held <= 1'b0;
+        else
+            held <= hold;
+    end
+
+    assign wide_enable  = d1_valid & (d1_instruction[27:24] == OPCODE_WIDE);
+    assign wide_capture = ~held;
     assign wide_address = d1_instruction[7:0];
 
     // ------------------------------------------------------------------
@@ -376,30 +391,22 @@ module wide_decode (
     wire mem_unit1     = d3_form[1];
     wire is_movs       = d3_form[0];
 
-    // The wide-table capture registers take every read, so a held wide word
-    // is copied here before the read that D2 has in flight replaces it.
+    // A held D3 keeps its wide word here, because the capture registers
+    // take D2's word at the end of the first held cycle. The copy loads
+    // whenever the capture registers do, so its enable is registered too.
     // Bits 29:0 of a wide word are reserved and are not read.
-    reg          wide_skid_valid;
     reg  [127:30] wide_skid;
     wire [127:30] wide_word;
-    assign wide_word  = wide_skid_valid ? wide_skid : {wide_word_high, wide_word_low[63:30]};
+    assign wide_word = held ? wide_skid : {wide_word_high, wide_word_low[63:30]};
 
-    wire wide_skid_load = hold & d3_valid & d3_is_wide & ~wide_skid_valid;
     wire wide_skid_clock;
 
     clock_gate wide_skid_clock_gate (
         .clock       (clock),
-        .enable      (wide_skid_load),
+        .enable      (~held & d3_valid & d3_is_wide),
         .test_enable (scan_enable),
         .gated_clock (wide_skid_clock)
     );
-
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
-            wide_skid_valid <= 1'b0;
-        else
-            wide_skid_valid <= hold & (wide_skid_valid | wide_skid_load);
-    end
 
     always @(posedge wide_skid_clock or negedge reset_n) begin
         if (!reset_n)
@@ -643,8 +650,8 @@ module wide_decode (
 
     // The wide-form check runs on the captured word and on the skid copy
     // side by side, so the skid select comes after the lookups.
-    wire hazard_wide = wide_skid_valid ? wide_hazard(wide_skid, busy_store, busy_b, busy_alu)
-                                       : wide_hazard({wide_word_high, wide_word_low[63:30]}, busy_store, busy_b, busy_alu);
+    wire hazard_wide = held ? wide_hazard(wide_skid, busy_store, busy_b, busy_alu)
+                            : wide_hazard({wide_word_high, wide_word_low[63:30]}, busy_store, busy_b, busy_alu);
 
     // scalar forms, whose enables are low for a wide instruction
     // An AREG source is forwarded like store data, JR and LOOPR sources are not
