@@ -50,7 +50,7 @@ STAMPS = $(BUILD_DIR)/stamps
 synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl \
                    flow/check_synth.tcl
 floorplan_inputs = flow/floorplan.tcl flow/load.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
-pdn_inputs       = flow/pdn.tcl flow/load.tcl flow/common.tcl
+pdn_inputs       = flow/pdn.tcl flow/stacks.tcl flow/load.tcl flow/common.tcl
 place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/common.tcl flow/report_timing.tcl constraints/shift.sdc
 
 $(STAMPS)/%.sha256: FORCE

@@ -20,6 +20,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ------------------------------------------------------------------
+# Design limits
+# ------------------------------------------------------------------
+
+# The kit's fanout limit of 8, set here too so that every repair step
+# and the clock tree see it.
+set_max_fanout 8 [current_design]
+
+# ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
 

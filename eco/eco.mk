@@ -10,8 +10,8 @@
 ECO_DIR      ?= build/eco
 ECO_PATCH     = eco/a1.patch
 ECO_CONFIG    = signoff/downham_dsp_a1.toml
-ECO_INPUT_DB ?= $(BUILD_DIR)/routed.odb
-ECO_OUTPUT   ?= $(ECO_DIR)/routed
+ECO_INPUT_DB ?= $(FINAL_DIR)/downham_dsp.odb
+ECO_OUTPUT   ?= $(ECO_DIR)/routed_eco
 ECO_CORES    ?= 4
 ECO_SOURCES   = $(wildcard rtl/*.v model/*.py tb/*.sv tests/cases/* doc/*.rst)
 ECO_WORK      = $(abspath $(ECO_DIR))/orfs
@@ -81,15 +81,16 @@ $(ECO_OUTPUT).odb: $(ECO_INPUT_DB) eco/respin.tcl flow/load.tcl flow/common.tcl
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
 
-# The A0 stages write the views of the changed database. The nested
-# make is told that the routed database is given, so it never reaches
+# The A0 stages write the views of the changed database, which takes
+# the place of A0's timing ECO output. The nested make is told that
+# this database is given, so it never reaches
 # back for a placement in ECO_DIR, and the stale views are removed
 # first so that it writes them again.
 eco-final: $(ECO_DIR)/final/downham_dsp.gds
 
-$(ECO_DIR)/final/downham_dsp.gds: $(ECO_DIR)/routed.odb
+$(ECO_DIR)/final/downham_dsp.gds: $(ECO_OUTPUT).odb
 	rm -f $(ECO_DIR)/final/downham_dsp.odb $(ECO_DIR)/final/downham_dsp.def
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/routed.odb $@
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/routed_eco.odb $@
 
 # The chains keep their A0 order, so the A0 chain list must flush
 # through the A1 layout as well.

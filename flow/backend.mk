@@ -56,13 +56,14 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pas
 	$(STAGE) -log $(BUILD_DIR)/logs/route_repair.log flow/route_repair.tcl
 	grep -h "^pin\|^round\|^router\|^antenna\|^first" $(BUILD_DIR)/reports/route_repair.txt
 
-# Setup and hold mended on extracted parasitics, as a scripted ECO on
-# the routed database. Not in the chain to the GDS: its detailed
-# routing did not converge in run 013 (flow/timing_eco.tcl).
+# Slew, capacitance, setup and hold mended on extracted parasitics, as
+# a scripted ECO on the routed database: one session extracts, the
+# next repairs and routes the touched nets again.
 .PHONY: timing-eco
 timing-eco: $(BUILD_DIR)/routed_eco.odb
 
-$(BUILD_DIR)/routed_eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
+$(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
+	ECO_EXTRACT=1 $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract.log flow/timing_eco.tcl
 	$(STAGE) -log $(BUILD_DIR)/logs/timing_eco.log flow/timing_eco.tcl
 	grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco.txt
 
@@ -74,7 +75,7 @@ final: $(FINAL_DIR)/downham_dsp.gds
 
 # One session writes the layout views, then one session for each
 # corner its parasitics and Liberty view.
-$(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/final.sha256
+$(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed_eco.odb $(STAMPS)/final.sha256
 	mkdir -p $(FINAL_DIR)
 	$(STAGE) -log $(BUILD_DIR)/logs/final.log flow/final.tcl
 	for corner in slow fast; do \

@@ -118,6 +118,26 @@ proc load_count {net} {
     return $count
 }
 
+# The clock gate that a tree net lies behind, if any
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            return $inst
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 set sram_macros {}
 foreach pin $sram_clock_pins {
     set name [lindex $pin 0]
@@ -135,6 +155,10 @@ foreach macro_name $sram_macros {
         set leaf_driver [$leaf_net getFirstOutput]
         if {$leaf_driver eq "NULL"} continue
         set leaf_buffer [$leaf_driver getInst]
+        if {[string match sg13g2_*lgcp_* [[$leaf_buffer getMaster] getName]]} {
+            set chosen [list $leaf_buffer [[$leaf_buffer findITerm CLK] getNet] $captures]
+            break
+        }
         if {[[$leaf_buffer getMaster] isBlock] || [is_register $leaf_buffer]} continue
         set parent_net {}
         foreach iterm [$leaf_buffer getITerms] {
@@ -143,7 +167,15 @@ foreach macro_name $sram_macros {
             }
         }
         if {$parent_net eq "" || $parent_net eq "NULL"} continue
-        if {[load_count $parent_net] >= $cluster_size} continue
+        # The wide tables' capture registers sit behind their own clock
+        # gate, which must not gate the macro: the twin then hangs on
+        # the gate's clock input instead.
+        set gate [gate_above $parent_net]
+        if {$gate ne ""} {
+            set parent_net [[$gate findITerm CLK] getNet]
+        } elseif {[load_count $parent_net] >= $cluster_size} {
+            continue
+        }
         set chosen [list $leaf_buffer $parent_net $captures]
         break
     }
@@ -154,6 +186,9 @@ foreach macro_name $sram_macros {
     lassign $chosen leaf_buffer parent_net captures
 
     set master [$leaf_buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     set buffer_name "clkbuf_sram_[string map {. _} [lindex [split $macro_name .] 0]]"
     set twin [odb::dbInst_create $block $master $buffer_name]
     set twin_net [odb::dbNet_create $block "${buffer_name}_net"]
@@ -178,6 +213,68 @@ foreach macro_name $sram_macros {
     note [format "cts: %-22s clocked by %s beside %s (%d capture registers on that leaf)" \
         [lindex [split $macro_name .] 0] $buffer_name [$leaf_buffer getName] $captures]
 }
+
+# ------------------------------------------------------------------
+# Fanout of the tree nets
+# ------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds every clock net, but the tree
+# builder gave four buffers of the small gated trees 16 sinks each in
+# run 013. A net over the limit has its loads split, by position, among
+# new buffers of its driver's kind.
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set fanout_splits 0
+foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $cluster_size} continue
+    set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+        set master sg13g2_buf_8
+    }
+    set loads [lsort -real -index 1 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $cluster_size}] [expr {($group + 1) * $cluster_size - 1}]]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member iterm x y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        set name clkbuf_fanout_$fanout_splits
+        insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+            -buffer_name $name -net_name ${name}_net
+        [$block findNet ${name}_net] setSigType CLOCK
+        incr fanout_splits
+    }
+}
+note "cts: $fanout_splits buffers added where a tree net drove more than $cluster_size sinks"
 
 # ------------------------------------------------------------------
 # Clock gate balancing

@@ -18,7 +18,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     rename ::set_driving_cell ::flow_set_driving_cell
     proc ::set_driving_cell {args} {}
 } else {
-    set input_db $::env(BUILD_DIR)/routed.odb
+    set input_db $::env(BUILD_DIR)/routed_eco.odb
 }
 source $::env(PROJECT_DIR)/flow/load.tcl
 
@@ -30,11 +30,15 @@ set block [ord::get_db_block]
 
 if {![info exists ::env(VIEW_CORNER)]} {
     # Ports on the die's edge lie under the stacks of the outermost
-    # rail: sign-off of run 013 found four such pins of the south edge
-    # shorted to VSS on Metal2. Stacks within 1 um of a port pin go.
+    # rail. flow/pdn.tcl leaves stacks within 1 um of a port pin out,
+    # and the final layout is checked for them.
     source $::env(PROJECT_DIR)/flow/stacks.tcl
     lassign [remove_supply_stacks [port_pin_boxes] [expr {round(1.0 * [$block getDbUnitsPerMicron])}]] stacks shapes
-    puts "final: $stacks supply stacks within 1 um of a port pin taken out ($shapes shapes)"
+    puts "final: $stacks supply stacks within 1 um of a port pin"
+    if {$stacks > 0} {
+        puts "Error: the grid left $stacks supply stacks over port pins"
+        exit 1
+    }
 
     # The router's patches are lost in extraction, so the layout is
     # written before any session extracts it.
@@ -99,6 +103,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
 set corner [lindex $corners 0]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extracted_corner $corner
 write_spef $final_dir/downham_dsp_$corner.spef
 read_spef  $final_dir/downham_dsp_$corner.spef
 

@@ -100,15 +100,22 @@ if {[lindex $overflow 2] > 0} {
 # Wires that the placement estimate drew short can be long once
 # routed, so slew and setup are repaired again, and the moved cells'
 # nets are routed again after each legalization.
-repair_design
+# Slew and capacitance keep 20% in hand for the antenna diodes that
+# come after detailed routing (run 013: the worst slew miss, 4.05 ns,
+# lay on a net with a diode).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 set overflow [routed -end_incremental \
     -congestion_report_file [file join $::env(BUILD_DIR) reports congestion_repair_design.rpt]]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_hold 0.03
+# Margins on the corner-scaled estimate, for the step from global
+# routes to extracted wiring
+set setup_margin 0.05
+set hold_margin  0.05
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 set overflow [routed -end_incremental \

@@ -55,6 +55,44 @@ if {$status} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------
+# Wire parasitics of each corner
+# ------------------------------------------------------------------
+
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum RC, about 11% from the nominal extraction. The estimates
+# before routing and the extractions after it are scaled alike, so that
+# every repair sees the corner that sign-off will time.
+set rc_factors {slow 1.11 fast 0.89}
+
+rename set_layer_rc nominal_set_layer_rc
+rename set_wire_rc  nominal_set_wire_rc
+proc scaled_rc {command factor corner args} {
+    foreach key {-resistance -capacitance} {
+        set index [lsearch -exact $args $key]
+        if {$index >= 0} {
+            lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $factor}]
+        }
+    }
+    $command {*}$args -corner $corner
+}
+foreach corner $corners {
+    set factor [dict get $rc_factors $corner]
+    interp alias {} set_layer_rc {} scaled_rc nominal_set_layer_rc $factor $corner
+    interp alias {} set_wire_rc  {} scaled_rc nominal_set_wire_rc  $factor $corner
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    interp alias {} set_layer_rc {}
+    interp alias {} set_wire_rc  {}
+}
+rename nominal_set_layer_rc set_layer_rc
+rename nominal_set_wire_rc  set_wire_rc
+
+# Scales the parasitics of the last extraction to one corner
+proc extracted_corner {corner} {
+    set factor [dict get $::rc_factors $corner]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+}
+
+# ------------------------------------------------------------------
 # Unconstrained endpoints
 # ------------------------------------------------------------------
 

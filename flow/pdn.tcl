@@ -54,6 +54,78 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # ------------------------------------------------------------------
+# Stacks over signal pins
+# ------------------------------------------------------------------
+
+# A stack joins a rail to the straps with a 4 um wide patch on every
+# layer from Metal2 to Metal5. Where a rail runs within 1 um of a
+# macro's pin edge or of a port pin, the patches stand over that pin's
+# nets (run 013: 25 router violations at the pin edge of
+# wide_table_low and 4 port pins shorted to VSS). Those stacks are
+# left out, and each rail stays joined at its other stacks.
+source $::env(PROJECT_DIR)/flow/stacks.tcl
+set reach [expr {round(1.0 * $dbu)}]
+lassign [remove_supply_stacks [macro_pin_edges] $reach] stacks shapes
+puts "pdn: $stacks stacks within 1 um of a macro pin edge left out ($shapes shapes)"
+lassign [remove_supply_stacks [port_pin_boxes] $reach] stacks shapes
+puts "pdn: $stacks stacks within 1 um of a port pin left out ($shapes shapes)"
+
+# ------------------------------------------------------------------
+# Rail ends at the macros
+# ------------------------------------------------------------------
+
+# The rows run to the macros' side edges, so the Metal1 rails end at the
+# edge, 0.06 um from the macro's own Metal1 against a spacing of
+# 0.18 um (M1.b, 326 errors in run 013). The rows there hold no cell
+# (a 40 um keep-out), so each rail end within reach of a macro is cut
+# back to leave 0.3 um. A stack on the cut part goes with it.
+set rail_gap [expr {round(0.3 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set cut_ends {}
+set rail_cuts 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set rails {}
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal1"} continue
+            lappend rails $shape
+        }
+        foreach shape $rails {
+            set x1 [$shape xMin]
+            set x2 [$shape xMax]
+            set y1 [$shape yMin]
+            set y2 [$shape yMax]
+            foreach box $macro_boxes {
+                lassign $box mx1 my1 mx2 my2
+                if {$y2 <= $my1 || $y1 >= $my2} continue
+                if {$x2 > $mx1 - $rail_gap && $x2 <= $mx1 + $rail_gap && $x1 < $mx1 - $rail_gap} {
+                    lappend cut_ends [list [expr {$mx1 - $rail_gap}] $y1 $x2 $y2]
+                    set x2 [expr {$mx1 - $rail_gap}]
+                }
+                if {$x1 < $mx2 + $rail_gap && $x1 >= $mx2 - $rail_gap && $x2 > $mx2 + $rail_gap} {
+                    lappend cut_ends [list $x1 $y1 [expr {$mx2 + $rail_gap}] $y2]
+                    set x1 [expr {$mx2 + $rail_gap}]
+                }
+            }
+            if {$x1 == [$shape xMin] && $x2 == [$shape xMax]} continue
+            set layer [$shape getTechLayer]
+            set type [$shape getWireShapeType]
+            odb::dbSBox_destroy $shape
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
+            incr rail_cuts
+        }
+    }
+}
+lassign [remove_supply_stacks $cut_ends [expr {round(0.5 * $dbu)}]] stacks shapes
+puts "pdn: $rail_cuts rails cut back from macro side edges, $stacks stacks on the cut ends ($shapes shapes)"
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 

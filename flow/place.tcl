@@ -111,6 +111,124 @@ foreach net $kept_flop_nets {
     $net setDoNotTouch 1
 }
 
+# ------------------------------------------------------------------
+# ACS spare island
+# ------------------------------------------------------------------
+
+# The respin takes each compare-select's tie_in from a spare tie-high.
+# The floorplan cannot know where the placer puts the compare-selects
+# (run 013: over 500 um from the island under the survivor memory), so
+# the island moves, whole, to the middle of the tie_in loads, at the
+# nearest spot clear of macros and blockages. Legalization makes room.
+proc tie_in_centre {} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach cell [get_cells -filter "ref_name == sg13g2_tielo" acs_unit.*] {
+        set name [get_full_name $cell]
+        if {[string match acs_unit.acs_spare_island.* $name]} continue
+        set net [[[sta::sta_to_db_inst $cell] findITerm L_LO] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "Error: no tie_in load in acs_unit"
+        exit 1
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set island_insts {}
+foreach cell [get_cells acs_unit.acs_spare_island.*] {
+    lappend island_insts [sta::sta_to_db_inst $cell]
+}
+set island_box {}
+foreach inst $island_insts {
+    set box [$inst getBBox]
+    if {$island_box eq ""} {
+        set island_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $island_box x1 y1 x2 y2
+        set island_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+}
+lassign $island_box x1 y1 x2 y2
+lassign [tie_in_centre] target_x target_y tie_loads
+
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set die [$block getDieArea]
+set notch_x [expr {[$die xMax] / 2}]
+set notch_y [expr {[$die yMax] / 2}]
+lappend obstacles [list $notch_x $notch_y [$die xMax] [$die yMax]]
+
+# Steps of a site in x and of two rows in y keep the rows' orientation.
+set rows [$block getRows]
+set site_step [[[lindex $rows 0] getSite] getWidth]
+set row_step  [expr {2 * [[[lindex $rows 0] getSite] getHeight]}]
+set core [$block getCoreArea]
+set best {}
+for {set ring 0} {$ring <= 40 && $best eq ""} {incr ring} {
+    set radius [expr {$ring * 10 * $dbu}]
+    for {set step 0} {$step < max(1, 8 * $ring)} {incr step} {
+        set angle [expr {$step * 2 * 3.14159265 / max(1, 8 * $ring)}]
+        set dx [expr {$target_x + $radius * cos($angle) - ($x1 + $x2) / 2.0}]
+        set dy [expr {$target_y + $radius * sin($angle) - ($y1 + $y2) / 2.0}]
+        set dx [expr {round($dx / $site_step) * $site_step}]
+        set dy [expr {round($dy / $row_step) * $row_step}]
+        set moved [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+        lassign $moved mx1 my1 mx2 my2
+        if {$mx1 < [$core xMin] || $my1 < [$core yMin] || $mx2 > [$core xMax] || $my2 > [$core yMax]} continue
+        set clear 1
+        foreach obstacle $obstacles {
+            if {[boxes_overlap $moved $obstacle]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set best [list $dx $dy]
+            break
+        }
+    }
+}
+if {$best eq ""} {
+    puts "Error: no room for the ACS spare island within 400 um of its tie_in loads"
+    exit 1
+}
+lassign $best dx dy
+foreach inst $island_insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+set centre_x [expr {(($x1 + $x2) / 2.0 + $dx) / $dbu}]
+set centre_y [expr {(($y1 + $y2) / 2.0 + $dy) / $dbu}]
+puts [format "place: ACS spare island moved %.1f um to (%.1f, %.1f), %.1f um from the middle of %d tie_in loads" \
+    [expr {hypot($dx, $dy) / $dbu}] $centre_x $centre_y \
+    [expr {hypot($centre_x - $target_x / $dbu, $centre_y - $target_y / $dbu)}] $tie_loads]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -89,40 +89,17 @@ proc violation_nets {file expected} {
 # Supply stacks at a macro's pin edge
 # ------------------------------------------------------------------
 
-# The grid joins each Metal1 rail to the TopMetal1 straps by a stack of
-# vias 4 um wide, with a Metal2 to Metal5 patch at each level. Where a
-# rail runs within 1 um of the edge that holds a macro's pins, its
-# stacks stand over the pins below them: every violation that the
-# first pass of run 013 left (25, all on Metal2) lay between such a
-# stack and the nets of the pins of wide_table_low, whose edge is
-# 0.49 um from the rail; the other macros' rails are 1.2 um and more
-# away. Those stacks are taken out. The rows along a pin edge hold no
-# logic (a 15 um keep-out), and the rail stays joined to the straps
-# beyond the macro's end.
+# A stack within 1 um of the edge that holds a macro's pins stands over
+# the pins' nets: every violation that the first pass of run 013 left
+# lay between such a stack and a wide_table_low pin net. flow/pdn.tcl
+# leaves those stacks out, and the routed layout is checked for them.
 source $::env(PROJECT_DIR)/flow/stacks.tcl
-
-proc pin_edge_stacks {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    # Each macro's pin edge, as a line along the macro's width
-    set edges {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set rows {}
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-            set pin [$iterm getBBox]
-            lappend rows [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        }
-        set centre [expr {[tcl::mathfunc::min {*}$rows]}]
-        set edge [expr {abs($centre - [$box yMin]) < abs($centre - [$box yMax]) ? [$box yMin] : [$box yMax]}]
-        lappend edges [list [$box xMin] $edge [$box xMax] $edge]
-    }
-    lassign [remove_supply_stacks $edges [expr {round(1.0 * $dbu)}]] stacks removed
-    note "pin edges: $stacks supply stacks within 1 um of a macro pin edge taken out ($removed shapes)"
+lassign [remove_supply_stacks [macro_pin_edges] [expr {round(1.0 * [$block getDbUnitsPerMicron])}]] stacks removed
+note "pin edges: $stacks supply stacks within 1 um of a macro pin edge"
+if {$stacks > 0} {
+    puts "Error: the grid left $stacks supply stacks at macro pin edges"
+    exit 1
 }
-pin_edge_stacks
 
 # The first pass's count is read back from its report.
 set first_pass {}

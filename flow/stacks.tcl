@@ -65,3 +65,24 @@ proc port_pin_boxes {} {
     }
     return $boxes
 }
+
+# Each macro's pin edge, as a line along the macro's width, in
+# database units
+proc macro_pin_edges {} {
+    set edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set rows {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            lappend rows [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+        set centre [expr {[tcl::mathfunc::min {*}$rows]}]
+        set edge [expr {abs($centre - [$box yMin]) < abs($centre - [$box yMax]) ? [$box yMin] : [$box yMax]}]
+        lappend edges [list [$box xMin] $edge [$box xMax] $edge]
+    }
+    return $edges
+}
+
