@@ -63,7 +63,7 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pas
 timing-eco: $(BUILD_DIR)/routed_eco.odb
 
 $(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
-	ECO_EXTRACT=1 $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract.log flow/timing_eco.tcl
+	export ECO_EXTRACT=1 && $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract.log flow/timing_eco.tcl
 	$(STAGE) -log $(BUILD_DIR)/logs/timing_eco.log flow/timing_eco.tcl
 	grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco.txt
 

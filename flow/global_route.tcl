@@ -9,7 +9,7 @@ set input_db $::env(BUILD_DIR)/cts.odb
 source $::env(PROJECT_DIR)/flow/load.tcl
 
 set block [ord::get_db_block]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 set report_name [file join $::env(BUILD_DIR) reports global_route.txt]
 set report [open $report_name w]

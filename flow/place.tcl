@@ -7,6 +7,13 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 
 set block [ord::get_db_block]
 
+# Fanout trees of the smallest buffer, which timing-driven placement
+# builds and keeps, drove long nets at the slow corner with slews of
+# 1.3 ns in the sign-off of run 013 (the operand bus b_mac0 into the
+# MAC lane's E2 registers, -0.887 ns), so repair builds with the larger
+# ones.
+set_dont_use {sg13g2_buf_1}
+
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------

@@ -13,7 +13,7 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 set block [ord::get_db_block]
 
 # The platform's list of cells that repair must not use
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 set report [open [file join $::env(BUILD_DIR) reports cts.txt] a]
 

@@ -37,7 +37,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # Repair session
 # ------------------------------------------------------------------
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 set report_name [file join $::env(BUILD_DIR) reports timing_eco.txt]
 set report [open $report_name w]
