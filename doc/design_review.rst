@@ -169,7 +169,11 @@ The findings are listed in the following table.
        capture registers load only in a cycle after the front end moved or
        after a host read request, through a clock gate enabled from
        registers. The copy of a held D3 word loads on the same registered
-       condition. Issue timing is unchanged.
-     - Bench, every run with the same output and cycle counts (test=latency
-       holds wide instructions for one and several cycles). Slow-corner
-       setup of the routed layout.
+       condition. Issue timing is unchanged. The table is now also read in
+       every held cycle in which D1 holds a wide form.
+     - Bench, every run with the same output and cycle counts as before the
+       change (test=latency holds a live wide D3 for 2 to 6 cycles). No
+       bench run holds a wide D3 for one cycle only, stalls it on a bank
+       conflict or reads the table from the host while D1 is held. A
+       directed case and a probe of those outside the bench passed. The
+       slow-corner setup of the routed layout is recorded in runs/.
