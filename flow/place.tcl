@@ -228,7 +228,10 @@ if {$best eq ""} {
 lassign $best dx dy
 foreach inst $island_insts {
     lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
 }
 set centre_x [expr {(($x1 + $x2) / 2.0 + $dx) / $dbu}]
 set centre_y [expr {(($y1 + $y2) / 2.0 + $dy) / $dbu}]
