@@ -317,6 +317,7 @@ proc late_arrival {pin} {
 
 set gate_step 0.12
 set balance_buffers 0
+set balance_pulls 0
 for {set round 1} {$round <= 8} {incr round} {
     sta::find_timing_cmd 1
     set groups [dict create]
@@ -344,6 +345,28 @@ for {set round 1} {$round <= 8} {incr round} {
     set target [dict get $means root]
     set limit  [dict get $latest root]
     set added 0
+    set pulled 0
+    dict for {source mean} $means {
+        if {$source eq "root" || $mean - $target < $gate_step / 2} continue
+        # A late gate, such as the wide tables' capture gates at the far
+        # end of the wide channel, is moved one tree level up, as long
+        # as that net stays within the fanout limit.
+        set gate [$block findInst $source]
+        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+        set clock_iterm [$gate findITerm CLK]
+        set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set upper_net [[[$driver getInst] findITerm A] getNet]
+        if {$upper_net eq "NULL" || [load_count $upper_net] >= $cluster_size} continue
+        set lower_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $upper_net
+        incr pulled
+        if {[load_count $lower_net] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $lower_net
+        }
+    }
     dict for {source mean} $means {
         if {$source eq "root" || $target - $mean < $gate_step / 2} continue
         if {[dict get $latest $source] + $gate_step > $limit} continue
@@ -355,11 +378,12 @@ for {set round 1} {$round <= 8} {incr round} {
         incr balance_buffers
         incr added
     }
-    puts [format "balance round %d: free registers at %.3f ns, %d gates delayed" $round $target $added]
-    if {$added == 0} break
+    puts [format "balance round %d: free registers at %.3f ns, %d gates delayed, %d moved up" $round $target $added $pulled]
+    incr balance_pulls $pulled
+    if {$added == 0 && $pulled == 0} break
     estimate_parasitics -placement
 }
-note "clock gate balancing: $balance_buffers buffers in front of clock gates"
+note "clock gate balancing: $balance_buffers buffers in front of clock gates, $balance_pulls gates moved up a level"
 
 detailed_placement
 check_placement -verbose

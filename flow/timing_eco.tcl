@@ -52,16 +52,43 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 timing_report extracted
 
+# Nets over the fanout limit of 8, antenna diodes aside, are counted
+# from the database: OpenSTA's own count crashed here once parasitics
+# were read (signal 11 in CheckFanouts::check).
+proc fanout_misses {} {
+    set misses 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            incr loads
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
 proc electrical_report {stage} {
+    set ::slew_misses [sta::max_slew_violation_count]
+    set ::capacitance_misses [sta::max_capacitance_violation_count]
+    set ::fanout_misses [fanout_misses]
     note [format "eco: %s slew %d capacitance %d fanout %d" $stage \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+        $::slew_misses $::capacitance_misses $::fanout_misses]
 }
 electrical_report extracted
 
 set setup_missed [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0}]
 set hold_missed  [expr {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
-set limits_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count] > 0}]
+set limits_missed [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 
 if {!$setup_missed && !$hold_missed && !$limits_missed} {
     note "eco: nothing missed, database unchanged"

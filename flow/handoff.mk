@@ -1,0 +1,93 @@
+# ------------------------------------------------------------------
+# handoff.mk     hand-off views and the A0 to A1 layout XOR
+# ------------------------------------------------------------------
+
+# Included by the Makefile after flow/backend.mk and eco/eco.mk.
+
+.PHONY: views views-a1 xor xor-bad
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift
+
+# Views of the final database in $(1), with reports under $(2). One
+# OpenROAD session for each corner and each mode, then the layout
+# views that the final stage wrote are copied beside them.
+define write_views
+mkdir -p $(1)/views $(2)/logs
+for corner in $(VIEW_CORNERS); do \
+  FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_CORNER=$$corner \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl \
+    > $(2)/logs/views_$$corner.log || { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
+done
+for mode in $(VIEW_MODES); do \
+  FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_MODE=$$mode \
+    $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
+    > $(2)/logs/views_$$mode.log || { tail -20 $(2)/logs/views_$$mode.log; exit 1; }; \
+done
+cp $(1)/downham_dsp.gds $(1)/downham_dsp.lef $(1)/downham_dsp.v $(1)/downham_dsp_power.v $(1)/views/
+grep -h "^timing views" $(foreach corner,$(VIEW_CORNERS),$(2)/logs/views_$(corner).log)
+ls $(1)/views
+endef
+
+views: $(FINAL_DIR)/downham_dsp.gds
+	$(call write_views,$(FINAL_DIR),$(BUILD_DIR))
+
+views-a1: $(ECO_DIR)/final/downham_dsp.gds
+	$(call write_views,$(ECO_DIR)/final,$(ECO_DIR))
+
+# ------------------------------------------------------------------
+# A0 to A1 XOR
+# ------------------------------------------------------------------
+
+# The files are compared as they stand, so make final eco-final comes
+# first. A missing file fails the XOR.
+XOR_A0      ?= $(FINAL_DIR)/downham_dsp.gds
+XOR_A1      ?= $(ECO_DIR)/final/downham_dsp.gds
+XOR_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+XOR_REPORT  ?= $(BUILD_DIR)/reports/xor_a0_a1.txt
+XOR_CASES   ?= build/xor
+
+# The kit's 512x32 SRAM layout carries shapes on 235/4, which its
+# layer table does not list. The layer is compared like the others.
+XOR_KNOWN   ?= 235/4=sram.235/4
+
+gds_xor = $(KLAYOUT) -zz -r scripts/gds_xor.py -rd layers=$(XOR_LAYERS) -rd known=$(XOR_KNOWN)
+
+xor:
+	mkdir -p $(dir $(XOR_REPORT))
+	$(gds_xor) -rd a=$(XOR_A0) -rd b=$(XOR_A1) -rd report=$(XOR_REPORT)
+
+# Standard-cell rows and altered copies of them. The identical copy
+# and a Metal2 wire must pass. A cell moved by one site, an added
+# diode, an unknown layer, a renamed top, a file that is no GDS, a
+# missing file and a missing layer table must each fail.
+xor-bad:
+	$(KLAYOUT) -zz -r tests/xor/make_cases.py -rd cells=$(CELL_GDS) -rd out=$(XOR_CASES)
+	for case in same metal_only; do \
+	  $(gds_xor) -rd a=$(XOR_CASES)/base.gds -rd b=$(XOR_CASES)/$$case.gds > $(XOR_CASES)/$$case.out \
+	    || { cat $(XOR_CASES)/$$case.out; echo "gds_xor failed the $$case case"; exit 1; }; \
+	  grep -H "^PASS  gds_xor" $(XOR_CASES)/$$case.out; \
+	done
+	for check in "moved:^FAIL  Activ.drawing" "diode:^FAIL  Recog.diode" "unknown_layer:^FAIL  250/0 " \
+	             "renamed_top:^FAIL  top cells differ" "unreadable:^FAIL  GDS .* unreadable" \
+	             "missing:^FAIL  GDS .* not found"; do \
+	  case=$${check%%:*}; \
+	  if $(gds_xor) -rd a=$(XOR_CASES)/base.gds -rd b=$(XOR_CASES)/$$case.gds > $(XOR_CASES)/$$case.out; then \
+	    cat $(XOR_CASES)/$$case.out; echo "gds_xor passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -H "$${check#*:}" $(XOR_CASES)/$$case.out || exit 1; \
+	  grep -H "^FAIL  gds_xor" $(XOR_CASES)/$$case.out || exit 1; \
+	done
+	if $(KLAYOUT) -zz -r scripts/gds_xor.py -rd layers=$(XOR_CASES)/missing.lyp \
+	   -rd a=$(XOR_CASES)/base.gds -rd b=$(XOR_CASES)/same.gds > $(XOR_CASES)/no_layers.out; then \
+	  cat $(XOR_CASES)/no_layers.out; echo "gds_xor passed without a layer table"; exit 1; \
+	fi
+	grep -H "^FAIL  layer table" $(XOR_CASES)/no_layers.out
+	@echo "gds_xor passed the identical and metal-only copies and failed every bad case, as it must"
