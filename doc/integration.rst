@@ -46,7 +46,7 @@ The supply pins are vertical TopMetal1 straps, 4 um wide at a pitch of
 75.6 um, alternating VDD and VSS, over the whole L. Metal1 rails connect to
 them directly, and the SRAM macros connect through Metal5 straps over their
 Metal4 supply pins. Signals stay on Metal1 to Metal5, and TopMetal2 is left to
-the chip.
+the chip. The block's abstract has no obstruction on TopMetal2.
 
 The chip is expected to run TopMetal2 straps east-west across the block, a
 VDD and a VSS strap in every 100 um of height, each at least 10 um wide. The
@@ -54,6 +54,20 @@ block's static IR drop is computed with the supply fed where those TopMetal2
 straps cross the block's TopMetal1 straps, and is held to 3% of the supply on
 each rail. The chip's own drop down to TopMetal2 comes on top of that and is
 the chip's share of the budget.
+
+The assumed feed points are given in the following table. Each lies on a
+TopMetal1 strap where an assumed TopMetal2 strap of the same net crosses it.
+signoff/downham_dsp.power.toml lists all of them and is written from the
+power grid by make power-sources.
+
+=====  =====================================  ===============================  ======
+Net    x of the straps (um)                   y of the feed points (um)        Points
+=====  =====================================  ===============================  ======
+VDD    21.6, then every 75.6, to 2440.8       25, then every 100, to 1725      450
+VSS    13.6, then every 75.6, to 2432.8       75, then every 100, to 1775      450
+=====  =====================================  ===============================  ======
+
+Points that would fall in the notch are left out.
 
 3 Clocks and resets
 ===================
@@ -70,3 +84,89 @@ In test_mode the reset synchronizers are bypassed.
 The block has full scan with eight chains, chains 0 to 6 on core_clk and
 chain 7 on host_clk, shifted at 25 MHz with scan_en and test_mode high. The
 clock gates take scan_en as their test enable.
+
+Chain i runs from scan_in[i] to scan_out[i]. The chains are stitched after
+placement by clock domain and in placement order, so their lengths and
+order are those of each build. They are written to scan_chains.txt in the
+build folder, and the lengths of the recorded runs are in runs/. The A1
+respin keeps the A0 order. The shift constraints are in the shift mode SDC
+(section 5), and every chain is flushed in simulation on the final netlist
+by make scan-shift.
+
+5 Hand-off views
+================
+
+The views of A0 are gathered in build/flow/final/views by make views, and
+those of A1 in build/eco/final/views by make views-a1. Each is made from
+the final database of its revision, downham_dsp.odb. The final stage writes
+the layout views, the functional constraints and the slow and fast corners
+(flow/final.tcl), and flow/views.tcl adds the typical corner and the shift
+constraints. The following table lists the views.
+
+==========================  =====================  ==========================================
+File                        Corner                 Made by
+==========================  =====================  ==========================================
+downham_dsp.gds             none                   def2stream from the final DEF, cells and
+                                                   SRAMs merged from the kit's GDS
+downham_dsp.lef             none                   write_abstract_lef, obstructions cut to
+                                                   the L, none on TopMetal2
+downham_dsp.v               none                   write_verilog, fill cells left out
+downham_dsp_power.v         none                   write_verilog with supply pins, fill
+                                                   cells left out
+downham_dsp_slow.spef       maximum RC             final.tcl, extraction scaled by 1.11
+downham_dsp_typ.spef        nominal RC             views.tcl, extraction not scaled
+downham_dsp_fast.spef       minimum RC             final.tcl, extraction scaled by 0.89
+downham_dsp_slow.lib        slow, 1.08 V, 125 C    final.tcl, write_timing_model on the
+                                                   slow SPEF
+downham_dsp_typ.lib         typical, 1.2 V, 25 C   views.tcl, write_timing_model on the
+                                                   typical SPEF
+downham_dsp_fast.lib        fast, 1.32 V, -40 C    final.tcl, write_timing_model on the
+                                                   fast SPEF
+downham_dsp_func.sdc        functional mode        final.tcl, write_sdc
+downham_dsp_shift.sdc       scan shift mode        views.tcl, write_sdc
+==========================  =====================  ==========================================
+
+Each Liberty view is written in an OpenROAD session of its own, with only
+that corner's libraries loaded, because with several corners loaded the
+fast view takes the slow corner's delays. Its library name is
+downham_dsp_CORNER. The parasitics come from the kit's extraction rules.
+They are scaled by the factors in the table, because sign-off extracts
+about 11% from nominal at the slow and fast corners. The SRAM macros are
+timed by the kit's Liberty files, whose fast corner is at -55 C rather
+than -40 C.
+
+6 Conditions of the timing model
+================================
+
+The Liberty views hold under the following conditions.
+
+* Clocks are propagated through the block's own clock tree, so the
+  insertion delay inside the block is part of every arc.
+* The source latency is set to zero before the model is written, so the
+  arcs count from the clock ports and the chip adds its own latency.
+* The ports are bare. The driving cell of the SDC is removed in the
+  sessions that write the models, because write_timing_model would count
+  it into every arc. Input slews and output loads are the table axes of
+  the model.
+* The SDC views keep the block's own port conditions: every input is
+  driven by sg13g2_buf_4 and every port carries 10 fF. The port budgets
+  of the SDC count from the mean clock arrival at the port registers.
+* The Liberty views are of the functional mode, with scan_en and
+  test_mode at 0. The shift
+  mode SDC holds both at 1 and clocks both domains at 25 MHz.
+* The derates of the SDC (0.95 early, 1.05 late on cells and nets) are
+  in place when the models are written.
+
+The worst setup and hold slack of each corner is printed by make views. The
+figures of each release are kept in runs/.
+
+7 What was not checked
+======================
+
+The Liberty views are not compared against flat timing of the chip, and
+the typical corner is not part of the block's sign-off. The RC factors of
+the SPEF views are taken from sign-off practice and not from a corner
+extraction of the kit. The A0 and A1 layouts are compared by make xor,
+which XORs every layer below Metal1, Cont included, and the layers above
+the metal stack, and ignores texts. Their figures for each release are
+in runs/.

@@ -13,26 +13,21 @@
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-VIEW_CORNERS = slow typ fast
-VIEW_MODES   = func shift
-
-# Views of the final database in $(1), with reports under $(2). One
-# OpenROAD session for each corner and each mode, then the layout
-# views that the final stage wrote are copied beside them.
+# Views of the final database in $(1), with logs under $(2). The
+# final stage wrote the layout views, the func constraints and the
+# slow and fast corners. One OpenROAD session adds the typical corner
+# and one the shift constraints, and the rest are copied beside them.
 define write_views
 mkdir -p $(1)/views $(2)/logs
-for corner in $(VIEW_CORNERS); do \
-  FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_CORNER=$$corner \
-    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl \
-    > $(2)/logs/views_$$corner.log || { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
-done
-for mode in $(VIEW_MODES); do \
-  FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_MODE=$$mode \
-    $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
-    > $(2)/logs/views_$$mode.log || { tail -20 $(2)/logs/views_$$mode.log; exit 1; }; \
-done
-cp $(1)/downham_dsp.gds $(1)/downham_dsp.lef $(1)/downham_dsp.v $(1)/downham_dsp_power.v $(1)/views/
-grep -h "^timing views" $(foreach corner,$(VIEW_CORNERS),$(2)/logs/views_$(corner).log)
+FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_CORNER=typ \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl \
+  > $(2)/logs/views_typ.log || { tail -20 $(2)/logs/views_typ.log; exit 1; }
+FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_MODE=shift \
+  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
+  > $(2)/logs/views_shift.log || { tail -20 $(2)/logs/views_shift.log; exit 1; }
+cp $(addprefix $(1)/downham_dsp,.gds .lef .v _power.v _func.sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
+  $(1)/views/
+grep -h "^timing final\|^timing views" $(2)/logs/final_slow.log $(2)/logs/views_typ.log $(2)/logs/final_fast.log
 ls $(1)/views
 endef
 

@@ -52,13 +52,16 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 timing_report extracted
 
-# Nets over the fanout limit of 8, antenna diodes aside, are counted
-# from the database: OpenSTA's own count crashed here once parasitics
-# were read (signal 11 in CheckFanouts::check).
+# Nets over the fanout limit of 8 are counted from the database, as
+# sign-off counts them: antenna diodes aside, and constant nets of tie
+# cells aside. OpenSTA's own count crashed here once parasitics were
+# read (signal 11 in CheckFanouts::check), and it counts the diodes.
 proc fanout_misses {} {
     set misses 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue

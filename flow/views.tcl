@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
-# views.tcl     Liberty, SPEF or SDC view of one session
+# views.tcl     typical corner and constraint views
 # ------------------------------------------------------------------
 
-# Wire RC of each corner. Sign-off extracts about 11% above nominal
-# at the slow corner and 11% below at the fast one, so the views are
-# scaled the same way.
-set rc_factors {slow 1.11 typ 1.0 fast 0.89}
+# The final stage writes the slow and fast views, scaled to maximum
+# and minimum RC in load.tcl. The typical view takes the nominal
+# extraction as it stands.
+set typ_rc_factor 1.0
 
 set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -26,30 +26,40 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 
 # ------------------------------------------------------------------
-# Parasitics of one corner
+# Libraries, database and constraints of the typical corner
 # ------------------------------------------------------------------
 
-# One corner per session. With several loaded, write_timing_model
-# gives the fast view the slow corner's delays.
+# load.tcl scales wire RC for slow and fast only, so this session
+# loads the design itself. The final stage has already checked the
+# same database against the same constraints. One corner per session,
+# because with several loaded write_timing_model gives the fast view
+# the slow corner's delays.
 set corner $::env(VIEW_CORNER)
-if {![dict exists $rc_factors $corner]} {
-    puts "Error: no RC factor for corner $corner"
+if {$corner ne "typ"} {
+    puts "Error: views.tcl writes the typ corner, final.tcl the others"
     exit 1
 }
-set corners [list $corner]
+define_corners $corner
+foreach lib $::env(TYP_LIB_FILES) {
+    read_liberty -corner $corner $lib
+}
+read_db $input_db
 
 # write_timing_model counts a port's driving cell into every arc,
 # so the views are timed with bare ports.
 rename ::set_driving_cell ::flow_set_driving_cell
 proc ::set_driving_cell {args} {}
-source $::env(PROJECT_DIR)/flow/load.tcl
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 
-# Nothing is written to the database after this point, because
-# extraction drops the router's patches.
-set factor [dict get $rc_factors $corner]
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# Nothing is written to the database after extraction, which drops
+# the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+adjust_rc -res_factor $typ_rc_factor -cc_factor $typ_rc_factor -gndc_factor $typ_rc_factor
 write_spef $views_dir/downham_dsp_$corner.spef
 read_spef  $views_dir/downham_dsp_$corner.spef
 
@@ -57,8 +67,7 @@ read_spef  $views_dir/downham_dsp_$corner.spef
 # Timing view
 # ------------------------------------------------------------------
 
-puts [format "timing views %-4s rc %.2f setup wns %s tns %s  hold wns %s tns %s" \
-    $corner $factor \
+puts [format "timing views %s setup wns %s tns %s  hold wns %s tns %s" $corner \
     [sta::format_time [sta::worst_slack_cmd max] 3] \
     [sta::format_time [sta::total_negative_slack_cmd max] 3] \
     [sta::format_time [sta::worst_slack_cmd min] 3] \
