@@ -193,7 +193,7 @@ ci:
 # when an earlier one fails, and any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
              scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
-             reset-sources reset-sources-bad route-report-bad
+             reset-sources reset-sources-bad route-report-bad xor-bad
 
 .PHONY: signoff own-checks
 
@@ -217,6 +217,7 @@ include flow/checks.mk
 # ------------------------------------------------------------------
 
 include eco/eco.mk
+include flow/handoff.mk
 
 # The respin script on the A0 clock tree database, as a rehearsal
 # while A0 is not routed

@@ -152,8 +152,8 @@ The Liberty views hold under the following conditions.
   driven by sg13g2_buf_4 and every port carries 10 fF. The port budgets
   of the SDC count from the mean clock arrival at the port registers.
 * The Liberty views are of the functional mode, with scan_en and
-  test_mode at 0. The shift
-  mode SDC holds both at 1 and clocks both domains at 25 MHz.
+  test_mode at 0. The shift mode SDC holds both at 1 and clocks both
+  domains at 25 MHz.
 * The derates of the SDC (0.95 early, 1.05 late on cells and nets) are
   in place when the models are written.
 
@@ -163,8 +163,9 @@ figures of each release are kept in runs/.
 7 What was not checked
 ======================
 
-The Liberty views are not compared against flat timing of the chip, and
-the typical corner is not part of the block's sign-off. The RC factors of
+The Liberty views are not compared against flat timing of the chip.
+Setup and hold are signed off at the slow and fast corners only, so the
+typical view carries no checked figure. The RC factors of
 the SPEF views are taken from sign-off practice and not from a corner
 extraction of the kit. The A0 and A1 layouts are compared by make xor,
 which XORs every layer below Metal1, Cont included, and the layers above
