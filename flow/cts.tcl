@@ -367,6 +367,11 @@ for {set round 1} {$round <= 8} {incr round} {
             odb::dbNet_destroy $lower_net
         }
     }
+    # The moves went through the database, so the parasitics are
+    # estimated again before the resizer inserts anything (EST-0104).
+    if {$pulled > 0} {
+        estimate_parasitics -placement
+    }
     dict for {source mean} $means {
         if {$source eq "root" || $target - $mean < $gate_step / 2} continue
         if {[dict get $latest $source] + $gate_step > $limit} continue
