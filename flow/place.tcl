@@ -125,8 +125,10 @@ foreach net $kept_flop_nets {
 # The respin takes each compare-select's tie_in from a spare tie-high.
 # The floorplan cannot know where the placer puts the compare-selects
 # (run 013: over 500 um from the island under the survivor memory), so
-# the island moves, whole, to the middle of the tie_in loads, at the
-# nearest spot clear of macros and blockages. Legalization makes room.
+# the ACS island trades places with the island nearest to the middle
+# of the tie_in loads. The set of island places stays that of the
+# floorplan, which proved every row point within reach of one.
+# Moved alone, the ACS island left 261 cells beyond reach in run 014.
 proc tie_in_centre {} {
     set sum_x 0.0
     set sum_y 0.0
@@ -150,94 +152,66 @@ proc tie_in_centre {} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }
 
-proc boxes_overlap {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+# Lower left corner and centre of an island's cells
+proc island_corner {insts} {
+    set x1 {}
+    set y1 {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        if {$x1 eq "" || [$box xMin] < $x1} {
+            set x1 [$box xMin]
+        }
+        if {$y1 eq "" || [$box yMin] < $y1} {
+            set y1 [$box yMin]
+        }
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list $x1 $y1 [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc move_island {insts dx dy} {
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        $inst setPlacementStatus $status
+    }
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set island_insts {}
-foreach cell [get_cells acs_unit.acs_spare_island.*] {
-    lappend island_insts [sta::sta_to_db_inst $cell]
-}
-set island_box {}
-foreach inst $island_insts {
-    set box [$inst getBBox]
-    if {$island_box eq ""} {
-        set island_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        lassign $island_box x1 y1 x2 y2
-        set island_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    }
-}
-lassign $island_box x1 y1 x2 y2
-lassign [tie_in_centre] target_x target_y tie_loads
-
-set obstacles {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set islands [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set name [$inst getName]
+    if {[regexp {^(spare_island_\d+)\.} $name -> island]} {
+        dict lappend islands $island $inst
+    } elseif {[string match acs_unit.acs_spare_island.* $name]} {
+        dict lappend islands acs $inst
     }
 }
-set die [$block getDieArea]
-set notch_x [expr {[$die xMax] / 2}]
-set notch_y [expr {[$die yMax] / 2}]
-lappend obstacles [list $notch_x $notch_y [$die xMax] [$die yMax]]
-
-# Steps of a site in x and of two rows in y keep the rows' orientation.
-set rows [$block getRows]
-set site_step [[[lindex $rows 0] getSite] getWidth]
-set row_step  [expr {2 * [[[lindex $rows 0] getSite] getHeight]}]
-set core [$block getCoreArea]
-set best {}
-for {set ring 0} {$ring <= 40 && $best eq ""} {incr ring} {
-    set radius [expr {$ring * 10 * $dbu}]
-    for {set step 0} {$step < max(1, 8 * $ring)} {incr step} {
-        set angle [expr {$step * 2 * 3.14159265 / max(1, 8 * $ring)}]
-        set dx [expr {$target_x + $radius * cos($angle) - ($x1 + $x2) / 2.0}]
-        set dy [expr {$target_y + $radius * sin($angle) - ($y1 + $y2) / 2.0}]
-        set dx [expr {round($dx / $site_step) * $site_step}]
-        set dy [expr {round($dy / $row_step) * $row_step}]
-        set moved [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
-        lassign $moved mx1 my1 mx2 my2
-        if {$mx1 < [$core xMin] || $my1 < [$core yMin] || $mx2 > [$core xMax] || $my2 > [$core yMax]} continue
-        set clear 1
-        foreach obstacle $obstacles {
-            if {[boxes_overlap $moved $obstacle]} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            set best [list $dx $dy]
-            break
-        }
+lassign [tie_in_centre] target_x target_y tie_loads
+lassign [island_corner [dict get $islands acs]] acs_x acs_y
+set nearest {}
+set nearest_distance {}
+dict for {island insts} $islands {
+    if {$island eq "acs"} continue
+    lassign [island_corner $insts] x y centre_x centre_y
+    set distance [expr {hypot($centre_x - $target_x, $centre_y - $target_y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $island
+        set nearest_distance $distance
     }
 }
-if {$best eq ""} {
-    puts "Error: no room for the ACS spare island within 400 um of its tie_in loads"
-    exit 1
-}
-lassign $best dx dy
-foreach inst $island_insts {
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-    $inst setPlacementStatus $status
-}
-set centre_x [expr {(($x1 + $x2) / 2.0 + $dx) / $dbu}]
-set centre_y [expr {(($y1 + $y2) / 2.0 + $dy) / $dbu}]
-puts [format "place: ACS spare island moved %.1f um to (%.1f, %.1f), %.1f um from the middle of %d tie_in loads" \
-    [expr {hypot($dx, $dy) / $dbu}] $centre_x $centre_y \
-    [expr {hypot($centre_x - $target_x / $dbu, $centre_y - $target_y / $dbu)}] $tie_loads]
+lassign [island_corner [dict get $islands $nearest]] other_x other_y
+move_island [dict get $islands acs] [expr {$other_x - $acs_x}] [expr {$other_y - $acs_y}]
+move_island [dict get $islands $nearest] [expr {$acs_x - $other_x}] [expr {$acs_y - $other_y}]
+lassign [island_corner [dict get $islands acs]] x y centre_x centre_y
+puts [format "place: ACS spare island traded places with %s, now at (%.1f, %.1f), %.1f um from the middle of %d tie_in loads" \
+    $nearest [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] \
+    [expr {hypot($centre_x - $target_x, $centre_y - $target_y) / $dbu}] $tie_loads]
 
 estimate_parasitics -placement
 report_worst_slack -max
