@@ -20,6 +20,7 @@ SYNTH_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/downham_dsp/base
 SYNTH_ODB      = $(SYNTH_RESULTS)/1_synth.odb
 SYNTH_NETLIST  = $(SYNTH_RESULTS)/1_2_yosys.v
 SIGNOFF_CONFIG = signoff/downham_dsp.toml
+FINAL_DIR      = $(BUILD_DIR)/final
 
 include $(DESIGN_CONFIG)
 
@@ -92,12 +93,14 @@ place: $(BUILD_DIR)/placed.odb
 
 $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/placed.odb &: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sha256
 	$(STAGE) -log $(BUILD_DIR)/logs/place.log flow/place.tcl
+	pids=""; \
 	for stage in global_place placed; do \
 	  for mode in func shift; do \
 	    STAGE_DB=$$stage MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl \
-	      > $(BUILD_DIR)/reports/timing_$${stage}_$$mode.txt || exit 1; \
+	      > $(BUILD_DIR)/reports/timing_$${stage}_$$mode.txt & pids="$$pids $$!"; \
 	  done; \
-	done
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	grep -h "^timing" $(BUILD_DIR)/reports/timing_*.txt
 
 # ------------------------------------------------------------------
@@ -177,7 +180,7 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
-	$(MAKE) --no-print-directory macro-paths check-floorplan check-floorplan-bad scan-shift power-sources-check \
+	$(MAKE) --no-print-directory -j 4 macro-paths check-floorplan check-floorplan-bad scan-shift power-sources-check \
 	  reset-sources reset-sources-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
@@ -188,9 +191,12 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------
 
-# From a clean checkout: every stage to the GDS, the own checks with
-# their bad inputs, and the full sign-off run. Every part runs even
-# when an earlier one fails, and any failure fails the target.
+# From a clean checkout: every stage of A0 to the GDS, the timing ECO
+# included, the own checks with their bad inputs and the recorded
+# sign-off run; then the A1 respin on A0's final database, its
+# sign-off run, the hand-off views of both and the A0 to A1 XOR. Every
+# part runs even when an earlier one fails, and any failure fails the
+# target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
              scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
              reset-sources reset-sources-bad route-report-bad xor-bad
@@ -203,7 +209,10 @@ own-checks: $(FINAL_DIR)/downham_dsp.gds
 signoff: $(FINAL_DIR)/downham_dsp.gds
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory views-a1 xor || status=1; \
 	exit $$status
 
 include tests/xcheck/xcheck.mk
