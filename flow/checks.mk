@@ -71,3 +71,16 @@ reset-sources-bad:
 	! grep -q "cannot continue" $(CHECKS_DIR)/reset_sources_bad.txt
 	grep -q "^FAIL  x_memory_bank0 .*x_memory_bank0.enable RESET_B from port core_rst_n" $(CHECKS_DIR)/reset_sources_bad.txt
 	@echo "check_reset_sources failed the enable register reset from the pin, as it must"
+
+# ------------------------------------------------------------------
+# Operand buses
+# ------------------------------------------------------------------
+
+# The worst path of each operand bus into each lane, for the run
+# record. A report, not a check: it fails only when it cannot run.
+.PHONY: operand-paths
+
+operand-paths: $(FINAL_DIR)/downham_dsp.gds
+	mkdir -p $(CHECKS_DIR)
+	$(OPENROAD) -no_init -no_splash -exit scripts/operand_paths.tcl \
+	  | tee $(CHECKS_DIR)/operand_paths.txt | grep "^operand\|^Error"
