@@ -85,6 +85,15 @@ $(FINAL_DIR)/downham_dsp.odb $(FINAL_DIR)/downham_dsp.def &: $(BUILD_DIR)/routed
 	mkdir -p $(FINAL_DIR)/constraints
 	cp constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(FINAL_DIR)/constraints/
 	grep -h "^timing final" $(BUILD_DIR)/logs/final_*.log
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/extracted_timing.tcl \
+	      > $(BUILD_DIR)/reports/timing_extracted_$${mode}_$$corner.txt & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -h "^timing extracted" $(BUILD_DIR)/reports/timing_extracted_*.txt
 
 # The technology file's LEF paths count from the DEF's folder, so it
 # is written there. Streamed from elsewhere, the GDS would lose its
