@@ -151,16 +151,37 @@
      def run(self, limit=1_000_000):
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -155,6 +155,9 @@
+@@ -155,10 +155,29 @@
              decision = core.memory[0][base + 16 * run + state] & 1
              if decision != (state & 1) ^ flip:
                  problems.append(f"directed step {run}: state {state} kept the wrong predecessor")
-+    for state in range(16):
-+        if core.memory[0][base + 182 + state] & 1:
-+            problems.append(f"tie step: state {state} kept the upper predecessor")
++    for run in range(3):
++        for state in range(16):
++            if core.memory[0][base + 182 + 16 * run + state] & 1:
++                problems.append(f"tie step {run}: state {state} kept the upper predecessor")
      return problems
  
  
+-CHECKS = {"workload": check_workload, "equalizer": check_equalizer, "acs_saturation": check_acs_saturation}
++# SATURATION as each STATUS read of the case should find it
++SATURATION_READS = [0, 0, 1, 1, 0, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 0, 1]
++
++
++def check_saturation_flag(core, image):
++    base = image.symbols["results"]
++    problems = []
++    for index, expected in enumerate(SATURATION_READS):
++        seen = (core.memory[0][base + index] >> 9) & 1
++        if seen != expected:
++            problems.append(f"STATUS read {index}: SATURATION is {seen}, expected {expected}")
++    return problems
++
++
++CHECKS = {"workload": check_workload, "equalizer": check_equalizer, "acs_saturation": check_acs_saturation,
++          "saturation_flag": check_saturation_flag}
+ 
+ 
+ # ------------------------------------------------------------------
 --- a/rtl/acs_unit.v
 +++ b/rtl/acs_unit.v
 @@ -408,10 +408,8 @@
@@ -190,7 +211,7 @@
                  .lower    (lower_odd),
 --- a/rtl/downham_dsp.v
 +++ b/rtl/downham_dsp.v
-@@ -225,8 +225,7 @@
+@@ -226,8 +226,7 @@
      wire [15:0] mac0_accumulator_select;
      wire [15:0] mac1_accumulator_select;
  
@@ -200,7 +221,7 @@
      (* keep *)
      wire        mac0_saturated;
      (* keep *)
-@@ -234,17 +233,22 @@
+@@ -235,17 +234,22 @@
  
      wire [3:0]  events;
  
@@ -272,20 +293,260 @@
          // filter
          check_pulse_widths(0);
          check_pulse_widths(1);
+@@ -1036,6 +1040,192 @@
+     endtask
+ 
+     // ------------------------------------------------------------------
++    // Saturation flag: clears that meet a saturation, resets
++    // ------------------------------------------------------------------
++
++    // LDI R3, 0x8000, then LOOP 8 over LOOP 1000 over MPY R4, R3.l, R3.l,
++    // NOP and HALT: about 8,000 cycles of saturation in lane 0
++    logic [31:0] saturating_loop [6] = '{32'h0430_8000, 32'h0040_2004, 32'h004F_A003, 32'h0600_50C6,
++                                          32'h0000_0000, 32'h0010_0000};
++
++    // Words of the clear program. MPY is MPY R4, R3.l, R3.l, and wide entry
++    // 0 holds the same in lane 1. READ is MOVS Rn, STATUS, STORE is
++    // ST Rn, X:P0+ and CLEAR is MOVS STATUS, R2.
++    localparam logic [31:0] WORD_NOP       = 32'h0000_0000;
++    localparam logic [31:0] WORD_HALT      = 32'h0010_0000;
++    localparam logic [31:0] WORD_MPY       = 32'h0600_50C6;
++    localparam logic [31:0] WORD_WIDE_MPY  = 32'h0100_0000;
++    localparam logic [31:0] WORD_READ_R1   = 32'h0902_1000;
++    localparam logic [31:0] WORD_READ_R5   = 32'h0902_5000;
++    localparam logic [31:0] WORD_STORE_R1  = 32'h0700_2044;
++    localparam logic [31:0] WORD_STORE_R5  = 32'h0700_2054;
++    localparam logic [31:0] WORD_CLEAR     = 32'h0982_2000;
++    localparam int          CLEAR_RESULTS  = 16'h380;
++
++    logic [31:0] lane1_mpy_entry [4] = '{32'h0000_0000, 32'h0000_0000, 32'h8000_0000, 32'h0000_1431};
++
++    // AREG L0, 0; AREG P0, 0x380; LDI R2, 0x200; LDI R3, 0x8000;
++    // MOVS STATUS, R2
++    logic [31:0] clear_setup [5] = '{32'h0840_0000, 32'h0800_0380, 32'h0420_0200, 32'h0430_8000,
++                                      32'h0982_2000};
++
++    // A MPY of -1 by -1 flags in the cycle in which the third instruction
++    // after it is in E2, where special registers are read and written. That
++    // instruction's read finds the flag clear and the fourth's finds it set.
++    // A clear by the third meets the saturation, which must win, and a clear
++    // by the fourth removes it. Each lane stores STATUS four times.
++    task automatic clear_program(output logic [31:0] words [$]);
++        words.delete();
++        foreach (clear_setup[index])
++            words.push_back(clear_setup[index]);
++        for (int lane = 0; lane < 2; lane++) begin
++            logic [31:0] multiply;
++            multiply = lane ? WORD_WIDE_MPY : WORD_MPY;
++
++            // reads by the third and fourth instruction
++            words.push_back(multiply);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_READ_R1);
++            words.push_back(WORD_READ_R5);
++            words.push_back(WORD_STORE_R1);
++            words.push_back(WORD_STORE_R5);
++            words.push_back(WORD_CLEAR);
++
++            // clear by the third
++            words.push_back(multiply);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_CLEAR);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_READ_R1);
++            words.push_back(WORD_STORE_R1);
++            words.push_back(WORD_CLEAR);
++
++            // clear by the fourth
++            words.push_back(multiply);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_NOP);
++            words.push_back(WORD_CLEAR);
++            words.push_back(WORD_READ_R1);
++            words.push_back(WORD_STORE_R1);
++        end
++        words.push_back(WORD_HALT);
++    endtask
++
++    // Loads a program at address 0 while halted and starts it
++    task automatic start_program(input logic [31:0] program_words [$]);
++        host_write(SPACE_PROGRAM, 16'h000, program_words);
++        host_put(header(COMMAND_START, 4'd0, 16'h000), 1'b1);
++    endtask
++
++    task automatic start_saturating_loop();
++        logic [31:0] words [$];
++        foreach (saturating_loop[index])
++            words.push_back(saturating_loop[index]);
++        start_program(words);
++    endtask
++
++    task automatic wait_saturation(input string what);
++        logic [31:0] status;
++        int          polls = 0;
++        forever begin
++            register_read(REGISTER_STATUS, status);
++            if (status[STATUS_SATURATION])
++                break;
++            polls++;
++            if (polls > 100)
++                fatal($sformatf("%s: SATURATION never set", what));
++        end
++        if (!status[STATUS_RUNNING])
++            fatal($sformatf("%s: the saturating loop ended before the flag was seen", what));
++    endtask
++
++    task automatic saturation_clear_cycle();
++        logic [31:0] expected [4] = '{32'h001, 32'h201, 32'h201, 32'h001};
++        logic [31:0] words [$];
++        logic [31:0] data [$];
++        longint      cycles;
++        string       names [4] = '{"read by the third instruction", "read by the fourth instruction",
++                                   "clear by the third instruction", "clear by the fourth instruction"};
++
++        foreach (lane1_mpy_entry[index])
++            words.push_back(lane1_mpy_entry[index]);
++        host_write(SPACE_WIDE, 16'h000, words);
++        clear_program(words);
++        start_program(words);
++        wait_halted(20000, cycles);
++        read_block(SPACE_X, CLEAR_RESULTS, 8, data);
++        foreach (data[index])
++            if (data[index] !== expected[index % 4])
++                fail($sformatf("clear in a saturating cycle, lane %0d, %s: STATUS reads %h, expected %h",
++                               index / 4, names[index % 4], data[index], expected[index % 4]));
++        expect_register(REGISTER_STATUS, 32'hFFF, 32'd0, "STATUS after the clear program");
++    endtask
++
++    // The flag held while the host clears it under a stream of saturations
++    task automatic saturation_host_clear();
++        longint cycles;
++        start_saturating_loop();
++        wait_saturation("host clear");
++        register_write(REGISTER_STATUS, 32'h1 << STATUS_SATURATION);
++        wait_halted(20000, cycles);
++        expect_error_flag(STATUS_SATURATION, "saturation after a host clear");
++    endtask
++
++    task automatic test_acs_saturation();
++        longint cycles;
++        test_plain("acs_saturation", 200000);
++
++        // the case leaves the flag set, which only a write of 1 to bit 9 clears
++        run_case("saturation_flag", 20000, cycles);
++        expect_register(REGISTER_STATUS, 32'h1 << STATUS_SATURATION, 32'h1 << STATUS_SATURATION,
++                        "SATURATION read twice");
++        register_write(REGISTER_STATUS, 32'hDFE);
++        expect_register(REGISTER_STATUS, 32'hFFF, 32'h1 << STATUS_SATURATION,
++                        "SATURATION after a write of the other sticky bits");
++        expect_error_flag(STATUS_SATURATION, "saturation_flag");
++
++        saturation_clear_cycle();
++        saturation_host_clear();
++    endtask
++
++    // A core reset in a saturating loop clears the flag and halts the
++    // core, and the first START after it sets the flag again.
++    task automatic saturation_core_reset();
++        logic [31:0] data [$];
++        start_saturating_loop();
++        wait_saturation("core reset");
++        core_reset_pulse(core_pulse);
++        send_read(SPACE_REGISTERS, 16'(REGISTER_STATUS), 1);
++        take_reply(SPACE_REGISTERS, 16'(REGISTER_STATUS), 1, data);
++        if (data.size() == 1 && (data[0][STATUS_SATURATION] || data[0][STATUS_RUNNING]))
++            fail($sformatf("core reset in a saturating loop: STATUS reads %h", data[0]));
++        host_put(header(COMMAND_START, 4'd0, 16'h000), 1'b1);
++        wait_saturation("START after a core reset");
++        host_put(header(COMMAND_HALT, 4'd0, 16'h000), 1'b1);
++        expect_error_flag(STATUS_SATURATION, "saturation after a core reset");
++    endtask
++
++    // A host reset leaves the core running and the flag set
++    task automatic saturation_host_reset();
++        logic [31:0] data [$];
++        longint      cycles;
++        start_saturating_loop();
++        wait_saturation("host reset");
++        host_reset_pulse(4);
++        send_read(SPACE_REGISTERS, 16'(REGISTER_STATUS), 1);
++        take_reply(SPACE_REGISTERS, 16'(REGISTER_STATUS), 1, data);
++        if (data.size() == 1 && (!data[0][STATUS_SATURATION] || !data[0][STATUS_RUNNING]))
++            fail($sformatf("host reset in a saturating loop: STATUS reads %h", data[0]));
++        wait_halted(20000, cycles);
++        expect_error_flag(STATUS_SATURATION, "saturation after a host reset");
++    endtask
++
++    // ------------------------------------------------------------------
+     // Reset of one domain alone
+     // ------------------------------------------------------------------
+ 
+@@ -1259,6 +1449,7 @@
+         cut_read(1'b1);
+         reset_store_loop(1'b1);
+         short_core_reset();
++        saturation_core_reset();
+     endtask
+ 
+     task automatic test_host_reset();
+@@ -1266,6 +1457,7 @@
+         cut_load(1'b0);
+         cut_read(1'b0);
+         reset_store_loop(1'b0);
++        saturation_host_reset();
+     endtask
+ 
+     // ------------------------------------------------------------------
+@@ -1939,7 +2131,7 @@
+     initial begin
+         wait (started);
+         if (test_name == "acs_saturation") begin
+-            test_plain("acs_saturation", 200000);
++            test_acs_saturation();
+             finish_run();
+         end
+     end
 --- a/tests/cases/acs_saturation.asm
 +++ b/tests/cases/acs_saturation.asm
-@@ -35,6 +35,10 @@
+@@ -35,6 +35,13 @@
  ; 8 steps from states 0, 5, 10 and 15 change when any one of the fifteen
  ; states starts at 0 in place of -8,192, and when all of them do. TB_WORD1
  ; reads 0 after each traceback.
 +;
 +; Ties. The directed step runs once more with a step word of 0, so all five
-+; steps compare equal metrics. Bit 0 of each stored traceback word is then the
-+; decision of a tie, which is 0 because the lower predecessor wins it.
++; steps compare equal metrics. It then runs twice in equalizer mode with the
++; sample 0x1234. The first table gives both predecessors of every state the
++; same expected value, and the second puts them at -30,000 and -20,000, whose
++; differences both saturate to 2,047. Bit 0 of each stored traceback word is
++; then the decision of a tie, which is 0 because the lower predecessor wins it.
  
          .equ    random_words, 0x000
          .equ    results, 0x200
-@@ -200,6 +204,14 @@
+@@ -49,6 +56,7 @@
+         .equ    label_tables, 0x030
+         .equ    expected_tables, 0x070
+         .equ    start_words, 0x140
++        .equ    tie_tables, 0x0B0
+         .rand   Y, expected_random, 16, 0x1234567
+ 
+         .y      label_tables, 0x00001, 0x10001, 0x20001, 0x30001, 0x40001, 0x50001, 0x60001, 0x70001
+@@ -67,6 +75,10 @@
+         .ramp   Y, expected_tables + 40, 8, 0x1A32, 0
+         .ramp   Y, expected_tables + 48, 8, 0x1A32, 0
+         .ramp   Y, expected_tables + 56, 8, 0x7F94, 0
++        .ramp   Y, tie_tables, 8, 0x0100, 0x0123
++        .ramp   Y, tie_tables + 8, 8, 0x0100, 0x0123
++        .ramp   Y, tie_tables + 16, 8, 0x8AD0, 0x0100
++        .ramp   Y, tie_tables + 24, 8, 0xB1E0, 0x0100
+         .x      start_words, 0xF0C60A6B, 0xF4F3F57A, 0x05CC0CC8, 0x06FF0AAA
+         .x      start_words + 4, 0x02F3069B, 0xFA31FCE7, 0x0816F801, 0x09D3FCDA
+         .rand   X, random_words, 320, 0x2468ACE
+@@ -200,6 +212,20 @@
          BRL     start_decode
          LDI     R8, 6
          BRL     start_decode
@@ -297,15 +558,21 @@
 +        LDI     R8, 0
 +        LDI     R9, 0
 +        BRL     directed_step
++
++        AREG.1  P0, tie_tables
++        LDI     R8, 1
++        LDI     R9, 0x1234
++        BRL     expected_step
++        BRL     expected_step
          HALT
  
  ; ------------------------------------------------------------------
-@@ -297,6 +309,6 @@
+@@ -297,6 +323,6 @@
          ?F1 BR  acs_wait
          JR      R15
  
 -        .check  X, results, 44 + 128 + 10
-+        .check  X, results, 44 + 128 + 10 + 16
++        .check  X, results, 44 + 128 + 10 + 16 + 32
          .check  R, 0, 1
          .check  R, 8, 1
 --- a/tests/cases/samples_events.asm
@@ -356,3 +623,180 @@
          .check  R, 0, 1
          .check  R, 3, 1
          .check  R, 7, 1
+--- /dev/null
++++ b/tests/cases/saturation_flag.asm
+@@ -0,0 +1,174 @@
++; ------------------------------------------------------------------
++; saturation_flag.asm     sticky saturation flag from both MAC lanes
++; ------------------------------------------------------------------
++; Every STATUS read that follows a saturating MAC is at least the fourth
++; instruction after it, and every clear of bit 9 at least the fifth, so the
++; outcome of each is defined. The flag is left set at HALT for the testbench,
++; which reads and clears it from the host.
++
++        .equ    results, 0x100
++
++        AREG    L0, 0
++        AREG    P0, results
++        LDI     R0, 0
++        LDI     R2, 0x200
++        LDI     R3, 0x8000
++        LDI     R7, 0x4000
++        LI      R10, 0x7FFFFFFF
++        LI      R11, 0x80000000
++        LI      R12, 0x7FFF8000
++        LI      R13, 0x7FFF7FFF
++        CMPNE   F1, R0, R0
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++; ------------------------------------------------------------------
++; Operations that saturate nothing in a MAC lane
++; ------------------------------------------------------------------
++
++        ; -1 x 0.5, a sum that lands on the limit, a rounding that fits,
++        ; and a MAC whose sum would overflow only if it were rounded
++        MPY     R4, R3.l, R7.l
++        MOV     R5, R10
++        MSU     R5, R0.l, R0.l
++        MOV     R5, R13
++        MACR    R5, R0.l, R0.l
++        MOV     R5, R12
++        MAC     R5, R0.l, R0.l
++        { MPY R4, R3.l, R7.l | MOV.1 R6, R12 }
++        { MAC.1 R6, R0.l, R0.l }
++        ADDS    R8, R10, R10
++        ?F1 MPY R4, R3.l, R3.l
++        ?F1 { MPY.1 R4, R3.l, R3.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++; ------------------------------------------------------------------
++; Lane 0 alone: product, sum, difference and rounding
++; ------------------------------------------------------------------
++
++        MPY     R4, R3.l, R3.l
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++        MOV     R5, R10
++        MAC     R5, R7.l, R7.l
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++        MOV     R5, R11
++        MSU     R5, R7.l, R7.l
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++        MOV     R5, R12
++        MACR    R5, R0.l, R0.l
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++; ------------------------------------------------------------------
++; Lane 1 alone: product, sum, difference and rounding
++; ------------------------------------------------------------------
++
++        { MPY.1 R4, R3.l, R3.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++        MOV     R5, R10
++        { MAC.1 R5, R7.l, R7.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++        MOV     R5, R11
++        { MSU.1 R5, R7.l, R7.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++        MOV     R5, R12
++        { MACR.1 R5, R0.l, R0.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++
++; ------------------------------------------------------------------
++; Both lanes in one instruction
++; ------------------------------------------------------------------
++
++        { MPY R4, R3.l, R3.l | MPY.1 R9, R3.l, R3.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++; ------------------------------------------------------------------
++; Held, untouched by other clears, cleared and set again
++; ------------------------------------------------------------------
++
++        MPY     R4, R3.l, R3.l
++        LOOP    100, hold_end
++hold_end:
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++        ; a write of 0 to bit 9 with every other sticky bit set
++        LI      R8, 0xDFE
++        MOVS    STATUS, R8
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        MOVS    STATUS, R2
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++
++        { MAC R10, R7.l, R7.l | MPY.1 R9, R3.l, R7.l }
++        NOP
++        NOP
++        NOP
++        MOVS    R1, STATUS
++        ST      R1, X:P0+
++        HALT
++
++        .check  X, results, 18
++        .check  R, 0, 1
