@@ -256,7 +256,7 @@ set violations [drt::detailed_route_num_drvs]
 note "eco: router violations: $violations"
 
 # Rerouted long nets can break the antenna ratio again.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas]
     note "eco: round $round antenna nets: $antenna_nets"
     if {$antenna_nets == 0} break
