@@ -83,3 +83,38 @@ Failed starts
   beyond the 150 um reach (check-floorplan: farthest 199.0 um). It now
   trades places with the nearest island, which keeps the floorplan's
   proof of reach: farthest cell 142.9 um.
+
+Timing ECO tried on run 013's database
+--------------------------------------
+
+Before run 014 reached it, the new timing ECO ran on run 013's final
+database in a folder of its own (build/ecotest), on three threads. Its
+corner-scaled extraction came within 42 ps of sign-off's setup and 13 ps
+of its hold on the same layout:
+
+==============================  ==========  ==========
+func, run 013 database          Flow (ns)   Sign-off
+==============================  ==========  ==========
+Setup, slow corner              -0.982      -1.024
+Hold, fast corner               -0.062      -0.049
+==============================  ==========  ==========
+
+Its repair reached +0.035 ns of setup at the slow corner and +0.030 ns of
+hold at the fast one (203 cells added, 164 resized or moved, 843 nets
+routed again). With extraction in a session of its own, the router
+converged in four passes where run 013's ECO had stopped at 1,030,116
+violations::
+
+    [INFO DRT-0199]   Number of violations = 5823.
+    [INFO DRT-0199]   Number of violations = 772.
+    [INFO DRT-0199]   Number of violations = 611.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Antenna rounds then took the antenna nets from 17 to 1 and to 0. The
+session failed at its very end on a fragment of the script ('invalid
+command name "ions"'), because the script had been edited while the
+session ran (OpenROAD reads a script as it goes). No database from it is
+used. The electrical count of that session showed that OpenSTA's fanout
+count crashed once parasitics were read (signal 11), so fanout is now
+counted from the database.

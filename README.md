@@ -128,11 +128,13 @@ off.
 | Target | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the flow to placement; `signoff --early`; the floorplan, reset-source, scan-shift and IR feed-point checks |
-| `make signoff` | Every stage from a clean checkout to the GDS, every own check with its bad input, then the full `signoff run` |
+| `make signoff` | Every A0 stage from a clean checkout to the GDS, the timing ECO included, every own check with its bad input and the recorded `signoff run`; then the A1 respin and its sign-off run, the hand-off views of both revisions and the A0 to A1 XOR |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
-| `make cts`, `grt`, `route`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make timing-eco` | Scripted setup and hold ECO on the routed database, timed as sign-off times; not in the chain to the GDS, since its detailed routing did not converge in run 013 |
+| `make cts`, `grt`, `route`, `timing-eco`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), the scripted ECO that mends slew, capacitance, setup and hold on extracted parasitics, and the final database with its slow and fast views |
+| `make views`, `views-a1` | Hand-off views of A0 or A1: GDS, LEF, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF at each RC corner, SDC of each mode (doc/integration.rst) |
+| `make xor` | KLayout XOR of the A0 and A1 GDS on every layer below Metal1 and Cont (scripts/gds_xor.py) |
+| `make operand-paths` | Worst path of each operand bus into each lane, with stages and wire, for the run records |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
 | `make check-clocks` | Insertion delay and spread at the register clock pins, one corner a session |
@@ -141,13 +143,15 @@ off.
 | `make scan-shift` | Flush and pattern through every scan chain of the stitched netlist |
 | `make macro-paths` | Distance, load and slack from every macro output to its capture register |
 | `make power-sources` | Writes the IR-drop feed points under the chip's TopMetal2 straps (signoff/downham_dsp.power.toml) |
-| `make eco-bench`, `eco-synth`, `eco-rehearsal` | The A1 respin: bench and synthesis of the patched copy, and the ECO script on the A0 tree database |
+| `make eco-bench`, `eco-synth`, `eco-respin`, `eco-final`, `eco-signoff` | The A1 respin: bench and synthesis of the patched copy, the ECO script on A0's final database, its views and its sign-off run |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 
 Flow stages are redone when the content of their inputs changes, not their
 dates. Each `-bad` target (for example `make check-floorplan-bad`) runs a
-check on a bad input and succeeds only if the check fails.
+check on a bad input and succeeds only if the check fails; `make xor-bad`
+does so for the XOR with a moved cell, an added diode, an unknown layer, a
+renamed top cell and a missing or unreadable file.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache); everything in it is rebuilt from the committed files.
