@@ -85,6 +85,34 @@ proc violation_nets {file expected} {
     return [list $count $nets]
 }
 
+# Boxes (database units) of the shorts between a supply net and a
+# signal net in a violation report
+proc supply_shorts {file} {
+    set boxes {}
+    if {![file exists $file]} {
+        return $boxes
+    }
+    set handle [open $file]
+    set type {}
+    set supply 0
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {[regexp {^violation type: (\S+)} $line -> type]} {
+            set supply 0
+        } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+            set supply [regexp {net:(VDD|VSS)(\s|$)} $sources]
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            if {$type eq "Short" && $supply} {
+                set dbu [$::block getDbUnitsPerMicron]
+                lappend boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+            }
+        }
+    }
+    close $handle
+    return $boxes
+}
+
 # ------------------------------------------------------------------
 # Supply stacks at a macro's pin edge
 # ------------------------------------------------------------------
@@ -114,6 +142,7 @@ if {$first_pass eq ""} {
 }
 set drc_report [file join $::env(BUILD_DIR) reports route_drc.rpt]
 lassign [violation_nets $drc_report $first_pass] violations nets
+set short_boxes [supply_shorts $drc_report]
 note "first pass: $violations router violations on [llength $nets] signal nets"
 
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -129,6 +158,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         connect_supplies
     }
 
+    # A supply stack that shorts a signal net stands over a pin that
+    # the router cannot reach otherwise: in run 014 the stack of a rail
+    # 1.2 um from x_memory_bank1's pin edge stood over A_BIST_EN, just
+    # beyond the reach of the grid's own rule. It is taken out.
+    lassign [remove_supply_stacks $short_boxes [expr {round(1.0 * [$block getDbUnitsPerMicron])}]] stacks removed
+    note "round $round: $stacks supply stacks in shorts with signal nets taken out ($removed shapes)"
+
     # The nets in a violation are routed again from their guides.
     set ripped 0
     foreach net $nets {
@@ -143,6 +179,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set drc_report [file join $::env(BUILD_DIR) reports route_repair_drc_$round.rpt]
     detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
     lassign [violation_nets $drc_report [drt::detailed_route_num_drvs]] violations nets
+    set short_boxes [supply_shorts $drc_report]
 }
 
 set antenna_nets [check_antennas -report_file [file join $::env(BUILD_DIR) reports antennas.txt]]
