@@ -161,7 +161,7 @@ clean-flow:
 SIGNOFF_OUT ?= build/signoff-ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases bench ci ci-function ci-flow
+.PHONY: cases bench ci ci-function ci-flow ci-early
 
 cases:
 	python3 model/make_cases.py
@@ -180,12 +180,16 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
-	$(MAKE) --no-print-directory -j 4 macro-paths check-floorplan check-floorplan-bad scan-shift power-sources-check \
-	  reset-sources reset-sources-bad
+	$(MAKE) --no-print-directory -j 5 macro-paths check-floorplan check-floorplan-bad scan-shift power-sources-check \
+	  reset-sources reset-sources-bad ci-early
+
+ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
 
+# The flow's placement is the longest part, so it takes ten of the
+# machine's threads while the function checks run on four jobs.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow NUM_CORES=10
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -136,9 +136,17 @@ foreach net [$block getNets] {
 # Repair
 # ------------------------------------------------------------------
 
-# Margins as at global route: the repaired nets are timed on their
-# global routes until they are extracted again.
+# A net that the repair creates has no extracted parasitics, and was
+# timed as an ideal wire in run 014: a sg13g2_buf_2 put on 493 fF left
+# -0.651 ns after routing where the session read +0.033 ns. Every net
+# is therefore estimated from placement first and the extraction read
+# again over it, so that only new and changed nets keep the estimate.
+# Estimating from the global routes stopped on RSZ-0074.
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
+}
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_missed} {
     repair_timing -setup -setup_margin 0.03 -verbose

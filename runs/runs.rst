@@ -37,4 +37,6 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 013    2026-12-20  13e0565  detailed       -1.024      -73.45        -0.049      0         0         1,138,400      75,361
                             route,                                   (fast)                (router)   (signoff)      (placed)
                             sign-off                                                       326 M1.b
+014    2026-12-20  3ee0f63  timing ECO,    -0.680      -14.22        met         0         0         1,171,300      75,606
+                            sign-off                                                       (signoff)  (signoff)      (placed)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout of run 013, from its final GDS](runs/layout.png)
+![Routed A0 layout of run 014, from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -15,60 +15,70 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 013 (runs/013: the frozen RTL of commit
-68245c4 and the flow files of commit 13e0565, built in one folder from
-synthesis to the GDS) unless a row names another run. The design is
+The figures below come from run 014 (runs/014: the RTL of commit 094c957
+and the flow files of commit 3ee0f63, built in build/flow from
+synthesis to the GDS, the timing ECO included, on twelve threads) and
+from its sign-off run, recorded in runs/signoff.csv by
+`signoff run --record`, unless a row names another run. The design is
 placed, clocked, routed with no router violation and no antenna
-violation, and streamed to a GDS (the picture above). Two full sign-off
-runs were made on it, in both modes at the slow, typical and fast
-corners: one on the GDS as first streamed, and one, recorded in
-runs/signoff.csv (written by `signoff run --record`), after two supply
-stacks over port pins were taken out and the clock-domain crossings were
-listed. In the second every check passes except these, which stay open
-(its outline goal failed too, on the L's area, which die_area_um2 does
-not measure; the goal now holds the bounding box and passes): setup at the slow corner misses by
-1.024 ns and hold at the fast corner by 0.049 ns; slew, capacitance and
-fanout limits are missed at 63 pins and clock slew at 3; and DRC finds
-326 Metal1 spacing errors (M1.b) where the Metal1 rails end at the SRAMs'
-side edges. It is not signed off. signoff/pending lists every open item
-with its figure.
+violation, repaired on extracted parasitics by the timing ECO, and
+streamed to a GDS (the picture above). It is not signed off. Sign-off
+passes every check but these, which stay open in signoff/pending: setup
+at the slow corner in func misses by 0.680 ns at 43 endpoints, all in the
+MAC lanes' accumulate stage; two SRAM data pins are over their slew
+limit; one register clock pin is over the clock slew limit at the
+typical corner. Hold is met at every corner, and DRC and LVS are clean. The project's own
+clock check fails on the core clock's spread and insertion delay.
 
-The RTL is frozen at commit 68245c4, the last commit that changed rtl/.
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test, and the outline of the L is held as a goal on die_area_um2
-in signoff/downham_dsp.toml.
+Since run 014 the timing ECO estimates the nets that its repair creates
+(commit after 3ee0f63). A second ECO pass with that change, on run 014's
+layout, took the flow's extracted setup from -0.651 to -0.214 ns
+(runs/014); no run has yet built a database with it from the start, and
+sign-off has not timed it.
+
+The A1 respin was not made on run 014's database in this run; its
+rehearsal on run 013 and its bench (on the patched RTL) are the latest
+A1 figures.
+
+The RTL changed once after the freeze, at commit 094c957, for the
+wide-table read enable that missed setup by 1.024 ns in run 013 (design
+review R3-1). The outline of the L is held by the locked limits
+(die_area_um2, the bounding box).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | -1.024 ns, TNS -73.45 ns, 343 of 14,669 endpoints (wide_table_high.read_data[8] to wide_table_low A_REN) | signoff, run 013 |
-| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 013 |
-| Hold, fast corner | at least 0 | -0.049 ns, 8 endpoints, func and shift (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]) | signoff, run 013 |
-| Hold, slow corner | at least 0 | met | signoff, run 013 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 53 pins over slew (worst 4.05 ns against 2.51), 6 over capacitance (352 fF against 300), 4 clock buffers driving 16 (limit 8) | signoff electrical, run 013 |
-| Clock slew at the registers | 150 ps | 170.8 ps at 3 of 7,094 clock pins at the typical corner | signoff clocks, run 013 |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,699 at synthesis without ABC buffers (size check passes); 75,361 placed | check-floorplan, run 013 |
+| Setup, slow corner, func | WNS at least 0 | -0.680 ns, TNS -14.22 ns, 43 of 14,671 endpoints (mac_lane_0.e4_accumulator_select[5] to e5_result[26], through a fanout buffer that the timing ECO added) | signoff, run 014 |
+| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 014 |
+| Hold, every mode and corner | at least 0 | met | signoff, run 014 |
+| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.651 ns against -0.680 ns; on run 013's layout -0.982 against -1.024 ns and fast hold -0.062 against -0.049 ns | runs/014 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew (program_memory_bank0 A_DIN[24] 0.657 ns and A_DIN[30] 0.637 ns against 0.595); capacitance and fanout met | signoff electrical, run 014 |
+| Clock slew at the registers | 150 ps | 166.7 ps at 1 of 7,094 clock pins at the typical corner (operand_stage.a_mac1[10]) | signoff clocks, run 014 |
+| Operand buses into the lanes | met, full cycle (stage B) | worst +0.106 ns (register index of lane 1, 15 stages, 3,489 um); X +1.597, Y +1.831, register file +1.426 ns | make operand-paths, run 014 (flow extraction) |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (size check passes); 75,606 placed | check-floorplan, run 014 |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | runs/001 |
-| Utilization of the L | 50% at the floorplan | 49.9% at the floorplan, 52.9% placed | check-floorplan, run 013 |
-| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.36% of cell area (24,741 um2); farthest cell 142.4 um from one of 69 islands | check-floorplan, run 013 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 013 |
-| Global routing | no overflow | 0 overflow, 37.5% usage | runs/013 |
-| Detailed routing | no violation | 25 after the first pass, 0 after the route repair; signoff routing passes | runs/013 |
-| Antenna | none | 387 diodes, 0 nets over the ratio; signoff antenna passes | runs/013 |
-| Static IR drop | 3% per rail | 0.08% VDD, 0.09% VSS (0.95 and 1.07 mV worst) at 65.1 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | signoff ir, run 013 |
-| DRC | clean | 326 of M1.b (Metal1 space 0.18 um), all where Metal1 rails end at SRAM side edges; no other rule | signoff drc, run 013 final GDS |
-| LVS | clean | clean; the GDS as first streamed had 4 port pins shorted to VSS under supply stacks, taken out by final.tcl | signoff lvs, run 013 |
-| Core clock spread at the registers | 0.50 ns (own target) | 0.999 ns slow, 0.440 ns fast (extracted); insertion 2.18 to 3.18 ns slow | check-clocks, run 013 final database |
-| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.050 ns slow, +0.030 ns fast after 41 delay cells on 26 pins | runs/013 |
+| Utilization of the L | 50% at the floorplan | 53.8% placed | check-floorplan, run 014 |
+| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.30% of cell area (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 70.1 um from its tie_in loads | check-floorplan, run 014 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 014 |
+| Global routing | no overflow | 0 overflow | runs/014 |
+| Detailed routing | no violation | 1 after the first pass (a supply stack over x_memory_bank1 A_BIST_EN), 0 after the route repair and after the timing ECO; signoff routing passes | runs/014 |
+| Antenna | none | 0 nets over the ratio; signoff antenna passes | runs/014 |
+| Static IR drop | 3% per rail | 0.09% worst rail (1.11 mV) at 66.9 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | signoff ir, run 014 |
+| DRC | clean | clean (the 326 M1.b of run 013 are gone with the rail ends cut back); density not checked by sign-off | signoff drc, run 014 |
+| LVS | clean | clean | signoff lvs, run 014 |
+| Core clock spread at the registers | 0.50 ns (own target) | 1.390 ns slow, 0.581 ns fast, the latest being spare flops (spare_island_00); insertion 2.51 to 3.90 ns slow against 3.5 | check-clocks, run 014 final database |
+| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.120 ns slow, +0.030 ns fast after 63 delay cells on 44 pins | runs/014 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | make macro-paths, run 012 |
-| Scan chains | 8, none across a clock | 7 of 959 or 960 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass on the routed netlist | make scan-shift, run 013 final database |
-| Clock-domain crossings | every one listed, with its structure | 568 crossings under 4 entries (signoff/downham_dsp.crossings.toml); signoff crossings passes | signoff, run 013 |
+| Scan chains | 8, none across a clock | 7 of 959 or 960 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass on the routed netlist | make scan-shift, run 014 final database |
+| Clock-domain crossings | every one listed, with its structure | signoff crossings passes | signoff, run 014 |
 | fir_macs_per_cycle | at least 2.0 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | bench test=latency |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items; gate-level runs on both netlists pass | signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants |
-| Respin A1 rehearsal | spares only, equivalent | on the run-013 routed database: 8 spares, no cell added, removed or moved, 19 nets routed again with 0 router violations and 0 antenna nets; signoff frozen and equiv pass on the A1 layout; flag setup +3.046 ns, hold +0.245 ns, ACS loop unchanged | runs/013 (tree database: runs/011) |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 items; gate-level runs on both netlists pass | signoff bench, gatesim, run 014 |
+| Coverage | 90% of lines and branches | passes | signoff coverage, run 014 |
+| Mutants | 85% of 30, 70% of 20 | passes | signoff mutants, run 014 |
+| A1 bench | every run passes, both changes tested | 12 of 12 runs, coverage 98.8% of lines and 98.3% of branches, mutants 28 of 30 and 19 of 20, on the patched RTL | signoff bench, coverage, mutants on signoff/downham_dsp_a1.toml |
+| Respin A1 rehearsal | spares only, equivalent | on the run-013 routed database: 8 spares, no cell added, removed or moved, 19 nets routed again with 0 router violations and 0 antenna nets; signoff frozen and equiv pass on the A1 layout | runs/013 |
+| A0 to A1 XOR below Metal1 | empty | every compared layer 0 um2 on the run-013 A0 GDS and its A1 rehearsal GDS; `make xor-bad` fails every bad case | make xor, run 013 layouts |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show: the four-state reset check on a design that is never reset,
@@ -80,38 +90,47 @@ enable register is reset from the pin, and the reader of the router's
 violation report in flow/route_repair.tcl on a report with an unknown line,
 an unknown net, a wrong count and no file (`make route-report-bad`).
 
+The A0 to A1 XOR (`make xor-bad`) fails on a moved cell, an added diode,
+an unknown layer, a renamed top cell and a missing or unreadable file.
+
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
+- The timing ECO repairs with the extracted parasitics of the nets that
+  exist, but the nets that its own buffers create have none in that
+  session, so it times them as ideal wires. In run 014 it put a
+  sg13g2_buf_2 (fanout40910) on a MAC lane's accumulator select with
+  493 fF of wire (1.27 ns of slew), which is the worst path that sign-off
+  found. A second pass that estimates those nets from their global routes
+  was tried after the run (runs/014) and is not yet in the flow.
+- The flow scales resistance and capacitance by 1.11 and 0.89 at the slow
+  and fast corners. Sign-off's note says that it scales capacitance alone,
+  by 1.12 and 0.88. The flow read 29 ps less setup slack than sign-off on
+  run 014's layout.
+- The core clock spreads 1.39 ns at its registers at the slow corner in
+  run 014 (0.58 ns fast) against the own 0.50 ns, and the latest register
+  (a spare flop of spare_island_00) is 3.90 ns from the clock pin against
+  3.5 ns. The spare flops sit on leaves at the end of the tree; without
+  them the latest registers are the program bank capture registers
+  (placement estimate in runs/014).
+- The program banks' fetch enable still follows the D3 hold of the same
+  cycle (program_control, fetch = running & ~hold), the pattern that
+  failed at the wide table. It met timing in runs 013 and 014.
+- The bench does not hold a wide instruction in D3 for exactly one cycle,
+  stall it on a bank conflict, or read the wide table from the host while
+  the front end is held; a directed case and a probe outside the bench
+  covered those (design review R3-1).
+- The A1 test of a clear in a saturating cycle expects exact results in a
+  window that the A1 interface text calls not defined, worked out for a
+  program without stalls.
+- The kit's 512x32 SRAM layout has shapes on layer 235/4, which its layer
+  table does not list. The XOR declares that layer known and compares it.
+- The flag island of the respin lay 136.9 um from its loads in the
+  rehearsal, close to the 150 um reach (runs/011); no spares were added
+  near the lanes' saturation nets.
 - The parallel-prefix adder is written out as a function three times, in
   rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
-  widths. One parameterized module would serve all three. The RTL is now
-  frozen, so this stays unless a report calls for a change there.
-- The core clock spreads 1.00 ns at its registers at the slow corner on
-  the extracted layout of run 013 (0.44 ns fast), over the 0.50 ns that
-  scripts/check_clocks.tcl allows. The wide-table capture banks are the
-  latest registers, since their tree nets pass two more buffers at the
-  wide channel's open end.
-- The flow does not time with sign-off's 5% on-chip variation or its
-  maximum-RC scaling before routing: the nominal extraction of run 013 read
-  -0.391 ns where sign-off read -1.024 ns. Only flow/timing_eco.tcl times
-  that way, and its detailed routing did not converge in run 013 (likely
-  because it extracts in the session that routes; see the script).
-- The grid's Metal1 rails end at the SRAMs' side edges, 0.06 um from the
-  macros' own Metal1, which breaks M1.b 326 times. A halo on the macro grid
-  (define_pdn_grid -halo) did not move the rail ends in a trial of pdn.tcl
-  on the run-013 floorplan, so the fix is still to be found.
-- Supply stacks over signal pins are taken out after routing
-  (flow/stacks.tcl: at macro pin edges in route_repair.tcl, at port pins in
-  final.tcl). The grid itself should leave those stacks out.
-- The timing ECO, the route repair and the respin read a routed database
-  in a fresh session; the router then rejected the wires of some nets at
-  macro edges and ports (DRT-1010) in the ECO, which takes their wires
-  off first.
-- The ACS spare island lies over 500 um from the compare-selects, so the
-  respin takes its constant 1 from spare inverters elsewhere, and the flag
-  island of the respin lies 136.9 um from its loads, close to the 150 um
-  reach (runs/011).
+  widths. One parameterized module would serve all three.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
