@@ -31,7 +31,7 @@ typical corner. Hold is met at every corner, and DRC and LVS are clean. The proj
 clock check fails on the core clock's spread and insertion delay.
 
 Since run 014 the timing ECO estimates the nets that its repair creates
-(commit after 3ee0f63). A second ECO pass with that change, on run 014's
+(commit b35b7e2). A second ECO pass with that change, on run 014's
 layout, took the flow's extracted setup from -0.651 to -0.214 ns
 (runs/014); no run has yet built a database with it from the start, and
 sign-off has not timed it.
