@@ -59,19 +59,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ------------------------------------------------------------------
 
 # Sign-off times the slow corner with maximum and the fast corner with
-# minimum RC, about 11% from the nominal extraction. The estimates
-# before routing and the extractions after it are scaled alike, so that
-# every repair sees the corner that sign-off will time.
-set rc_factors {slow 1.11 fast 0.89}
+# minimum RC, which for the kit's nominal extraction rules are their
+# capacitance times 1.12 and 0.88 (sign-off's own note in run 014). The
+# estimates before routing and the extractions after it are scaled
+# alike, so that every repair sees the corner that sign-off will time.
+set rc_factors {slow 1.12 fast 0.88}
 
 rename set_layer_rc nominal_set_layer_rc
 rename set_wire_rc  nominal_set_wire_rc
 proc scaled_rc {command factor corner args} {
-    foreach key {-resistance -capacitance} {
-        set index [lsearch -exact $args $key]
-        if {$index >= 0} {
-            lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $factor}]
-        }
+    set index [lsearch -exact $args -capacitance]
+    if {$index >= 0} {
+        lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $factor}]
     }
     $command {*}$args -corner $corner
 }
@@ -89,7 +88,7 @@ rename nominal_set_wire_rc  set_wire_rc
 # Scales the parasitics of the last extraction to one corner
 proc extracted_corner {corner} {
     set factor [dict get $::rc_factors $corner]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 }
 
 # ------------------------------------------------------------------

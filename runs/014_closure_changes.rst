@@ -221,11 +221,18 @@ Flow against sign-off
 On the same final layout the flow's extraction read -0.651 ns of setup
 in func at the slow corner where sign-off read -0.680 ns, on the same
 path, 29 ps apart. Both hold figures are met. Sign-off's note says that it
-scales capacitance alone (1.12 and 0.88), where the flow scales
-resistance and capacitance (1.11 and 0.89); the factors are to follow
-sign-off's in the next run. The margins at global route (0.05 ns for
-setup and hold) and in the ECO (0.03 ns) stay as set until that run
-shows the gap again.
+scales capacitance alone (1.12 and 0.88), where the flow scaled
+resistance and capacitance (1.11 and 0.89). After the run flow/load.tcl
+was changed to sign-off's factors, and the final stage's extraction of
+the same layout then agreed with sign-off to the picosecond::
+
+    timing extracted func  slow setup wns  -0.680 tns   -14.221  hold wns   0.140
+    sign-off: setup/func/slow_1p08V_125C: -0.68024 ns ... 43 of 14671 endpoints miss, by 14.22 ns in all
+
+The database of run 014 was built with the old factors. The margins at
+global route (0.05 ns for setup and hold) and in the ECO (0.03 ns) stay
+as set: with extraction now equal to sign-off's, they cover only the
+step from estimate to extraction, which the next run measures.
 
 Worst path
 ----------

@@ -50,7 +50,7 @@ review R3-1). The outline of the L is held by the locked limits
 | Setup, slow corner, func | WNS at least 0 | -0.680 ns, TNS -14.22 ns, 43 of 14,671 endpoints (mac_lane_0.e4_accumulator_select[5] to e5_result[26], through a fanout buffer that the timing ECO added) | signoff, run 014 |
 | Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 014 |
 | Hold, every mode and corner | at least 0 | met | signoff, run 014 |
-| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.651 ns against -0.680 ns; on run 013's layout -0.982 against -1.024 ns and fast hold -0.062 against -0.049 ns | runs/014 |
+| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.680 ns (TNS -14.221) against -0.680 ns (TNS -14.22), with the capacitance-only factors of commit after b35b7e2; -0.651 ns with the factors that built run 014 | runs/014 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew (program_memory_bank0 A_DIN[24] 0.657 ns and A_DIN[30] 0.637 ns against 0.595); capacitance and fanout met | signoff electrical, run 014 |
 | Clock slew at the registers | 150 ps | 166.7 ps at 1 of 7,094 clock pins at the typical corner (operand_stage.a_mac1[10]) | signoff clocks, run 014 |
 | Operand buses into the lanes | met, full cycle (stage B) | worst +0.106 ns (register index of lane 1, 15 stages, 3,489 um); X +1.597, Y +1.831, register file +1.426 ns | make operand-paths, run 014 (flow extraction) |
@@ -103,10 +103,10 @@ changed:
   493 fF of wire (1.27 ns of slew), which is the worst path that sign-off
   found. A second pass that estimates those nets from their global routes
   was tried after the run (runs/014) and is not yet in the flow.
-- The flow scales resistance and capacitance by 1.11 and 0.89 at the slow
-  and fast corners. Sign-off's note says that it scales capacitance alone,
-  by 1.12 and 0.88. The flow read 29 ps less setup slack than sign-off on
-  run 014's layout.
+- Run 014 was built with resistance and capacitance scaled by 1.11 and
+  0.89. The flow now scales capacitance alone by 1.12 and 0.88, as
+  sign-off does, which matches sign-off's setup on run 014's layout
+  exactly; no run has yet been built with it.
 - The core clock spreads 1.39 ns at its registers at the slow corner in
   run 014 (0.58 ns fast) against the own 0.50 ns, and the latest register
   (a spare flop of spare_island_00) is 3.90 ns from the clock pin against
