@@ -50,7 +50,7 @@ review R3-1). The outline of the L is held by the locked limits
 | Setup, slow corner, func | WNS at least 0 | -0.680 ns, TNS -14.22 ns, 43 of 14,671 endpoints (mac_lane_0.e4_accumulator_select[5] to e5_result[26], through a fanout buffer that the timing ECO added) | signoff, run 014 |
 | Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 014 |
 | Hold, every mode and corner | at least 0 | met | signoff, run 014 |
-| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.680 ns (TNS -14.221) against -0.680 ns (TNS -14.22), with the capacitance-only factors of commit after b35b7e2; -0.651 ns with the factors that built run 014 | runs/014 |
+| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.680 ns (TNS -14.221) against -0.680 ns (TNS -14.22), with the capacitance-only factors of commit 30399a8; -0.651 ns with the factors that built run 014 | runs/014 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew (program_memory_bank0 A_DIN[24] 0.657 ns and A_DIN[30] 0.637 ns against 0.595); capacitance and fanout met | signoff electrical, run 014 |
 | Clock slew at the registers | 150 ps | 166.7 ps at 1 of 7,094 clock pins at the typical corner (operand_stage.a_mac1[10]) | signoff clocks, run 014 |
 | Operand buses into the lanes | met, full cycle (stage B) | worst +0.106 ns (register index of lane 1, 15 stages, 3,489 um); X +1.597, Y +1.831, register file +1.426 ns | make operand-paths, run 014 (flow extraction) |
