@@ -50,9 +50,9 @@ STAMPS = $(BUILD_DIR)/stamps
 
 synth_inputs     = $(RTL_FILES) $(DESIGN_CONFIG) constraints/func.sdc constraints/ports.tcl \
                    flow/check_synth.tcl
-floorplan_inputs = flow/floorplan.tcl flow/load.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
-pdn_inputs       = flow/pdn.tcl flow/stacks.tcl flow/load.tcl flow/common.tcl
-place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/common.tcl flow/report_timing.tcl constraints/shift.sdc
+floorplan_inputs = flow/floorplan.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
+pdn_inputs       = flow/pdn.tcl flow/stacks.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
+place_inputs     = flow/place.tcl flow/scan.tcl flow/crossings.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl flow/report_timing.tcl constraints/shift.sdc
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -208,15 +208,30 @@ OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad m
 .PHONY: signoff own-checks
 
 own-checks: $(FINAL_DIR)/downham_dsp.gds
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DIR)/downham_dsp.odb
+	$(MAKE) --no-print-directory -j 1 -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DIR)/downham_dsp.odb
+
+# Once A0's GDS is there, its sign-off and views, the own checks, and
+# the A1 respin with its sign-off and views run side by side (each
+# target's output kept together by -O), and the XOR of the two GDS
+# follows. A failure in one branch does not stop the others.
+.PHONY: signoff signoff-a0 signoff-a1
 
 signoff: $(FINAL_DIR)/downham_dsp.gds
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 -O signoff-a0 signoff-a1 own-checks || status=1; \
+	$(MAKE) --no-print-directory xor || status=1; \
+	exit $$status
+
+signoff-a0: $(FINAL_DIR)/downham_dsp.gds
+	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+signoff-a1: $(FINAL_DIR)/downham_dsp.gds
+	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory views-a1 xor || status=1; \
+	$(MAKE) --no-print-directory views-a1 || status=1; \
 	exit $$status
 
 include tests/xcheck/xcheck.mk
@@ -238,5 +253,5 @@ include flow/handoff.mk
 
 eco-rehearsal: $(ECO_DIR)/rehearsal.odb
 
-$(ECO_DIR)/rehearsal.odb: $(BUILD_DIR)/cts.odb eco/respin.tcl flow/load.tcl flow/common.tcl
+$(ECO_DIR)/rehearsal.odb: $(BUILD_DIR)/cts.odb eco/respin.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 	$(call eco_script,$<,$(ECO_DIR)/rehearsal)

@@ -74,7 +74,7 @@ $(ECO_DIR)/synth/downham_dsp.v: $(ECO_DIR)/patched.stamp $(DESIGN_CONFIG) constr
 
 eco-respin: $(ECO_OUTPUT).odb
 
-$(ECO_OUTPUT).odb: $(ECO_INPUT_DB) eco/respin.tcl flow/load.tcl flow/common.tcl
+$(ECO_OUTPUT).odb: $(ECO_INPUT_DB) eco/respin.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 	$(call eco_script,$(ECO_INPUT_DB),$(ECO_OUTPUT))
 
 # ------------------------------------------------------------------
@@ -98,7 +98,7 @@ eco-signoff: $(ECO_DIR)/final/downham_dsp.gds $(ECO_DIR)/synth/downham_dsp.v
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_DIR)/final/downham_dsp.odb \
 	  SCAN_SIM=$(ECO_DIR)/scan_sim || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 endif

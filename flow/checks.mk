@@ -84,3 +84,20 @@ operand-paths: $(FINAL_DIR)/downham_dsp.gds
 	mkdir -p $(CHECKS_DIR)
 	$(OPENROAD) -no_init -no_splash -exit scripts/operand_paths.tcl \
 	  | tee $(CHECKS_DIR)/operand_paths.txt | grep "^operand\|^Error"
+
+# ------------------------------------------------------------------
+# Wire estimates against extraction
+# ------------------------------------------------------------------
+
+# A study, not a check: one view a call (STUDY_VIEW = extracted,
+# global or placement) of STUDY_DB, written to STUDY_OUT. See
+# scripts/rc_correlation.tcl.
+.PHONY: rc-correlation
+
+STUDY_OUT ?= $(BUILD_DIR)/rc_correlation
+rc-correlation:
+	mkdir -p $(STUDY_OUT)
+	STUDY_OUT=$(abspath $(STUDY_OUT)) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(NUM_CORES) scripts/rc_correlation.tcl \
+	  > $(STUDY_OUT)/$(STUDY_VIEW).log 2>&1 || { tail -20 $(STUDY_OUT)/$(STUDY_VIEW).log; exit 1; }
+	cat $(STUDY_OUT)/$(STUDY_VIEW)_summary.txt

@@ -52,7 +52,17 @@ if {$status} {
     exit 1
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's layer values come from small designs that hardly use
+# Metal5: they give it 0.086 fF/um, where the kit's extraction of run
+# 014 gives 0.194, and so the global routes of long Metal5 nets read
+# half their capacitance (run 014: -0.048 ns at global route against
+# -1.055 ns extracted on the same layout). rc_layers.tcl, fitted to that
+# extraction, replaces the routing layers, vias and wire values.
+proc flow_rc {} {
+    uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
+    uplevel #0 [list source $::env(PROJECT_DIR)/flow/rc_layers.tcl]
+}
+flow_rc
 
 # ------------------------------------------------------------------
 # Wire parasitics of each corner
@@ -78,7 +88,7 @@ foreach corner $corners {
     set factor [dict get $rc_factors $corner]
     interp alias {} set_layer_rc {} scaled_rc nominal_set_layer_rc $factor $corner
     interp alias {} set_wire_rc  {} scaled_rc nominal_set_wire_rc  $factor $corner
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    flow_rc
     interp alias {} set_layer_rc {}
     interp alias {} set_wire_rc  {}
 }
