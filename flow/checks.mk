@@ -101,3 +101,19 @@ rc-correlation:
 	  -threads $(NUM_CORES) scripts/rc_correlation.tcl \
 	  > $(STUDY_OUT)/$(STUDY_VIEW).log 2>&1 || { tail -20 $(STUDY_OUT)/$(STUDY_VIEW).log; exit 1; }
 	cat $(STUDY_OUT)/$(STUDY_VIEW)_summary.txt
+
+# ------------------------------------------------------------------
+# Clock arrivals by branch
+# ------------------------------------------------------------------
+
+# A report, not a check: core_clk arrivals at the registers grouped by
+# clock gate (scripts/clock_groups.tcl). CHECK_DB defaults to the final
+# database with its slow SPEF; CHECK_ESTIMATE=1 reads a database before
+# routing with the placement estimate.
+.PHONY: clock-groups
+
+CLOCK_GROUPS_DB ?= $(FINAL_DIR)/downham_dsp.odb
+clock-groups:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CLOCK_GROUPS_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_groups.tcl \
+	  | tee $(CHECKS_DIR)/clock_groups.txt | grep -v "^\[INFO\|^\[WARNING"

@@ -316,6 +316,185 @@ proc late_arrival {pin} {
 }
 
 set gate_step 0.12
+
+# ------------------------------------------------------------------
+# Feeds of the tree nets cut at an open end
+# ------------------------------------------------------------------
+
+# A tree net cut at the open end of an edge macro keeps its driver,
+# which may lie at the macro's closed end. In run 014 the leaf of
+# spare_island_00, 212 um above its tree buffer but across
+# wide_table_low, was reached through 1,670 um of wire round the open
+# end and clocked 0.85 ns after that buffer: 4.18 ns, the latest
+# register, where the free registers averaged 3.02 ns (placement
+# estimate). Each far buffer at an open end is fed instead from the
+# register-tree net near the open end whose arrival brings the
+# registers behind it closest to the free registers' mean, when that
+# gains more than half a buffer.
+
+# Registers below an instance of the tree, through buffers and clock
+# gates, by name
+proc tree_registers {inst} {
+    set names {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_inst [$load getInst]
+                set master [$load_inst getMaster]
+                if {[$master isBlock]} continue
+                set name [$master getName]
+                if {[string match sg13g2_buf_* $name] || [string match sg13g2_*lgcp_* $name]} {
+                    if {[[$load getMTerm] getName] in {A CLK}} {
+                        lappend pending $load_inst
+                    }
+                } elseif {[$master isSequential]} {
+                    lappend names [$load_inst getName]
+                }
+            }
+        }
+    }
+    return $names
+}
+
+# True when the net's driver has the instance above it in the tree
+proc below_instance {net inst} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set driver_inst [$driver getInst]
+        if {$driver_inst eq $inst} {
+            return 1
+        }
+        set input NULL
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input [$iterm getNet]
+            }
+        }
+        set net $input
+    }
+    return 0
+}
+
+# Late clock arrival of every core_clk register, by name, and the
+# mean over the free tree's registers
+proc register_arrivals {} {
+    set arrivals [dict create]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        dict set arrivals [$inst getName] $arrival
+        if {[clock_source $iterm] eq "root"} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "Error: no register on the free core_clk tree"
+        exit 1
+    }
+    return [list $arrivals [expr {$sum / $count}]]
+}
+
+proc mean_of {arrivals names} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+        if {![dict exists $arrivals $name]} continue
+        set sum [expr {$sum + [dict get $arrivals $name]}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# Late arrival at an instance's pin
+proc pin_arrival {inst pin_name} {
+    set pin [get_pins -quiet [$inst getName]/$pin_name]
+    if {[llength $pin] != 1} {
+        return ""
+    }
+    return [late_arrival $pin]
+}
+
+set feed_reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set feeds_moved 0
+sta::find_timing_cmd 1
+lassign [register_arrivals] arrivals target
+foreach far_buffer [$block getInsts] {
+    if {![string match clkbuf_mouth_* [$far_buffer getName]]} continue
+    set output [[$far_buffer findITerm X] getNet]
+    set input_iterm [$far_buffer findITerm A]
+    set input [$input_iterm getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    # A near buffer feeds a far one; only far buffers are fed anew.
+    set feeds_mouth 0
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match clkbuf_mouth_* [[$load getInst] getName]]} {
+            set feeds_mouth 1
+        }
+    }
+    if {$feeds_mouth} continue
+    set registers [tree_registers $far_buffer]
+    set behind [mean_of $arrivals $registers]
+    if {$behind eq "" || $behind - $target < $gate_step / 2} continue
+    set input_arrival [pin_arrival $far_buffer A]
+    if {$input_arrival eq ""} continue
+    set wanted [expr {$input_arrival - ($behind - $target)}]
+    lassign [$far_buffer getLocation] far_x far_y
+    set best {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $input || $net eq $output} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} continue
+        if {[load_count $net] >= $cluster_size} continue
+        lassign [$driver_inst getLocation] x y
+        if {abs($x - $far_x) + abs($y - $far_y) > $feed_reach} continue
+        if {[clock_source $driver] ne "root" || [below_instance $net $far_buffer]} continue
+        set arrival [pin_arrival $driver_inst [[$driver getMTerm] getName]]
+        if {$arrival eq "" || $arrival > $input_arrival - $gate_step / 2} continue
+        set miss [expr {abs($arrival - $wanted)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $net $miss $arrival]
+        }
+    }
+    if {$best eq ""} {
+        note [format "cts: %s feeds %d registers at %.3f ns, no earlier tree net within reach" \
+            [$far_buffer getName] [llength $registers] $behind]
+        continue
+    }
+    lassign $best net miss arrival
+    $input_iterm disconnect
+    $input_iterm connect $net
+    incr feeds_moved
+    note [format "cts: %s (%d registers at %.3f ns, free mean %.3f) fed from %s at %.3f ns in place of %.3f" \
+        [$far_buffer getName] [llength $registers] $behind $target [$net getName] $arrival $input_arrival]
+    # A near buffer left with no load goes.
+    if {[load_count $input] == 0} {
+        set near [$input getFirstOutput]
+        if {$near ne "NULL" && [string match clkbuf_mouth_* [[$near getInst] getName]]} {
+            odb::dbInst_destroy [$near getInst]
+        }
+        odb::dbNet_destroy $input
+    }
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    lassign [register_arrivals] arrivals target
+}
+note "cts: $feeds_moved far buffers at open ends fed from a nearer tree net"
+
 set balance_buffers 0
 set balance_pulls 0
 for {set round 1} {$round <= 8} {incr round} {
