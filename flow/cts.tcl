@@ -268,9 +268,16 @@ foreach net [clock_nets] {
         set dbu [$block getDbUnitsPerMicron]
         set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
         set name clkbuf_fanout_$fanout_splits
+        # insert_buffer appends a number to the names it is given, so
+        # the new net is found from a load that it now drives.
         insert_buffer -buffer_cell $master -load_pins $pins -location $location \
             -buffer_name $name -net_name ${name}_net
-        [$block findNet ${name}_net] setSigType CLOCK
+        set new_net [[lindex $members 0 0] getNet]
+        if {$new_net eq "NULL" || $new_net eq $net} {
+            puts "Error: no new net after the fanout split of [$net getName]"
+            exit 1
+        }
+        $new_net setSigType CLOCK
         incr fanout_splits
     }
 }
