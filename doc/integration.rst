@@ -113,9 +113,9 @@ downham_dsp.lef             none                   write_abstract_lef, obstructi
 downham_dsp.v               none                   write_verilog, fill cells left out
 downham_dsp_power.v         none                   write_verilog with supply pins, fill
                                                    cells left out
-downham_dsp_slow.spef       maximum RC             final.tcl, extraction scaled by 1.11
+downham_dsp_slow.spef       maximum RC             final.tcl, capacitance scaled by 1.12
 downham_dsp_typ.spef        nominal RC             views.tcl, extraction not scaled
-downham_dsp_fast.spef       minimum RC             final.tcl, extraction scaled by 0.89
+downham_dsp_fast.spef       minimum RC             final.tcl, capacitance scaled by 0.88
 downham_dsp_slow.lib        slow, 1.08 V, 125 C    final.tcl, write_timing_model on the
                                                    slow SPEF
 downham_dsp_typ.lib         typical, 1.2 V, 25 C   views.tcl, write_timing_model on the
@@ -130,8 +130,9 @@ Each Liberty view is written in an OpenROAD session of its own, with only
 that corner's libraries loaded, because with several corners loaded the
 fast view takes the slow corner's delays. Its library name is
 downham_dsp_CORNER. The parasitics come from the kit's extraction rules.
-They are scaled by the factors in the table, because sign-off extracts
-about 11% from nominal at the slow and fast corners. The SRAM macros are
+Their capacitance is scaled by the factors in the table, the factors
+that sign-off states for its maximum and minimum RC corners; resistance
+is not scaled. The SRAM macros are
 timed by the kit's Liberty files, whose fast corner is at -55 C rather
 than -40 C.
 
@@ -166,8 +167,8 @@ figures of each release are kept in runs/.
 The Liberty views are not compared against flat timing of the chip.
 Setup and hold are signed off at the slow and fast corners only, so the
 typical view carries no checked figure. The RC factors of
-the SPEF views are taken from sign-off practice and not from a corner
-extraction of the kit. The A0 and A1 layouts are compared by make xor,
+the SPEF views are sign-off's, not a corner extraction of the kit, which
+ships nominal rules only. The A0 and A1 layouts are compared by make xor,
 which XORs every layer below Metal1, Cont included, and the layers above
 the metal stack, and ignores texts. Their figures for each release are
 in runs/.

@@ -62,10 +62,19 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pas
 .PHONY: timing-eco
 timing-eco: $(BUILD_DIR)/routed_eco.odb
 
+# Two passes: the second repairs on the extraction of the nets that the
+# first created (flow/timing_eco.tcl), and leaves the database as it is
+# when nothing is missed.
+ECO_PASSES = 1 2
+
 $(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
-	export ECO_EXTRACT=1 && $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract.log flow/timing_eco.tcl
-	$(STAGE) -log $(BUILD_DIR)/logs/timing_eco.log flow/timing_eco.tcl
-	grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco.txt
+	for pass in $(ECO_PASSES); do \
+	  last=$$([ $$pass = $(lastword $(ECO_PASSES)) ] && echo 1 || echo 0); \
+	  export ECO_PASS=$$pass ECO_LAST=$$last; \
+	  (export ECO_EXTRACT=1 && $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract_$$pass.log flow/timing_eco.tcl) || exit 1; \
+	  $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_$$pass.log flow/timing_eco.tcl || exit 1; \
+	  grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco_$$pass.txt | sed "s/^/pass $$pass: /"; \
+	done
 
 # ------------------------------------------------------------------
 # Hand-off views

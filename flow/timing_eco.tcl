@@ -11,12 +11,22 @@
 # and hold where they are missed, moves only new and resized cells and
 # routes again only the nets whose connections or cells changed.
 
+# The stage runs in passes (ECO_PASS, 1 by default). Pass 1 starts
+# from routed.odb, each later pass from the database of the pass
+# before it (routed_eco_N.odb), and the last writes routed_eco.odb
+# (ECO_LAST=1). The nets that a pass creates are timed from an estimate
+# in its repair session; in run 016 one pass read +0.014 ns there and
+# -0.230 ns on the final extraction, one endpoint each at setup and
+# hold, so the next pass repairs on their extraction.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set last [expr {![info exists ::env(ECO_LAST)] || $::env(ECO_LAST)}]
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/routed.odb
+set input_db [expr {$pass == 1 ? "$::env(BUILD_DIR)/routed.odb" : "$::env(BUILD_DIR)/routed_eco_[expr {$pass - 1}].odb"}]
+set output_name [expr {$last ? "routed_eco" : "routed_eco_$pass"}]
 source $::env(PROJECT_DIR)/flow/load.tcl
 
 set block [ord::get_db_block]
-set spef_dir [file join $::env(BUILD_DIR) timing_eco]
+set spef_dir [file join $::env(BUILD_DIR) timing_eco pass_$pass]
 
 # ------------------------------------------------------------------
 # Extraction session
@@ -39,7 +49,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
-set report_name [file join $::env(BUILD_DIR) reports timing_eco.txt]
+set report_name [file join $::env(BUILD_DIR) reports timing_eco_$pass.txt]
 set report [open $report_name w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -96,8 +106,8 @@ set limits_missed [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0
 if {!$setup_missed && !$hold_missed && !$limits_missed} {
     note "eco: nothing missed, database unchanged"
     close $report
-    write_db  $::env(BUILD_DIR)/routed_eco.odb
-    write_def $::env(BUILD_DIR)/routed_eco.def
+    write_db  $::env(BUILD_DIR)/$output_name.odb
+    write_def $::env(BUILD_DIR)/$output_name.def
     exit 0
 }
 
@@ -147,7 +157,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
 }
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design runs only where the own counts find a miss. OpenSTA
+# counts the antenna diodes as fanout, and in run 016's second pass,
+# with no miss by the counts of sign-off, it put 7 buffers on 5 nets
+# with diodes and took setup from -0.230 to -0.660 ns before
+# repair_timing.
+if {$limits_missed} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 if {$setup_missed} {
     repair_timing -setup -setup_margin 0.03 -verbose
 }
@@ -258,7 +275,7 @@ proc route_again {args} {
 }
 
 connect_supplies
-set drc_report [file join $::env(BUILD_DIR) reports timing_eco_drc.rpt]
+set drc_report [file join $::env(BUILD_DIR) reports timing_eco_drc_$pass.rpt]
 route_again -output_drc $drc_report -droute_end_iter 12 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 note "eco: router violations: $violations"
@@ -286,5 +303,5 @@ check_placement -verbose
 connect_supplies
 
 close $report
-write_db  $::env(BUILD_DIR)/routed_eco.odb
-write_def $::env(BUILD_DIR)/routed_eco.def
+write_db  $::env(BUILD_DIR)/$output_name.odb
+write_def $::env(BUILD_DIR)/$output_name.def

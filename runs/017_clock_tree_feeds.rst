@@ -66,6 +66,34 @@ ns. Insertion falls from 4.18 to 3.26 ns. The earliest registers are
 now those behind the dispatch gate (2.718 ns, one balance buffer), and
 the latest are spare flops in the die's south-east corner (3.26 ns).
 
+Tree estimate against extraction, by branch (run 014)
+-----------------------------------------------------
+
+Run 014's own clock-tree database, read with the fitted RC and the
+placement estimate, against its final database with the slow SPEF (each
+group's mean less the free tree's mean):
+
+======================================  ===========  ===========
+Registers behind                        Tree (ns)    Final (ns)
+======================================  ===========  ===========
+acs_unit unit clock gate                -0.029       -0.230
+acs_unit metric clock gate              +0.019       -0.174
+acs_unit table entries (16 gates)       -0.06-+0.07  -0.20--0.07
+alu_lane_1 lane clock gate              -0.028       -0.211
+operand_stage dispatch clock gate       -0.114       -0.176
+mac_lane_0 and 1 lane clock gates       +0.03        +0.08
+operand_stage mac0 and mac1             +0.05        +0.12
+======================================  ===========  ===========
+
+The branches that come out early after routing are those fed through
+long trunk nets (acs_unit's through max_length40083, about 950 um from
+(1147, 786) to (1999, 378)). The placement estimate gives every clock
+wire the platform's 2.07 ohm/um, while run 014's extraction gives its
+clock nets over 400 um 1.03 ohm/um and those between 200 and 400 um
+1.51 (sum of resistors over routed length), so the estimate makes
+those branches slow and the balancing leaves them early. This is
+not yet changed.
+
 Not done
 --------
 

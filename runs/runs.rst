@@ -35,8 +35,16 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             detailed
                             route
 013    2026-12-20  13e0565  detailed       -1.024      -73.45        -0.049      0         0         1,138,400      75,361
-                            route,                                   (fast)                (router)   (signoff)      (placed)
+                            route,                                   (fast)                (router)  (signoff)      (placed)
                             sign-off                                                       326 M1.b
 014    2026-12-20  3ee0f63  timing ECO,    -0.680      -14.22        met         0         0         1,171,300      75,606
-                            sign-off                                                       (signoff)  (signoff)      (placed)
+                            sign-off                                                       signoff   (signoff)      (placed)
+015    2026-12-21  cf1b47d  RC fit,        -0.764      -14.91        not run     0         not run   not            not
+                            global route   (global                                                   recorded       recorded
+                            study on 014   estimate)
+016    2026-12-21  c63ada3  make signoff   -0.230      -0.23         -0.034      0         0         1,177,030      75,954
+                            from a clean                             (fast)                          (signoff)      (placed)
+                            clone
+017    2026-12-21  5482d90  clock tree     not run     not run       not run     not run   not run   not            not
+                            study on 014                                                             recorded       recorded
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -1,0 +1,55 @@
+.. ------------------------------------------------------------------
+.. 018_second_eco_pass.rst     a second timing-ECO pass, respin antennas
+.. ------------------------------------------------------------------
+
+Run 018: a second timing-ECO pass and the respin's antennas, on run 016
+=========================================================================
+
+Trials on run 016's databases in a build folder of their own, three or
+four threads, beside run 016's sign-off runs.
+
+Second timing-ECO pass
+----------------------
+
+flow/timing_eco.tcl with ECO_PASS=2 on run 016's routed_eco.odb (the
+first pass's output). Its extraction session read the layout as the
+final stage had: setup -0.230 ns (1 endpoint), fast hold -0.058 ns (TNS
+-0.094; the final stage, one corner a session, read -0.034 ns).
+
+The first trial, with the script of commit c63ada3, stopped at -0.149 ns
+in its repair session. Its repair_design found 5 fanout violations where
+the own counts, which leave out the antenna diodes as sign-off does,
+found none, put 7 buffers on those 5 nets, and took setup to -0.660 ns
+at 44 endpoints before repair_timing. It was stopped while routing.
+
+With repair_design held to the own counts' misses, the second trial's
+repair session read:
+
+==============================  ==========================================
+Repair session, pass 2          Result
+==============================  ==========================================
+Setup, slow                     +0.027 ns (from -0.230)
+Hold, fast                      +0.030 ns (from -0.058)
+Cells                           5 added, 2 resized or moved, 78,956 locked
+Nets routed again               20, 0 router violations, 1 antenna net
+                                after the first routing
+==============================  ==========================================
+
+Its antenna rounds, final extraction and sign-off were not finished
+when this record was written.
+
+Respin antennas
+---------------
+
+In run 016 the respin left one antenna net (mac1_saturated, 323.59
+against 200 on Metal4 at sign-off), which its script reported and did
+not stop on. eco/respin.tcl was changed to repair antennas with jumpers
+on the global routes of the touched nets (repair_antennas -jumper_only,
+no diode and no cell; a diode count before and after stops it on any
+new diode) and to stop on any router or antenna violation left.
+
+The first trial on run 016's A0 final database stopped in the detailed
+router: "Pin spare_island_16.mux2_1/A1 does not have access point"
+(DRT-1231), a spare's input on a touched net. The script now takes that
+net's wires off and runs the router again, four times at most. The
+second trial was running when this record was written.

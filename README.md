@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout of run 014, from its final GDS](runs/layout.png)
+![Routed A0 layout of run 016, from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -15,70 +15,74 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 014 (runs/014: the RTL of commit 094c957
-and the flow files of commit 3ee0f63, built in build/flow from
-synthesis to the GDS, the timing ECO included, on twelve threads) and
-from its sign-off run, recorded in runs/signoff.csv by
-`signoff run --record`, unless a row names another run. The design is
-placed, clocked, routed with no router violation and no antenna
-violation, repaired on extracted parasitics by the timing ECO, and
-streamed to a GDS (the picture above). It is not signed off. Sign-off
-passes every check but these, which stay open in signoff/pending: setup
-at the slow corner in func misses by 0.680 ns at 43 endpoints, all in the
-MAC lanes' accumulate stage; two SRAM data pins are over their slew
-limit; one register clock pin is over the clock slew limit at the
-typical corner. Hold is met at every corner, and DRC and LVS are clean. The project's own
-clock check fails on the core clock's spread and insertion delay.
+The figures below come from run 016 (runs/016): one `make signoff
+NUM_CORES=12 SIGNOFF_JOBS=8` from a clean clone of commit c63ada3 with an
+empty build folder, which built A0 from synthesis to the GDS with the
+timing ECO, signed it off with `--record` (runs/signoff.csv), ran every
+own check with its bad input, made the A1 respin on A0's final database
+and signed it off, and ran the A0 to A1 XOR. A row that names another run
+says so. The flow files have changed since c63ada3 (see "After run 016"
+below), and no run has yet been built with those changes from the start.
 
-Since run 014 the timing ECO estimates the nets that its repair creates
-(commit b35b7e2). A second ECO pass with that change, on run 014's
-layout, took the flow's extracted setup from -0.651 to -0.214 ns
-(runs/014); no run has yet built a database with it from the start, and
-sign-off has not timed it.
+Neither revision is signed off. A0's sign-off verdict is FAIL, and OPEN once the stale row is gone: it failed only because signoff/pending still held run 014's slew row, under which nothing failed any more (the row is now removed): setup
+misses by 0.230 ns at one endpoint (the register-index operand into lane
+1) and hold by 0.034 ns at the fast corner at the survivor memory's data
+input; and 8 register clock pins are over the clock slew limit at the typical corner (220.2 ps against 150). Every other check passes: slew, capacitance and
+fanout, DRC, LVS, IR drop, antennas, equivalence, crossings, bench,
+coverage and mutants. A1's sign-off was still running (its DRC) when this was written; by then it had failed antenna (one net, see the table) and found the same setup and hold misses as A0, and passed frozen, electrical and crossings. runs/016 holds its lines. The project's own clock
+check fails on the core clock's spread at the slow corner (0.643 ns
+against 0.50).
 
-The A1 respin was not made on run 014's database in this run; its
-rehearsal on run 013 and its bench (on the patched RTL) are the latest
-A1 figures.
+| Target | Specification | A0, run 016 | A1, run 016 | Source |
+|---|---|---|---|---|
+| Setup, slow corner, func | WNS at least 0 | -0.230 ns at 1 of 14,671 endpoints (operand_stage.b_alu1[6] to e2_alu1_operand_a[3]) | see runs/016 | signoff slack |
+| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | see runs/016 | signoff slack |
+| Hold, every mode and corner | at least 0 | -0.034 ns at the fast corner (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]); met at slow | see runs/016 | signoff slack |
+| Flow against sign-off, same layout | within about 20 ps | setup -0.230 against -0.2297 ns, hold -0.034 against -0.0342 ns | | final stage, signoff |
+| Global-route estimate against extraction | close | -0.068 ns at global route, -0.329 ns extracted before the ECO (run 014: +0.031 against -1.005) | | runs/016, runs/015 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 0.519 ns against 0.595 at wide_table_low A_DIN[11]) | see runs/016 | signoff electrical |
+| Clock slew at the registers | 150 ps | 220.2 ps at 8 of 7,094 pins at the typical corner (operand_stage.e2_alu1_destination[1]); run 014: 166.7 ps at 1 | see runs/016 | signoff clocks |
+| Operand buses into the lanes | met, full cycle | worst -0.230 ns (register index into lane 1, 16 stages, 3,626 um); X +1.835, Y +1.267, register file +0.910 ns | | make operand-paths (flow extraction) |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers; 75,954 placed | | check-floorplan |
+| ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | | runs/001 |
+| Utilization of the L | 50% at the floorplan | 53.9% placed | | check-floorplan |
+| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.29% (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 68.8 um from its tie_in loads | | check-floorplan |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | | check-floorplan |
+| Global routing | no overflow | 0 overflow | | runs/016 |
+| Detailed routing | no violation | 1 after the first pass, 0 after the route repair and the ECO; signoff routing passes | see runs/016 | runs/016 |
+| Antenna | none | 0 nets; signoff antenna passes | 1 net: mac1_saturated, ratio 323.6 on Metal4 at spare_island_16.nor2_0/B (200 allowed) | signoff antenna |
+| Static IR drop | 3% per rail | 0.097% worst rail (1.16 mV) at 67.2 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | | signoff ir |
+| DRC | clean | clean | see runs/016 | signoff drc |
+| LVS | clean | clean | see runs/016 | signoff lvs |
+| Core clock spread at the registers | 0.50 ns (own target) | 0.643 ns slow (2.507 to 3.151 ns; run 014: 1.390), 0.262 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
+| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.070 ns slow, +0.030 ns fast at the tree, after 55 delay cells on 32 pins | | runs/016 |
+| Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | | make macro-paths, run 012 |
+| Scan chains | 8, none across a clock | 7 on core_clk, 1 on host_clk; flush and pattern pass on the final netlist | A0 order kept | make scan-shift |
+| Clock-domain crossings | every one listed, with its structure | signoff crossings passes | passes | signoff crossings |
+| Equivalence | layout against RTL | passes | see runs/016 | signoff equiv |
+| fir_macs_per_cycle | at least 2.0 | 2.000 | 2.000 | bench test=workload |
+| acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | 4 x 2 = 8 | bench test=workload |
+| Load to accumulator | at most 6 cycles | 6 | 6 | bench test=latency |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass | see runs/016 | signoff bench, coverage, mutants |
+| Respin A1 | spares only, no cell added, removed or moved | | 8 spares, 20 nets touched, cells 208,588 before and after; tie-highs 67.0 to 101.6 um and the flag island 79.2 um from their loads; 0 router violations, 1 antenna net | runs/016 |
+| A0 to A1 XOR through Cont | empty | | see runs/016 | make xor |
+| CI (`make ci`) | about 20 minutes | 1,553 s locally at commit b5a1667 (not measured since) | | .ci/run |
 
-The RTL changed once after the freeze, at commit 094c957, for the
-wide-table read enable that missed setup by 1.024 ns in run 013 (design
-review R3-1). The outline of the L is held by the locked limits
-(die_area_um2, the bounding box).
+After run 016, not yet in a run from a clean clone:
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | -0.680 ns, TNS -14.22 ns, 43 of 14,671 endpoints (mac_lane_0.e4_accumulator_select[5] to e5_result[26], through a fanout buffer that the timing ECO added) | signoff, run 014 |
-| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | signoff, run 014 |
-| Hold, every mode and corner | at least 0 | met | signoff, run 014 |
-| Flow against sign-off, same layout | within about 20 ps | func slow setup -0.680 ns (TNS -14.221) against -0.680 ns (TNS -14.22), with the capacitance-only factors of commit 30399a8; -0.651 ns with the factors that built run 014 | runs/014 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew (program_memory_bank0 A_DIN[24] 0.657 ns and A_DIN[30] 0.637 ns against 0.595); capacitance and fanout met | signoff electrical, run 014 |
-| Clock slew at the registers | 150 ps | 166.7 ps at 1 of 7,094 clock pins at the typical corner (operand_stage.a_mac1[10]) | signoff clocks, run 014 |
-| Operand buses into the lanes | met, full cycle (stage B) | worst +0.106 ns (register index of lane 1, 15 stages, 3,489 um); X +1.597, Y +1.831, register file +1.426 ns | make operand-paths, run 014 (flow extraction) |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (size check passes); 75,606 placed | check-floorplan, run 014 |
-| ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | runs/001 |
-| Utilization of the L | 50% at the floorplan | 53.8% placed | check-floorplan, run 014 |
-| Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.30% of cell area (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 70.1 um from its tie_in loads | check-floorplan, run 014 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | check-floorplan, run 014 |
-| Global routing | no overflow | 0 overflow | runs/014 |
-| Detailed routing | no violation | 1 after the first pass (a supply stack over x_memory_bank1 A_BIST_EN), 0 after the route repair and after the timing ECO; signoff routing passes | runs/014 |
-| Antenna | none | 0 nets over the ratio; signoff antenna passes | runs/014 |
-| Static IR drop | 3% per rail | 0.09% worst rail (1.11 mV) at 66.9 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | signoff ir, run 014 |
-| DRC | clean | clean (the 326 M1.b of run 013 are gone with the rail ends cut back); density not checked by sign-off | signoff drc, run 014 |
-| LVS | clean | clean | signoff lvs, run 014 |
-| Core clock spread at the registers | 0.50 ns (own target) | 1.390 ns slow, 0.581 ns fast, the latest being spare flops (spare_island_00); insertion 2.51 to 3.90 ns slow against 3.5 | check-clocks, run 014 final database |
-| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.120 ns slow, +0.030 ns fast after 63 delay cells on 44 pins | runs/014 |
-| Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | make macro-paths, run 012 |
-| Scan chains | 8, none across a clock | 7 of 959 or 960 core_clk flops, 1 of 376 host_clk flops; flush and pattern pass on the routed netlist | make scan-shift, run 014 final database |
-| Clock-domain crossings | every one listed, with its structure | signoff crossings passes | signoff, run 014 |
-| fir_macs_per_cycle | at least 2.0 | 2.000 | bench test=workload |
-| acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | bench test=workload |
-| Load to accumulator | at most 6 cycles | 6 | bench test=latency |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items; gate-level runs on both netlists pass | signoff bench, gatesim, run 014 |
-| Coverage | 90% of lines and branches | passes | signoff coverage, run 014 |
-| Mutants | 85% of 30, 70% of 20 | passes | signoff mutants, run 014 |
-| A1 bench | every run passes, both changes tested | 12 of 12 runs, coverage 98.8% of lines and 98.3% of branches, mutants 28 of 30 and 19 of 20, on the patched RTL | signoff bench, coverage, mutants on signoff/downham_dsp_a1.toml |
-| Respin A1 rehearsal | spares only, equivalent | on the run-013 routed database: 8 spares, no cell added, removed or moved, 19 nets routed again with 0 router violations and 0 antenna nets; signoff frozen and equiv pass on the A1 layout | runs/013 |
-| A0 to A1 XOR below Metal1 | empty | every compared layer 0 um2 on the run-013 A0 GDS and its A1 rehearsal GDS; `make xor-bad` fails every bad case | make xor, run 013 layouts |
+- The second timing-ECO pass (flow/backend.mk, ECO_PASSES) repairs on
+  the extraction of the nets that the first pass created, and
+  repair_design now runs only where the own counts find a slew,
+  capacitance or fanout miss. Run 018 runs the second pass on run 016's
+  layout: its repair session read +0.027 ns setup and +0.030 ns hold,
+  with 5 cells added and 20 nets routed again, where the first pass
+  had read +0.014 ns and left -0.230 ns (runs/018). Its extraction and
+  sign-off were not finished when this was written.
+- eco/respin.tcl mends antennas by jumpers on the global routes (no
+  diode, no cell) and stops on any router or antenna violation left.
+  This change is not yet committed: its first trial on run 016's A0
+  database stopped in the router on a pin without access point
+  (DRT-1231), and a second trial was running when this was written.
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show: the four-state reset check on a design that is never reset,
@@ -96,26 +100,21 @@ an unknown layer, a renamed top cell and a missing or unreadable file.
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
-- The timing ECO repairs with the extracted parasitics of the nets that
-  exist, but the nets that its own buffers create have none in that
-  session, so it times them as ideal wires. In run 014 it put a
-  sg13g2_buf_2 (fanout40910) on a MAC lane's accumulator select with
-  493 fF of wire (1.27 ns of slew), which is the worst path that sign-off
-  found. A second pass that estimates those nets from their global routes
-  was tried after the run (runs/014) and is not yet in the flow.
-- Run 014 was built with resistance and capacitance scaled by 1.11 and
-  0.89. The flow now scales capacitance alone by 1.12 and 0.88, as
-  sign-off does, which matches sign-off's setup on run 014's layout
-  exactly; no run has yet been built with it.
-- The core clock spreads 1.39 ns at its registers at the slow corner in
-  run 014 (0.58 ns fast) against the own 0.50 ns, and the latest register
-  (a spare flop of spare_island_00) is 3.90 ns from the clock pin against
-  3.5 ns. The spare flops sit on leaves at the end of the tree; without
-  them the latest registers are the program bank capture registers
-  (placement estimate in runs/014).
+- The placement estimate is optimistic on the paths that fail after
+  routing: on run 014's layout its worst endpoint read 1.27 ns better
+  than the extraction (runs/015), since long nets route longer than
+  their Steiner trees. Closure is judged at global route, whose
+  estimate was fitted to the kit's extraction.
+- The tree stage estimates every clock wire at the platform's 2.07
+  ohm/um, while long trunk nets extract at 1.0 to 1.5 ohm/um, so the
+  branches behind long trunks (acs_unit's) come out about 0.2 ns early
+  after routing (runs/017). This is the rest of the clock check's miss.
+- Repair leaves single-drive cells (sg13g2_nand3_1, sg13g2_a221oi_1,
+  sg13g2_inv_1) on 90 to 175 fF in the worst path of run 016, and the
+  register-index operand path into lane 1 runs 3,626 um.
 - The program banks' fetch enable still follows the D3 hold of the same
   cycle (program_control, fetch = running & ~hold), the pattern that
-  failed at the wide table. It met timing in runs 013 and 014.
+  failed at the wide table. It met timing in runs 013, 014 and 016.
 - The bench does not hold a wide instruction in D3 for exactly one cycle,
   stall it on a bank conflict, or read the wide table from the host while
   the front end is held; a directed case and a probe outside the bench
@@ -125,15 +124,17 @@ changed:
   program without stalls.
 - The kit's 512x32 SRAM layout has shapes on layer 235/4, which its layer
   table does not list. The XOR declares that layer known and compares it.
-- The flag island of the respin lay 136.9 um from its loads in the
-  rehearsal, close to the 150 um reach (runs/011); no spares were added
-  near the lanes' saturation nets.
+- No spares were added near the lanes' saturation nets: the flag's
+  inputs run 494 and 740 um from the lanes to spare_island_16 in run 016,
+  and the longer one broke the antenna rule in A1.
 - The parallel-prefix adder is written out as a function three times, in
   rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
   widths. One parameterized module would serve all three.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
+- CI takes about 26 minutes against the aim of 20; placement (17 minutes
+  of it at twelve threads, 11 in global placement) is its critical part.
 
 ## Build
 
@@ -147,13 +148,14 @@ off.
 | Target | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the flow to placement; `signoff --early`; the floorplan, reset-source, scan-shift and IR feed-point checks |
-| `make signoff` | Every A0 stage from a clean checkout to the GDS, the timing ECO included, every own check with its bad input and the recorded `signoff run`; then the A1 respin and its sign-off run, the hand-off views of both revisions and the A0 to A1 XOR |
+| `make signoff` | Every A0 stage from a clean checkout to the GDS, the timing ECO included; then side by side A0's recorded `signoff run` and views, every own check with its bad input, and the A1 respin with its recorded sign-off run and views; then the A0 to A1 XOR |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
 | `make cts`, `grt`, `route`, `timing-eco`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), the scripted ECO that mends slew, capacitance, setup and hold on extracted parasitics, and the final database with its slow and fast views |
 | `make views`, `views-a1` | Hand-off views of A0 or A1: GDS, LEF, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF at each RC corner, SDC of each mode (doc/integration.rst) |
 | `make xor` | KLayout XOR of the A0 and A1 GDS on every layer below Metal1 and Cont (scripts/gds_xor.py) |
 | `make operand-paths` | Worst path of each operand bus into each lane, with stages and wire, for the run records |
+| `make rc-correlation`, `clock-groups` | Studies: wire estimates of one view against the kit's extraction (scripts/rc_correlation.tcl and .py, which also fit flow/rc_layers.tcl), and core clock arrivals grouped by clock gate |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
 | `make check-clocks` | Insertion delay and spread at the register clock pins, one corner a session |
