@@ -148,14 +148,50 @@ spare_island_16, 79.2 um from the status logic, with 494 and 740 um of
 input wire from the two lanes. The router left no violation and one
 antenna net, which the script reported but did not stop on.
 
-``signoff run signoff/downham_dsp_a1.toml --record`` was still running
-(its DRC) when this record was written. By then: frozen passed (9 of 9),
-electrical and crossings passed, antenna failed (mac1_saturated on
-Metal4 at spare_island_16.nor2_0/B, ratio 323.59 against 200), and slack
-found A0's misses (setup -0.23016 ns at 1 endpoint, hold -0.034214 ns at
-2).
+``signoff run signoff/downham_dsp_a1.toml -j 8 --record``, from 03:47
+to 05:13 UTC. Verdict SIGNOFF FAIL (no pending row of A1's name):
+
+====================  ======  =====================================================================
+Check                 Result  Figure (sign-off's own lines)
+====================  ======  =====================================================================
+frozen                pass    ports, clock tree, placement, base layers, pins, pin order, outline,
+                              TopVia1 and TopMetal1: 0 changes; 37 nets routed again
+goals                 fail    cells_added 4 (at most 0); cells_removed, cells_moved and
+                              cells_resized 0
+antenna               fail    mac1_saturated on Metal4 at spare_island_16.nor2_0/B, ratio 323.59
+                              (at most 200)
+slack                 fail    setup func slow -0.23016 ns at 1 of 14,672 endpoints, hold func fast
+                              -0.034214 ns at 2 of 14,649: A0's misses, unchanged
+clocks                fail    clock slew 220.17 ps at 8 of 7,094 pins, as A0
+equiv, bench,         pass    equivalence of the A1 layout with the patched RTL's synthesis;
+coverage, mutants,            lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%
+gatesim
+drc, lvs, ir          pass    DRC 0, LVS clean, IR 0.097% (1.16 mV) at 67.0 mW
+all other checks      pass    electrical, crossings, routing, placement, grid, power, sdc, ...
+====================  ======  =====================================================================
+
+The count of 4 added cells is not understood: the two final databases
+hold the same 208,588 instance names with the same masters, and the
+netlists that sign-off wrote for the frozen check list the same 208,579
+standard cells. Those netlists differ only in nets: four new nets named
+tie_in_*_released, which the respin gives the four tie-low cells whose
+loads it moves, and the renamed outputs of spare_island_16's gates.
+That the four released tie-low cells are what sign-off counts is a
+guess that no run has tested.
 
 XOR
 ---
 
-Runs after both sign-offs; not finished when this record was written.
+``make xor`` (scripts/gds_xor.py) on the A0 and A1 GDS: every one of the
+11 layers through Cont that the layouts hold (Activ, GatPoly, Cont,
+pSD, DigiBnd, SRAM, NWell, TEXT, Recog.diode, prBoundary and the SRAM's
+235/4) XORs to 0 um2 and 0 shapes; 26 metal and via layers are left out
+by design. 68.5 s on 15 threads. PASS.
+
+``make views`` and ``make views-a1`` built the twelve hand-off views of
+each revision (GDS, LEF, netlists with and without supply pins, Liberty
+and SPEF at the slow, typical and fast corners, func and shift SDC);
+the typical view read setup +1.874 ns and hold +0.099 ns for both.
+
+The make call ended with status 2 at 05:19 UTC, from the two sign-off
+verdicts and the own clock check; every other step passed.

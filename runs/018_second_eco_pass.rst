@@ -51,5 +51,13 @@ new diode) and to stop on any router or antenna violation left.
 The first trial on run 016's A0 final database stopped in the detailed
 router: "Pin spare_island_16.mux2_1/A1 does not have access point"
 (DRT-1231), a spare's input on a touched net. The script now takes that
-net's wires off and runs the router again, four times at most. The
-second trial was running when this record was written.
+net's wires off and runs the router again, four times at most. In the
+second trial the router's first iteration left 1,209 violations (run
+016's respin without jumpers: 112, then 0 by its fourth iteration), it
+stopped again on the same pin, and after the wires of
+spare_island_16.tied_low were taken off, its next first iteration left
+2,038. The trial was stopped there, after 30 minutes. The jumpers were
+placed with the detailed routes as their source (GRT-0121: "should
+perform only one iteration when the routing source is detailed
+routing"), so they changed wires the respin had not touched. The change
+to eco/respin.tcl is not committed; the antenna stays open.

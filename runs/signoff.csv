@@ -17,3 +17,21 @@ downham_dsp,setup_slack_ns,-0.229663
 downham_dsp,synth_cells,126040
 downham_dsp,timed_endpoints,39764
 downham_dsp,wire_length_um,6.1128e+06
+downham_dsp_a1,acs_step_cycles_times_butterflies,8
+downham_dsp_a1,bench_acs_butterflies,2
+downham_dsp_a1,bench_acs_cycles_per_step,4
+downham_dsp_a1,bench_cycles,4531
+downham_dsp_a1,bench_fir_macs_per_cycle,2
+downham_dsp_a1,cell_area_um2,1.17703e+06
+downham_dsp_a1,core_area_um2,4.45669e+06
+downham_dsp_a1,die_area_um2,4.45669e+06
+downham_dsp_a1,excepted_endpoints,10816
+downham_dsp_a1,exceptions,10
+downham_dsp_a1,hold_slack_ns,-0.034259
+downham_dsp_a1,max_delays_ns,8.547
+downham_dsp_a1,period_ns,8.547
+downham_dsp_a1,power_mw,66.9737
+downham_dsp_a1,setup_slack_ns,-0.230156
+downham_dsp_a1,synth_cells,126403
+downham_dsp_a1,timed_endpoints,39768
+downham_dsp_a1,wire_length_um,6.11523e+06

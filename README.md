@@ -29,19 +29,24 @@ misses by 0.230 ns at one endpoint (the register-index operand into lane
 1) and hold by 0.034 ns at the fast corner at the survivor memory's data
 input; and 8 register clock pins are over the clock slew limit at the typical corner (220.2 ps against 150). Every other check passes: slew, capacitance and
 fanout, DRC, LVS, IR drop, antennas, equivalence, crossings, bench,
-coverage and mutants. A1's sign-off was still running (its DRC) when this was written; by then it had failed antenna (one net, see the table) and found the same setup and hold misses as A0, and passed frozen, electrical and crossings. runs/016 holds its lines. The project's own clock
+coverage and mutants. A1's verdict is FAIL: the same setup, hold and clock slew misses as A0,
+one antenna net on the saturation flag's long input, and its goal of no
+added cell reads 4 where both databases hold the same instances. Its
+frozen check, equivalence with the patched RTL, DRC, LVS and IR drop
+pass, and the A0 to A1 XOR is empty on every layer through Cont. The
+hand-off views of both revisions were built. The project's own clock
 check fails on the core clock's spread at the slow corner (0.643 ns
 against 0.50).
 
 | Target | Specification | A0, run 016 | A1, run 016 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | -0.230 ns at 1 of 14,671 endpoints (operand_stage.b_alu1[6] to e2_alu1_operand_a[3]) | see runs/016 | signoff slack |
-| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | see runs/016 | signoff slack |
-| Hold, every mode and corner | at least 0 | -0.034 ns at the fast corner (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]); met at slow | see runs/016 | signoff slack |
+| Setup, slow corner, func | WNS at least 0 | -0.230 ns at 1 of 14,671 endpoints (operand_stage.b_alu1[6] to e2_alu1_operand_a[3]) | -0.230 ns at 1 endpoint, the same path | signoff slack |
+| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | met | signoff slack |
+| Hold, every mode and corner | at least 0 | -0.034 ns at the fast corner (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]); met at slow | -0.034 ns, the same path | signoff slack |
 | Flow against sign-off, same layout | within about 20 ps | setup -0.230 against -0.2297 ns, hold -0.034 against -0.0342 ns | | final stage, signoff |
 | Global-route estimate against extraction | close | -0.068 ns at global route, -0.329 ns extracted before the ECO (run 014: +0.031 against -1.005) | | runs/016, runs/015 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 0.519 ns against 0.595 at wide_table_low A_DIN[11]) | see runs/016 | signoff electrical |
-| Clock slew at the registers | 150 ps | 220.2 ps at 8 of 7,094 pins at the typical corner (operand_stage.e2_alu1_destination[1]); run 014: 166.7 ps at 1 | see runs/016 | signoff clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 0.519 ns against 0.595 at wide_table_low A_DIN[11]) | met | signoff electrical |
+| Clock slew at the registers | 150 ps | 220.2 ps at 8 of 7,094 pins at the typical corner (operand_stage.e2_alu1_destination[1]); run 014: 166.7 ps at 1 | 220.2 ps at the same 8 pins | signoff clocks |
 | Operand buses into the lanes | met, full cycle | worst -0.230 ns (register index into lane 1, 16 stages, 3,626 um); X +1.835, Y +1.267, register file +0.910 ns | | make operand-paths (flow extraction) |
 | Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers; 75,954 placed | | check-floorplan |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | | runs/001 |
@@ -49,23 +54,23 @@ against 0.50).
 | Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.29% (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 68.8 um from its tie_in loads | | check-floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | | check-floorplan |
 | Global routing | no overflow | 0 overflow | | runs/016 |
-| Detailed routing | no violation | 1 after the first pass, 0 after the route repair and the ECO; signoff routing passes | see runs/016 | runs/016 |
+| Detailed routing | no violation | 1 after the first pass, 0 after the route repair and the ECO; signoff routing passes | 0 (37 nets routed again); signoff routing passes | runs/016 |
 | Antenna | none | 0 nets; signoff antenna passes | 1 net: mac1_saturated, ratio 323.6 on Metal4 at spare_island_16.nor2_0/B (200 allowed) | signoff antenna |
-| Static IR drop | 3% per rail | 0.097% worst rail (1.16 mV) at 67.2 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | | signoff ir |
-| DRC | clean | clean | see runs/016 | signoff drc |
-| LVS | clean | clean | see runs/016 | signoff lvs |
+| Static IR drop | 3% per rail | 0.097% worst rail (1.16 mV) at 67.2 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.097% at 67.0 mW | signoff ir |
+| DRC | clean | clean | clean | signoff drc |
+| LVS | clean | clean | clean | signoff lvs |
 | Core clock spread at the registers | 0.50 ns (own target) | 0.643 ns slow (2.507 to 3.151 ns; run 014: 1.390), 0.262 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
 | Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.070 ns slow, +0.030 ns fast at the tree, after 55 delay cells on 32 pins | | runs/016 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | | make macro-paths, run 012 |
 | Scan chains | 8, none across a clock | 7 on core_clk, 1 on host_clk; flush and pattern pass on the final netlist | A0 order kept | make scan-shift |
 | Clock-domain crossings | every one listed, with its structure | signoff crossings passes | passes | signoff crossings |
-| Equivalence | layout against RTL | passes | see runs/016 | signoff equiv |
+| Equivalence | layout against RTL | passes | passes (A1 layout against the patched RTL's synthesis) | signoff equiv |
 | fir_macs_per_cycle | at least 2.0 | 2.000 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | 6 | bench test=latency |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass | see runs/016 | signoff bench, coverage, mutants |
-| Respin A1 | spares only, no cell added, removed or moved | | 8 spares, 20 nets touched, cells 208,588 before and after; tie-highs 67.0 to 101.6 um and the flag island 79.2 um from their loads; 0 router violations, 1 antenna net | runs/016 |
-| A0 to A1 XOR through Cont | empty | | see runs/016 | make xor |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass | pass on the patched RTL (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | signoff bench, coverage, mutants |
+| Respin A1 | spares only, no cell added, removed or moved | | 8 spares, 20 nets touched, cells 208,588 before and after; tie-highs 67.0 to 101.6 um and the flag island 79.2 um from their loads; 0 router violations, 1 antenna net; signoff frozen passes (0 changes to ports, tree, placement, base layers, pins, outline) but its goal cells_added reads 4 (at most 0), not understood (runs/016) | runs/016 |
+| A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold; `make xor-bad` fails every bad case | make xor |
 | CI (`make ci`) | about 20 minutes | 1,553 s locally at commit b5a1667 (not measured since) | | .ci/run |
 
 After run 016, not yet in a run from a clean clone:
@@ -78,11 +83,12 @@ After run 016, not yet in a run from a clean clone:
   with 5 cells added and 20 nets routed again, where the first pass
   had read +0.014 ns and left -0.230 ns (runs/018). Its extraction and
   sign-off were not finished when this was written.
-- eco/respin.tcl mends antennas by jumpers on the global routes (no
-  diode, no cell) and stops on any router or antenna violation left.
-  This change is not yet committed: its first trial on run 016's A0
-  database stopped in the router on a pin without access point
-  (DRT-1231), and a second trial was running when this was written.
+- A respin that mends its antenna by jumpers on the touched nets' routes
+  was tried on run 016's A0 database (run 018) and did not converge: the
+  jumpers were placed on the detailed routes, the router's first
+  iteration left 1,209 and then 2,038 violations, and it stopped twice on
+  a pin without access point. It is not committed, and A1's antenna
+  stays open.
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show: the four-state reset check on a design that is never reset,
