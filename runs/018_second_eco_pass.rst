@@ -35,8 +35,31 @@ Nets routed again               20, 0 router violations, 1 antenna net
                                 after the first routing
 ==============================  ==========================================
 
-Its antenna rounds, final extraction and sign-off were not finished
-when this record was written.
+Its router left no violation; one antenna net after the first routing
+was mended by a diode in the next round (0 after round 2). The final
+stage of flow/final.tcl on its database, and then ``signoff run
+signoff/downham_dsp.toml -D build=<trial> --only slack,electrical,clocks
+--out <trial>/signoff`` (the trial's own folder) read:
+
+==========================  ==============  ==============  ===============
+Figure                      After pass 1    After pass 2    Sign-off, pass 2
+                            (run 016)       (flow)
+==========================  ==============  ==============  ===============
+Setup, func slow            -0.230 ns       -0.082 ns       -0.081669 ns,
+                                                            1 of 14,671
+Hold, func fast             -0.034 ns       +0.034 ns       met (+0.040 at
+                                                            every corner)
+Electrical                  met             -               19 of 19 pass
+Clock slew                  220.2 ps        -               220.17 ps, the
+                                                            same 8 pins
+==========================  ==============  ==============  ===============
+
+The remaining setup path is the same endpoint from operand_stage.b_alu1[5]:
+it still runs through sg13g2_nand3_1 _179062_ on 97 fF (1.33 ns slew)
+and through fanout41507, a sg13g2_buf_4 that pass 1 put on 16 loads and
+328 fF. Sign-off's verdict for the trial is PARTIAL, since only three
+groups were run; it is not a sign-off of A0. A third pass on this
+database was started.
 
 Respin antennas
 ---------------

@@ -78,11 +78,11 @@ After run 016, not yet in a run from a clean clone:
 - The second timing-ECO pass (flow/backend.mk, ECO_PASSES) repairs on
   the extraction of the nets that the first pass created, and
   repair_design now runs only where the own counts find a slew,
-  capacitance or fanout miss. Run 018 runs the second pass on run 016's
-  layout: its repair session read +0.027 ns setup and +0.030 ns hold,
-  with 5 cells added and 20 nets routed again, where the first pass
-  had read +0.014 ns and left -0.230 ns (runs/018). Its extraction and
-  sign-off were not finished when this was written.
+  capacitance or fanout miss. Run 018 ran that pass on run 016's layout:
+  sign-off (`--only slack,electrical,clocks`, in the trial's own
+  folder) then read setup -0.082 ns at 1 endpoint (from -0.230) and hold
+  met at every corner (from -0.034 ns), with slew, capacitance and
+  fanout met. No full sign-off and no clean-clone run has this change.
 - A respin that mends its antenna by jumpers on the touched nets' routes
   was tried on run 016's A0 database (run 018) and did not converge: the
   jumpers were placed on the detailed routes, the router's first
