@@ -176,8 +176,12 @@ netlists that sign-off wrote for the frozen check list the same 208,579
 standard cells. Those netlists differ only in nets: four new nets named
 tie_in_*_released, which the respin gives the four tie-low cells whose
 loads it moves, and the renamed outputs of spare_island_16's gates.
-That the four released tie-low cells are what sign-off counts is a
-guess that no run has tested.
+The frozen check's own dumps of the start and final layouts
+(frozen/start.txt and final.txt, 208,588 instances each) are identical.
+Two guesses, neither tested: sign-off counts the four tie-low cells
+whose outputs moved to new nets, or the four logic spares of
+spare_island_16 (nor2, nand2, or2 and the flop) that now drive loads;
+sign-off's help lists the figure without its definition.
 
 XOR
 ---
