@@ -71,7 +71,7 @@ against 0.50).
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass | pass on the patched RTL (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | signoff bench, coverage, mutants |
 | Respin A1 | spares only, no cell added, removed or moved | | 8 spares, 20 nets touched, cells 208,588 before and after; tie-highs 67.0 to 101.6 um and the flag island 79.2 um from their loads; 0 router violations, 1 antenna net; signoff frozen passes (0 changes to ports, tree, placement, base layers, pins, outline) but its goal cells_added reads 4 (at most 0), not understood (runs/016) | runs/016 |
 | A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold; `make xor-bad` fails every bad case | make xor |
-| CI (`make ci`) | about 20 minutes | 1,553 s locally at commit b5a1667 (not measured since) | | .ci/run |
+| CI (`make ci`) | about 20 minutes | passed in 1,562 s, `.ci/run` from a fresh clone of commit b717d9e with an empty HOME, on this machine beside other runs | | .ci/run |
 
 After run 016, not yet in a run from a clean clone:
 
@@ -139,8 +139,9 @@ changed:
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
-- CI takes about 26 minutes against the aim of 20; placement (17 minutes
-  of it at twelve threads, 11 in global placement) is its critical part.
+- CI takes about 26 minutes against the aim of 20 (1,562 s at commit
+  b717d9e); placement (17 minutes at twelve threads in run 016, 11 of
+  them in global placement) is its critical part.
 
 ## Build
 
