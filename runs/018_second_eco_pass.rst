@@ -58,8 +58,19 @@ The remaining setup path is the same endpoint from operand_stage.b_alu1[5]:
 it still runs through sg13g2_nand3_1 _179062_ on 97 fF (1.33 ns slew)
 and through fanout41507, a sg13g2_buf_4 that pass 1 put on 16 loads and
 328 fF. Sign-off's verdict for the trial is PARTIAL, since only three
-groups were run; it is not a sign-off of A0. A third pass on this
-database was started.
+groups were run; it is not a sign-off of A0.
+
+A third pass (ECO_PASS=3) on pass 2's database read -0.082 ns setup and
++0.010 ns fast hold on its extraction. Its repair session claimed +0.032
+ns with no cell added or resized, by swapping pins, and routed 2 nets
+again with no violation or antenna. The final stage's extraction then
+read -0.085 ns (1 endpoint) and fast hold +0.034 ns: no gain. Its
+sign-off run was stopped unfinished. What is left at that endpoint is
+not mended by sizing, buffering or pin swaps on the routed database: the
+path crosses 3.6 mm through single-drive cells (sg13g2_nand3_1 has no
+stronger size in the kit's library), and the cause lies in its placement
+and in the buffering that pass 1 chose from its estimate. The make
+target keeps two passes.
 
 Respin antennas
 ---------------

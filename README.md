@@ -82,7 +82,8 @@ After run 016, not yet in a run from a clean clone:
   sign-off (`--only slack,electrical,clocks`, in the trial's own
   folder) then read setup -0.082 ns at 1 endpoint (from -0.230) and hold
   met at every corner (from -0.034 ns), with slew, capacitance and
-  fanout met. No full sign-off and no clean-clone run has this change.
+  fanout met. A third pass gained nothing (-0.085 ns on the flow's
+  extraction). No full sign-off and no clean-clone run has this change.
 - A respin that mends its antenna by jumpers on the touched nets' routes
   was tried on run 016's A0 database (run 018) and did not converge: the
   jumpers were placed on the detailed routes, the router's first
