@@ -47,4 +47,6 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             clone
 017    2026-12-21  5482d90  clock tree     not run     not run       not run     not run   not run   not            not
                             study on 014                                                             recorded       recorded
+018    2026-12-21  b717d9e  second ECO     -0.082      -0.08         met         not run   not run   not            not
+                            pass on 016    (signoff)                                                 recorded       recorded
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
