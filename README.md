@@ -24,12 +24,15 @@ and signed it off, and ran the A0 to A1 XOR. A row that names another run
 says so. The flow files have changed since c63ada3 (see "After run 016"
 below), and no run has yet been built with those changes from the start.
 
-Neither revision is signed off. A0's sign-off verdict is FAIL, and OPEN once the stale row is gone: it failed only because signoff/pending still held run 014's slew row, under which nothing failed any more (the row is now removed): setup
-misses by 0.230 ns at one endpoint (the register-index operand into lane
-1) and hold by 0.034 ns at the fast corner at the survivor memory's data
-input; and 8 register clock pins are over the clock slew limit at the typical corner (220.2 ps against 150). Every other check passes: slew, capacitance and
-fanout, DRC, LVS, IR drop, antennas, equivalence, crossings, bench,
-coverage and mutants. A1's verdict is FAIL: the same setup, hold and clock slew misses as A0,
+Neither revision is signed off. A0's sign-off verdict is FAIL, only
+because signoff/pending still held run 014's slew row, under which
+nothing failed any more; that row is now removed, so the same layout
+would read OPEN. Its open misses: setup by 0.230 ns at one endpoint (the
+register-index operand into lane 1), hold by 0.034 ns at the fast corner
+at the survivor memory's data input, and clock slew at 8 register clock
+pins at the typical corner (220.2 ps against 150). Every other check
+passes: slew, capacitance and fanout, DRC, LVS, IR drop, antennas,
+equivalence, crossings, bench, coverage and mutants. A1's verdict is FAIL: the same setup, hold and clock slew misses as A0,
 one antenna net on the saturation flag's long input, and its goal of no
 added cell reads 4 where both databases hold the same instances. Its
 frozen check, equivalence with the patched RTL, DRC, LVS and IR drop
