@@ -81,7 +81,7 @@ After run 016, not yet in a run from a clean clone:
 - The second timing-ECO pass (flow/backend.mk, ECO_PASSES) repairs on
   the extraction of the nets that the first pass created, and
   repair_design now runs only where the own counts find a slew,
-  capacitance or fanout miss. Run 018 ran that pass on run 016's layout:
+  capacitance or fanout miss. Run 018 (flow of commit b717d9e) ran that pass on run 016's layout:
   sign-off (`--only slack,electrical,clocks`, in the trial's own
   folder) then read setup -0.082 ns at 1 endpoint (from -0.230) and hold
   met at every corner (from -0.034 ns), with slew, capacitance and
