@@ -18,6 +18,12 @@ module acs_spare_island #(
     wire       flop_q;
     wire       flop_q_n;
 
+    // Each spare tie-high drives a net of its own, so that A0 holds
+    // the cell with a connection, as A1 does once it drives a
+    // compare-select's tie_in. With the outputs left open, sign-off
+    // counted these four cells as added in A1 (run 016).
+    wire [TIE_HIGH_CELLS-1:0] spare_tie_out;
+
     genvar index;
 
     // spare tie-high cells, one per compare-select
@@ -25,7 +31,7 @@ module acs_spare_island #(
         for (index = 0; index < TIE_HIGH_CELLS; index = index + 1) begin : spare_tie
             (* keep *)
             sg13g2_tiehi tie_high (
-                .L_HI ()
+                .L_HI (spare_tie_out[index])
             );
         end
     endgenerate
