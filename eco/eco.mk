@@ -25,7 +25,7 @@ mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 ECO_INPUT_DB=$(1) ECO_OUTPUT=$(2) BUILD_DIR=$(ECO_DIR) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_CORES) \
   -log $(ECO_DIR)/logs/$(notdir $(2)).log eco/respin.tcl
-grep -h "^spare\|^net\|^reach\|^timing\|^route" $(ECO_DIR)/reports/$(notdir $(2)).txt
+grep -h "^spare\|^net\|^reach\|^repeat\|^timing\|^route" $(ECO_DIR)/reports/$(notdir $(2)).txt
 endef
 
 # The views of ECO_DIR are written by a nested make whose BUILD_DIR is

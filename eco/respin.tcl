@@ -502,8 +502,66 @@ if {$q_n_net eq "NULL"} {
     [$flop findITerm Q_N] connect $q_n_net
 }
 
-move [$set_gate findITerm A]   [$set_0 getNet]
-move [$set_gate findITerm B]   [$set_1 getNet]
+# An input wire longer than repeat_length ends on the set gate's input
+# alone, and its Metal4 breaks the antenna ratio there (run 016:
+# mac1_saturated, 740 um, 323.6 against 200 at the NOR2's input). Such
+# a wire is cut by an even number of spare inverters, each taken from
+# the island nearest its share of the straight line, so that no gate
+# sees more than about repeat_length of wire and the polarity stays.
+set repeat_length 300.0
+set repeaters {}
+
+proc nearest_inverter {x y} {
+    set best {}
+    dict for {island insts} $::islands {
+        foreach inst [spares $island sg13g2_inv_1] {
+            if {![tied_low $inst]} continue
+            lassign [centre $inst] ix iy
+            set far [expr {hypot($ix - $x, $iy - $y) / $::dbu}]
+            if {![llength $best] || $far < [lindex $best 0]} {
+                set best [list $far $inst]
+            }
+        }
+    }
+    if {![llength $best]} {
+        stop "no free spare inverter left for a repeater"
+    }
+    return [lindex $best 1]
+}
+
+proc repeated {source gate name} {
+    set length [distance [$source getInst] $gate]
+    set net [$source getNet]
+    if {$length <= $::repeat_length} {
+        return $net
+    }
+    set count [expr {int(ceil($length / $::repeat_length)) - 1}]
+    if {$count % 2} {
+        incr count
+    }
+    lassign [centre [$source getInst]] x0 y0
+    lassign [centre $gate] x1 y1
+    set previous [$source getInst]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        set inverter [nearest_inverter [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        use $inverter
+        lappend ::repeaters $inverter
+        move [$inverter findITerm A] $net
+        set net [output_net [$inverter findITerm Y] ${name}_repeat_$index]
+        note [format "repeat %s: %s at %s, %.1f um from the stage before" $name [$inverter getName] \
+            [location $inverter] [distance $previous $inverter]]
+        set previous $inverter
+    }
+    note [format "repeat %s: %.1f um of wire in %d stages, last stage %.1f um" $name $length [expr {$count + 1}] \
+        [distance $previous $gate]]
+    return $net
+}
+
+set set_0_net [repeated $set_0 $set_gate [[$set_0 getNet] getName]]
+set set_1_net [repeated $set_1 $set_gate [[$set_1 getNet] getName]]
+move [$set_gate findITerm A]   $set_0_net
+move [$set_gate findITerm B]   $set_1_net
 move [$hold_gate findITerm A]  $q_n_net
 move [$hold_gate findITerm B]  [$clear getNet]
 move [$next_gate findITerm A]  $set_net
@@ -530,7 +588,10 @@ foreach inst $used {
     set far [farthest $inst $loads]
     note [format "reach  %-44s %-16s at %s, loads within %.1f um" [$inst getName] [[$inst getMaster] getName] \
         [location $inst] $far]
-    if {$far > $reach} {
+    # A repeater drives a share of a long wire by design: it is held to
+    # one and a half times repeat_length, the others to the reach.
+    set limit [expr {$inst in $repeaters ? 1.5 * $repeat_length : $reach}]
+    if {$far > $limit} {
         stop [format "spare %s is %.1f um from its loads" [$inst getName] $far]
     }
 }
