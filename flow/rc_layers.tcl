@@ -7,8 +7,10 @@
 # kit's rules at capacitance x 1.12 (divided out here). Units
 # are kOhm and pF per micron, kOhm per via. Routed length by layer:
 # Metal2 1463234 um, Metal3 2381672 um, Metal4 963230 um, Metal5 1325038 um
-# The placement estimate (set_wire_rc) keeps the platform's resistance,
+# The placement estimate (set_wire_rc -signal) keeps the platform's resistance,
 # since it has no vias; its capacitance is the mean over routed length.
+# The clock estimate's resistance is that of 42 extracted two-pin tree nets
+# of at least 100 um (12111 um in all), vias included.
 set_layer_rc -layer Metal2 -resistance 4.41053E-04 -capacitance 1.58605E-04
 set_layer_rc -layer Metal3 -resistance 4.40263E-04 -capacitance 1.88414E-04
 set_layer_rc -layer Metal4 -resistance 4.34257E-04 -capacitance 1.63477E-04
@@ -18,4 +20,4 @@ set_layer_rc -via Via2 -resistance 2.00234E-02
 set_layer_rc -via Via3 -resistance 2.00234E-02
 set_layer_rc -via Via4 -resistance 2.00234E-02
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.78510E-04
-set_wire_rc -clock -resistance 2.07259E-03 -capacitance 1.78510E-04
+set_wire_rc -clock -resistance 9.21910E-04 -capacitance 1.78510E-04

@@ -52,6 +52,8 @@ def read_ends(path):
 
 PLATFORM_WIRE_R = 2.07259  # ohm/um, the platform's set_wire_rc -signal
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+CLOCK_PREFIXES = ("clknet_", "clkbuf_")  # tree nets named by the tree builder and flow/cts.tcl
+CLOCK_MIN_LENGTH = 100.0  # um
 VIAS = ["Via1", "Via2", "Via3", "Via4"]
 
 
@@ -149,6 +151,26 @@ def fit(out, c_factor, output, source):
     # platform's wire resistance is kept for it, and only its
     # capacitance follows the fit.
     wire_r = PLATFORM_WIRE_R
+    # Clock trees: the tree stage balances its trunks, two-pin nets of
+    # 100 to 250 um between buffers, with the clock wire estimate. At
+    # the platform's resistance it read the long trunks at about twice
+    # their extracted resistance (runs/017). The clock estimate takes
+    # the resistance per micron of the extracted two-pin tree nets of at
+    # least CLOCK_MIN_LENGTH, vias included.
+    clock_r_sum, clock_length = 0.0, 0.0
+    clock_nets = 0
+    for name, (pins, vias, per_layer) in lengths.items():
+        if pins != 2 or name not in resistance or not name.startswith(CLOCK_PREFIXES):
+            continue
+        length = sum(per_layer)
+        if length < CLOCK_MIN_LENGTH:
+            continue
+        clock_r_sum += resistance[name]
+        clock_length += length
+        clock_nets += 1
+    if clock_nets < 10:
+        sys.exit(f"Error: only {clock_nets} two-pin tree nets of at least {CLOCK_MIN_LENGTH} um")
+    clock_r = clock_r_sum / clock_length
     lines = [
         "# " + "-" * 66,
         "# rc_layers.tcl     routing layer RC fitted to the kit's extraction",
@@ -165,9 +187,11 @@ def fit(out, c_factor, output, source):
     for via in VIAS:
         lines.append(f"set_layer_rc -via {via} -resistance {res_fit[4] / 1000:.5E}")
     lines.append(f"set_wire_rc -signal -resistance {wire_r / 1000:.5E} -capacitance {wire_c / 1000:.5E}")
-    lines.append(f"set_wire_rc -clock -resistance {wire_r / 1000:.5E} -capacitance {wire_c / 1000:.5E}")
-    lines.insert(9, "# The placement estimate (set_wire_rc) keeps the platform's resistance,")
+    lines.append(f"set_wire_rc -clock -resistance {clock_r / 1000:.5E} -capacitance {wire_c / 1000:.5E}")
+    lines.insert(9, "# The placement estimate (set_wire_rc -signal) keeps the platform's resistance,")
     lines.insert(10, "# since it has no vias; its capacitance is the mean over routed length.")
+    lines.insert(11, f"# The clock estimate's resistance is that of {clock_nets} extracted two-pin tree nets")
+    lines.insert(12, f"# of at least {CLOCK_MIN_LENGTH:.0f} um ({clock_length:.0f} um in all), vias included.")
     Path(output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
