@@ -237,6 +237,80 @@ proc clock_nets {} {
     return $nets
 }
 
+# ------------------------------------------------------------------
+# Registers far from their tree buffer
+# ------------------------------------------------------------------
+
+# The tree builder can hang a register on a tree buffer far away: in
+# run 016 the alu1 gate's leaf buffers near lane 1 also clocked
+# operand_stage registers 1,150 um off, whose leaf net then took nine
+# antenna diodes and gave 220 ps of clock slew at the typical corner.
+# Registers farther than far_sink_distance (Manhattan) from the driver
+# of their tree net are grouped by position and get a buffer of their
+# own beside them, driven from that net, so that the long wire ends on
+# one buffer input.
+set far_sink_distance 400.0
+set far_group_distance 150.0
+set far_buffers 0
+set far_registers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![is_register [$iterm getInst]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_sink_distance} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set members {}
+        set rest {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $far_group_distance
+                && [llength $members] < $cluster_size} {
+                lappend members $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member iterm x y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        set name clkbuf_far_$far_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+            -buffer_name $name -net_name ${name}_net
+        set new_net [[lindex $members 0 0] getNet]
+        if {$new_net eq "NULL" || $new_net eq $net} {
+            puts "Error: no new net for the far registers of [$net getName]"
+            exit 1
+        }
+        $new_net setSigType CLOCK
+        puts [format "cts: %d registers of %s at (%.0f, %.0f) on a buffer of their own, %.0f um from the net's driver" \
+            [llength $members] [$net getName] {*}$location \
+            [expr {(abs($sum_x / [llength $members] - $driver_x) + abs($sum_y / [llength $members] - $driver_y)) / $dbu}]]
+        incr far_buffers
+        incr far_registers [llength $members]
+    }
+}
+note "cts: $far_buffers buffers beside $far_registers registers more than $far_sink_distance um from their tree buffer"
+if {$far_buffers > 0} {
+    estimate_parasitics -placement
+}
+
 set fanout_splits 0
 foreach net [clock_nets] {
     set driver [$net getFirstOutput]
@@ -501,6 +575,91 @@ foreach far_buffer [$block getInsts] {
     lassign [register_arrivals] arrivals target
 }
 note "cts: $feeds_moved far buffers at open ends fed from a nearer tree net"
+
+# ------------------------------------------------------------------
+# Feeds of the far registers' buffers
+# ------------------------------------------------------------------
+
+# A far register's buffer hangs on the tree net that clocked the
+# register, and so comes one buffer and a long wire after the others
+# of its gate (placement estimate on run 016's placement: the alu1
+# gate's far registers 0.58 ns after its near ones). Each is fed
+# instead from the net above it in the same branch whose arrival
+# brings its registers closest to the mean of their gate's (or the
+# free tree's) registers, when that gains more than half a buffer.
+proc group_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        set source [clock_source $iterm]
+        dict set sums $source [expr {([dict exists $sums $source] ? [dict get $sums $source] : 0.0) + $arrival}]
+        dict incr counts $source
+    }
+    set means [dict create]
+    dict for {source sum} $sums {
+        dict set means $source [expr {$sum / [dict get $counts $source]}]
+    }
+    return $means
+}
+
+set far_feeds 0
+lassign [register_arrivals] arrivals target
+set means [group_means]
+foreach far_buffer [$block getInsts] {
+    if {![string match clkbuf_far_* [$far_buffer getName]]} continue
+    set input_iterm [$far_buffer findITerm A]
+    set input [$input_iterm getNet]
+    if {$input eq "NULL"} continue
+    set source [clock_source $input_iterm]
+    if {![dict exists $means $source]} continue
+    set group_mean [dict get $means $source]
+    set registers [tree_registers $far_buffer]
+    set behind [mean_of $arrivals $registers]
+    if {$behind eq "" || $behind - $group_mean < $gate_step / 2} continue
+    set input_arrival [pin_arrival $far_buffer A]
+    if {$input_arrival eq ""} continue
+    set wanted [expr {$input_arrival - ($behind - $group_mean)}]
+    set best {}
+    set net $input
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL"} break
+        if {[load_count $net] >= $cluster_size} continue
+        set arrival [pin_arrival [$upper getInst] [[$upper getMTerm] getName]]
+        if {$arrival eq "" || $arrival > $input_arrival - $gate_step / 2} continue
+        set miss [expr {abs($arrival - $wanted)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $net $miss $arrival]
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best net miss arrival
+    $input_iterm disconnect
+    $input_iterm connect $net
+    incr far_feeds
+    note [format "cts: %s (%d registers at %.3f ns, gate mean %.3f) fed from %s at %.3f ns in place of %.3f" \
+        [$far_buffer getName] [llength $registers] $behind $group_mean [$net getName] $arrival $input_arrival]
+    # A tree buffer left with no load goes.
+    if {[load_count $input] == 0} {
+        set near [$input getFirstOutput]
+        if {$near ne "NULL" && [string match sg13g2_buf_* [[[$near getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$near getInst]
+        }
+        odb::dbNet_destroy $input
+    }
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    lassign [register_arrivals] arrivals target
+}
+note "cts: $far_feeds far registers' buffers fed from a net higher in their branch"
 
 set balance_buffers 0
 set balance_pulls 0
