@@ -165,8 +165,14 @@ foreach corner {slow fast} {
 if {$limits_missed} {
     repair_design -slew_margin 10 -cap_margin 10
 }
+# Setup margin: the session read +0.014 ns after the first pass of run
+# 016 and sign-off -0.230 ns on the routed result; after the second
+# pass (run 018) +0.027 against -0.082 ns. The new and moved cells'
+# wires, timed from placement here, cost 0.11 to 0.24 ns once routed,
+# so repair aims 0.15 ns above zero.
+set eco_setup_margin 0.15
 if {$setup_missed} {
-    repair_timing -setup -setup_margin 0.03 -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
 if {$hold_missed} {
     repair_hold 0.03
