@@ -49,4 +49,7 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             study on 014                                                             recorded       recorded
 018    2026-12-21  b717d9e  second ECO     -0.082      -0.08         met         not run   not run   not            not
                             pass on 016    (signoff)                                                 recorded       recorded
+019    2026-12-21  29146b7  tree stage     not run     not run       not run     not run   not run   not            not
+                            and respin                                                               recorded       recorded
+                            study on 016
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
