@@ -67,7 +67,13 @@ FORCE:
 
 synth: $(SYNTH_ODB)
 
+# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names both files as
+# targets of one recipe, and under a parallel make (make -j 2 synth, as
+# in CI) it ran synthesis twice side by side, into the same files and
+# log. The netlist is made first, in a make of its own, so that the
+# second make finds both files.
 $(SYNTH_ODB): $(STAMPS)/synth.sha256
+	$(ORFS) $(SYNTH_NETLIST)
 	$(ORFS) synth
 	mkdir -p $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -no_splash -exit flow/check_synth.tcl | tee $(BUILD_DIR)/reports/synth_check.txt
