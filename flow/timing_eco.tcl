@@ -99,11 +99,59 @@ proc electrical_report {stage} {
 }
 electrical_report extracted
 
+# Nets whose extraction leaves loads apart from their driver's wire are
+# routed again. In run 020 the router left spare_island_40.tied_low
+# with two spare inputs on a piece of wire of their own in the
+# extraction (OpenSTA: a partially unannotated driver), which sign-off's
+# parasitics check failed. A report that does not parse stops the stage.
+proc open_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set names {}
+    set expected ""
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found (\d+) partially unannotated drivers\.} $line -> count]} {
+            set expected [expr {($expected eq "" ? 0 : $expected) + $count}]
+            set section partial
+            continue
+        }
+        if {[regexp {^Found (\d+) unannotated drivers\.} $line]} {
+            set section none
+            continue
+        }
+        if {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
+            set pin [get_pins -quiet $driver]
+            if {[llength $pin] != 1} {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $driver]]
+            }
+            if {[llength $pin] != 1} {
+                puts "Error: the parasitic annotation report names driver $driver, not found"
+                exit 1
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} {
+                puts "Error: driver $driver of a partially annotated net is on no net"
+                exit 1
+            }
+            lappend names [$net getName]
+        }
+    }
+    if {$expected eq "" || $expected != [llength $names]} {
+        puts "Error: cannot read the parasitic annotation report (expected '$expected' partially annotated drivers, read [llength $names])"
+        exit 1
+    }
+    return [lsort -unique $names]
+}
+set open_names [open_nets]
+note "eco: [llength $open_names] nets open in the extraction: [join $open_names {, }]"
+
 set setup_missed [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0}]
 set hold_missed  [expr {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
 set limits_missed [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 
-if {!$setup_missed && !$hold_missed && !$limits_missed} {
+if {!$setup_missed && !$hold_missed && !$limits_missed && [llength $open_names] == 0} {
     note "eco: nothing missed, database unchanged"
     close $report
     write_db  $::env(BUILD_DIR)/$output_name.odb
@@ -207,13 +255,14 @@ foreach inst [$block getInsts] {
 }
 note "eco: $added cells added, [llength $changed_cells] resized or moved, $locked locked"
 
-# Nets whose connections changed, or that reach a new, resized or
-# moved cell, are routed again.
+# Nets whose connections changed, that reach a new, resized or moved
+# cell, or that the extraction found open, are routed again.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    set touched [expr {![info exists before_net($name)] || $before_net($name) ne [connections $net]}]
+    set touched [expr {![info exists before_net($name)] || $before_net($name) ne [connections $net] ||
+                       $name in $open_names}]
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]
