@@ -52,4 +52,7 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 019    2026-12-21  29146b7  tree stage     not run     not run       not run     not run   not run   not            not
                             and respin                                                               recorded       recorded
                             study on 016
+020    2026-12-21  29146b7  make signoff   +0.024      0             +0.016      0         not read  not            not
+                            from a clean   (final                    (fast)                          recorded       recorded
+                            clone          stage)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
