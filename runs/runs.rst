@@ -55,4 +55,8 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 020    2026-12-21  29146b7  make signoff   +0.024      0             +0.016      0         not read  not            not
                             from a clean   (final                    (fast)                          recorded       recorded
                             clone          stage)
+021    2026-12-21  4eb435b  make signoff   +0.024      0             +0.008      0         0         1,170,947      78,545
+                            from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
+                            clone;                                   signoff)
+                            release 1.0
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
