@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout of run 016, from its final GDS](runs/layout.png)
+![Routed A0 layout of run 021 (release 1.0), from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -15,116 +15,110 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 016 (runs/016): one `make signoff
-NUM_CORES=12 SIGNOFF_JOBS=8` from a clean clone of commit c63ada3 with an
-empty build folder, which built A0 from synthesis to the GDS with the
-timing ECO, signed it off with `--record` (runs/signoff.csv), ran every
-own check with its bad input, made the A1 respin on A0's final database
-and signed it off, and ran the A0 to A1 XOR. A row that names another run
-says so. The flow files have changed since c63ada3 (see "After run 016"
-below), and no run has yet been built with those changes from the start.
+The figures below come from run 021 (runs/021_clean_clone_signoff.rst),
+release 1.0: one `make signoff NUM_CORES=12 SIGNOFF_JOBS=8` from a clean
+clone of commit 4eb435b with an empty build folder. It built A0 from
+synthesis to the GDS with the timing ECO, signed it off with `--record`
+(runs/signoff.csv), built its hand-off views, ran every own check with
+its bad input, made the A1 respin on A0's final database, signed A1 off
+with `--record`, built A1's views, and ran the A0 to A1 XOR. A row that
+names another run or commit says so. Commits after 4eb435b change only
+the run records, the text of signoff/pending's row and this file.
 
-Neither revision is signed off. A0's sign-off verdict is FAIL, only
-because signoff/pending still held run 014's slew row, under which
-nothing failed any more; that row is now removed, so the same layout
-would read OPEN. Its open misses: setup by 0.230 ns at one endpoint (the
-register-index operand into lane 1), hold by 0.034 ns at the fast corner
-at the survivor memory's data input, and clock slew at 8 register clock
-pins at the typical corner (220.2 ps against 150). Every other check
-passes: slew, capacitance and fanout, DRC, LVS, IR drop, antennas,
-equivalence, crossings, bench, coverage and mutants. A1's verdict is FAIL: the same setup, hold and clock slew misses as A0,
-one antenna net on the saturation flag's long input, and its goal of no
-added cell reads 4 where both databases hold the same instances. Its
-frozen check, equivalence with the patched RTL, DRC, LVS and IR drop
-pass, and the A0 to A1 XOR is empty on every layer through Cont. The
-hand-off views of both revisions were built. The project's own clock
-check fails on the core clock's spread at the slow corner (0.643 ns
-against 0.50).
+**Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
+PASS downham_dsp_a1** (run 021). Setup and hold are met in both modes
+at all three corners, and every electrical, clock, DRC, LVS, IR-drop,
+antenna, equivalence, crossing, bench, coverage and mutant check passes;
+A1's frozen check and its goals of no added, removed, moved or resized
+cell pass. The A0 to A1 XOR is empty on every layer through Cont.
 
-| Target | Specification | A0, run 016 | A1, run 016 | Source |
+Open: the project's own clock check fails on the core clock's spread at
+the slow corner, 0.582 ns against the own 0.50 ns (sign-off sets no bar
+on spread; it reads 0.5546 ns of skew for the same tree). It stands in
+signoff/pending with its three attempts, and makes `make signoff` end
+with a failure status. The CI time is in the table below.
+
+| Target | Specification | A0, run 021 | A1, run 021 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | -0.230 ns at 1 of 14,671 endpoints (operand_stage.b_alu1[6] to e2_alu1_operand_a[3]) | -0.230 ns at 1 endpoint, the same path | signoff slack |
-| Setup, other modes and corners | WNS at least 0 | met (func fast, shift slow and fast) | met | signoff slack |
-| Hold, every mode and corner | at least 0 | -0.034 ns at the fast corner (acs_unit.held.held_decisions[11] to survivor_memory A_DIN[15]); met at slow | -0.034 ns, the same path | signoff slack |
-| Flow against sign-off, same layout | within about 20 ps | setup -0.230 against -0.2297 ns, hold -0.034 against -0.0342 ns | | final stage, signoff |
-| Global-route estimate against extraction | close | -0.068 ns at global route, -0.329 ns extracted before the ECO (run 014: +0.031 against -1.005) | | runs/016, runs/015 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 0.519 ns against 0.595 at wide_table_low A_DIN[11]) | met | signoff electrical |
-| Clock slew at the registers | 150 ps | 220.2 ps at 8 of 7,094 pins at the typical corner (operand_stage.e2_alu1_destination[1]); run 014: 166.7 ps at 1 | 220.2 ps at the same 8 pins | signoff clocks |
-| Operand buses into the lanes | met, full cycle | worst -0.230 ns (register index into lane 1, 16 stages, 3,626 um); X +1.835, Y +1.267, register file +0.910 ns | | make operand-paths (flow extraction) |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers; 75,954 placed | | check-floorplan |
+| Setup, slow corner, func | WNS at least 0 | +0.0236 ns, TNS 0 (data_memory.host_read_b_bank[1] to host_interface.engine.outbound_write_data[11]) | +0.0234 ns, TNS 0, the same path | signoff slack |
+| Setup, other modes and corners | WNS at least 0 | func typical +2.035, fast +2.752 ns; shift slow +6.009, typical +7.015, fast +7.597 ns | met | signoff slack |
+| Hold, every mode and corner | at least 0 | fast +0.0080 ns, typical +0.047, slow +0.090 ns, TNS 0, func and shift (sram_rsp_valid to dma_engine.response_valid) | fast +0.0080 ns | signoff slack |
+| Recovery, removal | at least 0 | +3.313 ns, +1.056 ns (slow) | met | signoff slack |
+| Flow against sign-off, same layout | within about 20 ps | setup slow +0.024 against +0.0236 ns; hold fast +0.016 against +0.0080 ns; hold slow +0.119 against +0.090 ns (29 ps, an input port path) | | final stage, signoff |
+| Global-route estimate against extraction | close | -0.115 ns after global-route repair; +0.024 ns extracted before the ECO | | runs/021 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met: slew 2.47 ns at place32407/A (2.507 allowed), 255.8 fF (300), fanout 8 (8) | met | signoff electrical |
+| Clock slew at the registers | 150 ps | 95.7 ps at the typical corner, 0 of 7,094 pins over (run 016: 220.2 ps) | 95.7 ps | signoff clocks |
+| Port skew | 0.5 ns | core_clk 0.162 ns, host_clk 0.021 ns (slow) | met | signoff clocks |
+| Operand buses into the lanes | met, full cycle | X +1.793 ns (9 stages, 1,474 um), Y +1.285 (14, 2,182), register file +1.061 (13, 1,884), register index +0.037 ns (23 stages, 4,183 um) | | make operand-paths (flow extraction) |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (sign-off: 60,409 logic cells, 7,094 registers); 75,954 placed; 78,545 instances final | 78,545 | check-floorplan, signoff |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | | runs/001 |
-| Utilization of the L | 50% at the floorplan | 53.9% placed | | check-floorplan |
+| Utilization of the L | 50% at the floorplan | 53.9% placed; final cell area 1,170,947 um2 (42.5% of the die's box) | | check-floorplan, signoff |
 | Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.29% (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 68.8 um from its tie_in loads | | check-floorplan |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | | check-floorplan |
-| Global routing | no overflow | 0 overflow | | runs/016 |
-| Detailed routing | no violation | 1 after the first pass, 0 after the route repair and the ECO; signoff routing passes | 0 (37 nets routed again); signoff routing passes | runs/016 |
-| Antenna | none | 0 nets; signoff antenna passes | 1 net: mac1_saturated, ratio 323.6 on Metal4 at spare_island_16.nor2_0/B (200 allowed) | signoff antenna |
-| Static IR drop | 3% per rail | 0.097% worst rail (1.16 mV) at 67.2 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.097% at 67.0 mW | signoff ir |
-| DRC | clean | clean | clean | signoff drc |
-| LVS | clean | clean | clean | signoff lvs |
-| Core clock spread at the registers | 0.50 ns (own target) | 0.643 ns slow (2.507 to 3.151 ns; run 014: 1.390), 0.262 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
-| Post-tree hold at the SRAM pins (DR-11) | 50 ps | +0.070 ns slow, +0.030 ns fast at the tree, after 55 delay cells on 32 pins | | runs/016 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | check-floorplan, signoff routing |
+| Global routing | no overflow | 0 overflow | | runs/021 |
+| Detailed routing | no violation | 0 after 41 iterations, after the route repair and after the ECO | 0 (28 nets touched) | signoff routing |
+| Antenna | none | 0 nets | 0 nets (run 016: 1) | signoff antenna |
+| Parasitics | every net annotated | 3 of 3 corners (run 020: one open net) | passes | signoff parasitics |
+| Static IR drop | 3% per rail | 0.108% VSS (1.30 mV), 0.085% VDD at 66.9 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.108% | signoff ir |
+| DRC | clean | 0 violations (862 rules) | 0 | signoff drc |
+| LVS | clean | clean (208,556 instances, 78,801 nets, 217 ports) | clean | signoff lvs |
+| Core clock spread at the registers | 0.50 ns (own target) | **0.582 ns slow** (2.302 to 2.884 ns; run 016: 0.643, run 014: 1.390), 0.235 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
+| Post-tree hold at the SRAM pins (DR-11) | met after repair, about 900 hold cells allowed | 578 SRAM input pins at -0.930 ns slow and -0.410 ns fast before repair, +0.030 ns at both after; 219 hold cells, 47 of them on 32 SRAM pins | | flow/post_cts.tcl, runs/021 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | | make macro-paths, run 012 |
 | Scan chains | 8, none across a clock | 7 on core_clk, 1 on host_clk; flush and pattern pass on the final netlist | A0 order kept | make scan-shift |
-| Clock-domain crossings | every one listed, with its structure | signoff crossings passes | passes | signoff crossings |
+| Clock-domain crossings | every one listed, with its structure | passes (568 crossings) | passes | signoff crossings |
 | Equivalence | layout against RTL | passes | passes (A1 layout against the patched RTL's synthesis) | signoff equiv |
 | fir_macs_per_cycle | at least 2.0 | 2.000 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | 6 | bench test=latency |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass | pass on the patched RTL (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | signoff bench, coverage, mutants |
-| Respin A1 | spares only, no cell added, removed or moved | | 8 spares, 20 nets touched, cells 208,588 before and after; tie-highs 67.0 to 101.6 um and the flag island 79.2 um from their loads; 0 router violations, 1 antenna net; signoff frozen passes (0 changes to ports, tree, placement, base layers, pins, outline) but its goal cells_added reads 4 (at most 0), not understood (runs/016) | runs/016 |
-| A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold; `make xor-bad` fails every bad case | make xor |
-| CI (`make ci`) | about 20 minutes | passed in 1,562 s, `.ci/run` from a fresh clone of commit b717d9e with an empty HOME, on this machine beside other runs | | .ci/run |
-
-After run 016, not yet in a run from a clean clone:
-
-- The second timing-ECO pass (flow/backend.mk, ECO_PASSES) repairs on
-  the extraction of the nets that the first pass created, and
-  repair_design now runs only where the own counts find a slew,
-  capacitance or fanout miss. Run 018 (flow of commit b717d9e) ran that pass on run 016's layout:
-  sign-off (`--only slack,electrical,clocks`, in the trial's own
-  folder) then read setup -0.082 ns at 1 endpoint (from -0.230) and hold
-  met at every corner (from -0.034 ns), with slew, capacitance and
-  fanout met. A third pass gained nothing (-0.085 ns on the flow's
-  extraction). No full sign-off and no clean-clone run has this change.
-- A respin that mends its antenna by jumpers on the touched nets' routes
-  was tried on run 016's A0 database (run 018) and did not converge: the
-  jumpers were placed on the detailed routes, the router's first
-  iteration left 1,209 and then 2,038 violations, and it stopped twice on
-  a pin without access point. It is not committed, and A1's antenna
-  stays open.
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | pass on the patched RTL | signoff bench, coverage, mutants |
+| Power | reported | 66.91 mW at the typical corner on the workload | 66.73 mW | signoff power |
+| Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,556 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 79.2 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/021 |
+| A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold | make xor |
+| Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.051 ns, hold +0.064 ns) | 12 views, the same figures | make views, views-a1 |
+| CI (`make ci`) | about 20 minutes | passed in 932 s (15 min 32 s), `.ci/run` from a fresh clone of commit 7b51a11 (the flow and checks of 4eb435b) with an empty HOME, with nothing else running on the machine (earlier: 1,562 s at commit b717d9e, beside other runs on the machine before) | | .ci/run |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
-targets show: the four-state reset check on a design that is never reset,
-the scan shift simulation on a cut chain and a wrong chain length, the
-floorplan check on a macro turned R90, a layer above Metal5 and a logic cell
-without a spare island in reach and with no spare area, the clock check on
-a design without a tree, the reset-source check on a netlist whose macro
+targets show, and run 021 ran every one: the four-state reset check on
+a design that is never reset, the scan shift simulation on a cut chain
+and a wrong chain length, the floorplan check on a macro turned R90, a
+layer above Metal5 and a logic cell without a spare island in reach and
+with no spare area, the clock check on a design without a tree and on a
+missing database, the reset-source check on a netlist whose macro
 enable register is reset from the pin, and the reader of the router's
-violation report in flow/route_repair.tcl on a report with an unknown line,
-an unknown net, a wrong count and no file (`make route-report-bad`).
-
-The A0 to A1 XOR (`make xor-bad`) fails on a moved cell, an added diode,
-an unknown layer, a renamed top cell and a missing or unreadable file.
+violation report in flow/route_repair.tcl on a report with an unknown
+line, an unknown net, a wrong count and no file (`make
+route-report-bad`). The A0 to A1 XOR (`make xor-bad`) fails on a moved
+cell, an added diode, an unknown layer, a renamed top cell and a
+missing or unreadable file.
 
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
+- The core clock spreads 0.582 ns at the slow corner against the own
+  0.50 ns. The earliest registers are acs_unit's, nearest the root;
+  the latest are spare flops at the outline's far ends, which the tree
+  reaches last. Three attempts are recorded in signoff/pending (runs
+  016, 017, 019 and 020).
+- The margins are thin: setup +0.024 ns at the slow corner and hold
+  +0.008 ns at the fast corner (an input port, whose input delay
+  follows the tree's latency). The flow's slow-corner hold reads 29 ps
+  more than sign-off's on that port path.
+- The register-index operand into lane 1 runs 4,183 um through 23
+  stages at +0.037 ns; the worst setup path leaves single-drive cells
+  on heavy loads (sg13g2_a21oi_1 on 102.5 fF, 1.33 ns of slew).
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
   their Steiner trees. Closure is judged at global route, whose
   estimate was fitted to the kit's extraction.
-- The tree stage estimates every clock wire at the platform's 2.07
-  ohm/um, while long trunk nets extract at 1.0 to 1.5 ohm/um, so the
-  branches behind long trunks (acs_unit's) come out about 0.2 ns early
-  after routing (runs/017). This is the rest of the clock check's miss.
-- Repair leaves single-drive cells (sg13g2_nand3_1, sg13g2_a221oi_1,
-  sg13g2_inv_1) on 90 to 175 fF in the worst path of run 016, and the
-  register-index operand path into lane 1 runs 3,626 um.
+- The detailed router can leave a net in two pieces without a
+  violation (spare_island_40.tied_low in run 020). Only the timing
+  ECO's search of the extraction finds such a net and routes it again;
+  the routing stages do not look.
 - The program banks' fetch enable still follows the D3 hold of the same
   cycle (program_control, fetch = running & ~hold), the pattern that
-  failed at the wide table. It met timing in runs 013, 014 and 016.
+  failed at the wide table. It met timing in runs 013 to 021.
 - The bench does not hold a wide instruction in D3 for exactly one cycle,
   stall it on a bank conflict, or read the wide table from the host while
   the front end is held; a directed case and a probe outside the bench
@@ -134,18 +128,20 @@ changed:
   program without stalls.
 - The kit's 512x32 SRAM layout has shapes on layer 235/4, which its layer
   table does not list. The XOR declares that layer known and compares it.
-- No spares were added near the lanes' saturation nets: the flag's
-  inputs run 494 and 740 um from the lanes to spare_island_16 in run 016,
-  and the longer one broke the antenna rule in A1.
+- No spare logic was placed near the lanes' saturation nets: A1's flag
+  inputs run 494 and 740 um from the lanes to spare_island_16, and the
+  respin cuts them with spare inverters from the islands along the way
+  (last stages 199.5 and 240.0 um long).
 - The parallel-prefix adder is written out as a function three times, in
   rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
   widths. One parameterized module would serve all three.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
-- CI takes about 26 minutes against the aim of 20 (1,562 s at commit
-  b717d9e); placement (17 minutes at twelve threads in run 016, 11 of
-  them in global placement) is its critical part.
+- CI's time was measured once on this machine (932 s). Against the
+  earlier 1,562 s, synthesis now runs once under the parallel make
+  (commit 3da6736) and the machine differs; how much each part gained
+  was not measured.
 
 ## Build
 
