@@ -165,8 +165,9 @@ figures of each release are kept in runs/.
 ======================
 
 The Liberty views are not compared against flat timing of the chip.
-Setup and hold are signed off at the slow and fast corners only, so the
-typical view carries no checked figure. The RC factors of
+Sign-off times the layout at the slow, typical and fast corners, but no
+Liberty view is compared against it; each view is written in a session
+with its own corner alone. The RC factors of
 the SPEF views are sign-off's, not a corner extraction of the kit, which
 ships nominal rules only. The A0 and A1 layouts are compared by make xor,
 which XORs every layer below Metal1, Cont included, and the layers above

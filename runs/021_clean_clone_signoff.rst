@@ -204,6 +204,36 @@ bc0ae04 gave them nets); setup func slow +0.023404 ns, hold func fast
 IR 0.10825% (VSS); equivalence of the A1 layout with the patched RTL's
 synthesis; bench, coverage and mutants on the patched RTL.
 
+Clock groups after routing
+--------------------------
+
+``make clock-groups`` on the final database (slow corner, the final
+stage's SPEF), after the sign-off runs, to find where the spread comes
+from:
+
+===================================  =========  =====  =====  =====  =======  ========
+Group                                Registers  Early  Mean   Late   Buffers  Delay
+                                                (ns)   (ns)   (ns)   levels   buffers
+===================================  =========  =====  =====  =====  =======  ========
+free (core_clk_regs)                 3,298      2.458  2.686  2.865  18-19    6-7
+acs_unit.unit_clock_gate             368        2.302  2.466  2.611  11-12    0
+acs_unit.metric_clock_gate           256        2.590  2.600  2.611  13       4
+spare flops (free)                   136        2.549  2.732  2.884  18-19    6-7
+all 6,728 registers                  6,728      2.146  2.670  2.884
+===================================  =========  =====  =====  =====  =======  ========
+
+(The earliest pins, 2.146 ns, are the wide tables' SRAM clock pins,
+which the own check counts apart from the registers.) The 1% and 99%
+points of all registers are 2.435 and 2.834 ns, 0.40 ns apart: the
+0.582 ns comes from the tails. The early tail is the acs_unit unit
+gate's 368 registers, at 11 buffer levels with no delay buffer, 0.22 ns
+under the median on average; the late tail is free-tree leaves in the
+lower right of the L (x 1,930 to 2,450 um, y 50 to 430 um: spare flops,
+register_file and y_memory_bank1 capture registers) at 19 levels. Both
+tails lie in the same corner of the outline. A fourth attempt would
+delay the acs_unit unit gate's feed by about 0.2 ns in the tree stage;
+it was not tried in this session.
+
 XOR and views
 -------------
 

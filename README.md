@@ -96,10 +96,11 @@ Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
 - The core clock spreads 0.582 ns at the slow corner against the own
-  0.50 ns. The earliest registers are acs_unit's, nearest the root;
-  the latest are spare flops at the outline's far ends, which the tree
-  reaches last. Three attempts are recorded in signoff/pending (runs
-  016, 017, 019 and 020).
+  0.50 ns. The early tail is acs_unit's unit clock gate (368 registers
+  at 11 buffer levels, 0.22 ns under the median on average); the late
+  tail is free-tree leaves at 19 levels in the same corner of the L
+  (runs/021). Three attempts are recorded in signoff/pending (runs 016,
+  017, 019 to 021).
 - The margins are thin: setup +0.024 ns at the slow corner and hold
   +0.008 ns at the fast corner (an input port, whose input delay
   follows the tree's latency). The flow's slow-corner hold reads 29 ps
