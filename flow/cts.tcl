@@ -735,6 +735,69 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 note "clock gate balancing: $balance_buffers buffers in front of clock gates, $balance_pulls gates moved up a level"
 
+# ------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------
+
+# A gate whose registers run early on average may not be delayed as a
+# whole when its own far leaves are already late: in run 021 the
+# acs_unit unit gate's 368 registers spread from 2.325 to 2.768 ns
+# (tree-stage estimate), its mean 2.494 ns against the free registers'
+# 2.669 ns, and the gate balancing above left it alone, since one more
+# buffer would have put its latest register after the free tree's
+# latest (2.834 ns). After routing its near leaves were the core
+# clock's earliest registers (2.302 ns) and set the spread. The
+# registers of each tree net that all arrive more than half a buffer
+# ahead of the free registers' mean therefore get one buffer between
+# the net and their clock pins, round by round, as long as their latest
+# stays ahead of that mean.
+proc leaf_nets {} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        dict lappend leaves [$net getName] [list [$iterm getInst] [[$iterm getMTerm] getName] $arrival]
+    }
+    return $leaves
+}
+
+set leaf_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+    sta::find_timing_cmd 1
+    lassign [register_arrivals] arrivals target
+    set added 0
+    dict for {net_name loads} [leaf_nets] {
+        set latest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
+        if {$target - $latest < $gate_step / 2} continue
+        # The buffer takes the net's register clock pins only: the tree
+        # builder also hangs single registers on upper tree nets, beside
+        # the buffers of lower levels (run 021: acs_unit's earliest
+        # registers, at 11 levels where their gate's leaves have 12).
+        set pins {}
+        foreach load $loads {
+            lassign $load inst pin_name
+            lappend pins [get_pins [$inst getName]/$pin_name]
+        }
+        set name clkbuf_leafdelay_$leaf_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -buffer_name $name -net_name ${name}_net
+        incr leaf_buffers
+        incr added
+    }
+    puts [format "leaf round %d: free registers at %.3f ns, %d leaves delayed" $round $target $added]
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+note "cts: $leaf_buffers leaf buffers in front of early leaves"
+
 detailed_placement
 check_placement -verbose
 
