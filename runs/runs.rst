@@ -59,4 +59,6 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
                             clone;                                   signoff)
                             release 1.0
+022    2026-12-21  ad5498c  clock tree     +0.015      0             +0.030      not run   not run   not            not
+                            study on 021   (tree)                    (tree)                          recorded       recorded
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -22,8 +22,10 @@ synthesis to the GDS with the timing ECO, signed it off with `--record`
 (runs/signoff.csv), built its hand-off views, ran every own check with
 its bad input, made the A1 respin on A0's final database, signed A1 off
 with `--record`, built A1's views, and ran the A0 to A1 XOR. A row that
-names another run or commit says so. Commits after 4eb435b change only
-the run records, the text of signoff/pending's row and this file.
+names another run or commit says so. Up to commit 5f35ceb, the commits
+after 4eb435b change only the run records, the text of signoff/pending's
+row, doc/integration.rst's notes and this file; the flow change after
+them is described below.
 
 **Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
 PASS downham_dsp_a1** (run 021). Setup and hold are met in both modes
@@ -31,6 +33,15 @@ at all three corners, and every electrical, clock, DRC, LVS, IR-drop,
 antenna, equivalence, crossing, bench, coverage and mutant check passes;
 A1's frozen check and its goals of no added, removed, moved or resized
 cell pass. The A0 to A1 XOR is empty on every layer through Cont.
+
+The release bars were run as well, after run 021, on its build folder:
+`signoff run signoff/downham_dsp.toml -D build=build/flow --release` and
+`signoff run signoff/downham_dsp_a1.toml --release`, each with an
+`--out` of its own, gave SIGNOFF PASS for both (29 and 30 checks; the
+record check found every figure of runs/signoff.csv within its
+tolerance). In the clean clone, which lies outside the project's
+folder, the lock check had nothing to compare (N/A); `signoff lock` in
+the working copy gives LOCK PASS.
 
 Open: the project's own clock check fails on the core clock's spread at
 the slow corner, 0.582 ns against the own 0.50 ns (sign-off sets no bar
@@ -77,6 +88,16 @@ with a failure status. The CI time is in the table below.
 | A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold | make xor |
 | Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.051 ns, hold +0.064 ns) | 12 views, the same figures | make views, views-a1 |
 | CI (`make ci`) | about 20 minutes | passed in 932 s (15 min 32 s), `.ci/run` from a fresh clone of commit 7b51a11 (the flow and checks of 4eb435b) with an empty HOME, with nothing else running on the machine (earlier: 1,562 s at commit b717d9e, beside other runs on the machine before) | | .ci/run |
+
+After release 1.0, not yet in a signed-off run: commit ad5498c gives the
+registers of each clock tree net that run more than half a buffer ahead
+of the free registers' mean a buffer of their own (flow/cts.tcl, leaf
+balancing). On run 021's placement the tree-stage estimate of the
+register spread fell from 0.546 to 0.394 ns with 180 buffers (run 022,
+runs/022_leaf_balancing_trial.rst); run 021's tree-stage 0.546 ns read
+0.582 ns after routing. Run 023, a clean clone of ad5498c, is to show
+the routed figure; until it is recorded, the release figures above
+stand.
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show, and run 021 ran every one: the four-state reset check on
