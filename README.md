@@ -46,7 +46,8 @@ the working copy gives LOCK PASS.
 Open: the project's own clock check fails on the core clock's spread at
 the slow corner, 0.582 ns against the own 0.50 ns (sign-off sets no bar
 on spread; it reads 0.5546 ns of skew for the same tree). It stands in
-signoff/pending with its three attempts, and makes `make signoff` end
+signoff/pending with its attempts (three routed, a fourth tried at the
+tree stage), and makes `make signoff` end
 with a failure status. The CI time is in the table below.
 
 | Target | Specification | A0, run 021 | A1, run 021 | Source |
