@@ -61,4 +61,8 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             release 1.0
 022    2026-12-21  ad5498c  clock tree     +0.015      0             +0.030      not run   not run   not            not
                             study on 021   (tree)                    (tree)                          recorded       recorded
+023    2026-12-21  ad5498c  make signoff   +0.109      0             +0.022      0         0         1,173,906      78,754
+                            from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
+                            clone;                                   signoff)
+                            release 1.1
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout of run 021 (release 1.0), from its final GDS](runs/layout.png)
+![Routed A0 layout of run 023 (release 1.1), from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -15,67 +15,63 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 021 (runs/021_clean_clone_signoff.rst),
-release 1.0: one `make signoff NUM_CORES=12 SIGNOFF_JOBS=8` from a clean
-clone of commit 4eb435b with an empty build folder. It built A0 from
-synthesis to the GDS with the timing ECO, signed it off with `--record`
-(runs/signoff.csv), built its hand-off views, ran every own check with
-its bad input, made the A1 respin on A0's final database, signed A1 off
-with `--record`, built A1's views, and ran the A0 to A1 XOR. A row that
-names another run or commit says so. Up to commit 5f35ceb, the commits
-after 4eb435b change only the run records, the text of signoff/pending's
-row, doc/integration.rst's notes and this file; the flow change after
-them is described below.
+The figures below come from run 023 (runs/023_clean_clone_signoff.rst),
+**release 1.1, commit ad5498c**: one `make signoff NUM_CORES=12
+SIGNOFF_JOBS=8` from a clean clone with an empty build folder. It built
+A0 from synthesis to the GDS with the timing ECO, signed it off with
+`--record` (runs/signoff.csv), built its hand-off views, ran every own
+check with its bad input, made the A1 respin on A0's final database,
+signed A1 off with `--record`, built A1's views, and ran the A0 to A1
+XOR; the make call ended with status 0. A row that names another run or
+commit says so. The commits after ad5498c change only the run records,
+signoff/pending (its last row removed) and this file.
 
 **Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
-PASS downham_dsp_a1** (run 021). Setup and hold are met in both modes
+PASS downham_dsp_a1** (run 023). Setup and hold are met in both modes
 at all three corners, and every electrical, clock, DRC, LVS, IR-drop,
-antenna, equivalence, crossing, bench, coverage and mutant check passes;
-A1's frozen check and its goals of no added, removed, moved or resized
-cell pass. The A0 to A1 XOR is empty on every layer through Cont.
+antenna, parasitics, equivalence, crossing, bench, coverage and mutant
+check passes; A1's frozen check and its goals of no added, removed,
+moved or resized cell pass. The A0 to A1 XOR is empty on every layer
+through Cont. Every own check passes, the core clock spread among them
+(0.352 ns against the own 0.50 ns). signoff/pending holds no row:
+nothing is open.
 
-The release bars were run as well, after run 021, on its build folder:
-`signoff run signoff/downham_dsp.toml -D build=build/flow --release` and
-`signoff run signoff/downham_dsp_a1.toml --release`, each with an
-`--out` of its own, gave SIGNOFF PASS for both (29 and 30 checks; the
-record check found every figure of runs/signoff.csv within its
-tolerance). In the clean clone, which lies outside the project's
-folder, the lock check had nothing to compare (N/A); `signoff lock` in
-the working copy gives LOCK PASS.
+Release 1.0 (commit 4eb435b, run 021, runs/021_clean_clone_signoff.rst)
+was signed off too, and passed the release bars (`signoff run ...
+--release` on its build folder, each with an `--out` of its own: SIGNOFF
+PASS for both revisions), with one own miss, the core clock spread of
+0.582 ns. Release 1.1 differs from it only by the tree stage's leaf
+balancing (flow/cts.tcl, run 022), which brought the spread to 0.352
+ns. The release bars were not run on release 1.1. In a clean clone,
+which lies outside the project's folder, the lock check has nothing to
+compare (N/A); `signoff lock` in the working copy gives LOCK PASS.
 
-Open: the project's own clock check fails on the core clock's spread at
-the slow corner, 0.582 ns against the own 0.50 ns (sign-off sets no bar
-on spread; it reads 0.5546 ns of skew for the same tree). It stands in
-signoff/pending with its attempts (three routed, a fourth tried at the
-tree stage), and makes `make signoff` end
-with a failure status. The CI time is in the table below.
-
-| Target | Specification | A0, run 021 | A1, run 021 | Source |
+| Target | Specification | A0, run 023 | A1, run 023 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | +0.0236 ns, TNS 0 (data_memory.host_read_b_bank[1] to host_interface.engine.outbound_write_data[11]) | +0.0234 ns, TNS 0, the same path | signoff slack |
-| Setup, other modes and corners | WNS at least 0 | func typical +2.035, fast +2.752 ns; shift slow +6.009, typical +7.015, fast +7.597 ns | met | signoff slack |
-| Hold, every mode and corner | at least 0 | fast +0.0080 ns, typical +0.047, slow +0.090 ns, TNS 0, func and shift (sram_rsp_valid to dma_engine.response_valid) | fast +0.0080 ns | signoff slack |
-| Recovery, removal | at least 0 | +3.313 ns, +1.056 ns (slow) | met | signoff slack |
-| Flow against sign-off, same layout | within about 20 ps | setup slow +0.024 against +0.0236 ns; hold fast +0.016 against +0.0080 ns; hold slow +0.119 against +0.090 ns (29 ps, an input port path) | | final stage, signoff |
-| Global-route estimate against extraction | close | -0.115 ns after global-route repair; +0.024 ns extracted before the ECO | | runs/021 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met: slew 2.47 ns at place32407/A (2.507 allowed), 255.8 fF (300), fanout 8 (8) | met | signoff electrical |
-| Clock slew at the registers | 150 ps | 95.7 ps at the typical corner, 0 of 7,094 pins over (run 016: 220.2 ps) | 95.7 ps | signoff clocks |
-| Port skew | 0.5 ns | core_clk 0.162 ns, host_clk 0.021 ns (slow) | met | signoff clocks |
-| Operand buses into the lanes | met, full cycle | X +1.793 ns (9 stages, 1,474 um), Y +1.285 (14, 2,182), register file +1.061 (13, 1,884), register index +0.037 ns (23 stages, 4,183 um) | | make operand-paths (flow extraction) |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (sign-off: 60,409 logic cells, 7,094 registers); 75,954 placed; 78,545 instances final | 78,545 | check-floorplan, signoff |
+| Setup, slow corner, func | WNS at least 0 | +0.1093 ns, TNS 0 (operand_stage.b_mac1[6] to e2_mac1_operand_a[3], the register-index operand into lane 1) | +0.1093 ns, TNS 0, the same path | signoff slack |
+| Setup, other modes and corners | WNS at least 0 | func typical +2.015, fast +2.743 ns; shift slow +6.050, typical +7.047, fast +7.607 ns | met | signoff slack |
+| Hold, every mode and corner | at least 0 | fast +0.0220 ns, typical +0.068, slow +0.107 ns, TNS 0, func and shift (scan path spare_island_21.flop_1 to wide_decode.wide_skid[40]/SCD) | fast +0.0220 ns | signoff slack |
+| Recovery, removal | at least 0 | +2.141 ns, +1.259 ns (slow) | met | signoff slack |
+| Flow against sign-off, same layout | within about 20 ps | setup slow +0.109 against +0.1093 ns; hold fast +0.029 against +0.0220 ns; hold slow +0.112 against +0.1075 ns | | final stage, signoff |
+| Global-route estimate against extraction | close | -0.114 ns after global-route repair; -0.247 ns extracted before the ECO, +0.109 ns after it | | runs/023 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met: slow slew 0.512 ns at wide_table_low A_DIN[11] (0.595 allowed), 266.8 fF (300), fanout 8 (8) | met | signoff electrical |
+| Clock slew at the registers | 150 ps | 147.9 ps at the typical corner, 0 of 7,094 pins over (run 021: 95.7 ps; run 016: 220.2 ps) | 147.9 ps | signoff clocks |
+| Port skew | 0.5 ns | core_clk 0.129 ns, host_clk 0.020 ns (slow) | met | signoff clocks |
+| Operand buses into the lanes | met, full cycle | X +1.885 ns (9 stages, 1,474 um), Y +1.355 (14, 2,182), register file +1.018 (13, 2,076), register index +0.109 ns (23 stages, 4,183 um) | | make operand-paths (flow extraction) |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (sign-off: 60,409 logic cells, 7,094 registers); 75,954 placed; 78,754 instances final | 78,754 | check-floorplan, signoff |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | | runs/001 |
-| Utilization of the L | 50% at the floorplan | 53.9% placed; final cell area 1,170,947 um2 (42.5% of the die's box) | | check-floorplan, signoff |
+| Utilization of the L | 50% at the floorplan | 53.9% placed; final cell area 1,173,906 um2 (42.5% of the die's box) | | check-floorplan, signoff |
 | Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.29% (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 68.8 um from its tie_in loads | | check-floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | check-floorplan, signoff routing |
-| Global routing | no overflow | 0 overflow | | runs/021 |
+| Global routing | no overflow | 0 overflow | | runs/023 |
 | Detailed routing | no violation | 0 after 41 iterations, after the route repair and after the ECO | 0 (28 nets touched) | signoff routing |
-| Antenna | none | 0 nets | 0 nets (run 016: 1) | signoff antenna |
+| Antenna | none | 0 nets | 0 nets | signoff antenna |
 | Parasitics | every net annotated | 3 of 3 corners (run 020: one open net) | passes | signoff parasitics |
-| Static IR drop | 3% per rail | 0.108% VSS (1.30 mV), 0.085% VDD at 66.9 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.108% | signoff ir |
-| DRC | clean | 0 violations (862 rules) | 0 | signoff drc |
-| LVS | clean | clean (208,556 instances, 78,801 nets, 217 ports) | clean | signoff lvs |
-| Core clock spread at the registers | 0.50 ns (own target) | **0.582 ns slow** (2.302 to 2.884 ns; run 016: 0.643, run 014: 1.390), 0.235 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
-| Post-tree hold at the SRAM pins (DR-11) | met after repair, about 900 hold cells allowed | 578 SRAM input pins at -0.930 ns slow and -0.410 ns fast before repair, +0.030 ns at both after; 219 hold cells, 47 of them on 32 SRAM pins | | flow/post_cts.tcl, runs/021 |
+| Static IR drop | 3% per rail | 0.113% VSS (1.35 mV), 0.084% VDD at 67.3 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.113% | signoff ir |
+| DRC | clean | 0 violations | 0 | signoff drc |
+| LVS | clean | clean (208,594 instances, 79,017 nets, 217 ports) | clean | signoff lvs |
+| Core clock spread at the registers | 0.50 ns (own target) | 0.352 ns slow (2.519 to 2.870 ns; run 021: 0.582, run 014: 1.390), 0.205 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
+| Post-tree hold at the SRAM pins (DR-11) | met after repair, about 900 hold cells allowed | 578 SRAM input pins at -0.730 ns slow and -0.340 ns fast before repair, +0.030 ns at both after; 205 hold cells, 41 of them on 27 SRAM pins | | flow/post_cts.tcl, runs/023 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | | make macro-paths, run 012 |
 | Scan chains | 8, none across a clock | 7 on core_clk, 1 on host_clk; flush and pattern pass on the final netlist | A0 order kept | make scan-shift |
 | Clock-domain crossings | every one listed, with its structure | passes (568 crossings) | passes | signoff crossings |
@@ -84,24 +80,14 @@ with a failure status. The CI time is in the table below.
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | 6 | bench test=latency |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | pass on the patched RTL | signoff bench, coverage, mutants |
-| Power | reported | 66.91 mW at the typical corner on the workload | 66.73 mW | signoff power |
-| Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,556 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 79.2 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/021 |
+| Power | reported | 67.32 mW at the typical corner on the workload | met | signoff power |
+| Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,594 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 78.0 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/023 |
 | A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold | make xor |
-| Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.051 ns, hold +0.064 ns) | 12 views, the same figures | make views, views-a1 |
-| CI (`make ci`) | about 20 minutes | passed in 932 s (15 min 32 s), `.ci/run` from a fresh clone of commit 7b51a11 (the flow and checks of 4eb435b) with an empty HOME, with nothing else running on the machine (earlier: 1,562 s at commit b717d9e, beside other runs on the machine before) | | .ci/run |
-
-After release 1.0, not yet in a signed-off run: commit ad5498c gives the
-registers of each clock tree net that run more than half a buffer ahead
-of the free registers' mean a buffer of their own (flow/cts.tcl, leaf
-balancing). On run 021's placement the tree-stage estimate of the
-register spread fell from 0.546 to 0.394 ns with 180 buffers (run 022,
-runs/022_leaf_balancing_trial.rst); run 021's tree-stage 0.546 ns read
-0.582 ns after routing. Run 023, a clean clone of ad5498c, is to show
-the routed figure; until it is recorded, the release figures above
-stand.
+| Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.097 ns, hold +0.073 ns) | 12 views, the same figures | make views, views-a1 |
+| CI (`make ci`) | about 20 minutes | passed in 932 s (15 min 32 s), `.ci/run` from a fresh clone of commit 7b51a11 with an empty HOME, nothing else running on the machine (earlier: 1,562 s at commit b717d9e, beside other runs on the machine before); the tree change of ad5498c lies outside CI's stages | | .ci/run |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
-targets show, and run 021 ran every one: the four-state reset check on
+targets show, and runs 021 and 023 ran every one: the four-state reset check on
 a design that is never reset, the scan shift simulation on a cut chain
 and a wrong chain length, the floorplan check on a macro turned R90, a
 layer above Metal5 and a logic cell without a spare island in reach and
@@ -117,19 +103,20 @@ missing or unreadable file.
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
-- The core clock spreads 0.582 ns at the slow corner against the own
-  0.50 ns. The early tail is acs_unit's unit clock gate (368 registers
-  at 11 buffer levels, 0.22 ns under the median on average); the late
-  tail is free-tree leaves at 19 levels in the same corner of the L
-  (runs/021). Three attempts are recorded in signoff/pending (runs 016,
-  017, 019 to 021).
-- The margins are thin: setup +0.024 ns at the slow corner and hold
-  +0.008 ns at the fast corner (an input port, whose input delay
-  follows the tree's latency). The flow's slow-corner hold reads 29 ps
-  more than sign-off's on that port path.
+- Clock slew at the registers is 147.9 ps at the typical corner against
+  150 ps (run 023, at operand_stage.e2_alu0_operand_a[10]); run 021,
+  without the leaf balancing's sg13g2_buf_4 buffers (up to eight
+  registers each), read 95.7 ps. Whether the worst pin lies behind one
+  of them was not checked, and a stronger buffer was not tried.
+- The margins are thin: hold +0.022 ns at the fast corner on scan
+  shift paths from spare flops with no cell between (spare_island_21
+  to wide_decode.wide_skid[40]), and setup +0.109 ns at the slow corner.
 - The register-index operand into lane 1 runs 4,183 um through 23
-  stages at +0.037 ns; the worst setup path leaves single-drive cells
-  on heavy loads (sg13g2_a21oi_1 on 102.5 fF, 1.33 ns of slew).
+  stages at +0.109 ns, nine of them a placement buffer tree; into lane 0
+  it runs 5,862 um (+0.238 ns).
+- The timing ECO's first pass repaired to +0.160 ns in its own session
+  and read -0.019 ns after routing; the second pass mended it. Two
+  passes are the most the flow runs.
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
@@ -141,7 +128,7 @@ changed:
   the routing stages do not look.
 - The program banks' fetch enable still follows the D3 hold of the same
   cycle (program_control, fetch = running & ~hold), the pattern that
-  failed at the wide table. It met timing in runs 013 to 021.
+  failed at the wide table. It met timing in runs 013 to 023.
 - The bench does not hold a wide instruction in D3 for exactly one cycle,
   stall it on a bank conflict, or read the wide table from the host while
   the front end is held; a directed case and a probe outside the bench
