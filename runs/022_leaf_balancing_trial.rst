@@ -65,3 +65,6 @@ this change is expected near 0.43 ns after routing, under the own 0.50
 ns; that is what run 023 (a clean clone of ad5498c) is to show. Not
 checked here: the clock slew of the new buffers at the typical corner,
 routing, and hold at the fast corner after routing.
+
+Run 023 (runs/023_clean_clone_signoff.rst) then read 0.352 ns after
+routing, 0.04 ns under this estimate.
