@@ -230,9 +230,7 @@ gate's 368 registers, at 11 buffer levels with no delay buffer, 0.22 ns
 under the median on average; the late tail is free-tree leaves in the
 lower right of the L (x 1,930 to 2,450 um, y 50 to 430 um: spare flops,
 register_file and y_memory_bank1 capture registers) at 19 levels. Both
-tails lie in the same corner of the outline. A fourth attempt would
-delay the acs_unit unit gate's feed by about 0.2 ns in the tree stage;
-it was not tried in this session.
+tails lie in the same corner of the outline. Run 022 took up the early tail at the tree stage (runs/022).
 
 XOR and views
 -------------
