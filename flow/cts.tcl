@@ -746,13 +746,23 @@ note "clock gate balancing: $balance_buffers buffers in front of clock gates, $b
 # 2.669 ns, and the gate balancing above left it alone, since one more
 # buffer would have put its latest register after the free tree's
 # latest (2.834 ns). After routing its near leaves were the core
-# clock's earliest registers (2.302 ns) and set the spread. The
-# registers of each tree net that all arrive more than half a buffer
-# ahead of the free registers' mean therefore get one buffer between
-# the net and their clock pins, round by round, as long as their latest
-# stays ahead of that mean.
-proc leaf_nets {} {
-    set leaves [dict create]
+# clock's earliest registers (2.302 ns) and set the spread. Registers
+# of one tree net that all arrive more than half a buffer ahead of the
+# free registers' mean therefore get one buffer between the net and
+# their clock pins, round by round, as long as their latest stays
+# ahead of that mean.
+#
+# The registers of one tree net can lie far apart. In run 023 one such
+# buffer clocked five operand_stage registers spread over 549 um, and
+# its wire gave 147.9 ps of clock slew at the typical corner. The
+# registers are therefore grouped by position first, each group within
+# leaf_group_distance of its first register, and each early group gets
+# a buffer of its own at its centre.
+set leaf_group_distance 60.0
+
+proc leaf_groups {} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set nets [dict create]
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -764,9 +774,29 @@ proc leaf_nets {} {
         if {![string match sg13g2_buf_* $master]} continue
         set arrival [late_arrival $pin]
         if {$arrival eq ""} continue
-        dict lappend leaves [$net getName] [list [$iterm getInst] [[$iterm getMTerm] getName] $arrival]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend nets [$net getName] \
+            [list [$iterm getInst] [[$iterm getMTerm] getName] $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    return $leaves
+    set groups {}
+    dict for {net_name loads} $nets {
+        while {[llength $loads]} {
+            lassign [lindex $loads 0] seed_inst seed_pin seed_arrival seed_x seed_y
+            set members {}
+            set rest {}
+            foreach load $loads {
+                lassign $load inst pin_name arrival x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $::leaf_group_distance} {
+                    lappend members $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            lappend groups [list $net_name $members]
+            set loads $rest
+        }
+    }
+    return $groups
 }
 
 set leaf_buffers 0
@@ -774,25 +804,32 @@ for {set round 1} {$round <= 4} {incr round} {
     sta::find_timing_cmd 1
     lassign [register_arrivals] arrivals target
     set added 0
-    dict for {net_name loads} [leaf_nets] {
-        set latest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
+    foreach group [leaf_groups] {
+        lassign $group net_name members
+        set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
         if {$target - $latest < $gate_step / 2} continue
-        # The buffer takes the net's register clock pins only: the tree
-        # builder also hangs single registers on upper tree nets, beside
-        # the buffers of lower levels (run 021: acs_unit's earliest
-        # registers, at 11 levels where their gate's leaves have 12).
+        # The buffer takes the group's register clock pins only: the
+        # tree builder also hangs single registers on upper tree nets,
+        # beside the buffers of lower levels (run 021: acs_unit's
+        # earliest registers, at 11 levels where their gate's leaves
+        # have 12).
         set pins {}
-        foreach load $loads {
-            lassign $load inst pin_name
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member inst pin_name arrival x y
             lappend pins [get_pins [$inst getName]/$pin_name]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
+        set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
         set name clkbuf_leafdelay_$leaf_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
             -buffer_name $name -net_name ${name}_net
         incr leaf_buffers
         incr added
     }
-    puts [format "leaf round %d: free registers at %.3f ns, %d leaves delayed" $round $target $added]
+    puts [format "leaf round %d: free registers at %.3f ns, %d leaf groups delayed" $round $target $added]
     if {$added == 0} break
     estimate_parasitics -placement
 }
