@@ -240,6 +240,24 @@ signoff-a1: $(FINAL_DIR)/downham_dsp.gds
 	$(MAKE) --no-print-directory views-a1 || status=1; \
 	exit $$status
 
+# The release bars on a signed-off build, both revisions side by side,
+# each with a folder of its own
+RELEASE_OUT ?= build/signoff-release
+
+.PHONY: signoff-release
+
+signoff-release:
+	mkdir -p $(RELEASE_OUT)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
+	  --out $(RELEASE_OUT)/downham_dsp > $(RELEASE_OUT)/downham_dsp.log 2>&1 & a0=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release \
+	  --out $(RELEASE_OUT)/downham_dsp_a1 > $(RELEASE_OUT)/downham_dsp_a1.log 2>&1 & a1=$$!; \
+	wait $$a0 || status=1; \
+	wait $$a1 || status=1; \
+	tail -n 1 $(RELEASE_OUT)/downham_dsp.log $(RELEASE_OUT)/downham_dsp_a1.log; \
+	exit $$status
+
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/route/route.mk
