@@ -117,3 +117,42 @@ clock-groups:
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(CLOCK_GROUPS_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_groups.tcl \
 	  | tee $(CHECKS_DIR)/clock_groups.txt | grep -v "^\[INFO\|^\[WARNING"
+
+# ------------------------------------------------------------------
+# Setup gap at a faster core clock
+# ------------------------------------------------------------------
+
+# A report, not a check: the func mode at the slow corner with core_clk
+# at SPEED_GAP_PERIOD (7.692 ns, 130 MHz), its failing endpoints by path
+# class (scripts/speed_gap.tcl). It fails only when it cannot run.
+.PHONY: speed-gap speed-gap-bad
+
+SPEED_GAP_PERIOD ?= 7.692
+SPEED_GAP_DB     ?= $(FINAL_DIR)/downham_dsp.odb
+SPEED_GAP_SPEF   ?= $(basename $(SPEED_GAP_DB))_slow.spef
+
+speed_gap = mkdir -p $(2) && \
+	CHECK_DB=$(SPEED_GAP_DB) CHECK_SPEF=$(SPEED_GAP_SPEF) SPEED_GAP_PERIOD=$(SPEED_GAP_PERIOD) SPEED_GAP_DIR=$(2) $(1) \
+	  $(CHECK_SESSION) scripts/speed_gap.tcl > $(2)/speed_gap.log 2>&1
+
+speed-gap:
+	$(call speed_gap,,$(CHECKS_DIR)) || { grep "^Error" $(CHECKS_DIR)/speed_gap.log; exit 1; }
+	sed -n '/^speed_gap/p; /^class /,/^sum of classes/p' $(CHECKS_DIR)/speed_gap.txt
+
+# A missing parasitics file must stop it, and so must a func.sdc whose
+# clock period is not the one the script replaces.
+SPEED_GAP_BAD = $(CHECKS_DIR)/speed_gap_bad
+
+speed-gap-bad:
+	if $(call speed_gap,CHECK_SPEF=$(SPEED_GAP_BAD)/missing.spef,$(SPEED_GAP_BAD)/spef); then \
+	  echo "speed_gap ran without parasitics"; exit 1; \
+	fi
+	grep "^Error: cannot read .*missing.spef" $(SPEED_GAP_BAD)/spef/speed_gap.log
+	mkdir -p $(SPEED_GAP_BAD)/constraints
+	sed 's/-period 8.547 /-period 8.5 /' constraints/func.sdc > $(SPEED_GAP_BAD)/constraints/func.sdc
+	cp constraints/ports.tcl $(SPEED_GAP_BAD)/constraints
+	if $(call speed_gap,SPEED_GAP_CONSTRAINTS=$(SPEED_GAP_BAD)/constraints,$(SPEED_GAP_BAD)/period); then \
+	  echo "speed_gap ran on constraints with another period"; exit 1; \
+	fi
+	grep "^Error: the func constraints hold 3 copies" $(SPEED_GAP_BAD)/period/speed_gap.log
+	@echo "speed_gap failed on the missing parasitics file and on the unknown period, as it must"
