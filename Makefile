@@ -209,7 +209,7 @@ ci:
 # target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
              scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
-             reset-sources reset-sources-bad route-report-bad xor-bad
+             reset-sources reset-sources-bad route-report-bad xor-bad speed-gap speed-gap-bad
 
 .PHONY: signoff own-checks
 
