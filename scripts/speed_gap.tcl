@@ -308,11 +308,25 @@ proc db_pin_name {iterm} {
 proc clock_part {end} {
     set start_pin [get_property $end startpoint]
     set capture_path [$end target_clk_path]
-    if {[$start_pin is_top_level_port] || [[$end pin] is_top_level_port] || $capture_path eq "NULL"
-        || [[$capture_path pin] is_top_level_port]} {
-        return "clock: no register pair (port or unclocked end)"
+    set start_name ""
+    if {![$start_pin is_top_level_port]} {
+        set start_name [get_full_name [$start_pin instance]]
     }
-    set start_name [get_full_name [$start_pin instance]]
+
+    # A port path has one register: its insertion alone is given.
+    if {[$start_pin is_top_level_port] && ![[$end pin] is_top_level_port] && $capture_path ne "NULL"} {
+        set capture [sta::sta_to_db_pin [$capture_path pin]]
+        return [format "clock: input port, capture %.3f ns (%d levels)" \
+            [arrival [db_pin_name $capture] min] [llength [tree_above $capture]]]
+    }
+    if {[[$end pin] is_top_level_port] && [dict exists $::clock_pins $start_name]} {
+        set launch [sta::sta_to_db_pin [dict get $::clock_pins $start_name]]
+        return [format "clock: output port, launch %.3f ns (%d levels)" \
+            [arrival [db_pin_name $launch] max] [llength [tree_above $launch]]]
+    }
+    if {$start_name eq "" || $capture_path eq "NULL" || [[$capture_path pin] is_top_level_port]} {
+        return "clock: no register pair"
+    }
     if {![dict exists $::clock_pins $start_name]} {
         return "clock: no clock pin at $start_name"
     }
