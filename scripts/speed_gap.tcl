@@ -470,10 +470,11 @@ foreach {class pairs} $classes {
     }
 }
 
-# The endpoints against the timer's own worst slack
+# The endpoints against the timer's own worst and total slack
 set timer_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {abs($timer_worst - $all_worst) > 0.0005} {
-    puts "Error: worst endpoint slack $all_worst ns differs from the timer's $timer_worst ns"
+set timer_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+if {abs($timer_worst - $all_worst) > 0.0005 || abs($timer_tns - $all_tns) > 0.001} {
+    puts "Error: endpoints give WNS $all_worst and TNS $all_tns ns, the timer $timer_worst and $timer_tns ns"
     exit 1
 }
 
