@@ -18,20 +18,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -219,6 +219,12 @@
- 
- The STATUS bits are listed in the following table. A write of 1 to a sticky
- bit clears it. A write of 1 to bit 5 also clears STRAY_RESPONSES.
-+SATURATION is set one cycle after a saturating MAC leaves E4, because each
-+lane registers its event first. A core read of STATUS sees it from the fourth
-+instruction after the MAC on. What a read by one of the first three
-+instructions sees, and whether a clear of bit 9 by one of them removes that
-+saturation, depends on stalls and is not defined. A saturation in the cycle
-+of a clear leaves the flag set.
- 
- ====  ================  ======  ==========================================
- Bit   Name              Kind    Set when
-@@ -232,7 +238,7 @@
+@@ -232,11 +232,47 @@
  6     DMA_BUSY          state   The DMA has a transfer in progress
  7     ACS_BUSY          state   The ACS has a step queued or in progress
  8     TRACEBACK_BUSY    state   A traceback is in progress
@@ -40,6 +27,46 @@
  10    ACS_OVERRUN       sticky  A step input arrived with the ACS queue full
  11    LOOP_OVERFLOW     sticky  A fifth nested LOOP was issued
  ====  ================  ======  ==========================================
+ 
++Each MAC lane registers its saturation event before the flag, so SATURATION
++is set at the end of the cycle after the one in which a saturating MAC leaves
++E4. A core read of STATUS returns the status word, and a core write of STATUS
++takes effect, in the cycle in which the MOVS leaves E2. In a cycle in which a
++bank conflict stalls the execute stages, no instruction leaves a stage.
++Counted from the cycle in which the saturating MAC leaves E4 (cycle 0), with
++every core_clk cycle included, a MOVS of STATUS has the outcome given in the
++following table.
++
++==================  ==================================  ====================================
++MOVS leaves E2 in   Read of STATUS                      Write of 1 to bit 9
++==================  ==================================  ====================================
++Cycle 0 or earlier  SATURATION without this saturation  Clears the flag, which is set again
++                                                        at the end of cycle 1
++Cycle 1             SATURATION without this saturation  Leaves the flag set
++Cycle 2 or later    SATURATION reads 1                  Clears the flag
++==================  ==================================  ====================================
++
++An instruction that issues d cycles after the MAC, not counting cycles
++stalled by a bank conflict, leaves E2 in cycle d - 2, and one cycle later for
++each bank conflict stall after cycle 0 and before it leaves E2. For the n-th
++instruction after the MAC, d is n plus each cycle between the two issues in
++which nothing issued and the execute stages did not stall (a scoreboard hold,
++or the four cycles of a fetch restart behind a taken branch, LOOP, LOOPR,
++LPOP or HALT). A bank conflict stalls the execute stages while the
++instruction two places older than the conflicting one is in E2.
++
++Without holds or stalls the first three instructions after the MAC leave E2
++in cycles -1 to 1, so their reads return SATURATION without this saturation
++and their clears leave the flag set. A bank conflict in the fifth instruction
++after the MAC stalls cycle 1, so the third instruction then leaves E2 in
++cycle 2, reads 1 and clears the flag. No hold or stall makes an instruction
++leave E2 sooner, so from the fourth instruction on a read returns 1 and a
++clear removes the saturation. A host write of 1 to bit 9 that reaches the
++flag in cycle 1 also leaves it set.
++
+ 5 Samples and events
+ ====================
+ 
 --- a/model/dsp_model.py
 +++ b/model/dsp_model.py
 @@ -20,9 +20,15 @@
@@ -53,8 +80,8 @@
 +STICKY = (SAMPLE_OVERFLOW | SAMPLE_UNDERFLOW | PACKET_ERROR | REFUSED | STRAY_RESPONSE | SATURATION | ACS_OVERRUN
 +          | LOOP_OVERFLOW)
 +
-+# The lanes register their saturation events, so a core read of STATUS sees
-+# SATURATION from the fourth instruction after the MAC on.
++# From the fourth instruction after a saturating MAC on, a core read of STATUS
++# sees SATURATION and a clear removes it, whatever the holds and stalls.
 +SATURATION_DELAY = 4
  
  
@@ -95,12 +122,13 @@
              self.status &= ~(value & STICKY)
          elif index == 0x03:
              self.events = value & 15
-@@ -274,6 +286,17 @@
+@@ -274,6 +286,18 @@
          elif index == 0x12:
              self.trellis.traceback(value)
  
-+    # The model has no cycles, so it refuses a STATUS access whose outcome
-+    # depends on when a recent saturation reaches the flag.
++    # The model counts instructions, not cycles, so it refuses a STATUS access
++    # by the first three instructions after a saturation. Their outcome depends
++    # on holds and stalls, which the testbench's window program checks.
 +    def saturation_unsettled(self, instruction):
 +        return instruction is not None and self.executed - instruction < SATURATION_DELAY
 +
@@ -113,7 +141,7 @@
      # DMA, done at once: the model has no cycles
      def dma(self):
          length = (self.dma_control & 0x3FF) + 1
-@@ -468,6 +491,17 @@
+@@ -468,6 +492,17 @@
              return ops.L_msu(accumulator, a, b) & MASK32
          return ops.round_fx(ops.L_mac(accumulator, a, b)) & MASK32
  
@@ -131,7 +159,7 @@
      def commit(self, writes):
          for kind, index, value in writes:
              if kind == "register":
-@@ -493,6 +527,8 @@
+@@ -493,6 +528,8 @@
          accumulators = [(m, self.registers[m[1]]) for m in mac_inputs if m]
          for (operation, rd, a, b), accumulator in accumulators:
              self.write(rd, self.mac_result(operation, rd, a, b, accumulator))
@@ -140,7 +168,7 @@
  
      # One instruction
      def step(self):
-@@ -611,6 +647,8 @@
+@@ -611,6 +648,8 @@
          self.loops = []
          self.running = True
          self.executed = 0
@@ -293,11 +321,11 @@
          // filter
          check_pulse_widths(0);
          check_pulse_widths(1);
-@@ -1036,6 +1040,192 @@
+@@ -1036,6 +1040,241 @@
      endtask
  
      // ------------------------------------------------------------------
-+    // Saturation flag: clears that meet a saturation, resets
++    // Saturation flag: the read window, clears, resets
 +    // ------------------------------------------------------------------
 +
 +    // LDI R3, 0x8000, then LOOP 8 over LOOP 1000 over MPY R4, R3.l, R3.l,
@@ -305,77 +333,114 @@
 +    logic [31:0] saturating_loop [6] = '{32'h0430_8000, 32'h0040_2004, 32'h004F_A003, 32'h0600_50C6,
 +                                          32'h0000_0000, 32'h0010_0000};
 +
-+    // Words of the clear program. MPY is MPY R4, R3.l, R3.l, and wide entry
-+    // 0 holds the same in lane 1. READ is MOVS Rn, STATUS, STORE is
-+    // ST Rn, X:P0+ and CLEAR is MOVS STATUS, R2.
++    // Words of the window programs. MPY is MPY R4, R3.l, R3.l, and wide
++    // entry 0 holds the same in lane 1. READ is MOVS Rn, STATUS, STORE is
++    // ST Rn, X:P0+ and CLEAR is MOVS STATUS, R2. CONFLICT is wide entry 1,
++    // { LD R8, X:P1 | LD.1 R9, X:P1 } with both pointers on one bank, and
++    // BRANCH is BR to the next word.
 +    localparam logic [31:0] WORD_NOP       = 32'h0000_0000;
 +    localparam logic [31:0] WORD_HALT      = 32'h0010_0000;
++    localparam logic [31:0] WORD_BRANCH    = 32'h0020_0000;
 +    localparam logic [31:0] WORD_MPY       = 32'h0600_50C6;
 +    localparam logic [31:0] WORD_WIDE_MPY  = 32'h0100_0000;
-+    localparam logic [31:0] WORD_READ_R1   = 32'h0902_1000;
-+    localparam logic [31:0] WORD_READ_R5   = 32'h0902_5000;
-+    localparam logic [31:0] WORD_STORE_R1  = 32'h0700_2044;
-+    localparam logic [31:0] WORD_STORE_R5  = 32'h0700_2054;
++    localparam logic [31:0] WORD_CONFLICT  = 32'h0100_0001;
++    localparam logic [31:0] WORD_READ      = 32'h0902_0000;
++    localparam logic [31:0] WORD_STORE     = 32'h0700_2040;
 +    localparam logic [31:0] WORD_CLEAR     = 32'h0982_2000;
-+    localparam int          CLEAR_RESULTS  = 16'h380;
++    localparam int          WINDOW_RESULTS = 16'h380;
 +
-+    logic [31:0] lane1_mpy_entry [4] = '{32'h0000_0000, 32'h0000_0000, 32'h8000_0000, 32'h0000_1431};
++    logic [31:0] window_entries [8] = '{32'h0000_0000, 32'h0000_0000, 32'h8000_0000, 32'h0000_1431,
++                                        32'h0000_0000, 32'h0112_0449, 32'h0000_0000, 32'h0000_0000};
 +
-+    // AREG L0, 0; AREG P0, 0x380; LDI R2, 0x200; LDI R3, 0x8000;
-+    // MOVS STATUS, R2
-+    logic [31:0] clear_setup [5] = '{32'h0840_0000, 32'h0800_0380, 32'h0420_0200, 32'h0430_8000,
-+                                      32'h0982_2000};
++    // AREG L0, 0; AREG P0, 0x380; AREG P1, 0x3C0; AREG.1 P1, 0x3C0;
++    // LDI R2, 0x200; LDI R3, 0x8000; MOVS STATUS, R2
++    logic [31:0] window_setup [7] = '{32'h0840_0000, 32'h0800_0380, 32'h0804_03C0, 32'h0884_03C0,
++                                      32'h0420_0200, 32'h0430_8000, 32'h0982_2000};
 +
-+    // A MPY of -1 by -1 flags in the cycle in which the third instruction
-+    // after it is in E2, where special registers are read and written. That
-+    // instruction's read finds the flag clear and the fourth's finds it set.
-+    // A clear by the third meets the saturation, which must win, and a clear
-+    // by the fourth removes it. Each lane stores STATUS four times.
-+    task automatic clear_program(output logic [31:0] words [$]);
++    logic [3:0] window_registers [4] = '{4'd1, 4'd5, 4'd6, 4'd7};
++
++    // Each sequence follows a MPY of -1 by -1 in one lane. Its steps are
++    // R (read STATUS), C (clear bit 9), N (NOP), X (bank conflict) and B
++    // (taken branch). The expected bits are SATURATION in each read, then
++    // in a read after the window when the sequence clears. Cycle 0 is the
++    // cycle in which the MPY leaves E4, and the flag is set from cycle 2 on.
++    typedef struct {
++        string steps;
++        string expected;
++    } window_sequence;
++
++    localparam int WINDOW_SEQUENCES = 12;
++
++    window_sequence window_sequences [WINDOW_SEQUENCES] = '{
++        // no stall: instruction n leaves E2 in cycle n - 2
++        '{"RRRR",   "0001"},
++        '{"C",      "1"},
++        '{"NC",     "1"},
++        '{"NNC",    "1"},
++        '{"NNNC",   "0"},
++
++        // stall in cycle 1, while the third is in E2
++        '{"RRRRX",  "0011"},
++        '{"NCNNX",  "1"},
++        '{"NNCNX",  "0"},
++
++        // stalls outside cycles 1 to 3 move nothing in the window
++        '{"NNRX",   "0"},
++        '{"NNRNNX", "0"},
++
++        // four empty cycles after a taken branch
++        '{"BR",     "1"},
++        '{"BC",     "0"}
++    };
++
++    task automatic window_program(output logic [31:0] words [$], output string expected);
 +        words.delete();
-+        foreach (clear_setup[index])
-+            words.push_back(clear_setup[index]);
++        expected = "";
++        foreach (window_setup[index])
++            words.push_back(window_setup[index]);
 +        for (int lane = 0; lane < 2; lane++) begin
-+            logic [31:0] multiply;
-+            multiply = lane ? WORD_WIDE_MPY : WORD_MPY;
++            foreach (window_sequences[sequence_index]) begin
++                string steps;
++                int    reads = 0;
++                bit    clears = 0;
++                steps = window_sequences[sequence_index].steps;
++                words.push_back(lane ? WORD_WIDE_MPY : WORD_MPY);
++                for (int position = 0; position < steps.len(); position++) begin
++                    case (steps[position])
++                        "R": begin
++                            words.push_back(WORD_READ | (32'(window_registers[reads]) << 12));
++                            reads++;
++                        end
++                        "C": begin
++                            words.push_back(WORD_CLEAR);
++                            clears = 1;
++                        end
++                        "X": words.push_back(WORD_CONFLICT);
++                        "B": words.push_back(WORD_BRANCH | 32'(words.size() + 1));
++                        default: words.push_back(WORD_NOP);
++                    endcase
++                end
 +
-+            // reads by the third and fourth instruction
-+            words.push_back(multiply);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_READ_R1);
-+            words.push_back(WORD_READ_R5);
-+            words.push_back(WORD_STORE_R1);
-+            words.push_back(WORD_STORE_R5);
-+            words.push_back(WORD_CLEAR);
++                // read after the window, the fifth instruction or later
++                if (clears) begin
++                    for (int position = steps.len(); position < 4; position++)
++                        words.push_back(WORD_NOP);
++                    words.push_back(WORD_READ | (32'(window_registers[reads]) << 12));
++                    reads++;
++                end
 +
-+            // clear by the third
-+            words.push_back(multiply);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_CLEAR);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_READ_R1);
-+            words.push_back(WORD_STORE_R1);
-+            words.push_back(WORD_CLEAR);
-+
-+            // clear by the fourth
-+            words.push_back(multiply);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_NOP);
-+            words.push_back(WORD_CLEAR);
-+            words.push_back(WORD_READ_R1);
-+            words.push_back(WORD_STORE_R1);
++                for (int index = 0; index < reads; index++)
++                    words.push_back(WORD_STORE | (32'(window_registers[index]) << 2));
++                words.push_back(WORD_CLEAR);
++                expected = {expected, window_sequences[sequence_index].expected};
++            end
 +        end
 +        words.push_back(WORD_HALT);
 +    endtask
 +
 +    // Loads a program at address 0 while halted and starts it
 +    task automatic start_program(input logic [31:0] program_words [$]);
-+        host_write(SPACE_PROGRAM, 16'h000, program_words);
++        write_block(SPACE_PROGRAM, 16'h000, program_words);
 +        host_put(header(COMMAND_START, 4'd0, 16'h000), 1'b1);
 +    endtask
 +
@@ -401,26 +466,38 @@
 +            fatal($sformatf("%s: the saturating loop ended before the flag was seen", what));
 +    endtask
 +
-+    task automatic saturation_clear_cycle();
-+        logic [31:0] expected [4] = '{32'h001, 32'h201, 32'h201, 32'h001};
++    // Reads and clears of STATUS by the first instructions after a
++    // saturating MPY, with and without a stall between them
++    task automatic saturation_window();
 +        logic [31:0] words [$];
 +        logic [31:0] data [$];
++        string       expected;
 +        longint      cycles;
-+        string       names [4] = '{"read by the third instruction", "read by the fourth instruction",
-+                                   "clear by the third instruction", "clear by the fourth instruction"};
++        int          stored = 0;
 +
-+        foreach (lane1_mpy_entry[index])
-+            words.push_back(lane1_mpy_entry[index]);
++        foreach (window_entries[index])
++            words.push_back(window_entries[index]);
 +        host_write(SPACE_WIDE, 16'h000, words);
-+        clear_program(words);
++        window_program(words, expected);
 +        start_program(words);
 +        wait_halted(20000, cycles);
-+        read_block(SPACE_X, CLEAR_RESULTS, 8, data);
-+        foreach (data[index])
-+            if (data[index] !== expected[index % 4])
-+                fail($sformatf("clear in a saturating cycle, lane %0d, %s: STATUS reads %h, expected %h",
-+                               index / 4, names[index % 4], data[index], expected[index % 4]));
-+        expect_register(REGISTER_STATUS, 32'hFFF, 32'd0, "STATUS after the clear program");
++        read_block(SPACE_X, WINDOW_RESULTS, expected.len(), data);
++        for (int lane = 0; lane < 2; lane++) begin
++            foreach (window_sequences[sequence_index]) begin
++                string sequence_expected;
++                sequence_expected = window_sequences[sequence_index].expected;
++                for (int read_index = 0; read_index < sequence_expected.len(); read_index++) begin
++                    logic [31:0] value;
++                    value = (sequence_expected[read_index] == "1") ? 32'h201 : 32'h001;
++                    if (data[stored] !== value)
++                        fail($sformatf("saturation window, lane %0d, MPY then %s: read %0d of STATUS is %h, expected %h",
++                                       lane, window_sequences[sequence_index].steps, read_index, data[stored],
++                                       value));
++                    stored++;
++                end
++            end
++        end
++        expect_register(REGISTER_STATUS, 32'hFFF, 32'd0, "STATUS after the window program");
 +    endtask
 +
 +    // The flag held while the host clears it under a stream of saturations
@@ -446,7 +523,7 @@
 +                        "SATURATION after a write of the other sticky bits");
 +        expect_error_flag(STATUS_SATURATION, "saturation_flag");
 +
-+        saturation_clear_cycle();
++        saturation_window();
 +        saturation_host_clear();
 +    endtask
 +
@@ -486,7 +563,7 @@
      // Reset of one domain alone
      // ------------------------------------------------------------------
  
-@@ -1259,6 +1449,7 @@
+@@ -1259,6 +1498,7 @@
          cut_read(1'b1);
          reset_store_loop(1'b1);
          short_core_reset();
@@ -494,7 +571,7 @@
      endtask
  
      task automatic test_host_reset();
-@@ -1266,6 +1457,7 @@
+@@ -1266,6 +1506,7 @@
          cut_load(1'b0);
          cut_read(1'b0);
          reset_store_loop(1'b0);
@@ -502,7 +579,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1939,7 +2131,7 @@
+@@ -1939,7 +2180,7 @@
      initial begin
          wait (started);
          if (test_name == "acs_saturation") begin
@@ -630,9 +707,9 @@
 +; saturation_flag.asm     sticky saturation flag from both MAC lanes
 +; ------------------------------------------------------------------
 +; Every STATUS read that follows a saturating MAC is at least the fourth
-+; instruction after it, and every clear of bit 9 at least the fifth, so the
-+; outcome of each is defined. The flag is left set at HALT for the testbench,
-+; which reads and clears it from the host.
++; instruction after it, and every clear of bit 9 at least the fifth, so no
++; outcome depends on holds or stalls. The flag is left set at HALT for the
++; testbench, which reads and clears it from the host.
 +
 +        .equ    results, 0x100
 +
