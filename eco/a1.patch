@@ -321,7 +321,7 @@
          // filter
          check_pulse_widths(0);
          check_pulse_widths(1);
-@@ -1036,6 +1040,241 @@
+@@ -1036,6 +1040,251 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -333,11 +333,12 @@
 +    logic [31:0] saturating_loop [6] = '{32'h0430_8000, 32'h0040_2004, 32'h004F_A003, 32'h0600_50C6,
 +                                          32'h0000_0000, 32'h0010_0000};
 +
-+    // Words of the window programs. MPY is MPY R4, R3.l, R3.l, and wide
-+    // entry 0 holds the same in lane 1. READ is MOVS Rn, STATUS, STORE is
-+    // ST Rn, X:P0+ and CLEAR is MOVS STATUS, R2. CONFLICT is wide entry 1,
-+    // { LD R8, X:P1 | LD.1 R9, X:P1 } with both pointers on one bank, and
-+    // BRANCH is BR to the next word.
++    // Words of the window program. MPY is MPY R4, R3.l, R3.l, and wide
++    // entry 0 holds the same in lane 1. READ is MOVS Rn, STATUS with n in
++    // bits 15:12, STORE is ST Rn, X:P0+ with n in bits 5:2, and CLEAR is
++    // MOVS STATUS, R2. CONFLICT is wide entry 1, { LD R8, X:P1 | LD.1 R9,
++    // X:P1 } with both pointers on one bank, BRANCH is BR to the next word,
++    // COMPARE is CMPNE F1, R0, R0, and PREDICATED makes a word ?!F1.
 +    localparam logic [31:0] WORD_NOP       = 32'h0000_0000;
 +    localparam logic [31:0] WORD_HALT      = 32'h0010_0000;
 +    localparam logic [31:0] WORD_BRANCH    = 32'h0020_0000;
@@ -347,6 +348,8 @@
 +    localparam logic [31:0] WORD_READ      = 32'h0902_0000;
 +    localparam logic [31:0] WORD_STORE     = 32'h0700_2040;
 +    localparam logic [31:0] WORD_CLEAR     = 32'h0982_2000;
++    localparam logic [31:0] WORD_COMPARE   = 32'h0201_9100;
++    localparam logic [31:0] PREDICATED     = 32'h9000_0000;
 +    localparam int          WINDOW_RESULTS = 16'h380;
 +
 +    logic [31:0] window_entries [8] = '{32'h0000_0000, 32'h0000_0000, 32'h8000_0000, 32'h0000_1431,
@@ -360,8 +363,9 @@
 +    logic [3:0] window_registers [4] = '{4'd1, 4'd5, 4'd6, 4'd7};
 +
 +    // Each sequence follows a MPY of -1 by -1 in one lane. Its steps are
-+    // R (read STATUS), C (clear bit 9), N (NOP), X (bank conflict) and B
-+    // (taken branch). The expected bits are SATURATION in each read, then
++    // R (read STATUS), C (clear bit 9), N (NOP), X (bank conflict), B (taken
++    // branch), F (compare) and P or Q (read or clear predicated on that
++    // compare). The expected bits are SATURATION in each read, then
 +    // in a read after the window when the sequence clears. Cycle 0 is the
 +    // cycle in which the MPY leaves E4, and the flag is set from cycle 2 on.
 +    typedef struct {
@@ -369,7 +373,7 @@
 +        string expected;
 +    } window_sequence;
 +
-+    localparam int WINDOW_SEQUENCES = 12;
++    localparam int WINDOW_SEQUENCES = 14;
 +
 +    window_sequence window_sequences [WINDOW_SEQUENCES] = '{
 +        // no stall: instruction n leaves E2 in cycle n - 2
@@ -390,7 +394,11 @@
 +
 +        // four empty cycles after a taken branch
 +        '{"BR",     "1"},
-+        '{"BC",     "0"}
++        '{"BC",     "0"},
++
++        // the scoreboard holds the second until six cycles after the compare
++        '{"FP",     "1"},
++        '{"FQ",     "0"}
 +    };
 +
 +    task automatic window_program(output logic [31:0] words [$], output string expected);
@@ -407,16 +415,18 @@
 +                words.push_back(lane ? WORD_WIDE_MPY : WORD_MPY);
 +                for (int position = 0; position < steps.len(); position++) begin
 +                    case (steps[position])
-+                        "R": begin
-+                            words.push_back(WORD_READ | (32'(window_registers[reads]) << 12));
++                        "R", "P": begin
++                            words.push_back((steps[position] == "P" ? PREDICATED : 32'd0) | WORD_READ
++                                            | (32'(window_registers[reads]) << 12));
 +                            reads++;
 +                        end
-+                        "C": begin
-+                            words.push_back(WORD_CLEAR);
++                        "C", "Q": begin
++                            words.push_back((steps[position] == "Q" ? PREDICATED : 32'd0) | WORD_CLEAR);
 +                            clears = 1;
 +                        end
 +                        "X": words.push_back(WORD_CONFLICT);
 +                        "B": words.push_back(WORD_BRANCH | 32'(words.size() + 1));
++                        "F": words.push_back(WORD_COMPARE);
 +                        default: words.push_back(WORD_NOP);
 +                    endcase
 +                end
@@ -563,7 +573,7 @@
      // Reset of one domain alone
      // ------------------------------------------------------------------
  
-@@ -1259,6 +1498,7 @@
+@@ -1259,6 +1508,7 @@
          cut_read(1'b1);
          reset_store_loop(1'b1);
          short_core_reset();
@@ -571,7 +581,7 @@
      endtask
  
      task automatic test_host_reset();
-@@ -1266,6 +1506,7 @@
+@@ -1266,6 +1516,7 @@
          cut_load(1'b0);
          cut_read(1'b0);
          reset_store_loop(1'b0);
@@ -579,7 +589,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1939,7 +2180,7 @@
+@@ -1939,7 +2190,7 @@
      initial begin
          wait (started);
          if (test_name == "acs_saturation") begin
