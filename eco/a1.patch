@@ -40,10 +40,10 @@
 +==================  ==================================  ====================================
 +MOVS leaves E2 in   Read of STATUS                      Write of 1 to bit 9
 +==================  ==================================  ====================================
-+Cycle 0 or earlier  SATURATION without this saturation  Clears the flag, which is set again
++Cycle 0 or earlier  Bit 9 without this saturation       Clears the flag, which is set again
 +                                                        at the end of cycle 1
-+Cycle 1             SATURATION without this saturation  Leaves the flag set
-+Cycle 2 or later    SATURATION reads 1                  Clears the flag
++Cycle 1             Bit 9 without this saturation       Leaves the flag set
++Cycle 2 or later    Bit 9 reads 1                       Clears the flag
 +==================  ==================================  ====================================
 +
 +An instruction that issues d cycles after the MAC, not counting cycles
@@ -56,8 +56,8 @@
 +instruction two places older than the conflicting one is in E2.
 +
 +Without holds or stalls the first three instructions after the MAC leave E2
-+in cycles -1 to 1, so their reads return SATURATION without this saturation
-+and their clears leave the flag set. A bank conflict in the fifth instruction
++in cycles -1 to 1, so their reads return bit 9 without this saturation and
++their clears leave the flag set. A bank conflict in the fifth instruction
 +after the MAC stalls cycle 1, so the third instruction then leaves E2 in
 +cycle 2, reads 1 and clears the flag. No hold or stall makes an instruction
 +leave E2 sooner, so from the fourth instruction on a read returns 1 and a
