@@ -1009,11 +1009,51 @@ module downham_dsp_tb;
     // issue_spacing frames each sequence with a pulse of evt_out[2] before
     // it and of evt_out[3] after it. The spacings follow the cycle counts of
     // the instruction set; 0 marks a sequence that is only run.
-    localparam int ISSUE_SEQUENCES = 12;
-    localparam int ISSUE_SPACING [ISSUE_SEQUENCES] = '{1, 8, 2, 2, 4, 6, 6, 12, 6, 7, 3, 0};
+    localparam int ISSUE_SEQUENCES = 14;
+    localparam int ISSUE_SPACING [ISSUE_SEQUENCES] = '{1, 8, 2, 2, 4, 6, 6, 12, 6, 7, 3, 10, 11, 0};
+
+    // Sequences 12 and 13 hold a wide word in D3 for exactly one cycle, once
+    // on its predicate and once on a bank conflict. Only the extra cycle
+    // shows the hold at the ports, so each counts as reached when its
+    // spacing is one more than the instructions between its pulses, counted
+    // in the loaded program, take unheld.
+    localparam int HELD_WIDE_SEQUENCES = 2;
+    localparam int HELD_WIDE_INDEX [HELD_WIDE_SEQUENCES] = '{11, 12};
+
+    localparam logic [31:0] EVT_PULSE_BEFORE = 32'h0080_0024;
+    localparam logic [31:0] EVT_PULSE_AFTER  = 32'h0080_0028;
+
+    function automatic int instructions_between_pulses(input int sequence_index);
+        int pulses = 0;
+        int count  = -1;
+        int index  = 0;
+        while (index < load_count) begin
+            logic [31:0] header_word;
+            bit          to_program;
+            header_word = load_words[index][31:0];
+            to_program  = header_word[31:28] == COMMAND_WRITE && header_word[27:24] == SPACE_PROGRAM;
+            index++;
+            while (index < load_count && !load_words[index - 1][32]) begin
+                logic [31:0] word;
+                word = load_words[index][31:0];
+                index++;
+                if (to_program && count >= 0 && word == EVT_PULSE_AFTER)
+                    return count;
+                if (to_program && count >= 0)
+                    count++;
+                if (to_program && word == EVT_PULSE_BEFORE) begin
+                    if (pulses == sequence_index)
+                        count = 0;
+                    pulses++;
+                end
+            end
+        end
+        return -1;
+    endfunction
 
     task automatic test_loops();
         longint cycles;
+        int     held_wide;
         test_plain("loops_branches", 200000);
 
         events.clear();
@@ -1032,7 +1072,24 @@ module downham_dsp_tb;
                 fail($sformatf("issue spacing: sequence %0d takes %0d cycles, expected %0d", index + 1, spacing,
                                ISSUE_SPACING[index]));
         end
-        $display("issue spacing: %0d sequences checked", ISSUE_SEQUENCES);
+
+        // one-cycle holds of a wide word in D3
+        held_wide = 0;
+        for (int index = 0; index < HELD_WIDE_SEQUENCES; index++) begin
+            int sequence_index;
+            int instructions;
+            sequence_index = HELD_WIDE_INDEX[index];
+            instructions   = instructions_between_pulses(sequence_index);
+            if (instructions < 0)
+                fail($sformatf("issue spacing: sequence %0d has no pair of pulses in the load", sequence_index + 1));
+            else if (events.rises[3][sequence_index] - events.rises[2][sequence_index] == instructions + 2)
+                held_wide++;
+        end
+        if (held_wide != HELD_WIDE_SEQUENCES)
+            fail($sformatf("issue spacing: %0d of %0d wide words held in D3 for exactly one cycle", held_wide,
+                           HELD_WIDE_SEQUENCES));
+        $display("issue spacing: %0d sequences checked, %0d wide words held in D3 for one cycle", ISSUE_SEQUENCES,
+                 held_wide);
     endtask
 
     // ------------------------------------------------------------------

@@ -10,6 +10,10 @@
 ; branch, LOOP and LPOP add four empty cycles, a loop end costs none, and a
 ; bank conflict adds one. The conflict stalls every instruction in the
 ; execute stages, so four NOPs let the first pulse out of them beforehand.
+; Two sequences hold a wide word in D3 for exactly one cycle while other
+; wide words wait in D2 and D1, once on its predicate and once on a bank
+; conflict, so the held word must come from its own copy in D3 and not from
+; the wide-table capture registers.
 ; The last sequence holds a wide store behind the MAC that writes its data,
 ; and only its completion is checked.
 ;
@@ -25,6 +29,8 @@
 ;   LPOP                                           6
 ;   four NOPs, then both units on one bank         7
 ;   two instructions with a false predicate        3
+;   wide word held one cycle by its predicate      10
+;   wide word held by a bank conflict              11
 ;   wide store held behind a MAC                   not checked
 
         .equ    data, 0x000
@@ -197,6 +203,58 @@ popped_end:
         NOP
 
 ; ------------------------------------------------------------------
+; Wide words held in D3 for one cycle
+; ------------------------------------------------------------------
+
+; The predicated word is in D3 five cycles after the compare and issues one
+; cycle later, with two more wide words behind it in D2 and D1.
+        EVT     PULSE, 4
+        CMPEQ   F3, R1, R1
+        NOP
+        NOP
+        NOP
+        NOP
+        ?F3 { ADD R5, R1, R3 | SUB.1 R6, R3, R1 }
+        { XOR R7, R1, R3 | ADD.1 R8, R2, R3 }
+        { SUB R9, R2, R3 | XOR.1 R10, R2, R1 }
+        EVT     PULSE, 8
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        { ST R5, X:P1+ | ST.1 R6, Y:P2+ }
+        { ST R7, X:P1+ | ST.1 R8, Y:P2+ }
+        { ST R9, X:P1+ | ST.1 R10, Y:P2+ }
+
+; The conflict of the two loads stalls the word two behind them while it is
+; in D3, with a wide word in D2 and a scalar one in D1.
+        EVT     PULSE, 4
+        NOP
+        NOP
+        NOP
+        NOP
+        { LD R11, X:P4 | LD.1 R12, X:P4 }
+        NOP
+        { AND R5, R2, R3 | SUB.1 R6, R1, R2 }
+        { OR R7, R1, R2 | XOR.1 R8, R3, R3 }
+        NOP
+        EVT     PULSE, 8
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        NOP
+        { ST R5, X:P1+ | ST.1 R6, Y:P2+ }
+        { ST R7, X:P1+ | ST.1 R8, Y:P2+ }
+
+; ------------------------------------------------------------------
 ; Wide store held behind the MAC that writes its data
 ; ------------------------------------------------------------------
 
@@ -220,5 +278,5 @@ predicate_wrong:
         ST      R6, X:P1+
         HALT
 
-        .check  X, results, 6
-        .check  Y, results, 8
+        .check  X, results, 11
+        .check  Y, results, 13
