@@ -90,3 +90,17 @@ output_ns = [0.0, 4.7]
 name      = "scan_*"
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------
+
+# Wide word held one cycle in D3 on its predicate (bench test=loops)
+[[fault]]
+patch = "tests/faults/held_missing_predicate_hold.patch"
+fails = "bench"
+
+# Wide word held in D3 by a bank conflict (bench test=loops)
+[[fault]]
+patch = "tests/faults/wide_copy_missing_bank_stall.patch"
+fails = "bench"
