@@ -172,8 +172,12 @@ The findings are listed in the following table.
        condition. Issue timing is unchanged. The table is now also read in
        every held cycle in which D1 holds a wide form.
      - Bench, every run with the same output and cycle counts as before the
-       change (test=latency holds a live wide D3 for 2 to 6 cycles). No
-       bench run holds a wide D3 for one cycle only, stalls it on a bank
-       conflict or reads the table from the host while D1 is held. A
-       directed case and a probe of those outside the bench passed. The
-       slow-corner setup of the routed layout is recorded in runs/.
+       change (test=latency holds a live wide D3 for 2 to 6 cycles). Bench
+       test=loops holds a wide D3 for exactly one cycle, once on its
+       predicate and once on a bank conflict, with wide words in D2 and
+       D1, and fails when either hold is not reached. A host read of the
+       table can't meet a held D1 at the ports, because spaces 0 and 1 are
+       served only with the front end empty, and a bank stall left by the
+       last instructions ends before the request reaches the table. Bench
+       test=packets reads the table from the host with the front end idle.
+       The slow-corner setup of the routed layout is recorded in runs/.
