@@ -835,6 +835,15 @@ module downham_dsp_tb;
             $display("case %s: %0d system SRAM words match", case_name, sram_out_count);
     endtask
 
+    // Power-on, samples, load and START, leaving the case running
+    task automatic run_case_started(input string name);
+        load_case(name);
+        power_on();
+        if (dfe_count > 0)
+            feed_case_samples(dfe_count);
+        send_load(1'b1, 1'b0);
+    endtask
+
     // Power-on, samples, load, START, run to HALT and check
     task automatic run_case(input string name, input int limit_cycles, output longint cycles);
         load_case(name);
@@ -1090,6 +1099,88 @@ module downham_dsp_tb;
                            HELD_WIDE_SEQUENCES));
         $display("issue spacing: %0d sequences checked, %0d wide words held in D3 for one cycle", ISSUE_SEQUENCES,
                  held_wide);
+
+        // host reads while D1 holds a wide form
+        test_host_read_hold();
+    endtask
+
+    // host_read_hold loops over two wide words that each wait five cycles in
+    // D3 for the flag that the other sets, so D1 holds a wide form in every
+    // cycle of the loop and is held in ten of every twelve. The READs go out
+    // only inside the loop, one pass clear of either end, and every one must
+    // be refused without moving a result or a cycle of the loop. The pulses
+    // are 160 passes of twelve cycles and one apart, because the first pass
+    // spends on the restart behind LOOP what the others spend on the flag.
+    localparam int HOLD_LOOP_SPACING = 1921;
+    localparam int HOLD_LOOP_MARGIN  = 12;
+    localparam int HELD_READS        = 40;
+
+    task automatic run_host_read_hold(input bit with_reads, output longint spacing, output logic [31:0] cycles);
+        longint halted;
+        longint sent [$];
+        longint answered [$];
+        int     served = 0;
+        events.clear();
+        run_case_started("host_read_hold");
+
+        if (with_reads) begin
+            while (events.rises[2].size() == 0)
+                core_wait(1);
+            core_wait(HOLD_LOOP_MARGIN);
+            for (int index = 0; index < HELD_READS; index++) begin
+                logic [31:0] data [$];
+                logic [3:0]  space;
+                space = (index % 4 == 3) ? SPACE_PROGRAM : SPACE_WIDE;
+                sent.push_back(events.cycle);
+                host_read(space, 16'h008, 4, data);
+                answered.push_back(events.cycle);
+                foreach (data[word])
+                    if (data[word] !== 32'd0) begin
+                        served++;
+                        break;
+                    end
+            end
+            if (served != 0)
+                fail($sformatf("held loop: %0d of %0d READs answered with data while running", served, HELD_READS));
+            expect_error_flag(STATUS_REFUSED, "READs inside the held loop");
+        end
+
+        wait_halted(20000, halted);
+        check_case();
+        register_read(REGISTER_CYCLES, cycles);
+        spacing = -1;
+        if (events.rises[2].size() != 1 || events.rises[3].size() != 1) begin
+            fail($sformatf("held loop: evt_out[2] rose %0d times and evt_out[3] %0d times, expected once each",
+                           events.rises[2].size(), events.rises[3].size()));
+            return;
+        end
+        spacing = events.rises[3][0] - events.rises[2][0];
+
+        // every READ inside the loop, clear of its ends
+        foreach (sent[index])
+            if (sent[index] < events.rises[2][0] + HOLD_LOOP_MARGIN
+                    || answered[index] > events.rises[3][0] - HOLD_LOOP_MARGIN)
+                fail($sformatf("held loop: READ %0d sent at cycle %0d and answered at %0d, loop from %0d to %0d",
+                               index, sent[index], answered[index], events.rises[2][0], events.rises[3][0]));
+        if (with_reads)
+            $display("held loop: %0d READs sent and answered between cycles %0d and %0d of a loop from %0d to %0d",
+                     HELD_READS, sent[0], answered[HELD_READS - 1], events.rises[2][0], events.rises[3][0]);
+    endtask
+
+    task automatic test_host_read_hold();
+        longint      quiet_spacing;
+        longint      read_spacing;
+        logic [31:0] quiet_cycles;
+        logic [31:0] read_cycles;
+        run_host_read_hold(1'b0, quiet_spacing, quiet_cycles);
+        run_host_read_hold(1'b1, read_spacing, read_cycles);
+        $display("held loop: %0d cycles between the pulses and %0d in all without READs, %0d and %0d with them",
+                 quiet_spacing, quiet_cycles, read_spacing, read_cycles);
+        if (quiet_spacing != HOLD_LOOP_SPACING)
+            fail($sformatf("held loop: the loop takes %0d cycles, expected %0d", quiet_spacing, HOLD_LOOP_SPACING));
+        if (read_spacing != quiet_spacing || read_cycles !== quiet_cycles)
+            fail($sformatf("held loop: the READs move the loop from %0d to %0d cycles and the run from %0d to %0d",
+                           quiet_spacing, read_spacing, quiet_cycles, read_cycles));
     endtask
 
     // ------------------------------------------------------------------
