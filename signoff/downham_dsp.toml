@@ -104,3 +104,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wide_copy_missing_bank_stall.patch"
 fails = "bench"
+
+# Wide-table READ served while D1 is held (bench test=loops)
+[[fault]]
+patch = "tests/faults/wide_read_while_running.patch"
+fails = "bench"
