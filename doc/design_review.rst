@@ -176,8 +176,13 @@ The findings are listed in the following table.
        test=loops holds a wide D3 for exactly one cycle, once on its
        predicate and once on a bank conflict, with wide words in D2 and
        D1, and fails when either hold is not reached. A host read of the
-       table can't meet a held D1 at the ports, because spaces 0 and 1 are
-       served only with the front end empty, and a bank stall left by the
-       last instructions ends before the request reaches the table. Bench
-       test=packets reads the table from the host with the front end idle.
-       The slow-corner setup of the routed layout is recorded in runs/.
+       table is refused by design while the front end is busy, so the
+       host-read term of the capture enable is reached only with the
+       planted fault that serves such a read. Bench test=loops sends 40
+       READs of the wide table and program memory while a loop holds D1 on
+       a wide form in ten of every twelve cycles, and fails unless every
+       READ falls inside the loop. Each must return zeros and set REFUSED,
+       and the results, the loop's event spacing and CYCLES must equal
+       those of the same run without the reads. Bench test=packets reads
+       the table from the host with the front end idle. The slow-corner
+       setup of the routed layout is recorded in runs/.
