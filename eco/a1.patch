@@ -311,7 +311,7 @@
  
      function automatic logic [31:0] header(input logic [3:0] command, input logic [3:0] space,
                                             input logic [15:0] address);
-@@ -907,6 +908,9 @@
+@@ -916,6 +917,9 @@
          events.clear();
          run_case("workload", 100000, cycles);
  
@@ -321,7 +321,7 @@
          // filter
          check_pulse_widths(0);
          check_pulse_widths(1);
-@@ -1036,6 +1040,251 @@
+@@ -1184,6 +1188,251 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -573,7 +573,7 @@
      // Reset of one domain alone
      // ------------------------------------------------------------------
  
-@@ -1259,6 +1508,7 @@
+@@ -1407,6 +1656,7 @@
          cut_read(1'b1);
          reset_store_loop(1'b1);
          short_core_reset();
@@ -581,7 +581,7 @@
      endtask
  
      task automatic test_host_reset();
-@@ -1266,6 +1516,7 @@
+@@ -1414,6 +1664,7 @@
          cut_load(1'b0);
          cut_read(1'b0);
          reset_store_loop(1'b0);
@@ -589,7 +589,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1939,7 +2190,7 @@
+@@ -2087,7 +2338,7 @@
      initial begin
          wait (started);
          if (test_name == "acs_saturation") begin
