@@ -40,9 +40,10 @@ set targets {
     {register file} {register_file.entry*}
 }
 
-# Half-perimeter of a net's pins, in database units
-proc net_span {net_name} {
-    set net [$::block findNet $net_name]
+# Half-perimeter of a net's pins, in database units. The net is taken
+# from the path's pin, because findNet by name misses bus nets, whose
+# names hold escaped brackets.
+proc net_span {net} {
     if {$net eq "NULL"} {
         return 0
     }
@@ -83,10 +84,14 @@ foreach {bus sources} $buses {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
             incr stages
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && [get_full_name $net] ni $nets} {
-                lappend nets [get_full_name $net]
-                incr length [net_span [get_full_name $net]]
+            if {[$pin is_top_level_port]} {
+                set net [[$block findBTerm [get_full_name $pin]] getNet]
+            } else {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+            }
+            if {$net ne "NULL" && $net ni $nets} {
+                lappend nets $net
+                incr length [net_span $net]
             }
         }
         set first [get_full_name [get_property [lindex $points 0] pin]]
