@@ -65,4 +65,7 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
                             clone;                                   signoff)
                             release 1.1
+024    2026-12-21  256701f  tree to GDS    +0.095      0             +0.032      0         not run   not            not
+                            trial on 023   (final                    (fast,                          recorded       recorded
+                                           stage)                    final)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
