@@ -157,3 +157,8 @@ and hold +0.073 ns for both.
 
 runs/signoff.csv holds the recorded figures of both sign-off runs, and
 runs/layout.png is this run's A0 GDS.
+
+The clock slew of 147.9 ps came from one leaf buffer of the leaf
+balancing that clocked five registers over 549 um; run 024
+(runs/024_leaf_groups_trial.rst) groups the registers by position and
+reads 107.8 ps.

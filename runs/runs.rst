@@ -68,4 +68,8 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 024    2026-12-21  256701f  tree to GDS    +0.095      0             +0.032      0         not run   not            not
                             trial on 023   (final                    (fast,                          recorded       recorded
                                            stage)                    final)
+025    2026-12-22  e12dff8  make signoff   +0.077      0             +0.025      0         0         1,174,708      78,804
+                            from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
+                            clone;                                   signoff)
+                            release 1.2
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -4,34 +4,34 @@ downham_dsp,bench_acs_butterflies,2
 downham_dsp,bench_acs_cycles_per_step,4
 downham_dsp,bench_cycles,4531
 downham_dsp,bench_fir_macs_per_cycle,2
-downham_dsp,cell_area_um2,1.17391e+06
+downham_dsp,cell_area_um2,1.17471e+06
 downham_dsp,core_area_um2,4.45669e+06
 downham_dsp,die_area_um2,4.45669e+06
-downham_dsp,excepted_endpoints,10814
+downham_dsp,excepted_endpoints,10818
 downham_dsp,exceptions,10
-downham_dsp,hold_slack_ns,0.021994
+downham_dsp,hold_slack_ns,0.025336
 downham_dsp,max_delays_ns,8.547
 downham_dsp,period_ns,8.547
-downham_dsp,power_mw,67.3239
-downham_dsp,setup_slack_ns,0.10931
+downham_dsp,power_mw,67.3885
+downham_dsp,setup_slack_ns,0.077068
 downham_dsp,synth_cells,126044
-downham_dsp,timed_endpoints,39764
-downham_dsp,wire_length_um,6.10984e+06
+downham_dsp,timed_endpoints,39766
+downham_dsp,wire_length_um,6.11419e+06
 downham_dsp_a1,acs_step_cycles_times_butterflies,8
 downham_dsp_a1,bench_acs_butterflies,2
 downham_dsp_a1,bench_acs_cycles_per_step,4
 downham_dsp_a1,bench_cycles,4531
 downham_dsp_a1,bench_fir_macs_per_cycle,2
-downham_dsp_a1,cell_area_um2,1.17391e+06
+downham_dsp_a1,cell_area_um2,1.17471e+06
 downham_dsp_a1,core_area_um2,4.45669e+06
 downham_dsp_a1,die_area_um2,4.45669e+06
-downham_dsp_a1,excepted_endpoints,10816
+downham_dsp_a1,excepted_endpoints,10820
 downham_dsp_a1,exceptions,10
-downham_dsp_a1,hold_slack_ns,0.021999
+downham_dsp_a1,hold_slack_ns,0.025343
 downham_dsp_a1,max_delays_ns,8.547
 downham_dsp_a1,period_ns,8.547
-downham_dsp_a1,power_mw,67.1357
-downham_dsp_a1,setup_slack_ns,0.109284
+downham_dsp_a1,power_mw,67.1994
+downham_dsp_a1,setup_slack_ns,0.068823
 downham_dsp_a1,synth_cells,126407
-downham_dsp_a1,timed_endpoints,39768
-downham_dsp_a1,wire_length_um,6.11235e+06
+downham_dsp_a1,timed_endpoints,39770
+downham_dsp_a1,wire_length_um,6.11671e+06

@@ -15,63 +15,76 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 023 (runs/023_clean_clone_signoff.rst),
-**release 1.1, commit ad5498c**: one `make signoff NUM_CORES=12
+The figures below come from run 025 (runs/025_clean_clone_signoff.rst),
+**release 1.2, commit e12dff8**: one `make signoff NUM_CORES=12
 SIGNOFF_JOBS=8` from a clean clone with an empty build folder. It built
 A0 from synthesis to the GDS with the timing ECO, signed it off with
 `--record` (runs/signoff.csv), built its hand-off views, ran every own
-check with its bad input, made the A1 respin on A0's final database,
-signed A1 off with `--record`, built A1's views, and ran the A0 to A1
-XOR; the make call ended with status 0. A row that names another run or
-commit says so. The commits after ad5498c change only the run records,
-signoff/pending (its last row removed) and this file.
+check with its bad input and the 130 MHz timing report, made the A1
+respin on A0's final database, signed A1 off with `--record`, built
+A1's views, and ran the A0 to A1 XOR; the make call ended with status
+0. `make signoff-release` then ran the release bars on the same build
+folder. A row that names another run or commit says so. The commits
+after e12dff8 change only scripts/operand_paths.tcl (its wire sums, a
+report outside make signoff), the run records and this file.
 
 **Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
-PASS downham_dsp_a1** (run 023). Setup and hold are met in both modes
-at all three corners, and every electrical, clock, DRC, LVS, IR-drop,
-antenna, parasitics, equivalence, crossing, bench, coverage and mutant
+PASS downham_dsp_a1** (run 025), and both pass the release bars:
+`signoff run ... --release` gives SIGNOFF PASS for downham_dsp and for downham_dsp_a1 (run 025). Setup and hold are met in both modes at all three
+corners, and every electrical, clock, DRC, LVS, IR-drop, antenna,
+parasitics, equivalence, crossing, bench, coverage, mutant and fault
 check passes; A1's frozen check and its goals of no added, removed,
 moved or resized cell pass. The A0 to A1 XOR is empty on every layer
-through Cont. Every own check passes, the core clock spread among them
-(0.352 ns against the own 0.50 ns). signoff/pending holds no row:
-nothing is open.
+through Cont. Every own check passes. signoff/pending holds no row:
+nothing is open. In a clean clone, which lies outside the project's
+folder, the lock check has nothing to compare (N/A); `signoff lock` in
+the working copy gives LOCK PASS.
 
-Release 1.0 (commit 4eb435b, run 021, runs/021_clean_clone_signoff.rst)
-was signed off too, and passed the release bars (`signoff run ...
---release` on its build folder, each with an `--out` of its own: SIGNOFF
-PASS for both revisions), with one own miss, the core clock spread of
-0.582 ns. Release 1.1 differs from it only by the tree stage's leaf
-balancing (flow/cts.tcl, run 022), which brought the spread to 0.352
-ns. The release bars were not run on release 1.1. In a clean clone,
-which lies outside the project's folder, the lock check has nothing to
-compare (N/A); `signoff lock` in the working copy gives LOCK PASS.
+Against release 1.1 (commit ad5498c, run 023), release 1.2 brings:
 
-| Target | Specification | A0, run 023 | A1, run 023 | Source |
+- clock slew at the registers from 147.9 to 107.8 ps at the typical
+  corner: the tree stage's leaf buffers now serve groups of registers
+  within 60 um, each buffer at its group's centre (runs 024 and 025);
+- the three hazards of design review R3-1 in bench test=loops, each
+  with a planted fault that the bench catches in the sign-off fault
+  check (tests/faults/);
+- the A1 saturation-flag window specified by cycle from E4, stalls
+  included, and checked exactly by the A1 bench with and without
+  stalls (eco/a1.patch);
+- `make speed-gap`, the func-mode setup at 130 MHz by path class, which
+  make signoff now runs (below).
+
+Release 1.0 (commit 4eb435b, run 021) and release 1.1 (run 023) were
+signed off too; release 1.0 also passed the release bars, which were
+not run on release 1.1.
+
+| Target | Specification | A0, run 025 | A1, run 025 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | WNS at least 0 | +0.1093 ns, TNS 0 (operand_stage.b_mac1[6] to e2_mac1_operand_a[3], the register-index operand into lane 1) | +0.1093 ns, TNS 0, the same path | signoff slack |
-| Setup, other modes and corners | WNS at least 0 | func typical +2.015, fast +2.743 ns; shift slow +6.050, typical +7.047, fast +7.607 ns | met | signoff slack |
-| Hold, every mode and corner | at least 0 | fast +0.0220 ns, typical +0.068, slow +0.107 ns, TNS 0, func and shift (scan path spare_island_21.flop_1 to wide_decode.wide_skid[40]/SCD) | fast +0.0220 ns | signoff slack |
-| Recovery, removal | at least 0 | +2.141 ns, +1.259 ns (slow) | met | signoff slack |
-| Flow against sign-off, same layout | within about 20 ps | setup slow +0.109 against +0.1093 ns; hold fast +0.029 against +0.0220 ns; hold slow +0.112 against +0.1075 ns | | final stage, signoff |
-| Global-route estimate against extraction | close | -0.114 ns after global-route repair; -0.247 ns extracted before the ECO, +0.109 ns after it | | runs/023 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met: slow slew 0.512 ns at wide_table_low A_DIN[11] (0.595 allowed), 266.8 fF (300), fanout 8 (8) | met | signoff electrical |
-| Clock slew at the registers | 150 ps | 147.9 ps at the typical corner, 0 of 7,094 pins over (run 021: 95.7 ps; run 016: 220.2 ps) | 147.9 ps | signoff clocks |
-| Port skew | 0.5 ns | core_clk 0.129 ns, host_clk 0.020 ns (slow) | met | signoff clocks |
-| Operand buses into the lanes | met, full cycle | X +1.885 ns (9 stages, 1,474 um), Y +1.355 (14, 2,182), register file +1.018 (13, 2,076), register index +0.109 ns (23 stages, 4,183 um) | | make operand-paths (flow extraction) |
-| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (sign-off: 60,409 logic cells, 7,094 registers); 75,954 placed; 78,754 instances final | 78,754 | check-floorplan, signoff |
+| Setup, slow corner, func | WNS at least 0 | +0.0771 ns, TNS 0 (mac_lane_1.e4_accumulator_select[1] to saturation_registered, the accumulate-saturate loop) | +0.0688 ns, TNS 0 (mac_lane_1.e5_destination[1] to address_unit_1.areg_pending_value[14]) | signoff slack |
+| Setup, other modes and corners | WNS at least 0 | func typical +2.007, fast +2.736 ns; shift slow +6.053, typical +7.057, fast +7.613 ns | met | signoff slack |
+| Hold, every mode and corner | at least 0 | fast +0.0253 ns, typical +0.063, slow +0.145 ns, TNS 0, func and shift (scan path spare_island_01.flop_1 to dma_engine.buffer[3][26]/SCD) | fast +0.0253 ns | signoff slack |
+| Recovery, removal | at least 0 | +2.135 ns, +1.130 ns (slow) | met | signoff slack |
+| Flow against sign-off, same layout | within about 20 ps | setup slow +0.095 against +0.0771 ns; hold fast +0.032 against +0.0253 ns; hold slow +0.151 against +0.1453 ns | | final stage, signoff |
+| Global-route estimate against extraction | close | -0.096 ns after global-route repair; -0.027 ns extracted before the ECO, +0.077 ns after it | | runs/025 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met: slow slew 0.512 ns at wide_table_low A_DIN[14] (0.595 allowed), 254.1 fF (300), fanout 8 (8) | met | signoff electrical |
+| Clock slew at the registers | 150 ps (own target 135 ps) | 107.8 ps at the typical corner, at wide_decode.d3_instruction[10] (run 023: 147.9 ps; run 021: 95.7 ps) | 107.8 ps | signoff clocks |
+| Port skew | 0.5 ns | core_clk 0.121 ns, host_clk 0.023 ns (slow) | met | signoff clocks |
+| Operand buses into the lanes | met, full cycle | X +1.731 ns (9 stages, 2,236 um), Y +1.468 (14, 2,883), register file +0.947 (13, 2,901), register index +0.143 ns (23 stages, 4,486 um) | | make operand-paths (commit 544573a, flow extraction) |
+| Setup at 130 MHz (7.692 ns), a report | none: measured for the next speed grade | WNS -0.778 ns, TNS -86.40 ns, 344 of 19,883 endpoints failing; by class in runs/025 (accumulate loop 66, register index 16 and 26, fetch 5, ports 18, other 213) | | make speed-gap |
+| Cells | about 32,000 planned, 64,000 ceiling | 60,569 at synthesis without ABC buffers (sign-off: 60,409 logic cells, 7,094 registers); 75,954 placed; 78,804 instances final | 78,804 | check-floorplan, signoff |
 | ACS_BUTTERFLIES | 2 to 8, nearest 32,000 cells | 2 (53,690 cells at the first synthesis) | | runs/001 |
-| Utilization of the L | 50% at the floorplan | 53.9% placed; final cell area 1,173,906 um2 (42.5% of the die's box) | | check-floorplan, signoff |
+| Utilization of the L | 50% at the floorplan | 53.9% placed; final cell area 1,174,708 um2 (42.6% of the die's box) | | check-floorplan, signoff |
 | Spare cells | 2% of cell area, no logic more than 150 um from an island | 2.29% (24,738 um2); farthest cell 142.9 um from one of 69 islands; ACS island 68.8 um from its tie_in loads | | check-floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | check-floorplan, signoff routing |
-| Global routing | no overflow | 0 overflow | | runs/023 |
-| Detailed routing | no violation | 0 after 41 iterations, after the route repair and after the ECO | 0 (28 nets touched) | signoff routing |
+| Global routing | no overflow | 0 overflow | | runs/025 |
+| Detailed routing | no violation | 0 after the route repair and after the ECO | 0 (28 nets touched) | signoff routing |
 | Antenna | none | 0 nets | 0 nets | signoff antenna |
-| Parasitics | every net annotated | 3 of 3 corners (run 020: one open net) | passes | signoff parasitics |
-| Static IR drop | 3% per rail | 0.113% VSS (1.35 mV), 0.084% VDD at 67.3 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.113% | signoff ir |
+| Parasitics | every net annotated | 3 of 3 corners | passes | signoff parasitics |
+| Static IR drop | 3% per rail | 0.107% VSS (1.28 mV), 0.081% VDD at 67.4 mW, fed at the 450 points a rail under the chip's TopMetal2 straps | 0.107% | signoff ir |
 | DRC | clean | 0 violations | 0 | signoff drc |
-| LVS | clean | clean (208,594 instances, 79,017 nets, 217 ports) | clean | signoff lvs |
-| Core clock spread at the registers | 0.50 ns (own target) | 0.352 ns slow (2.519 to 2.870 ns; run 021: 0.582, run 014: 1.390), 0.205 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
-| Post-tree hold at the SRAM pins (DR-11) | met after repair, about 900 hold cells allowed | 578 SRAM input pins at -0.730 ns slow and -0.340 ns fast before repair, +0.030 ns at both after; 205 hold cells, 41 of them on 27 SRAM pins | | flow/post_cts.tcl, runs/023 |
+| LVS | clean | clean (208,602 instances, 79,077 nets, 217 ports) | clean | signoff lvs |
+| Core clock spread at the registers | 0.50 ns (own target) | 0.360 ns slow (2.528 to 2.888 ns; run 023: 0.352, run 021: 0.582), 0.201 ns fast; insertion within 3.5 ns at both corners | | check-clocks |
+| Post-tree hold at the SRAM pins (DR-11) | met after repair, about 900 hold cells allowed | 578 SRAM input pins at -0.740 ns slow and -0.340 ns fast before repair, +0.030 ns at both after; 205 hold cells, 41 of them on 27 SRAM pins | | flow/post_cts.tcl, runs/025 |
 | Capture registers (DR-10) | at the macro pins | 22.0 to 26.5 um, 7.5 to 8.2 fF, M read slack 1.23 ns (placement estimate) | | make macro-paths, run 012 |
 | Scan chains | 8, none across a clock | 7 on core_clk, 1 on host_clk; flush and pattern pass on the final netlist | A0 order kept | make scan-shift |
 | Clock-domain crossings | every one listed, with its structure | passes (568 crossings) | passes | signoff crossings |
@@ -79,15 +92,16 @@ compare (N/A); `signoff lock` in the working copy gives LOCK PASS.
 | fir_macs_per_cycle | at least 2.0 | 2.000 | 2.000 | bench test=workload |
 | acs_cycles_per_step x butterflies | at most 8 | 4 x 2 = 8 | 4 x 2 = 8 | bench test=workload |
 | Load to accumulator | at most 6 cycles | 6 | 6 | bench test=latency |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass (lines 98.8%, branches 98.3%, mutants 93.3% and 95.0%) | pass on the patched RTL | signoff bench, coverage, mutants |
-| Power | reported | 67.32 mW at the typical corner on the workload | met | signoff power |
-| Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,594 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 78.0 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/023 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass (lines 98.7%, branches 98.1%, mutants 93.3% and 95.0%) | pass on the patched RTL | signoff bench, coverage, mutants |
+| Planted faults | each caught | 3 of 3 caught by test=loops (R3-1: a predicate hold dropped, the held D3 copy not loaded on a bank stall, a wide-table READ served while running) | not planted | signoff faults |
+| Power | reported | 67.39 mW at the typical corner on the workload (clock 31.20 mW) | met | signoff power |
+| Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,602 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 78.0 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/025 |
 | A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold | make xor |
-| Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.097 ns, hold +0.073 ns) | 12 views, the same figures | make views, views-a1 |
-| CI (`make ci`) | about 20 minutes | passed in 932 s (15 min 32 s), `.ci/run` from a fresh clone of commit 7b51a11 with an empty HOME, nothing else running on the machine (earlier: 1,562 s at commit b717d9e, beside other runs on the machine before); the tree change of ad5498c lies outside CI's stages | | .ci/run |
+| Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.042 ns, hold +0.072 ns) | 12 views | make views, views-a1 |
+| CI (`make ci`) | about 20 minutes | passed in 932 s, `.ci/run` from a fresh clone of commit 7b51a11 with an empty HOME, nothing else running on the machine (release 1.1's tree; the bench of release 1.2 not yet timed in CI) | | .ci/run |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
-targets show, and runs 021 and 023 ran every one: the four-state reset check on
+targets show, and runs 021, 023 and 025 ran every one: the four-state reset check on
 a design that is never reset, the scan shift simulation on a cut chain
 and a wrong chain length, the floorplan check on a macro turned R90, a
 layer above Metal5 and a logic cell without a spare island in reach and
@@ -98,44 +112,77 @@ violation report in flow/route_repair.tcl on a report with an unknown
 line, an unknown net, a wrong count and no file (`make
 route-report-bad`). The A0 to A1 XOR (`make xor-bad`) fails on a moved
 cell, an added diode, an unknown layer, a renamed top cell and a
-missing or unreadable file.
+missing or unreadable file. The 130 MHz report (`make speed-gap-bad`)
+stops on a missing SPEF and on constraints that hold the period a
+different number of times than expected.
 
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
-- Clock slew at the registers is 147.9 ps at the typical corner against
-  150 ps (run 023, at operand_stage.e2_alu0_operand_a[10]); run 021,
-  without the leaf balancing's sg13g2_buf_4 buffers (up to eight
-  registers each), read 95.7 ps. Whether the worst pin lies behind one
-  of them was not checked, and a stronger buffer was not tried.
-- The margins are thin: hold +0.022 ns at the fast corner on scan
-  shift paths from spare flops with no cell between (spare_island_21
-  to wide_decode.wide_skid[40]), and setup +0.109 ns at the slow corner.
-- The register-index operand into lane 1 runs 4,183 um through 23
-  stages at +0.109 ns, nine of them a placement buffer tree; into lane 0
-  it runs 5,862 um (+0.238 ns).
-- The timing ECO's first pass repaired to +0.160 ns in its own session
-  and read -0.019 ns after routing; the second pass mended it. Two
-  passes are the most the flow runs.
+- The margins are thin: hold +0.025 ns at the fast corner on scan
+  shift paths from spare flops with no cell between (spare_island_01
+  to dma_engine.buffer[3][26]), and setup +0.077 ns at the slow corner,
+  where the flow's own final timing reads +0.095 ns (18 ps apart, the
+  most of the last three releases).
+- The worst setup path, the accumulate-saturate loop of lane 1, and the
+  register-index operands into both lanes (4,486 and 5,640 um, 23 and
+  19 stages, +0.143 and +0.159 ns in the flow's extraction) run through
+  trees of sg13g2_buf_2 placement buffers with up to 1.28 ns of slew
+  (fanout41427, 404.7 fF). At 130 MHz these classes fail by 0.70 to
+  0.78 ns (runs/025).
+- The worst clock slew pin (107.8 ps) lies behind the tree builder's
+  own leaf for the wide decode's clock gate, whose four registers span
+  343 um; the leaf grouping of flow/cts.tcl does not touch that leaf.
+- The timing ECO's first pass repaired to +0.154 ns in its own session
+  and read +0.077 ns after routing (run 025; run 023: +0.160 and
+  -0.019 ns, mended by the second pass). Two passes are the most the
+  flow runs.
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
   their Steiner trees. Closure is judged at global route, whose
   estimate was fitted to the kit's extraction.
 - The detailed router can leave a net in two pieces without a
-  violation (spare_island_40.tied_low in run 020). Only the timing
+  violation (spare_island_40.tied_low in run 020,
+  spare_island_62.tied_low in run 025). Only the timing
   ECO's search of the extraction finds such a net and routes it again;
   the routing stages do not look.
 - The program banks' fetch enable still follows the D3 hold of the same
   cycle (program_control, fetch = running & ~hold), the pattern that
-  failed at the wide table. It met timing in runs 013 to 023.
-- The bench does not hold a wide instruction in D3 for exactly one cycle,
-  stall it on a bank conflict, or read the wide table from the host while
-  the front end is held; a directed case and a probe outside the bench
-  covered those (design review R3-1).
-- The A1 test of a clear in a saturating cycle expects exact results in a
-  window that the A1 interface text calls not defined, worked out for a
-  program without stalls.
+  failed at the wide table. It met timing in runs 013 to 025; at 130 MHz
+  the wide table's read data reaches the program banks at -0.178 ns.
+- The three hazards of design review R3-1 are bench cases of test=loops,
+  each with a planted fault that only it catches (signoff faults). A host
+  read of the wide table can't meet a held D1 at the ports, because the
+  host interface refuses spaces 0 and 1 while the core runs. That case
+  therefore checks that the refused reads leave the held loop's results
+  and cycle counts unchanged, and its fault
+  (tests/faults/wide_read_while_running.patch) opens the refusal in
+  packet_engine, outside the logic that R3-1 added. The case's guard
+  sees only the ports: it shows that every READ was sent and answered
+  inside the held loop, not that each one arrived in a held cycle (a
+  probe build, not committed, counted 30 of 40). The predicate-hold
+  fault is specific to the hold's cause, not to its length of one cycle;
+  no fault that breaks only a one-cycle hold was found.
+- The instruction set (section 4.4) says that consumers other than JR and
+  LOOPR are not held by ALU or MAC results, but a reading of the RTL
+  during the R3-1 bench work found that the scoreboard holds an ALU
+  result's B-operand user for a cycle (test=latency holds a wide D3 for 2
+  to 6 cycles). The bench checks the RTL's cycle counts. The document was
+  not changed, and the scoreboard was not read in full.
+- The A1 bench checks STATUS reads and clears by the first four
+  instructions after a saturating MAC exactly, as the A1 interface text
+  now gives them by cycle from E4, with no stall, a bank-conflict stall
+  inside and outside the window, a taken branch and a scoreboard hold.
+  The reference model counts no cycles, so the in-window values come
+  from the bench's own expectations, not from the model. A host clear
+  that reaches the flag in the cycle after a saturation is specified
+  (the flag stays set) from the RTL alone, because host_clk is
+  asynchronous and no bench places such a write in a given core cycle.
+- The wire sums of the operand-bus paths in the records of runs 012 to
+  023 are low: scripts/operand_paths.tcl missed bus nets, whose names
+  hold escaped brackets (run 023's register-index path into lane 1 read
+  4,183 um, and 4,486 um after the fix in commit 544573a).
 - The kit's 512x32 SRAM layout has shapes on layer 235/4, which its layer
   table does not list. The XOR declares that layer known and compares it.
 - No spare logic was placed near the lanes' saturation nets: A1's flag
@@ -148,10 +195,9 @@ changed:
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
-- CI's time was measured once on this machine (932 s). Against the
-  earlier 1,562 s, synthesis now runs once under the parallel make
-  (commit 3da6736) and the machine differs; how much each part gained
-  was not measured.
+- CI's time varies with the machine and what else runs on it (runs
+  listed in the table above); how much each part takes was not
+  measured.
 
 ## Build
 
@@ -172,6 +218,8 @@ off.
 | `make views`, `views-a1` | Hand-off views of A0 or A1: GDS, LEF, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF at each RC corner, SDC of each mode (doc/integration.rst) |
 | `make xor` | KLayout XOR of the A0 and A1 GDS on every layer below Metal1 and Cont (scripts/gds_xor.py) |
 | `make operand-paths` | Worst path of each operand bus into each lane, with stages and wire, for the run records |
+| `make speed-gap` | Setup of the func mode at the slow corner with core_clk at SPEED_GAP_PERIOD (7.692 ns, 130 MHz), with the port budgets in ns: WNS, TNS and failing endpoints by path class, and each class's worst path with its stages, wire, weakest driver and clock part (scripts/speed_gap.tcl); a report, run in `make signoff` |
+| `make signoff-release` | The release bars (`signoff run --release`) of A0 and A1 on a built folder, side by side, each with an `--out` of its own |
 | `make rc-correlation`, `clock-groups` | Studies: wire estimates of one view against the kit's extraction (scripts/rc_correlation.tcl and .py, which also fit flow/rc_layers.tcl), and core clock arrivals grouped by clock gate |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
