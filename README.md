@@ -7,7 +7,7 @@ macros in an L-shaped outline, and is handed to chip integration as one flat
 hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
 (A0).
 
-![Routed A0 layout of run 023 (release 1.1), from its final GDS](runs/layout.png)
+![Routed A0 layout of run 025 (release 1.2), from its final GDS](runs/layout.png)
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -26,11 +26,13 @@ A1's views, and ran the A0 to A1 XOR; the make call ended with status
 0. `make signoff-release` then ran the release bars on the same build
 folder. A row that names another run or commit says so. The commits
 after e12dff8 change only scripts/operand_paths.tcl (its wire sums, a
-report outside make signoff), the run records and this file.
+report outside make signoff, run by hand on run 025's database), the
+run records and this file.
 
 **Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
-PASS downham_dsp_a1** (run 025), and both pass the release bars:
-`signoff run ... --release` gives SIGNOFF PASS for downham_dsp and for downham_dsp_a1 (run 025). Setup and hold are met in both modes at all three
+PASS downham_dsp_a1** (run 025), and both pass the release bars
+(`signoff run ... --release`: SIGNOFF PASS for each, 30 checks passed,
+nothing open). Setup and hold are met in both modes at all three
 corners, and every electrical, clock, DRC, LVS, IR-drop, antenna,
 parasitics, equivalence, crossing, bench, coverage, mutant and fault
 check passes; A1's frozen check and its goals of no added, removed,
@@ -52,7 +54,7 @@ Against release 1.1 (commit ad5498c, run 023), release 1.2 brings:
   included, and checked exactly by the A1 bench with and without
   stalls (eco/a1.patch);
 - `make speed-gap`, the func-mode setup at 130 MHz by path class, which
-  make signoff now runs (below).
+  make signoff now runs (the table below and runs/025).
 
 Release 1.0 (commit 4eb435b, run 021) and release 1.1 (run 023) were
 signed off too; release 1.0 also passed the release bars, which were
@@ -98,7 +100,7 @@ not run on release 1.1.
 | Respin A1 | spares only, no cell added, removed or moved | | 12 spares, 28 nets touched, 208,602 cells before and after; tie-highs 67.0 to 101.6 um and the flag flop 78.0 um from their loads; the lanes' 494 and 740 um flag inputs cut into three stages each by spare inverters; frozen 0 changes; goals cells_added, removed, moved, resized 0 | runs/025 |
 | A0 to A1 XOR through Cont | empty | | 0 um2 on each of the 11 layers through Cont that the layouts hold | make xor |
 | Hand-off views | built for A0 and A1 | 12 views (typical view: setup +2.042 ns, hold +0.072 ns) | 12 views | make views, views-a1 |
-| CI (`make ci`) | about 20 minutes | passed in 932 s, `.ci/run` from a fresh clone of commit 7b51a11 with an empty HOME, nothing else running on the machine (release 1.1's tree; the bench of release 1.2 not yet timed in CI) | | .ci/run |
+| CI (`make ci`) | about 20 minutes | passed in 708 s (11 min 48 s), `.ci/run` from a fresh clone of commit 085a4cc with an empty HOME, nothing else running on the machine (release 1.1's tree, commit 7b51a11: 932 s) | | .ci/run |
 
 The own checks (scripts/) each fail on a bad input, which their `-bad`
 targets show, and runs 021, 023 and 025 ran every one: the four-state reset check on
