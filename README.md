@@ -194,6 +194,12 @@ changed:
 - The parallel-prefix adder is written out as a function three times, in
   rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
   widths. One parameterized module would serve all three.
+- The half-perimeter sum of a path's nets is written twice, as net_span
+  in scripts/speed_gap.tcl and in scripts/operand_paths.tcl (the first
+  also counts port pins). One shared file sourced by both would serve.
+  The test programs repeat runs of NOP and of hold sequences on purpose,
+  because the padding sets the cycle counts that the bench measures and
+  the assembler has no macros.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
