@@ -6,7 +6,11 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period 8.547 [get_ports core_clk]
+# The grade's period comes from CORE_CLK_PERIOD: 7.692 ns at 130 MHz,
+# which the flow closes at, and 8.547 ns at 117 MHz.
+set functional_period $::env(CORE_CLK_PERIOD)
+
+create_clock -name core_clk -period $functional_period [get_ports core_clk]
 create_clock -name host_clk -period 19.23 [get_ports host_clk]
 
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]

@@ -96,9 +96,9 @@ set_input_delay -clock host_clk 0.0 [get_ports host_rst_n]
 
 # Both reset pins are asynchronous. Each is sampled by its own
 # reset_synchronizer, and reaches every register of its domain
-# directly only in test_mode, so its paths are held to one core_clk
-# period and have no hold check.
-set_max_delay 8.547 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+# directly only in test_mode, so its paths are held to one functional
+# core_clk period and have no hold check.
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 
 # No hold check on the asynchronous reset pins.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
@@ -110,11 +110,12 @@ set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 # core_clk and host_clk are asynchronous. Gray-coded FIFO pointers,
 # reset copies and handshake flags cross through synchronizers, and a
 # FIFO word is read only after its pointer has crossed, so each
-# crossing is held to one core_clk period and has no hold check.
-set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+# crossing is held to one functional core_clk period and has no hold
+# check.
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The same bound from host_clk into core_clk.
-set_max_delay 8.547 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 
 # Hold has no meaning between the asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]

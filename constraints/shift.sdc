@@ -6,6 +6,10 @@
 # Clocks
 # ------------------------------------------------------------------
 
+# Reset and crossing bounds in ports.tcl are one functional period. The
+# 130 MHz grade's is used, so that shift is the same in both grades.
+set functional_period 7.692
+
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name host_clk -period 40.0 [get_ports host_clk]
 

@@ -12,6 +12,10 @@ export PLATFORM        = ihp-sg13g2
 export VERILOG_FILES   = $(RTL_FILES)
 export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
 
+# One layout serves both grades, so the flow closes it at the 130 MHz
+# period. Sign-off also times it at 8.547 ns.
+export CORE_CLK_PERIOD = 7.692
+
 # ------------------------------------------------------------------
 # Macros and corners
 # ------------------------------------------------------------------

@@ -62,6 +62,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "8.547" }
 
 [[mode]]
 name = "shift"
