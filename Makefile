@@ -19,7 +19,8 @@ WORK_HOME      = $(abspath $(BUILD_DIR))/orfs
 SYNTH_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/downham_dsp/base
 SYNTH_ODB      = $(SYNTH_RESULTS)/1_synth.odb
 SYNTH_NETLIST  = $(SYNTH_RESULTS)/1_2_yosys.v
-SIGNOFF_CONFIG = signoff/downham_dsp.toml
+SIGNOFF_CONFIG = signoff/downham_dsp_130.toml
+SIGNOFF_117    = signoff/downham_dsp.toml
 FINAL_DIR      = $(BUILD_DIR)/final
 
 include $(DESIGN_CONFIG)
@@ -228,9 +229,13 @@ signoff: $(FINAL_DIR)/downham_dsp.gds
 	$(MAKE) --no-print-directory xor || status=1; \
 	exit $$status
 
+# Both grades of A0 side by side on the same database
 signoff-a0: $(FINAL_DIR)/downham_dsp.gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record & grade_130=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_117) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record & grade_117=$$!; \
+	wait $$grade_130 || status=1; \
+	wait $$grade_117 || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -240,22 +245,29 @@ signoff-a1: $(FINAL_DIR)/downham_dsp.gds
 	$(MAKE) --no-print-directory views-a1 || status=1; \
 	exit $$status
 
-# The release bars on a signed-off build, both revisions side by side,
-# each with a folder of its own
+# The release bars on a signed-off build, both revisions at both
+# grades side by side, each with a folder of its own
 RELEASE_OUT ?= build/signoff-release
+RELEASE_A0   = $(SIGNOFF_CONFIG) $(SIGNOFF_117)
+RELEASE_A1   = $(ECO_CONFIG) $(ECO_117)
 
 .PHONY: signoff-release
 
 signoff-release:
 	mkdir -p $(RELEASE_OUT)
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
-	  --out $(RELEASE_OUT)/downham_dsp > $(RELEASE_OUT)/downham_dsp.log 2>&1 & a0=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release \
-	  --out $(RELEASE_OUT)/downham_dsp_a1 > $(RELEASE_OUT)/downham_dsp_a1.log 2>&1 & a1=$$!; \
-	wait $$a0 || status=1; \
-	wait $$a1 || status=1; \
-	tail -n 1 $(RELEASE_OUT)/downham_dsp.log $(RELEASE_OUT)/downham_dsp_a1.log; \
+	status=0; jobs=""; \
+	for config in $(RELEASE_A0); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
+	    --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for config in $(RELEASE_A1); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --release \
+	    --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	tail -n 1 $(RELEASE_OUT)/*.log; \
 	exit $$status
 
 include tests/xcheck/xcheck.mk

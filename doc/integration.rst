@@ -99,9 +99,10 @@ by make scan-shift.
 The views of A0 are gathered in build/flow/final/views by make views, and
 those of A1 in build/eco/final/views by make views-a1. Each is made from
 the final database of its revision, downham_dsp.odb. The final stage writes
-the layout views, the functional constraints and the slow and fast corners
-(flow/final.tcl), and flow/views.tcl adds the typical corner and the shift
-constraints. The following table lists the views.
+the layout views and the slow and fast corners (flow/final.tcl), and
+flow/views.tcl adds the typical corner and the constraints of each mode,
+the functional mode once for each grade. The following table lists the
+views.
 
 ==========================  =====================  ==========================================
 File                        Corner                 Made by
@@ -122,7 +123,8 @@ downham_dsp_typ.lib         typical, 1.2 V, 25 C   views.tcl, write_timing_model
                                                    typical SPEF
 downham_dsp_fast.lib        fast, 1.32 V, -40 C    final.tcl, write_timing_model on the
                                                    fast SPEF
-downham_dsp_func.sdc        functional mode        final.tcl, write_sdc
+downham_dsp_func_130.sdc    functional, 130 MHz    views.tcl, write_sdc, core_clk 7.692 ns
+downham_dsp_func_117.sdc    functional, 117 MHz    views.tcl, write_sdc, core_clk 8.547 ns
 downham_dsp_shift.sdc       scan shift mode        views.tcl, write_sdc
 ==========================  =====================  ==========================================
 

@@ -9,7 +9,8 @@
 
 ECO_DIR      ?= build/eco
 ECO_PATCH     = eco/a1.patch
-ECO_CONFIG    = signoff/downham_dsp_a1.toml
+ECO_CONFIG    = signoff/downham_dsp_a1_130.toml
+ECO_117       = signoff/downham_dsp_a1.toml
 ECO_INPUT_DB ?= $(FINAL_DIR)/downham_dsp.odb
 ECO_OUTPUT   ?= $(ECO_DIR)/routed_eco
 ECO_CORES    ?= 4
@@ -93,12 +94,16 @@ $(ECO_DIR)/final/downham_dsp.gds: $(ECO_OUTPUT).odb
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/routed_eco.odb $@
 
 # The chains keep their A0 order, so the A0 chain list must flush
-# through the A1 layout as well.
+# through the A1 layout as well. Both grades are signed off side by
+# side.
 eco-signoff: $(ECO_DIR)/final/downham_dsp.gds $(ECO_DIR)/synth/downham_dsp.v
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_DIR)/final/downham_dsp.odb \
 	  SCAN_SIM=$(ECO_DIR)/scan_sim || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record & grade_130=$$!; \
+	$(SIGNOFF) run $(ECO_117) -j $(SIGNOFF_JOBS) --record & grade_117=$$!; \
+	wait $$grade_130 || status=1; \
+	wait $$grade_117 || status=1; \
 	exit $$status
 
 endif

@@ -14,9 +14,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Views of the final database in $(1), with logs under $(2). The
-# final stage wrote the layout views, the func constraints and the
-# slow and fast corners. One OpenROAD session adds the typical corner
-# and one the shift constraints, and the rest are copied beside them.
+# final stage wrote the layout views and the slow and fast corners.
+# One OpenROAD session adds the typical corner, one the shift
+# constraints and one the func constraints of each grade, and the rest
+# are copied beside them.
 define write_views
 mkdir -p $(1)/views $(2)/logs
 FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_CORNER=typ \
@@ -25,7 +26,12 @@ FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_CORNER=typ \
 FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_MODE=shift \
   $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
   > $(2)/logs/views_shift.log || { tail -20 $(2)/logs/views_shift.log; exit 1; }
-cp $(addprefix $(1)/downham_dsp,.gds .lef .v _power.v _func.sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
+for grade in 130:7.692 117:8.547; do \
+  FINAL_DIR=$(1) VIEWS_DIR=$(1)/views BUILD_DIR=$(2) VIEW_MODE=func VIEW_GRADE=$${grade%%:*} \
+    CORE_CLK_PERIOD=$${grade#*:} $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
+    > $(2)/logs/views_func_$${grade%%:*}.log || { tail -20 $(2)/logs/views_func_$${grade%%:*}.log; exit 1; }; \
+done
+cp $(addprefix $(1)/downham_dsp,.gds .lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef) \
   $(1)/views/
 grep -h "^timing final\|^timing views" $(2)/logs/final_slow.log $(2)/logs/views_typ.log $(2)/logs/final_fast.log
 ls $(1)/views

@@ -17,11 +17,17 @@ file mkdir $views_dir
 # Constraints of one mode
 # ------------------------------------------------------------------
 
+# VIEW_GRADE names the func constraints of one grade, whose period
+# CORE_CLK_PERIOD gives.
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
+    set name $mode
+    if {[info exists ::env(VIEW_GRADE)]} {
+        append name _$::env(VIEW_GRADE)
+    }
     set corners {slow}
     source $::env(PROJECT_DIR)/flow/load.tcl
-    write_sdc -no_timestamp $views_dir/downham_dsp_$mode.sdc
+    write_sdc -no_timestamp $views_dir/downham_dsp_$name.sdc
     exit 0
 }
 

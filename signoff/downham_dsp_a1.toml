@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# downham_dsp_a1.toml     sign-off configuration of the A1 respin
+# downham_dsp_a1.toml     sign-off of the A1 respin at 117 MHz
 # ------------------------------------------------------------------
 
-include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml"]
+include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml",
+           "signoff/downham_dsp.layout.toml"]
 design  = "eco/downham_dsp_a1.json"
 patience = 4
 
@@ -43,19 +44,6 @@ figure = "cells_resized"
 max    = 0
 
 # ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -67,53 +55,3 @@ vars = { CORE_CLK_PERIOD = "8.547" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# ------------------------------------------------------------------
-# Port budgets in shift
-# ------------------------------------------------------------------
-
-# As for A0, the shift constraints keep the functional budgets on
-# every port and give the scan ports 4 ns against their chain's clock.
-
-[[timing.port]]
-name      = "host_in_*"
-modes     = ["shift"]
-input_ns  = [0.0, 8.7]
-output_ns = [0.0, 8.7]
-
-[[timing.port]]
-name      = "host_out_*"
-modes     = ["shift"]
-input_ns  = [0.0, 8.7]
-output_ns = [0.0, 8.7]
-
-[[timing.port]]
-name      = "sram_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.3]
-output_ns = [0.0, 4.3]
-
-[[timing.port]]
-name      = "dfe_*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-
-[[timing.port]]
-name      = "evt_*"
-modes     = ["shift"]
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name      = "scan_*"
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
