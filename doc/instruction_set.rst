@@ -303,18 +303,57 @@ loop must be followed by LPOP at its target to drop the loop's level.
 4.4 Cycle counts
 ----------------
 
-An instruction issues in one cycle unless the scoreboard holds it or a bank
-conflict stalls the execute stages for one cycle. Counted from the cycle in
-which the producer issues, an instruction predicated on a flag issues at the
-earliest six cycles after the compare that writes the flag, because the flag
-is written one cycle after the compare's E2 stage. JR and LOOPR take their
-register in D3 without a bypass, so they issue at the earliest six cycles
-after an ALU instruction and eight cycles after a MAC instruction that writes
-it. ALU and MAC results reach the operands of younger instructions through
-bypasses at B, so other consumers are not held by them. The return from a
+An instruction issues in one cycle unless the scoreboard holds it in D3 or a
+bank conflict stalls the execute stages for one cycle. The return from a
 loop's end address to its start costs no cycle. A taken branch, LOOP, LOOPR,
 LPOP and HALT act in D3 and restart the fetch, so the four cycles after each
 of them issue nothing.
+
+The scoreboard holds an instruction while a register or flag that it uses
+has an older write that can't reach it yet. The hold applies to the whole
+instruction, all of its slots. Operands are read in B, where ALU results
+come from the ALU result register in E3 and MAC results from the MAC result
+register in E5. Store data and the register source of AREG are read in D3
+with the same two bypasses. JR and LOOPR read their register in D3 from the
+register file alone. A flag is written one cycle after the compare's E2
+stage.
+
+The following table gives the earliest issue of a user, counted in cycles
+from the issue of the instruction that writes the register or flag. A user
+that reaches D3 sooner is held until then, so a user right behind its
+producer is held for one cycle less than the table gives, and 1 means that
+it is never held.
+
+=====================================  ====  ===  ===  =======
+Use                                    Load  ALU  MAC  Compare
+=====================================  ====  ===  ===  =======
+Operand of an ALU or MAC slot           1     2    4    ..
+Store data, AREG register source        4     5    7    ..
+JR and LOOPR register                   4     6    8    ..
+Load destination                        1     2    4    ..
+ALU destination                         1     1    3    ..
+Predicate flag                          ..    ..   ..   6
+=====================================  ====  ===  ===  =======
+
+The uses are counted as follows.
+
+- Operands are Ra of every ALU slot, Rb of the ALU functions that take a
+  second operand (codes 1 to 11, 19 to 21 and 24 to 29), Ra and Rb of every
+  MAC slot, Rd of LDIH, which keeps its lower half, and Rs of a MOVS that
+  writes a special register. ALUI takes Rb from its immediate, and LDI, BRL
+  and a MOVS that reads a special register use no source.
+- The ALU destination is Rd of an ALU slot or ALUI whose function writes a
+  register (codes 0 to 21), and of LDI, LDIH, BRL (R15) and a MOVS that
+  reads a special register.
+- The load column covers the loads of the address slots. The ALU column
+  covers every register write of an ALU lane, the forms of the item above
+  included. The compare column covers the ALU functions that write a flag.
+- A MAC's accumulator is read in E4 and never holds the MAC.
+- F0 is never written, so an instruction predicated on F0 is never held.
+
+A producer whose predicate is false writes nothing and holds nothing. The
+cycles of a bank-conflict stall are not counted, because the scoreboard
+stands still with the execute stages.
 
 5 Add-compare-select and traceback
 ==================================

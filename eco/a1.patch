@@ -4,7 +4,7 @@
 
 --- a/doc/instruction_set.rst
 +++ b/doc/instruction_set.rst
-@@ -346,9 +346,9 @@
+@@ -385,9 +385,9 @@
  
  Path metrics are 16-bit and wrap. For each new state s', with lower = PM[j]
  + m(j, b) and upper = PM[j + 8] + m(j + 8, b), the compare forms
