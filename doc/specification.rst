@@ -308,3 +308,226 @@ sticky flags. Each lane registers its saturation event on the free clock,
 so the flag, which sits at the status logic far from lane 1, gets a whole
 cycle for that wire. These nets and the tie of bit 9 are kept through the
 flow for the respin.
+
+11 Speed grade at 130 MHz
+=========================
+
+11.1 Grade
+----------
+
+The 130 MHz grade is the same block run with core_clk at 7.692 ns (10 x
+13 MHz) at the slow corner (1.08 V, 125 C). Everything else is as in
+sections 5 and 6: 0.26 ns setup and 0.05 ns hold uncertainty on core_clk,
+5% derates, the port budgets in ns, host_clk at 19.23 ns and scan shift at
+40 ns. The outline, the pins and their order, the nine macros, the spare
+cells and the modes are unchanged, so the grade drops into the same place on
+the chip. It is cycle-exact with release 1.2, with the same instruction
+timing, testbench, reference model, test cases and FIGURE values. Every
+change is inside a pipeline stage or in the layout.
+
+One layout is built. The flow closes it at 7.692 ns, and it is signed off at
+both periods, A0 and A1 alike, as listed in the following table.
+
+=========  ========  ===================================  ==============
+Grade      core_clk  Sign-off configurations (A0, A1)     Limits
+=========  ========  ===================================  ==============
+130 MHz    7.692 ns  downham_dsp_130, downham_dsp_a1_130  130 MHz limits
+117 MHz    8.547 ns  downham_dsp, downham_dsp_a1          117 MHz limits
+=========  ========  ===================================  ==============
+
+The two sets of limits differ only in the core_clk period. The func
+constraints take that period from CORE_CLK_PERIOD. The shift constraints are
+the same for both grades. At 7.692 ns the margin left inside the core_clk
+ports (section 6) is 3.13 ns for system SRAM, 4.43 ns for samples and
+2.73 ns for events.
+
+11.2 Path budgets
+-----------------
+
+The figures in this section were measured on the final A0 database of run
+025 (release 1.2) with its extracted parasitics, func mode, slow corner with
+maximum RC, 5% derates and core_clk at 7.692 ns. Against that period
+release 1.2 fails by 0.778 ns (TNS -86.4 ns, 344 of 19,883 endpoints). The
+worst path of each failing class is broken down in the following table, in
+ns.
+
+=============================  =====  =====  ======  ======  ===========  ======  ======
+Class (worst path)             Clock  Setup  Derate  Budget  Spent        Skew    Slack
+                               to Q                          (stages)
+=============================  =====  =====  ======  ======  ===========  ======  ======
+Accumulate loop                0.409  0.363  0.253   6.407   7.206 (25)   +0.021  -0.778
+Register index into lane 0     0.451  0.358  0.159   6.464   7.202 (19)   +0.042  -0.696
+Register index into lane 1     0.527  0.359  0.159   6.387   7.159 (23)   +0.060  -0.712
+Fetch (d1_pc to A_REN)         1.220  0.087  0.227   5.898   6.077 (11)   -0.497  -0.676
+Bank stall to register file    0.401  0.447  0.150   6.434   7.048 (14)   -0.034  -0.650
+d3_form to address unit 0      0.433  0.359  0.252   6.388   7.254 (22)   +0.148  -0.718
+held to address unit 0         0.410  0.363  0.148   6.511   7.261 (25)   +0.024  -0.726
+System SRAM ready              4.300  0.339  0.260   2.533   2.752 (9)    +0.085  -0.134
+Other (e5_destination)         0.910  0.364  0.260   5.898   6.604 (13)   -0.070  -0.776
+=============================  =====  =====  ======  ======  ===========  ======  ======
+
+The budget for logic and wire is the period less the setup uncertainty, the
+clock-to-output of the launching register or macro, the setup time at the
+capture pin and the derate on the part of the clock tree that launch and
+capture do not share. The spent time runs from the launching pin's output to
+the capture pin, with the 5% late derate. The skew is the capture clock less
+the launch clock at nominal delays. The slack is the budget less the spent
+time plus the skew. For the ready input, the 4.3 ns used outside the block
+takes the place of the clock-to-output and counts from the mean clock
+arrival at the registers. The worst path of the other class runs from
+mac_lane_1.e5_destination to address_unit_1.areg_pending_value.
+
+The accumulate loop spends 2.17 ns in two sg13g2_buf_2 placement buffers
+behind its select register (fanout41427 at 405 fF and place36205, with 1.28
+and 0.76 ns of slew). The fetch path loses 1.22 ns in the clock-to-output of
+d1_pc, which drives 208 fF.
+
+The planned fix of each class is given in the following table. A duplicated
+register is loaded from the same next-state logic on the same clock gate as
+the original, never a cycle later, so the cycle counts stay those of
+release 1.2.
+
+============================  =========  ==================================================
+Class                         Failing    Fix
+============================  =========  ==================================================
+Accumulate loop               66         The accumulator select register is duplicated,
+                                         one copy per slice of the accumulator
+                                         multiplexers. Each lane's E3 to E5 logic is
+                                         kept in a placement region beside its operand
+                                         registers.
+Register index into lanes     16, 26     One-hot register-index selects are decoded a
+                                         stage earlier and registered at each lane's
+                                         operand multiplexers, one copy per lane.
+Program and wide-table fetch  5          The macro enables come from registered state
+                                         only, and a held copy of the fetched word serves
+                                         a held D1, as in the wide table. The macro clock
+                                         pins get the latency of section 11.4.
+Bank stall to register file   52         The bank compare stays in stage A, because in D3
+                                         it would miss the post-modify of the instruction
+                                         in A. The stall register is duplicated, one copy
+                                         per clock-gate group (register file, each lane,
+                                         each address unit), each beside its loads.
+Wide decode to address units  59         d3_form is duplicated per address unit, and the
+                                         registers that held is computed from are
+                                         duplicated to cut its fanout.
+System SRAM ready             18         sram_req_ready keeps its use in the same cycle on
+                                         the hold and advance selects, because a
+                                         registered ready would send a request twice and
+                                         skip the next. The request and skid registers
+                                         are placed within about 100 um of the pins, and
+                                         the selects are driven through one buffer and
+                                         one fanout-8 level.
+Others                        about 100  Repair at placement and global route with the
+                                         grade's period.
+============================  =========  ==================================================
+
+11.3 Clock tree
+---------------
+
+The tree is derived from its sinks. core_clk enters at the inner corner of
+the L, at (1,258.9, 891.1) um, beside the corner at (1,249.0, 892.1) um of
+the 2,497.9 x 1,784.2 um box. The three far corners of the L (northwest,
+southwest and southeast) each lie about 2,140 um from it along the routing
+grid. The sinks of run 025 are listed in the following table.
+
+============================  =====  =============================================
+Sink                          Count  Note
+============================  =====  =============================================
+core_clk registers            6,718  Including spare and scan flops
+Macro clock pins              10     Nine macros, two ports on the survivor memory
+Clock gates (sg13g2_slgcp_1)  42     Each followed by one sg13g2_buf_16
+host_clk registers            376    Own tree of 3 to 4 levels, unchanged
+============================  =====  =============================================
+
+With at most 8 loads on a net (the Liberty fanout limit), the 6,718
+registers need 840 leaf buffers, these need 105 buffers above them, then 14,
+then 2, then the root. A tree without gates or repeaters would thus have
+five buffer levels, the root included. The kit's only clock gate, sg13g2_slgcp_1, has drive 1. Into eight
+buffers over 150 um it takes 0.82 ns with a 0.97 ns slew, against 0.23 ns
+into one sg13g2_buf_16, so each gate drives one strong buffer, which counts
+as a level. The distance to the far corners is covered by sg13g2_buf_16
+repeaters about 535 um apart along each arm, four to a far corner, which
+also feed the branches.
+
+The delay of each level, read from the slow Liberty tables at an input slew
+of 0.08 ns with the clock wire of the flow's RC settings (0.92 ohm and
+0.179 fF per um), is listed in the following table.
+
+============  ==============  ========================================  ========
+Level         Cell            Load                                      Delay ns
+============  ==============  ========================================  ========
+Clock input   core_clk pin    As in run 025                             0.180
+Root          sg13g2_buf_16   8 buffers over 300 um (181 fF)            0.216
+Arm repeater  sg13g2_buf_16   535 um to the next, 2 branches (154 fF)   0.196
+Clock gate    sg13g2_slgcp_1  One buffer at 20 um (19 fF)               0.231
+Gate buffer   sg13g2_buf_16   8 buffers over 300 um (181 fF)            0.192
+Branch        sg13g2_buf_16   8 buffers over 150 um (154 fF)            0.174
+Leaf          sg13g2_buf_16   8 registers over 120 um (43 fF)           0.133
+============  ==============  ========================================  ========
+
+The delays include the wire's RC. A register at a far corner behind a clock
+gate sits nine cells below the pin (root, four repeaters, gate, gate buffer,
+branch, leaf), at 1.91 ns, or 2.01 ns with the late derate. A gate with more
+than 512 registers needs a second branch level, which gives 2.19 ns.
+Release 1.2 has 11 to 20 buffer levels above its registers and 2.528 to
+2.888 ns of insertion at the slow corner (run 025, late derate). An
+sg13g2_buf_8 repeater would take 0.243 ns, so the arms use sg13g2_buf_16.
+Registers near the pin reach their leaves in about 1.13 ns and are delayed
+to the insertion of the far corners, so that the spread stays within
+0.50 ns.
+
+The derate on a path whose launch and capture share only the pin and the
+root is 5% of both insertions, about 0.20 ns at 2.0 ns each, against 0.26 ns
+for the worst unshared paths of run 025 (2.778 and 2.448 ns). The new tree
+therefore gains at most 0.06 ns, and no fix of section 11.2 depends on it.
+
+11.4 Macro clock latency
+------------------------
+
+At the slow corner the kit's Liberty gives a read of 6.43 ns for the 512x32
+macro, 5.20 ns for the 256x64 macro and 5.13 ns for the two-port macro (clock
+slew 0.06 ns, 10 fF). At a clock slew of 0.11 ns and an input slew of 0.19 ns
+the setup is 0.40 ns for A_MEN, 0.39 ns for A_WEN and 0.01 ns for A_REN,
+while the address and data pins have negative setup (-0.56 to -0.80 ns). A
+512x32 read with the late derate and a 0.33 ns capture setup leaves only
+0.35 ns of the 7.692 ns period, so those macros need a clock close to that
+of their capture registers. The 256x64 read leaves about 1.6 ns, so the wide
+table can take a later clock, which helps its enable and address inputs.
+
+A macro clock pin moved later by a time t gains t on every input path and
+loses t on every read path. The latency that balances the two is therefore
+the run 025 latency plus half the read slack less half the worst input
+slack, both measured at 7.692 ns. The resulting latency of each macro is
+listed in the following table, in ns, with the worst input pin. The A_REN
+paths of program_memory_bank0 (-0.18 ns) and wide_table_low (-0.68 ns) are
+left out, because the fetch fix of section 11.2 replaces them.
+
+====================  ==========  ==============  ==========  ========  ===========
+Macro                 Clock pin,  Worst input     Read        Balanced  From the
+                      run 025     slack (pin)     slack       slack     register mean
+====================  ==========  ==============  ==========  ========  ===========
+program_memory_bank0  2.688       +0.11 (A_WEN)   +0.20       +0.16     +0.04
+program_memory_bank1  2.707       -0.07 (A_WEN)   +0.18       +0.06     +0.14
+wide_table_low        2.132       -0.12 (A_WEN)   +2.12       +1.00     +0.56
+wide_table_high       2.136       +0.27 (A_WEN)   +2.10       +1.19     +0.36
+x_memory_bank0        2.684       +0.24 (A_DIN)   +0.32       +0.28     +0.03
+x_memory_bank1        2.711       +0.91 (A_DIN)   +0.32       +0.62     -0.27
+y_memory_bank0        2.789       +0.66 (A_MEN)   +0.29       +0.48     -0.09
+y_memory_bank1        2.789       +0.49 (A_DIN)   +0.32       +0.41     +0.01
+survivor_memory       2.850       +2.62 (B_MEN)   +1.67       +2.15     -0.32
+====================  ==========  ==============  ==========  ========  ===========
+
+The register mean is 2.690 ns in run 025. The tree must place each macro
+clock pin within 0.1 ns of its offset from the mean register arrival in the
+last column. Both clock pins of the survivor memory take its offset, because
+port A has no read path.
+
+11.5 Size and power
+-------------------
+
+The cell ceiling stays at 64,000. Release 1.2 has 60,409 logic cells at
+sign-off, which leaves 3,591 for the duplicated registers and the earlier
+decoders. Power rises with the clock from 67.4 mW at 117 MHz (run 025,
+typical corner, workload) to about 75 mW, and the static IR drop with it
+from 0.107% to about 0.12% of the supply, against the 3% allowed. Both
+figures are scaled from run 025 and not measured.
