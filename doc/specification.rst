@@ -315,13 +315,13 @@ flow for the respin.
 11.1 Grade
 ----------
 
-The 130 MHz grade is the same block run with core_clk at 7.692 ns (10 x
-13 MHz) at the slow corner (1.08 V, 125 C). Everything else is as in
-sections 5 and 6: 0.26 ns setup and 0.05 ns hold uncertainty on core_clk,
-5% derates, the port budgets in ns, host_clk at 19.23 ns and scan shift at
+The 130 MHz grade is the same block run with core_clk at 7.692 ns
+(10 x 13 MHz) at the slow corner (1.08 V, 125 C). Everything else is as in
+sections 5 and 6: 0.26 ns setup and 0.05 ns hold uncertainty on core_clk, 5%
+derates, the port budgets in ns, host_clk at 19.23 ns and scan shift at
 40 ns. The outline, the pins and their order, the nine macros, the spare
-cells and the modes are unchanged, so the grade drops into the same place on
-the chip. It is cycle-exact with release 1.2, with the same instruction
+cells and the modes are unchanged, and the grade drops into the same place
+on the chip. It is cycle-exact with release 1.2, with the same instruction
 timing, testbench, reference model, test cases and FIGURE values. Every
 change is inside a pipeline stage or in the layout.
 
@@ -344,9 +344,9 @@ ports (section 6) is 3.13 ns for system SRAM, 4.43 ns for samples and
 11.2 Path budgets
 -----------------
 
-The figures in this section were measured on the final A0 database of run
-025 (release 1.2) with its extracted parasitics, func mode, slow corner with
-maximum RC, 5% derates and core_clk at 7.692 ns. Against that period
+The figures in this section were measured on the final A0 database of
+run 025 (release 1.2) with its extracted parasitics, func mode, slow corner
+with maximum RC, 5% derates and core_clk at 7.692 ns. Against that period
 release 1.2 fails by 0.778 ns (TNS -86.4 ns, 344 of 19,883 endpoints). The
 worst path of each failing class is broken down in the following table, in
 ns.
@@ -442,12 +442,12 @@ host_clk registers            376    Own tree of 3 to 4 levels, unchanged
 With at most 8 loads on a net (the Liberty fanout limit), the 6,718
 registers need 840 leaf buffers, these need 105 buffers above them, then 14,
 then 2, then the root. A tree without gates or repeaters would thus have
-five buffer levels, the root included. The kit's only clock gate, sg13g2_slgcp_1, has drive 1. Into eight
-buffers over 150 um it takes 0.82 ns with a 0.97 ns slew, against 0.23 ns
-into one sg13g2_buf_16, so each gate drives one strong buffer, which counts
-as a level. The distance to the far corners is covered by sg13g2_buf_16
-repeaters about 535 um apart along each arm, four to a far corner, which
-also feed the branches.
+five buffer levels, the root included. The kit's only clock gate,
+sg13g2_slgcp_1, has drive 1. Into eight buffers over 150 um it takes 0.82 ns
+with a 0.97 ns slew, against 0.23 ns into one sg13g2_buf_16. Each gate
+therefore drives one strong buffer, which counts as a level. The distance to
+the far corners is covered by sg13g2_buf_16 repeaters about 535 um apart
+along each arm, four to a far corner, which also feed the branches.
 
 The delay of each level, read from the slow Liberty tables at an input slew
 of 0.08 ns with the clock wire of the flow's RC settings (0.92 ohm and
@@ -468,10 +468,10 @@ Leaf          sg13g2_buf_16   8 registers over 120 um (43 fF)           0.133
 The delays include the wire's RC. A register at a far corner behind a clock
 gate sits nine cells below the pin (root, four repeaters, gate, gate buffer,
 branch, leaf), at 1.91 ns, or 2.01 ns with the late derate. A gate with more
-than 512 registers needs a second branch level, which gives 2.19 ns.
-Release 1.2 has 11 to 20 buffer levels above its registers and 2.528 to
-2.888 ns of insertion at the slow corner (run 025, late derate). An
-sg13g2_buf_8 repeater would take 0.243 ns, so the arms use sg13g2_buf_16.
+than 512 registers needs a second branch level, which gives 2.19 ns. Release
+1.2 has 11 to 20 buffer levels above its registers and 2.528 to 2.888 ns of
+insertion at the slow corner (run 025, late derate). The arms use
+sg13g2_buf_16, because an sg13g2_buf_8 repeater would take 0.243 ns.
 Registers near the pin reach their leaves in about 1.13 ns and are delayed
 to the insertion of the far corners, so that the spread stays within
 0.50 ns.
@@ -485,14 +485,15 @@ therefore gains at most 0.06 ns, and no fix of section 11.2 depends on it.
 ------------------------
 
 At the slow corner the kit's Liberty gives a read of 6.43 ns for the 512x32
-macro, 5.20 ns for the 256x64 macro and 5.13 ns for the two-port macro (clock
-slew 0.06 ns, 10 fF). At a clock slew of 0.11 ns and an input slew of 0.19 ns
-the setup is 0.40 ns for A_MEN, 0.39 ns for A_WEN and 0.01 ns for A_REN,
-while the address and data pins have negative setup (-0.56 to -0.80 ns). A
-512x32 read with the late derate and a 0.33 ns capture setup leaves only
-0.35 ns of the 7.692 ns period, so those macros need a clock close to that
-of their capture registers. The 256x64 read leaves about 1.6 ns, so the wide
-table can take a later clock, which helps its enable and address inputs.
+macro, 5.20 ns for the 256x64 macro and 5.13 ns for the two-port macro
+(clock slew 0.06 ns, 10 fF). At a clock slew of 0.11 ns and an input slew of
+0.19 ns the setup is 0.40 ns for A_MEN, 0.39 ns for A_WEN and 0.01 ns for
+A_REN, while the address and data pins have negative setup (-0.56 to
+-0.80 ns). A 512x32 read with the late derate and a 0.33 ns capture setup
+leaves only 0.35 ns of the 7.692 ns period, so those macros need a clock
+close to that of their capture registers. The 256x64 read leaves about
+1.6 ns, and the wide table can take a later clock, which helps its enable
+and address inputs.
 
 A macro clock pin moved later by a time t gains t on every input path and
 loses t on every read path. The latency that balances the two is therefore
