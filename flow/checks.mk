@@ -139,8 +139,8 @@ speed-gap:
 	$(call speed_gap,,$(CHECKS_DIR)) || { grep "^Error" $(CHECKS_DIR)/speed_gap.log; exit 1; }
 	sed -n '/^speed_gap/p; /^class /,/^sum of classes/p' $(CHECKS_DIR)/speed_gap.txt
 
-# A missing parasitics file must stop it, and so must a func.sdc whose
-# clock period is not the one the script replaces.
+# A missing parasitics file must stop it, and so must a copy of the
+# constraints whose func.sdc holds a fixed core_clk period.
 SPEED_GAP_BAD = $(CHECKS_DIR)/speed_gap_bad
 
 speed-gap-bad:
@@ -148,11 +148,12 @@ speed-gap-bad:
 	  echo "speed_gap ran without parasitics"; exit 1; \
 	fi
 	grep "^Error: cannot read .*missing.spef" $(SPEED_GAP_BAD)/spef/speed_gap.log
-	mkdir -p $(SPEED_GAP_BAD)/constraints
-	sed 's/-period 8.547 /-period 8.5 /' constraints/func.sdc > $(SPEED_GAP_BAD)/constraints/func.sdc
-	cp constraints/ports.tcl $(SPEED_GAP_BAD)/constraints
+	rm -rf $(SPEED_GAP_BAD)/constraints
+	cp -r constraints $(SPEED_GAP_BAD)/constraints
+	sed -i 's/-period \$$functional_period /-period 8.5 /' $(SPEED_GAP_BAD)/constraints/func.sdc
+	grep -q "create_clock -name core_clk -period 8.5 " $(SPEED_GAP_BAD)/constraints/func.sdc
 	if $(call speed_gap,SPEED_GAP_CONSTRAINTS=$(SPEED_GAP_BAD)/constraints,$(SPEED_GAP_BAD)/period); then \
-	  echo "speed_gap ran on constraints with another period"; exit 1; \
+	  echo "speed_gap ran on constraints with a fixed period"; exit 1; \
 	fi
-	grep "^Error: the func constraints hold 3 copies" $(SPEED_GAP_BAD)/period/speed_gap.log
-	@echo "speed_gap failed on the missing parasitics file and on the unknown period, as it must"
+	grep "^Error: core_clk period 8.500 ns in .*/func.sdc, " $(SPEED_GAP_BAD)/period/speed_gap.log
+	@echo "speed_gap failed on the missing parasitics file and on the fixed period, as it must"

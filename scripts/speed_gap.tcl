@@ -12,9 +12,10 @@ set spef       [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[f
 set period     [expr {[info exists ::env(SPEED_GAP_PERIOD)] ? $::env(SPEED_GAP_PERIOD) : 7.692}]
 set output_dir [expr {[info exists ::env(SPEED_GAP_DIR)] ? $::env(SPEED_GAP_DIR) : "$build_dir/checks"}]
 set sdc_dir    [expr {[info exists ::env(SPEED_GAP_CONSTRAINTS)] ? $::env(SPEED_GAP_CONSTRAINTS) : "$::env(PROJECT_DIR)/constraints"}]
+set sdc        [file normalize [file join $sdc_dir func.sdc]]
 set started    [clock seconds]
 
-foreach file [list $input_db $spef] {
+foreach file [list $input_db $spef $sdc] {
     if {![file readable $file]} {
         puts "Error: cannot read $file"
         exit 1
@@ -24,53 +25,6 @@ if {![string is double -strict $period] || $period <= 0} {
     puts "Error: SPEED_GAP_PERIOD '$period' is not a period in ns"
     exit 1
 }
-
-# ------------------------------------------------------------------
-# Constraints at the new period
-# ------------------------------------------------------------------
-
-# func.sdc with ports.tcl inlined. Only the core_clk period and the
-# three bounds that ports.tcl holds to one core_clk period (reset pins
-# and clock crossings) follow the new period. Uncertainty and port
-# budgets stay at their ns values. Another copy of 8.547 would time
-# at 117 MHz unnoticed, so the copies are counted first.
-proc read_text {name} {
-    set file [file join $::sdc_dir $name]
-    if {![file readable $file]} {
-        puts "Error: cannot read $file"
-        exit 1
-    }
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    return $text
-}
-
-proc replace {pattern replacement count text_name} {
-    upvar $text_name text
-    set found [regsub -all -- $pattern $text $replacement text]
-    if {$found != $count} {
-        puts "Error: '$pattern' found $found times in the func constraints, $count expected"
-        exit 1
-    }
-}
-
-set sdc_text [read_text func.sdc]
-set ports_text [read_text ports.tcl]
-set copies [regexp -all {8\.547} $sdc_text$ports_text]
-if {$copies != 4} {
-    puts "Error: the func constraints hold $copies copies of the 117 MHz period, 4 expected"
-    exit 1
-}
-replace {create_clock -name core_clk -period 8\.547 } "create_clock -name core_clk -period $period " 1 sdc_text
-replace {set_max_delay 8\.547 } "set_max_delay $period " 3 ports_text
-replace {\nsource constraints/ports\.tcl\n} "\n[string map {\\ \\\\ & \\&} $ports_text]" 1 sdc_text
-
-file mkdir $output_dir
-set sdc [file join $output_dir speed_gap_func_$period.sdc]
-set handle [open $sdc w]
-puts -nonewline $handle $sdc_text
-close $handle
 
 # ------------------------------------------------------------------
 # Slow corner session
@@ -84,10 +38,32 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $input_db
 read_spef $spef
 
+# func.sdc takes the core_clk period and the reset and crossing bounds
+# from CORE_CLK_PERIOD. Uncertainty and port budgets stay at their ns
+# values. It sources constraints/ports.tcl from the folder above its own.
+set ::env(CORE_CLK_PERIOD) $period
 set ::clock_tree_built 1
-cd $::env(PROJECT_DIR)
-read_sdc $sdc
+set here [pwd]
+cd [file dirname [file dirname $sdc]]
+set status [catch {read_sdc $sdc} message]
+cd $here
+if {$status} {
+    puts "Error: $sdc: $message"
+    exit 1
+}
 read_spef $spef
+
+# A period written into func.sdc would be timed instead, unnoticed.
+set core_clk [get_clocks -quiet core_clk]
+if {[llength $core_clk] != 1} {
+    puts "Error: $sdc defines no core_clk"
+    exit 1
+}
+set clock_period [get_property $core_clk period]
+if {abs($clock_period - $period) > 0.0005} {
+    puts [format "Error: core_clk period %.3f ns in %s, SPEED_GAP_PERIOD %.3f ns" $clock_period $sdc $period]
+    exit 1
+}
 
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_crpr_enabled 1
@@ -403,6 +379,7 @@ proc data_part {end} {
 # Report
 # ------------------------------------------------------------------
 
+file mkdir $output_dir
 set report_file [file join $output_dir speed_gap.txt]
 set report [open $report_file w]
 proc line {text} {
