@@ -82,7 +82,7 @@ reset-sources-bad:
 
 operand-paths: $(FINAL_DIR)/downham_dsp.gds
 	mkdir -p $(CHECKS_DIR)
-	$(OPENROAD) -no_init -no_splash -exit scripts/operand_paths.tcl \
+	$(CHECK_SESSION) scripts/operand_paths.tcl \
 	  | tee $(CHECKS_DIR)/operand_paths.txt | grep "^operand\|^Error"
 
 # ------------------------------------------------------------------

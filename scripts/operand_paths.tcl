@@ -40,29 +40,7 @@ set targets {
     {register file} {register_file.entry*}
 }
 
-# Half-perimeter of a net's pins, in database units. The net is taken
-# from the path's pin, because findNet by name misses bus nets, whose
-# names hold escaped brackets.
-proc net_span {net} {
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} {
-        return 0
-    }
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
+source $::env(PROJECT_DIR)/scripts/path_nets.tcl
 
 set missing 0
 foreach {bus sources} $buses {
@@ -77,28 +55,12 @@ foreach {bus sources} $buses {
         }
         set end [lindex $ends 0]
         set points [get_property $end points]
-        set stages 0
-        set length 0
-        set nets {}
-        foreach point $points {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            incr stages
-            if {[$pin is_top_level_port]} {
-                set net [[$block findBTerm [get_full_name $pin]] getNet]
-            } else {
-                set net [[sta::sta_to_db_pin $pin] getNet]
-            }
-            if {$net ne "NULL" && $net ni $nets} {
-                lappend nets $net
-                incr length [net_span $net]
-            }
-        }
+        set drivers [path_drivers $end]
         set first [get_full_name [get_property [lindex $points 0] pin]]
         set last  [get_full_name [get_property [lindex $points end] pin]]
         puts [format "operand %-2s to %-13s slack %7.3f ns  %2d stages  %7.1f um  %s to %s" \
-            $bus $target [get_property $end slack] [expr {$stages - 1}] \
-            [expr {double($length) / $dbu}] $first $last]
+            $bus $target [get_property $end slack] [expr {[llength $drivers] - 1}] \
+            [expr {double([path_span $drivers]) / $dbu}] $first $last]
     }
 }
 if {$missing} {

@@ -199,39 +199,7 @@ dict for {pin_name entry} $worst_end {
 # Worst path of a class
 # ------------------------------------------------------------------
 
-# Half-perimeter of a net's pins, in database units
-proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {[llength $xs] < 2} {
-        return 0
-    }
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc db_net {pin} {
-    if {[$pin is_top_level_port]} {
-        return [[$::block findBTerm [get_full_name $pin]] getNet]
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    return [$iterm getNet]
-}
+source $::env(PROJECT_DIR)/scripts/path_nets.tcl
 
 # Clock pin of each register and macro
 set clock_pins [dict create]
@@ -336,32 +304,13 @@ proc clock_part {end} {
 
 # Stages, summed wire and the weakest driver of a path
 proc data_part {end} {
-    set points [get_property $end points]
-    set stages 0
-    set length 0
-    set nets {}
+    set drivers [path_drivers $end]
     set weakest {}
-    set first 1
-    foreach point $points {
-        set pin [get_property $point pin]
-        set net [db_net $pin]
-        if {$first && [$pin is_top_level_port]} {
-            lappend nets $net
-            incr length [net_span $net]
-        }
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-            set first 0
-            continue
-        }
-        if {!$first} {
-            incr stages
-        }
-        set first 0
-        if {$net eq "NULL" || $net in $nets} continue
-        lappend nets $net
-        incr length [net_span $net]
+    foreach pin $drivers {
+        if {[$pin is_top_level_port] || [db_net $pin] eq "NULL"} continue
         set slew [get_property $pin slew_max]
         if {$weakest eq "" || $slew > [lindex $weakest 0]} {
+            set net [db_net $pin]
             set fanout [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
             set load [expr {[[get_nets -of_objects $pin] capacitance $::scene max] * 1e15}]
             set weakest [list $slew [get_full_name $pin] [get_property [$pin instance] ref_name] $load $fanout]
@@ -372,7 +321,7 @@ proc data_part {end} {
         lassign $weakest slew name cell load fanout
         set driver [format "weakest driver: %s (%s) slew %.3f ns, load %.1f fF, fanout %d" $name $cell $slew $load $fanout]
     }
-    return [list $stages [expr {double($length) / $::dbu}] $driver]
+    return [list [expr {[llength $drivers] - 1}] [expr {double([path_span $drivers]) / $::dbu}] $driver]
 }
 
 # ------------------------------------------------------------------
