@@ -268,6 +268,20 @@ address_unit_1
 areg_pending_value[14]
 ==========================  ======  ======  =====  =================================  ===============  =======
 
+A driver's slew is that of its output at the slow corner with the flow's
+extraction, the larger of rise and fall, and its load is the net's wire
+and pin capacitance, each counted once. It is neither the stage delay
+nor an input slew. Timed again on this database after the constraints
+took the period from CORE_CLK_PERIOD, every class gave the same driver,
+slew and load, and sign-off's own report of the worst func path at 8.547
+ns lists fanout41427/X with 404.6962 fF and 1.2843 ns. Of the loads,
+wire makes up most (fanout41427 378.5 of 404.7 fF, fanout41433 212.3 of
+233.7 fF, the register outputs 158 to 206 fF). These figures lie within
+the cells' limits (2.507 ns, 600 fF at an sg13g2_buf_2 output, 300 fF at
+an sdfrbpq_1 output). The electrical line of the sign-off table above
+names the pin nearest its limit, an SRAM data input allowed 0.5952 ns,
+not the largest slew.
+
 The failing endpoints fall into a few groups. In the accumulate loop, 63
 of its 66 are e4_accumulator_select to e5_result within a lane. In the
 fetch class, d1_pc to the wide table's read enable fails by 0.676 ns

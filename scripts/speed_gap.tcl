@@ -302,7 +302,8 @@ proc clock_part {end} {
         [expr {$branch_late - $branch_early}] $launch_own $capture_own $derate_cost]
 }
 
-# Stages, summed wire and the weakest driver of a path
+# Stages, summed wire and the weakest driver of a path: the cell
+# output with the largest slew, rise or fall, and the load on its net
 proc data_part {end} {
     set drivers [path_drivers $end]
     set weakest {}
@@ -312,14 +313,17 @@ proc data_part {end} {
         if {$weakest eq "" || $slew > [lindex $weakest 0]} {
             set net [db_net $pin]
             set fanout [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-            set load [expr {[[get_nets -of_objects $pin] capacitance $::scene max] * 1e15}]
-            set weakest [list $slew [get_full_name $pin] [get_property [$pin instance] ref_name] $load $fanout]
+            set sta_net [get_nets -of_objects $pin]
+            set load [expr {[$sta_net capacitance $::scene max] * 1e15}]
+            set wire [expr {[$sta_net wire_capacitance $::scene max] * 1e15}]
+            set weakest [list $slew [get_full_name $pin] [get_property [$pin instance] ref_name] $load $wire $fanout]
         }
     }
     set driver "weakest driver: none, no cell on the path"
     if {$weakest ne ""} {
-        lassign $weakest slew name cell load fanout
-        set driver [format "weakest driver: %s (%s) slew %.3f ns, load %.1f fF, fanout %d" $name $cell $slew $load $fanout]
+        lassign $weakest slew name cell load wire fanout
+        set driver [format "weakest driver: %s (%s) slew %.3f ns, load %.1f fF (wire %.1f fF), fanout %d" \
+            $name $cell $slew $load $wire $fanout]
     }
     return [list [expr {[llength $drivers] - 1}] [expr {double([path_span $drivers]) / $::dbu}] $driver]
 }

@@ -130,8 +130,13 @@ changed:
   register-index operands into both lanes (4,486 and 5,640 um, 23 and
   19 stages, +0.143 and +0.159 ns in the flow's extraction) run through
   trees of sg13g2_buf_2 placement buffers with up to 1.28 ns of slew
-  (fanout41427, 404.7 fF). At 130 MHz these classes fail by 0.70 to
-  0.78 ns (runs/025).
+  at the slow corner (fanout41427, 404.7 fF, of which 378.5 fF is
+  wire). This is the buffer's output slew with extracted parasitics,
+  as sign-off's own path report gives it, and it lies within the
+  cells' limits (2.507 ns, and 600 fF for sg13g2_buf_2). Sign-off's
+  electrical figures in the table above name the pin nearest its
+  limit, not the largest slew or load. At 130 MHz these classes fail
+  by 0.70 to 0.78 ns (runs/025).
 - The worst clock slew pin (107.8 ps) lies behind the tree builder's
   own leaf for the wide decode's clock gate, whose four registers span
   343 um; the leaf grouping of flow/cts.tcl does not touch that leaf.
