@@ -502,12 +502,14 @@ if {$q_n_net eq "NULL"} {
     [$flop findITerm Q_N] connect $q_n_net
 }
 
-# An input wire longer than repeat_length ends on the set gate's input
-# alone, and its Metal4 breaks the antenna ratio there (run 016:
-# mac1_saturated, 740 um, 323.6 against 200 at the NOR2's input). Such
-# a wire is cut by an even number of spare inverters, each taken from
-# the island nearest its share of the straight line, so that no gate
-# sees more than about repeat_length of wire and the polarity stays.
+# Each event leaves its lane through the spare inverter nearest its
+# register, in the island that placement put beside the lane, so the
+# flag's inputs run at most reach to their first spare. The rest of
+# the wire is cut by an odd number of further inverters, each taken
+# from the island nearest its share of the straight line, so that no
+# gate sees more than about repeat_length of wire (run 016:
+# mac1_saturated, 740 um in one piece, broke the antenna ratio with
+# 323.6 against 200 at the NOR2's input) and the polarity stays.
 set repeat_length 300.0
 set repeaters {}
 
@@ -529,32 +531,40 @@ proc nearest_inverter {x y} {
     return [lindex $best 1]
 }
 
+proc repeat_stage {inverter net name index previous} {
+    use $inverter
+    lappend ::repeaters $inverter
+    move [$inverter findITerm A] $net
+    note [format "repeat %s: %s at %s, %.1f um from the stage before" $name [$inverter getName] \
+        [location $inverter] [distance $previous $inverter]]
+    return [output_net [$inverter findITerm Y] ${name}_repeat_$index]
+}
+
 proc repeated {source gate name} {
-    set length [distance [$source getInst] $gate]
-    set net [$source getNet]
-    if {$length <= $::repeat_length} {
-        return $net
+    set register [$source getInst]
+    set first [nearest_inverter {*}[centre $register]]
+    set first_length [distance $register $first]
+    if {$first_length > $::reach} {
+        stop [format "%s: the nearest free spare inverter is %.1f um from its register" $name $first_length]
     }
-    set count [expr {int(ceil($length / $::repeat_length)) - 1}]
-    if {$count % 2} {
+    set net [repeat_stage $first [$source getNet] $name 1 $register]
+
+    set length [distance $first $gate]
+    set count [expr {max(1, int(ceil($length / $::repeat_length)) - 1)}]
+    if {$count % 2 == 0} {
         incr count
     }
-    lassign [centre [$source getInst]] x0 y0
+    lassign [centre $first] x0 y0
     lassign [centre $gate] x1 y1
-    set previous [$source getInst]
+    set previous $first
     for {set index 1} {$index <= $count} {incr index} {
         set share [expr {double($index) / ($count + 1)}]
         set inverter [nearest_inverter [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-        use $inverter
-        lappend ::repeaters $inverter
-        move [$inverter findITerm A] $net
-        set net [output_net [$inverter findITerm Y] ${name}_repeat_$index]
-        note [format "repeat %s: %s at %s, %.1f um from the stage before" $name [$inverter getName] \
-            [location $inverter] [distance $previous $inverter]]
+        set net [repeat_stage $inverter $net $name [expr {$index + 1}] $previous]
         set previous $inverter
     }
-    note [format "repeat %s: %.1f um of wire in %d stages, last stage %.1f um" $name $length [expr {$count + 1}] \
-        [distance $previous $gate]]
+    note [format "repeat %s: %.1f um to the first spare, %.1f um of wire in %d stages after it, last stage %.1f um" \
+        $name $first_length $length [expr {$count + 1}] [distance $previous $gate]]
     return $net
 }
 

@@ -760,6 +760,12 @@ foreach cell [get_cells spare_island_*.*] {
     }
 }
 set island_names [lsort $island_names]
+
+# The last two islands go beside the MAC lanes' saturation events,
+# where place.tcl moves them once the lanes are placed. They take no
+# part in the proof of reach.
+set lane_islands [lrange $island_names end-1 end]
+set island_names [lrange $island_names 0 end-2]
 set island_count [llength $island_names]
 
 # The ACS island sits under the survivor memory, beside the ACS logic,
@@ -865,8 +871,18 @@ set corners [refine_islands $corners 40]
 
 # Packing and proof of reach
 pack_island acs_spare_island $acs_cells $acs_corner
+set taken [list [block_box $acs_corner]]
 foreach island $island_names corner $corners {
     pack_island $island [get_cells $island.*] $corner
+    lappend taken [block_box $corner]
+}
+
+# Lane islands start west of the core clock pin, between the MAC lanes
+# of earlier runs, in the first free blocks.
+foreach island $lane_islands {
+    set corner [nearest_fit [expr {$notch_x * 0.4}] [expr {$notch_y * 0.8}] $taken]
+    pack_island $island [get_cells $island.*] $corner
+    lappend taken [block_box $corner]
 }
 
 set island_centres {}

@@ -192,12 +192,13 @@ foreach inst [$block getInsts] {
         dict lappend islands acs $inst
     }
 }
+set lane_islands [lrange [lsort -dictionary [dict keys [dict remove $islands acs]]] end-1 end]
 lassign [tie_in_centre] target_x target_y tie_loads
 lassign [island_corner [dict get $islands acs]] acs_x acs_y
 set nearest {}
 set nearest_distance {}
 dict for {island insts} $islands {
-    if {$island eq "acs"} continue
+    if {$island eq "acs" || $island in $lane_islands} continue
     lassign [island_corner $insts] x y centre_x centre_y
     set distance [expr {hypot($centre_x - $target_x, $centre_y - $target_y)}]
     if {$nearest_distance eq "" || $distance < $nearest_distance} {
@@ -212,6 +213,104 @@ lassign [island_corner [dict get $islands acs]] x y centre_x centre_y
 puts [format "place: ACS spare island traded places with %s, now at (%.1f, %.1f), %.1f um from the middle of %d tie_in loads" \
     $nearest [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] \
     [expr {hypot($centre_x - $target_x, $centre_y - $target_y) / $dbu}] $tie_loads]
+
+# ------------------------------------------------------------------
+# Lane spare islands
+# ------------------------------------------------------------------
+
+# The respin's saturation flag takes the registered event of each MAC
+# lane. The floorplan left the last two islands out of its proof of
+# reach, and each now goes where its lane's event register was placed,
+# so that the flag's inputs start within a few microns of a spare.
+# Moves are whole sites and pairs of rows, which keeps each row's
+# orientation, and the first free block on a widening ring is taken.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_pair [expr {2 * [[$row getSite] getHeight]}]
+set core [$block getCoreArea]
+
+proc box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+        lappend fixed_boxes [box_list [$inst getBBox]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend fixed_boxes [box_list [$blockage getBBox]]
+    }
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend fixed_boxes [box_list $box]
+    }
+}
+
+proc block_free {x0 y0 x1 y1} {
+    global core fixed_boxes
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+        return 0
+    }
+    foreach box $fixed_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$x0 < $box_x1 && $x1 > $box_x0 && $y0 < $box_y1 && $y1 > $box_y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+foreach lane {0 1} island $lane_islands {
+    set flop [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] \
+        mac_lane_$lane.saturation_registered*] 0]
+    if {$flop eq ""} {
+        puts "Error: no saturation register in mac_lane_$lane"
+        exit 1
+    }
+    set flop_box [[$block findInst $flop] getBBox]
+    set flop_x [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
+    set flop_y [expr {([$flop_box yMin] + [$flop_box yMax]) / 2}]
+    set insts [dict get $islands $island]
+    lassign [island_corner $insts] x y centre_x centre_y
+    set x1 -1e18
+    set y1 -1e18
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set width  [expr {$x1 - $x}]
+    set height [expr {$y1 - $y}]
+    set base_dx [expr {round(($flop_x - $centre_x) / double($site_width)) * $site_width}]
+    set base_dy [expr {round(($flop_y - $centre_y) / double($row_pair)) * $row_pair}]
+    set found 0
+    for {set ring 0} {$ring <= 12 && !$found} {incr ring} {
+        for {set step_y -$ring} {$step_y <= $ring && !$found} {incr step_y} {
+            for {set step_x -$ring} {$step_x <= $ring && !$found} {incr step_x} {
+                if {max(abs($step_x), abs($step_y)) != $ring} continue
+                set dx [expr {$base_dx + $step_x * 20 * $site_width}]
+                set dy [expr {$base_dy + $step_y * $row_pair}]
+                if {[block_free [expr {$x + $dx}] [expr {$y + $dy}] [expr {$x + $dx + $width}] [expr {$y + $dy + $height}]]} {
+                    set found 1
+                }
+            }
+        }
+    }
+    if {!$found} {
+        puts "Error: no free block for $island beside $flop"
+        exit 1
+    }
+    move_island $insts $dx $dy
+    lassign [island_corner $insts] x y centre_x centre_y
+    lappend fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "place: %s beside %s, centre (%.1f, %.1f), %.1f um from it" $island $flop \
+        [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] \
+        [expr {(abs($centre_x - $flop_x) + abs($centre_y - $flop_y)) / $dbu}]]
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1508,4 +1508,15 @@ module downham_dsp #(
         .clock (core_clk)
     );
 
+    // Two more beside the MAC lanes' registered saturation events, which
+    // the respin's flag takes as inputs
+
+    spare_island spare_island_68 (
+        .clock (core_clk)
+    );
+
+    spare_island spare_island_69 (
+        .clock (core_clk)
+    );
+
 endmodule
