@@ -273,6 +273,7 @@ signoff-release:
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/route/route.mk
+include tests/cycle_exact/cycle_exact.mk
 include flow/backend.mk
 include flow/checks.mk
 

@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------
+# cycle_exact.mk     port traces against release 1.2, every bench run
+# ------------------------------------------------------------------
+
+CYCLE_EXACT_BASE ?= e12dff8
+CYCLE_EXACT_DIR  ?= build/cycle_exact
+
+CYCLE_EXACT_REFERENCE = $(CYCLE_EXACT_DIR)/reference_$(CYCLE_EXACT_BASE)
+CYCLE_EXACT_INPUTS    = tests/cycle_exact/simulate.sh tests/cycle_exact/port_trace.v \
+                        tests/xcheck/kit_cell_models.v design.json $(wildcard tb/*.sv tests/cases/*)
+
+.PHONY: cycle-exact
+
+# Reference traces
+# The folder is named after the base, so a base given as a commit is
+# built once. A branch or tag that moves needs the folder removed.
+$(CYCLE_EXACT_REFERENCE)/runs.done: $(CYCLE_EXACT_INPUTS)
+	rm -rf $(CYCLE_EXACT_REFERENCE)
+	mkdir -p $(CYCLE_EXACT_REFERENCE)
+	git archive $(CYCLE_EXACT_BASE) rtl | tar -x -C $(CYCLE_EXACT_REFERENCE)
+	tests/cycle_exact/simulate.sh $(CYCLE_EXACT_REFERENCE)/rtl $(CYCLE_EXACT_REFERENCE)
+	touch $@
+
+cycle-exact: $(CYCLE_EXACT_REFERENCE)/runs.done
+	tests/cycle_exact/simulate.sh rtl $(CYCLE_EXACT_DIR)/working
+	tests/cycle_exact/compare_traces.py $(CYCLE_EXACT_REFERENCE) $(CYCLE_EXACT_DIR)/working \
+	  | tee $(CYCLE_EXACT_DIR)/working.txt
