@@ -9,7 +9,7 @@ CYCLE_EXACT_REFERENCE = $(CYCLE_EXACT_DIR)/reference_$(CYCLE_EXACT_BASE)
 CYCLE_EXACT_INPUTS    = tests/cycle_exact/simulate.sh tests/cycle_exact/port_trace.v \
                         tests/xcheck/kit_cell_models.v design.json $(wildcard tb/*.sv tests/cases/*)
 
-.PHONY: cycle-exact
+.PHONY: cycle-exact cycle-exact-bad
 
 # Reference traces
 # The folder is named after the base, so a base given as a commit is
@@ -25,3 +25,22 @@ cycle-exact: $(CYCLE_EXACT_REFERENCE)/runs.done
 	tests/cycle_exact/simulate.sh rtl $(CYCLE_EXACT_DIR)/working
 	tests/cycle_exact/compare_traces.py $(CYCLE_EXACT_REFERENCE) $(CYCLE_EXACT_DIR)/working \
 	  | tee $(CYCLE_EXACT_DIR)/working.txt
+
+# The bad case is the working RTL with the first fetch after each start
+# one cycle late. It must fail on a port difference, not on a build
+# error, a missing trace or a run that stopped.
+cycle-exact-bad: $(CYCLE_EXACT_REFERENCE)/runs.done
+	rm -rf $(CYCLE_EXACT_DIR)/delayed_fetch
+	mkdir -p $(CYCLE_EXACT_DIR)/delayed_fetch
+	cp -r rtl $(CYCLE_EXACT_DIR)/delayed_fetch/rtl
+	patch -s -p1 -d $(CYCLE_EXACT_DIR)/delayed_fetch < tests/cycle_exact/delayed_fetch.patch
+	tests/cycle_exact/simulate.sh $(CYCLE_EXACT_DIR)/delayed_fetch/rtl $(CYCLE_EXACT_DIR)/delayed_fetch
+	if tests/cycle_exact/compare_traces.py $(CYCLE_EXACT_REFERENCE) $(CYCLE_EXACT_DIR)/delayed_fetch \
+	   > $(CYCLE_EXACT_DIR)/delayed_fetch.txt; then \
+	  cat $(CYCLE_EXACT_DIR)/delayed_fetch.txt; echo "compare_traces passed the delayed fetch"; exit 1; \
+	fi
+	cat $(CYCLE_EXACT_DIR)/delayed_fetch.txt
+	grep -q "^CYCLE EXACT FAIL" $(CYCLE_EXACT_DIR)/delayed_fetch.txt
+	grep -q "^FAIL  .* differs at " $(CYCLE_EXACT_DIR)/delayed_fetch.txt
+	! grep -q "reference: \|missing\|timed out\|did not finish\|no run" $(CYCLE_EXACT_DIR)/delayed_fetch.txt
+	@echo "compare_traces failed the delayed fetch on a port difference, as it must"
