@@ -44,3 +44,39 @@ cycle-exact-bad: $(CYCLE_EXACT_REFERENCE)/runs.done
 	grep -q "^FAIL  .* differs at " $(CYCLE_EXACT_DIR)/delayed_fetch.txt
 	! grep -q "reference: \|missing\|timed out\|did not finish\|no run" $(CYCLE_EXACT_DIR)/delayed_fetch.txt
 	@echo "compare_traces failed the delayed fetch on a port difference, as it must"
+
+# Damaged copies of the reference runs must fail each for its own
+# reason: a trace removed (dma), a trace emptied (loops), a run stopped
+# by its time-out with the trace cut short (latency), a trace with its
+# last 50 edges left out (workload), and a failed bench (conflicts).
+# The other runs must pass.
+CYCLE_EXACT_DAMAGED = $(CYCLE_EXACT_DIR)/damaged
+
+cycle-exact-bad: cycle-exact-damaged
+
+.PHONY: cycle-exact-damaged
+
+cycle-exact-damaged: $(CYCLE_EXACT_REFERENCE)/runs.done
+	rm -rf $(CYCLE_EXACT_DAMAGED)
+	mkdir -p $(CYCLE_EXACT_DAMAGED)
+	cp -r $(CYCLE_EXACT_REFERENCE)/runs $(CYCLE_EXACT_DAMAGED)/runs
+	cd $(CYCLE_EXACT_DAMAGED)/runs && \
+	  rm test=dma.trace && \
+	  : > test=loops.trace && \
+	  echo 124 > test=latency.status && \
+	  head -n -200 test=latency.trace > cut && mv cut test=latency.trace && \
+	  { head -n -51 test=workload.trace; tail -n 1 test=workload.trace; } > cut && mv cut test=workload.trace && \
+	  sed -i 's/^BENCH PASS$$/BENCH FAIL: conflicts ended with 1 errors/' test=conflicts.log
+	if tests/cycle_exact/compare_traces.py $(CYCLE_EXACT_REFERENCE) $(CYCLE_EXACT_DAMAGED) \
+	   > $(CYCLE_EXACT_DIR)/damaged.txt; then \
+	  cat $(CYCLE_EXACT_DIR)/damaged.txt; echo "compare_traces passed damaged runs"; exit 1; \
+	fi
+	cat $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=dma  .* candidate: trace missing or empty" $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=loops  .* candidate: trace missing or empty" $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=latency  .* candidate: timed out" $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=latency  .* candidate: trace without its first or last line" $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=workload  .* different lengths" $(CYCLE_EXACT_DIR)/damaged.txt
+	grep -q "^FAIL  test=conflicts  .* candidate: bench ended with 'BENCH FAIL" $(CYCLE_EXACT_DIR)/damaged.txt
+	test $$(grep -c "^PASS  " $(CYCLE_EXACT_DIR)/damaged.txt) -eq 7
+	@echo "compare_traces failed the missing, empty, stopped, short and failed runs, as it must"

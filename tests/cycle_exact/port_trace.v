@@ -4,9 +4,10 @@
 
 `timescale 1ps/1ps
 
-// A second top module beside the testbench, which stays as it is. Each
-// line holds the time in ps, the edge, and every port of the dut as
-// read when the edge's processes run, so before the edge's own updates.
+// A second top module beside the testbench, which stays as it is. Ports
+// are read as the edge's own processes read them, so registered outputs
+// still hold their value from before the edge, while the clock port
+// already shows its new level.
 
 module port_trace;
 
