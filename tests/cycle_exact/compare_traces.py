@@ -12,8 +12,16 @@ import sys
 
 def run_names():
     with open("design.json") as handle:
-        plusargs = json.load(handle)["bench"]["plusargs"]
-    return [entry.lstrip("+").replace(" +", ",") for entry in plusargs]
+        design = json.load(handle)
+    first_period = str(design["clocks"][0]["period_ns"])
+    names = []
+    for period in (os.environ.get("CYCLE_EXACT_PERIODS") or first_period).split():
+        for entry in design["bench"]["plusargs"]:
+            name = entry.lstrip("+").replace(" +", ",")
+            if period != first_period:
+                name += ",period_ns=" + period
+            names.append(name)
+    return names
 
 
 def run_problems(folder, name, side):
@@ -115,7 +123,7 @@ def main():
         problems += run_problems(candidate_folder, name, "candidate")
         if any("missing" in problem for problem in problems):
             for problem in problems:
-                print("FAIL  %-20s %s" % (name, problem))
+                print("FAIL  %-34s %s" % (name, problem))
             failed = True
             continue
 
@@ -126,10 +134,10 @@ def main():
             problems.insert(0, message)
         if problems:
             for problem in problems:
-                print("FAIL  %-20s %s" % (name, problem))
+                print("FAIL  %-34s %s" % (name, problem))
             failed = True
         else:
-            print("PASS  %-20s %d core cycles, %d host cycles, %d edges equal" % ((name,) + cycles))
+            print("PASS  %-34s %d core cycles, %d host cycles, %d edges equal" % ((name,) + cycles))
 
     print("CYCLE EXACT %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

@@ -2,8 +2,11 @@
 # cycle_exact.mk     port traces against release 1.2, every bench run
 # ------------------------------------------------------------------
 
-CYCLE_EXACT_BASE ?= e12dff8
-CYCLE_EXACT_DIR  ?= build/cycle_exact
+CYCLE_EXACT_BASE    ?= e12dff8
+CYCLE_EXACT_DIR     ?= build/cycle_exact
+CYCLE_EXACT_PERIODS ?= 8.547 7.692
+
+export CYCLE_EXACT_PERIODS
 
 CYCLE_EXACT_REFERENCE = $(CYCLE_EXACT_DIR)/reference_$(CYCLE_EXACT_BASE)
 CYCLE_EXACT_INPUTS    = tests/cycle_exact/simulate.sh tests/cycle_exact/port_trace.v \
@@ -13,7 +16,8 @@ CYCLE_EXACT_INPUTS    = tests/cycle_exact/simulate.sh tests/cycle_exact/port_tra
 
 # Reference traces
 # The folder is named after the base, so a base given as a commit is
-# built once. A branch or tag that moves needs the folder removed.
+# built once. A branch or tag that moves, or another list of periods,
+# needs the folder removed.
 $(CYCLE_EXACT_REFERENCE)/runs.done: $(CYCLE_EXACT_INPUTS)
 	rm -rf $(CYCLE_EXACT_REFERENCE)
 	mkdir -p $(CYCLE_EXACT_REFERENCE)
@@ -48,8 +52,8 @@ cycle-exact-bad: $(CYCLE_EXACT_REFERENCE)/runs.done
 # Damaged copies of the reference runs must fail each for its own
 # reason: a trace removed (dma), a trace emptied (loops), a run stopped
 # by its time-out with the trace cut short (latency), a trace with its
-# last 50 edges left out (workload), and a failed bench (conflicts).
-# The other runs must pass.
+# last 50 edges left out (workload), and a failed bench (conflicts),
+# all at the first period. No other run may fail.
 CYCLE_EXACT_DAMAGED = $(CYCLE_EXACT_DIR)/damaged
 
 cycle-exact-bad: cycle-exact-damaged
@@ -78,5 +82,5 @@ cycle-exact-damaged: $(CYCLE_EXACT_REFERENCE)/runs.done
 	grep -q "^FAIL  test=latency  .* candidate: trace without its first or last line" $(CYCLE_EXACT_DIR)/damaged.txt
 	grep -q "^FAIL  test=workload  .* different lengths" $(CYCLE_EXACT_DIR)/damaged.txt
 	grep -q "^FAIL  test=conflicts  .* candidate: bench ended with 'BENCH FAIL" $(CYCLE_EXACT_DIR)/damaged.txt
-	test $$(grep -c "^PASS  " $(CYCLE_EXACT_DIR)/damaged.txt) -eq 7
+	test $$(grep "^FAIL  " $(CYCLE_EXACT_DIR)/damaged.txt | awk '{ print $$2 }' | sort -u | wc -l) -eq 5
 	@echo "compare_traces failed the missing, empty, stopped, short and failed runs, as it must"

@@ -76,19 +76,26 @@ echo "compile $rtl_dir: $((SECONDS - start)) s"
 # Runs
 # ------------------------------------------------------------------
 
-# Each run is named after its plusargs, and gets the first clock's
-# period last, as in the sign-off bench check.
+# Each run is named after its plusargs, and gets the period last, as in
+# the sign-off bench check. A period other than the first clock's is
+# added to the name.
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 [ ${#runs[@]} -gt 0 ] || fail "no bench runs in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+first_period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
     || fail "no clock period in design.json"
+periods=${CYCLE_EXACT_PERIODS:-$first_period}
 
 start=$SECONDS
-for plusargs in "${runs[@]}"; do
-    name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
-    log=$out_dir/runs/$name.log
-    timeout 120 "$binary" +verilator+seed+1 $plusargs +period_ns=$period \
-        +port_trace="$out_dir/runs/$name.trace" > "$log" 2>&1
-    echo $? > "$out_dir/runs/$name.status"
+count=0
+for period in $periods; do
+    for plusargs in "${runs[@]}"; do
+        name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+        [ "$period" = "$first_period" ] || name=$name,period_ns=$period
+        log=$out_dir/runs/$name.log
+        timeout 120 "$binary" +verilator+seed+1 $plusargs +period_ns=$period \
+            +port_trace="$out_dir/runs/$name.trace" > "$log" 2>&1
+        echo $? > "$out_dir/runs/$name.status"
+        count=$((count + 1))
+    done
 done
-echo "runs $rtl_dir: ${#runs[@]} in $((SECONDS - start)) s"
+echo "runs $rtl_dir: $count in $((SECONDS - start)) s"
