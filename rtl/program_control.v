@@ -192,8 +192,11 @@ module program_control (
     assign sequential_pc = current_pc + 10'd1;
     assign next_pc       = loop_repeat ? current_start[9:0] : sequential_pc;
 
-    assign fetch_enable_bank0 = fetch & ~current_pc[9];
-    assign fetch_enable_bank1 = fetch & current_pc[9];
+    // The banks read in every running cycle, held or not, which keeps the
+    // hold off the macro pins. A read made during a hold repeats the F1
+    // address, and its word is not taken by D1.
+    assign fetch_enable_bank0 = running & ~current_pc[9];
+    assign fetch_enable_bank1 = running & current_pc[9];
     assign fetch_address      = current_pc[8:0];
 
     // ------------------------------------------------------------------
@@ -320,22 +323,30 @@ module program_control (
     // F2 and D1
     // ------------------------------------------------------------------
 
-    // The capture registers of program memory take every read, so a held D1
-    // word is copied into a skid register, and the fetch that was in F2
-    // when the hold came is parked in its capture register until D1 moves.
+    // A held D1 word is copied into a skid register. The fetch that was in
+    // F2 when the hold came is parked, and because the banks keep reading
+    // during the hold, its word is copied from the capture register in the
+    // cycle after it was parked. D1 takes either copy through one registered
+    // select, so a word straight from the capture registers passes two
+    // multiplexers as before.
     reg        f2_valid;
     reg [9:0]  f2_pc;
     reg        f2_loop_end;
     reg        parked_valid;
+    reg        parked_fresh;
     reg [9:0]  parked_pc;
     reg        parked_loop_end;
+    reg [31:0] parked_word;
     reg        skid_valid;
     reg [31:0] skid_word;
+    reg        word_held;
 
     wire [31:0] captured_word;
+    wire [31:0] held_word;
 
     assign captured_word  = d1_pc[9] ? program_word_bank1 : program_word_bank0;
-    assign d1_instruction = skid_valid ? skid_word : captured_word;
+    assign held_word      = skid_valid ? skid_word : parked_word;
+    assign d1_instruction = word_held ? held_word : captured_word;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -354,23 +365,46 @@ module program_control (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             parked_valid    <= 1'b0;
+            parked_fresh    <= 1'b0;
             parked_pc       <= 10'd0;
             parked_loop_end <= 1'b0;
         end else if (restart | host_start | ~hold) begin
             parked_valid <= 1'b0;
+            parked_fresh <= 1'b0;
         end else if (f2_valid) begin
             parked_valid    <= 1'b1;
+            parked_fresh    <= 1'b1;
             parked_pc       <= f2_pc;
             parked_loop_end <= f2_loop_end;
+        end else begin
+            parked_fresh <= 1'b0;
         end
     end
 
-    wire skid_load = hold & d1_valid & ~skid_valid;
+    // parked word
+    wire parked_clock;
+
+    clock_gate parked_clock_gate (
+        .clock       (clock),
+        .enable      (parked_fresh),
+        .test_enable (scan_enable),
+        .gated_clock (parked_clock)
+    );
+
+    always @(posedge parked_clock or negedge reset_n) begin
+        if (!reset_n)
+            parked_word <= 32'd0;
+        else
+            parked_word <= parked_pc[9] ? program_word_bank1 : program_word_bank0;
+    end
+
+    // The skid register loads in every cycle that it is free, so its gate
+    // enable comes from registers alone. Only a hold makes the copy valid.
     wire skid_clock;
 
     clock_gate skid_clock_gate (
         .clock       (clock),
-        .enable      (skid_load),
+        .enable      (d1_valid & ~skid_valid),
         .test_enable (scan_enable),
         .gated_clock (skid_clock)
     );
@@ -379,14 +413,26 @@ module program_control (
         if (!reset_n)
             skid_valid <= 1'b0;
         else
-            skid_valid <= hold & ~restart & ~host_start & (skid_valid | skid_load);
+            skid_valid <= hold & ~restart & ~host_start & (skid_valid | d1_valid);
     end
 
     always @(posedge skid_clock or negedge reset_n) begin
         if (!reset_n)
             skid_word <= 32'd0;
         else
-            skid_word <= captured_word;
+            skid_word <= d1_instruction;
+    end
+
+    // word source of D1
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            word_held <= 1'b0;
+        else if (restart | host_start)
+            word_held <= 1'b0;
+        else if (hold)
+            word_held <= skid_valid | d1_valid;
+        else
+            word_held <= parked_valid;
     end
 
     always @(posedge clock or negedge reset_n) begin

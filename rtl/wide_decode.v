@@ -131,10 +131,10 @@ module wide_decode (
     // D1: wide-table address
     // ------------------------------------------------------------------
 
-    // D1 reads the table in every cycle that it holds a wide form, held or
-    // not, which keeps the stall decision off the macro pins. A read made
-    // while D1 is held is not D2's, so the capture registers load only in
-    // the cycle after the front end moved.
+    // D1 reads the table in every cycle that it holds an instruction, so
+    // the enable is a register and neither the decode nor the stall reaches
+    // the macro pins. A read made while D1 is held is not D2's, so the
+    // capture registers load only in the cycle after the front end moved.
     reg held;
 
     always @(posedge clock or negedge reset_n) begin
@@ -144,7 +144,7 @@ module wide_decode (
             held <= hold;
     end
 
-    assign wide_enable  = d1_valid & (d1_instruction[27:24] == OPCODE_WIDE);
+    assign wide_enable  = d1_valid;
     assign wide_capture = ~held;
     assign wide_address = d1_instruction[7:0];
 
