@@ -323,12 +323,10 @@ module program_control (
     // F2 and D1
     // ------------------------------------------------------------------
 
-    // A held D1 word is copied into a skid register. The fetch that was in
-    // F2 when the hold came is parked, and because the banks keep reading
-    // during the hold, its word is copied from the capture register in the
-    // cycle after it was parked. D1 takes either copy through one registered
-    // select, so a word straight from the capture registers passes two
-    // multiplexers as before.
+    // A held D1 word is kept in the skid register. The banks keep reading
+    // during a hold, so the word of the fetch parked in F2 is copied from
+    // its capture register in the cycle after it was parked. D1 takes
+    // either copy through a registered select.
     reg        f2_valid;
     reg [9:0]  f2_pc;
     reg        f2_loop_end;
