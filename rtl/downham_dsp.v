@@ -154,6 +154,7 @@ module downham_dsp #(
     // register file
     wire [47:0]  read_address;
     wire [383:0] read_data;
+    wire [511:0] register_entries;
 
     // execute
     wire        bank_stall;
@@ -598,9 +599,12 @@ module downham_dsp #(
     // Register file and lanes
     // ==================================================================
 
-    // Read ports 0 to 7 are the B operands, 10 and 11 the D3 reads. Ports
-    // 8 and 9 are unread, because the E4 accumulators come from the one-hot
-    // ports, which keep a decoder off the accumulate loop.
+    // Read ports 10 and 11 are the D3 reads. Ports 12 to 27 have fixed
+    // addresses, so they carry the entries to the one-hot read multiplexers
+    // of the operand stage. Ports 0 to 9 are unread, because the B operands
+    // and the E4 accumulators use one-hot selects, which keep a decoder off
+    // the operand and accumulate paths.
+    assign read_address[31:0]  = 32'd0;
     assign read_address[35:32] = mac0_result_destination;
     assign read_address[39:36] = mac1_result_destination;
 
@@ -617,11 +621,13 @@ module downham_dsp #(
     // there keeps the ALU out of every special-register write path.
     wire [31:0] special_write_data = e2_alu0_operand_a;
 
-    register_file register_file (
+    register_file #(
+        .NUMBER_OF_READ_PORTS (28)
+    ) register_file (
         .clock         (core_clk),
         .reset_n       (core_reset_n),
-        .read_address  (read_address),
-        .read_data     (read_data),
+        .read_address  ({64'hFEDC_BA98_7654_3210, read_address}),
+        .read_data     ({register_entries, read_data}),
         .accumulator0_select (mac0_accumulator_select),
         .accumulator0_data   (mac0_accumulator),
         .accumulator1_select (mac1_accumulator_select),
@@ -672,8 +678,7 @@ module downham_dsp #(
         .special_kind            (special_kind),
         .special_index           (special_index),
         .special_event           (special_event),
-        .read_address            (read_address[31:0]),
-        .read_data               (read_data[255:0]),
+        .register_entries        (register_entries),
         .load0_valid             (load0_valid),
         .load0_register          (load0_register),
         .load0_data              (load0_data),
@@ -692,6 +697,10 @@ module downham_dsp #(
         .mac1_result_pending     (mac1_result_pending),
         .mac1_result_destination (mac1_result_destination),
         .mac1_result             (mac1_result),
+        .mac0_pending_valid      (mac0_pending_valid),
+        .mac0_pending_destination (mac0_pending_destination),
+        .mac1_pending_valid      (mac1_pending_valid),
+        .mac1_pending_destination (mac1_pending_destination),
         .e2_alu0_valid           (e2_alu0_valid),
         .e2_alu0_function        (e2_alu0_function),
         .e2_alu0_operand_a       (e2_alu0_operand_a),

@@ -37,10 +37,8 @@ module operand_stage (
     input  wire [6:0]   special_index,
     input  wire [5:0]   special_event,
 
-    // register reads in B, ports in the order alu0 a, alu0 b, alu1 a,
-    // alu1 b, mac0 a, mac0 b, mac1 a, mac1 b
-    output wire [31:0]  read_address,
-    input  wire [255:0] read_data,
+    // register file entries, 0 in the low word
+    input  wire [511:0] register_entries,
 
     // loads of the instruction in B
     input  wire         load0_valid,
@@ -63,6 +61,12 @@ module operand_stage (
     input  wire         mac1_result_pending,
     input  wire [3:0]   mac1_result_destination,
     input  wire [31:0]  mac1_result,
+
+    // MAC results in E4
+    input  wire         mac0_pending_valid,
+    input  wire [3:0]   mac0_pending_destination,
+    input  wire         mac1_pending_valid,
+    input  wire [3:0]   mac1_pending_destination,
 
     // ALU lane operands in E2
     output reg          e2_alu0_valid,
@@ -265,46 +269,191 @@ module operand_stage (
     end
 
     // ------------------------------------------------------------------
+    // Read selects, decoded in M
+    // ------------------------------------------------------------------
+
+    // Each operand gets one-hot selects {MAC 1, MAC 0, entries 15 to 0},
+    // registered with the slot, so the read multiplexers see no index
+    // decoder. A MAC result in E4 moves to E5 on the same edge as the slot
+    // moves to B, and both hold while advance is low, so its bypass is
+    // decided here. Lane 1 wins, and a MAC hit clears the entry selects.
+    function [17:0] read_select;
+        input [3:0] index;
+        reg         mac1_hit;
+        reg         mac0_hit;
+        begin
+            mac1_hit    = mac1_pending_valid & (mac1_pending_destination == index);
+            mac0_hit    = mac0_pending_valid & (mac0_pending_destination == index) & ~mac1_hit;
+            read_select = {mac1_hit, mac0_hit, (16'd1 << index) & {16{~(mac1_hit | mac0_hit)}}};
+        end
+    endfunction
+
+    // The ALU lanes skip E3 when neither E2 nor E3 holds an operation, and
+    // E3 then keeps an old destination. Only the compare is registered, and
+    // it is used together with the lane's pending flag, which is low in
+    // every cycle where the two differ.
+    function [1:0] alu_match;
+        input [3:0] index;
+        begin
+            alu_match = {e2_alu1_destination == index, e2_alu0_destination == index};
+        end
+    endfunction
+
+    // MAC operands read one half, so their selects come in two sets,
+    // upper half above lower half.
+    function [35:0] half_select;
+        input [3:0] index;
+        input       upper;
+        reg  [17:0] select;
+        begin
+            select      = read_select(index);
+            half_select = upper ? {select, 18'd0} : {18'd0, select};
+        end
+    endfunction
+
+    // Reset values are the selects of a cleared slot (index 0, lower half)
+    localparam [17:0] SELECT_RESET      = 18'd1;
+    localparam [35:0] HALF_SELECT_RESET = 36'd1;
+
+    reg [17:0] b_alu0_a_select;
+    reg [17:0] b_alu0_b_select;
+    reg [17:0] b_alu1_a_select;
+    reg [17:0] b_alu1_b_select;
+    reg [35:0] b_mac0_a_select;
+    reg [35:0] b_mac0_b_select;
+    reg [35:0] b_mac1_a_select;
+    reg [35:0] b_mac1_b_select;
+
+    reg [1:0]  b_alu0_a_match;
+    reg [1:0]  b_alu0_b_match;
+    reg [1:0]  b_alu1_a_match;
+    reg [1:0]  b_alu1_b_match;
+    reg [1:0]  b_mac0_a_match;
+    reg [1:0]  b_mac0_b_match;
+    reg [1:0]  b_mac1_a_match;
+    reg [1:0]  b_mac1_b_match;
+
+    always @(posedge dispatch_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            b_alu0_a_select <= SELECT_RESET;
+            b_alu0_b_select <= SELECT_RESET;
+            b_alu1_a_select <= SELECT_RESET;
+            b_alu1_b_select <= SELECT_RESET;
+            b_mac0_a_select <= HALF_SELECT_RESET;
+            b_mac0_b_select <= HALF_SELECT_RESET;
+            b_mac1_a_select <= HALF_SELECT_RESET;
+            b_mac1_b_select <= HALF_SELECT_RESET;
+        end else begin
+            b_alu0_a_select <= read_select(m_alu0[7:4]);
+            b_alu0_b_select <= read_select(m_alu0[3:0]);
+            b_alu1_a_select <= read_select(m_alu1[7:4]);
+            b_alu1_b_select <= read_select(m_alu1[3:0]);
+            b_mac0_a_select <= half_select(m_mac0[9:6], m_mac0[5]);
+            b_mac0_b_select <= half_select(m_mac0[4:1], m_mac0[0]);
+            b_mac1_a_select <= half_select(m_mac1[9:6], m_mac1[5]);
+            b_mac1_b_select <= half_select(m_mac1[4:1], m_mac1[0]);
+        end
+    end
+
+    always @(posedge dispatch_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            b_alu0_a_match <= 2'd0;
+            b_alu0_b_match <= 2'd0;
+            b_alu1_a_match <= 2'd0;
+            b_alu1_b_match <= 2'd0;
+            b_mac0_a_match <= 2'd0;
+            b_mac0_b_match <= 2'd0;
+            b_mac1_a_match <= 2'd0;
+            b_mac1_b_match <= 2'd0;
+        end else begin
+            b_alu0_a_match <= alu_match(m_alu0[7:4]);
+            b_alu0_b_match <= alu_match(m_alu0[3:0]);
+            b_alu1_a_match <= alu_match(m_alu1[7:4]);
+            b_alu1_b_match <= alu_match(m_alu1[3:0]);
+            b_mac0_a_match <= alu_match(m_mac0[9:6]);
+            b_mac0_b_match <= alu_match(m_mac0[4:1]);
+            b_mac1_a_match <= alu_match(m_mac1[9:6]);
+            b_mac1_b_match <= alu_match(m_mac1[4:1]);
+        end
+    end
+
+    // ------------------------------------------------------------------
     // B: register read and bypass
     // ------------------------------------------------------------------
 
-    // Results that are written at the end of B are taken from their
-    // registers: the loads of this instruction, the ALU results of the
-    // instruction two ahead and the MAC results of the instruction four
-    // ahead. The youngest write wins, and lane or unit 1 wins within one
-    // instruction. The load buses arrive last, so they are selected last.
+    // AND-OR read of the entries and the MAC results in E5
+    function [31:0] flat_read;
+        input [17:0] select;
+        integer      entry;
+        begin
+            flat_read = ({32{select[17]}} & mac1_result) | ({32{select[16]}} & mac0_result);
+            for (entry = 0; entry < 16; entry = entry + 1)
+                flat_read = flat_read | ({32{select[entry]}} & register_entries[32*entry +: 32]);
+        end
+    endfunction
+
+    // The loads of this instruction and the ALU results of the instruction
+    // two ahead are written at the end of B and are taken here, ahead of
+    // the flat read. The youngest write wins, and lane or unit 1 wins
+    // within one instruction. The load buses arrive last, so they are
+    // selected last.
     function [31:0] bypass;
         input [3:0]  index;
+        input [1:0]  match;
         input [31:0] register_value;
         begin
             if (load1_valid & (load1_register == index))
                 bypass = load1_data;
             else if (load0_valid & (load0_register == index))
                 bypass = load0_data;
-            else if (alu1_result_pending & (alu1_result_destination == index))
+            else if (alu1_result_pending & match[1])
                 bypass = alu1_result;
-            else if (alu0_result_pending & (alu0_result_destination == index))
+            else if (alu0_result_pending & match[0])
                 bypass = alu0_result;
-            else if (mac1_result_pending & (mac1_result_destination == index))
-                bypass = mac1_result;
-            else if (mac0_result_pending & (mac0_result_destination == index))
-                bypass = mac0_result;
             else
                 bypass = register_value;
         end
     endfunction
 
-    assign read_address = {b_mac1[4:1], b_mac1[9:6], b_mac0[4:1], b_mac0[9:6],
-                           b_alu1[3:0], b_alu1[7:4], b_alu0[3:0], b_alu0[7:4]};
+    function [15:0] half_bypass;
+        input [3:0]  index;
+        input        upper;
+        input [1:0]  match;
+        input [15:0] register_half;
+        begin
+            if (load1_valid & (load1_register == index))
+                half_bypass = upper ? load1_data[31:16] : load1_data[15:0];
+            else if (load0_valid & (load0_register == index))
+                half_bypass = upper ? load0_data[31:16] : load0_data[15:0];
+            else if (alu1_result_pending & match[1])
+                half_bypass = upper ? alu1_result[31:16] : alu1_result[15:0];
+            else if (alu0_result_pending & match[0])
+                half_bypass = upper ? alu0_result[31:16] : alu0_result[15:0];
+            else
+                half_bypass = register_half;
+        end
+    endfunction
 
-    wire [31:0] alu0_a = bypass(b_alu0[7:4], read_data[31:0]);
-    wire [31:0] alu0_b = bypass(b_alu0[3:0], read_data[63:32]);
-    wire [31:0] alu1_a = bypass(b_alu1[7:4], read_data[95:64]);
-    wire [31:0] alu1_b = bypass(b_alu1[3:0], read_data[127:96]);
-    wire [31:0] mac0_a = bypass(b_mac0[9:6], read_data[159:128]);
-    wire [31:0] mac0_b = bypass(b_mac0[4:1], read_data[191:160]);
-    wire [31:0] mac1_a = bypass(b_mac1[9:6], read_data[223:192]);
-    wire [31:0] mac1_b = bypass(b_mac1[4:1], read_data[255:224]);
+    // ALU operands
+    wire [31:0] alu0_a = bypass(b_alu0[7:4], b_alu0_a_match, flat_read(b_alu0_a_select));
+    wire [31:0] alu0_b = bypass(b_alu0[3:0], b_alu0_b_match, flat_read(b_alu0_b_select));
+    wire [31:0] alu1_a = bypass(b_alu1[7:4], b_alu1_a_match, flat_read(b_alu1_a_select));
+    wire [31:0] alu1_b = bypass(b_alu1[3:0], b_alu1_b_match, flat_read(b_alu1_b_select));
+
+    // MAC operand halves
+    wire [31:0] mac0_a_upper = flat_read(b_mac0_a_select[35:18]);
+    wire [31:0] mac0_a_lower = flat_read(b_mac0_a_select[17:0]);
+    wire [31:0] mac0_b_upper = flat_read(b_mac0_b_select[35:18]);
+    wire [31:0] mac0_b_lower = flat_read(b_mac0_b_select[17:0]);
+    wire [31:0] mac1_a_upper = flat_read(b_mac1_a_select[35:18]);
+    wire [31:0] mac1_a_lower = flat_read(b_mac1_a_select[17:0]);
+    wire [31:0] mac1_b_upper = flat_read(b_mac1_b_select[35:18]);
+    wire [31:0] mac1_b_lower = flat_read(b_mac1_b_select[17:0]);
+
+    wire [15:0] mac0_a = half_bypass(b_mac0[9:6], b_mac0[5], b_mac0_a_match, mac0_a_upper[31:16] | mac0_a_lower[15:0]);
+    wire [15:0] mac0_b = half_bypass(b_mac0[4:1], b_mac0[0], b_mac0_b_match, mac0_b_upper[31:16] | mac0_b_lower[15:0]);
+    wire [15:0] mac1_a = half_bypass(b_mac1[9:6], b_mac1[5], b_mac1_a_match, mac1_a_upper[31:16] | mac1_a_lower[15:0]);
+    wire [15:0] mac1_b = half_bypass(b_mac1[4:1], b_mac1[0], b_mac1_b_match, mac1_b_upper[31:16] | mac1_b_lower[15:0]);
 
     // ------------------------------------------------------------------
     // E2 operand registers
@@ -352,8 +501,8 @@ module operand_stage (
         end else begin
             e2_mac0_valid       <= b_mac0_valid;
             e2_mac0_operation   <= b_mac0[16:14];
-            e2_mac0_operand_a   <= b_mac0[5] ? mac0_a[31:16] : mac0_a[15:0];
-            e2_mac0_operand_b   <= b_mac0[0] ? mac0_b[31:16] : mac0_b[15:0];
+            e2_mac0_operand_a   <= mac0_a;
+            e2_mac0_operand_b   <= mac0_b;
             e2_mac0_destination <= b_mac0[13:10];
         end
     end
@@ -368,8 +517,8 @@ module operand_stage (
         end else begin
             e2_mac1_valid       <= b_mac1_valid;
             e2_mac1_operation   <= b_mac1[16:14];
-            e2_mac1_operand_a   <= b_mac1[5] ? mac1_a[31:16] : mac1_a[15:0];
-            e2_mac1_operand_b   <= b_mac1[0] ? mac1_b[31:16] : mac1_b[15:0];
+            e2_mac1_operand_a   <= mac1_a;
+            e2_mac1_operand_b   <= mac1_b;
             e2_mac1_destination <= b_mac1[13:10];
         end
     end
