@@ -381,7 +381,7 @@ module operand_stage (
     // B: register read and bypass
     // ------------------------------------------------------------------
 
-    // AND-OR read of the entries and the MAC results in E5
+    // AND-OR read of the entries and the MAC results in E5, whole words
     function [31:0] flat_read;
         input [17:0] select;
         integer      entry;
@@ -389,6 +389,20 @@ module operand_stage (
             flat_read = ({32{select[17]}} & mac1_result) | ({32{select[16]}} & mac0_result);
             for (entry = 0; entry < 16; entry = entry + 1)
                 flat_read = flat_read | ({32{select[entry]}} & register_entries[32*entry +: 32]);
+        end
+    endfunction
+
+    // The same for one half, upper selects above lower selects
+    function [15:0] half_read;
+        input [35:0] select;
+        integer      entry;
+        begin
+            half_read = ({16{select[35]}} & mac1_result[31:16]) | ({16{select[34]}} & mac0_result[31:16])
+                      | ({16{select[17]}} & mac1_result[15:0]) | ({16{select[16]}} & mac0_result[15:0]);
+            for (entry = 0; entry < 16; entry = entry + 1)
+                half_read = half_read
+                          | ({16{select[18 + entry]}} & register_entries[32*entry + 16 +: 16])
+                          | ({16{select[entry]}} & register_entries[32*entry +: 16]);
         end
     endfunction
 
@@ -440,20 +454,11 @@ module operand_stage (
     wire [31:0] alu1_a = bypass(b_alu1[7:4], b_alu1_a_match, flat_read(b_alu1_a_select));
     wire [31:0] alu1_b = bypass(b_alu1[3:0], b_alu1_b_match, flat_read(b_alu1_b_select));
 
-    // MAC operand halves
-    wire [31:0] mac0_a_upper = flat_read(b_mac0_a_select[35:18]);
-    wire [31:0] mac0_a_lower = flat_read(b_mac0_a_select[17:0]);
-    wire [31:0] mac0_b_upper = flat_read(b_mac0_b_select[35:18]);
-    wire [31:0] mac0_b_lower = flat_read(b_mac0_b_select[17:0]);
-    wire [31:0] mac1_a_upper = flat_read(b_mac1_a_select[35:18]);
-    wire [31:0] mac1_a_lower = flat_read(b_mac1_a_select[17:0]);
-    wire [31:0] mac1_b_upper = flat_read(b_mac1_b_select[35:18]);
-    wire [31:0] mac1_b_lower = flat_read(b_mac1_b_select[17:0]);
-
-    wire [15:0] mac0_a = half_bypass(b_mac0[9:6], b_mac0[5], b_mac0_a_match, mac0_a_upper[31:16] | mac0_a_lower[15:0]);
-    wire [15:0] mac0_b = half_bypass(b_mac0[4:1], b_mac0[0], b_mac0_b_match, mac0_b_upper[31:16] | mac0_b_lower[15:0]);
-    wire [15:0] mac1_a = half_bypass(b_mac1[9:6], b_mac1[5], b_mac1_a_match, mac1_a_upper[31:16] | mac1_a_lower[15:0]);
-    wire [15:0] mac1_b = half_bypass(b_mac1[4:1], b_mac1[0], b_mac1_b_match, mac1_b_upper[31:16] | mac1_b_lower[15:0]);
+    // MAC operands
+    wire [15:0] mac0_a = half_bypass(b_mac0[9:6], b_mac0[5], b_mac0_a_match, half_read(b_mac0_a_select));
+    wire [15:0] mac0_b = half_bypass(b_mac0[4:1], b_mac0[0], b_mac0_b_match, half_read(b_mac0_b_select));
+    wire [15:0] mac1_a = half_bypass(b_mac1[9:6], b_mac1[5], b_mac1_a_match, half_read(b_mac1_a_select));
+    wire [15:0] mac1_b = half_bypass(b_mac1[4:1], b_mac1[0], b_mac1_b_match, half_read(b_mac1_b_select));
 
     // ------------------------------------------------------------------
     // E2 operand registers
