@@ -21,6 +21,7 @@
     "rtl/metric_saturate.v",
     "rtl/operand_stage.v",
     "rtl/packet_engine.v",
+    "rtl/prefix_adder.v",
     "rtl/program_control.v",
     "rtl/register_file.v",
     "rtl/reset_synchronizer.v",

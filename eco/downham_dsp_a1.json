@@ -21,6 +21,7 @@
     "build/eco/rtl/metric_saturate.v",
     "build/eco/rtl/operand_stage.v",
     "build/eco/rtl/packet_engine.v",
+    "build/eco/rtl/prefix_adder.v",
     "build/eco/rtl/program_control.v",
     "build/eco/rtl/register_file.v",
     "build/eco/rtl/reset_synchronizer.v",

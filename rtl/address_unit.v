@@ -68,68 +68,6 @@ module address_unit (
     reg [15:0] areg_pending_value;
 
     // ------------------------------------------------------------------
-    // Carry tree
-    // ------------------------------------------------------------------
-
-    // Kogge-Stone carries of a 12-bit sum, as {generate, propagate} after
-    // levels 1 and 2 and then the carries after levels 3 and 4. The word
-    // between the two halves is kept, because synthesis otherwise folds
-    // the tree into a ripple chain wherever the path looks shorter than
-    // the clock period. Sums modulo 1024 extend their operands by bit 9.
-    function [23:0] prefix_lower;
-        input [11:0] a;
-        input [11:0] b;
-        input        carry_in;
-        reg   [11:0] group_generate;
-        reg   [11:0] group_propagate;
-        reg   [11:0] next_generate;
-        reg   [11:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate    = a & b;
-            group_propagate   = a ^ b;
-            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
-            for (level = 0; level < 2; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 12; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_lower = {group_generate, group_propagate};
-        end
-    endfunction
-
-    function [11:0] prefix_upper;
-        input [23:0] groups;
-        reg   [11:0] group_generate;
-        reg   [11:0] group_propagate;
-        reg   [11:0] next_generate;
-        reg   [11:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate  = groups[23:12];
-            group_propagate = groups[11:0];
-            for (level = 2; level < 4; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 12; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_upper = group_generate;
-        end
-    endfunction
-
-    // ------------------------------------------------------------------
     // D3: step and mode of the slot
     // ------------------------------------------------------------------
 
@@ -154,22 +92,35 @@ module address_unit (
     end
 
     // Modulo: the step less and plus the length, and the mask of the low k
-    // bits, where 2^k is the smallest power of two not below the length
+    // bits, where 2^k is the smallest power of two not below the length. Sums
+    // modulo 1024 extend their operands by bit 9.
     wire [9:0]  issue_length    = issue_mode[9:0];
     wire [11:0] step_wide       = {{2{issue_step[9]}}, issue_step};
     wire [11:0] length_inverse  = ~{2'b00, issue_length};
     wire [11:0] length_extended = {{2{issue_length[9]}}, issue_length};
 
-    (* keep *)
-    wire [23:0] step_less_groups = prefix_lower(step_wide, length_inverse, 1'b1);
-    wire [11:0] step_less_carry  = prefix_upper(step_less_groups);
-    wire [11:0] issue_step_less  = step_wide ^ length_inverse ^ {step_less_carry[10:0], 1'b1};
+    wire [11:0] issue_step_less;
+    wire [11:0] step_more_sum;
 
-    (* keep *)
-    wire [23:0] step_more_groups = prefix_lower(step_wide, length_extended, 1'b0);
-    wire [11:0] step_more_carry  = prefix_upper(step_more_groups);
-    wire [11:0] step_more_sum    = step_wide ^ length_extended ^ {step_more_carry[10:0], 1'b0};
-    wire [9:0]  issue_step_more  = step_more_sum[9:0];
+    prefix_adder #(
+        .WIDTH (12)
+    ) step_less_adder (
+        .a        (step_wide),
+        .b        (length_inverse),
+        .carry_in (1'b1),
+        .sum      (issue_step_less)
+    );
+
+    prefix_adder #(
+        .WIDTH (12)
+    ) step_more_adder (
+        .a        (step_wide),
+        .b        (length_extended),
+        .carry_in (1'b0),
+        .sum      (step_more_sum)
+    );
+
+    wire [9:0]  issue_step_more = step_more_sum[9:0];
     wire [9:0]  issue_block_mask;
 
     genvar bit_index;
@@ -287,11 +238,18 @@ module address_unit (
     wire [11:0] step_slot     = {{2{slot_step[9]}}, slot_step};
 
     // Linear
-    (* keep *)
-    wire [23:0] linear_groups = prefix_lower(pointer_wide, step_slot, 1'b0);
-    wire [11:0] linear_carry  = prefix_upper(linear_groups);
-    wire [11:0] linear_sum    = pointer_wide ^ step_slot ^ {linear_carry[10:0], 1'b0};
-    wire [9:0]  linear_next   = linear_sum[9:0];
+    wire [11:0] linear_sum;
+
+    prefix_adder #(
+        .WIDTH (12)
+    ) linear_adder (
+        .a        (pointer_wide),
+        .b        (step_slot),
+        .carry_in (1'b0),
+        .sum      (linear_sum)
+    );
+
+    wire [9:0]  linear_next = linear_sum[9:0];
 
     // Modulo. With the offset o of the pointer in its block, P + d is at
     // or above the block start plus the length when o + d - n >= 0, and
@@ -299,30 +257,56 @@ module address_unit (
     // results are formed side by side from the pointer.
     wire [11:0] offset = {2'b00, pointer_value & slot_block_mask};
 
-    (* keep *)
-    wire [23:0] offset_less_groups = prefix_lower(offset, slot_step_less, 1'b0);
-    wire [11:0] offset_less_carry  = prefix_upper(offset_less_groups);
-    wire        above_limit        = ~(offset[11] ^ slot_step_less[11] ^ offset_less_carry[10]);
+    wire [11:0] offset_less_sum;
+    wire [11:0] offset_step_sum;
 
-    (* keep *)
-    wire [23:0] offset_step_groups = prefix_lower(offset, step_slot, 1'b0);
-    wire [11:0] offset_step_carry  = prefix_upper(offset_step_groups);
-    wire        below_base         = offset[11] ^ step_slot[11] ^ offset_step_carry[10];
+    prefix_adder #(
+        .WIDTH (12)
+    ) offset_less_adder (
+        .a        (offset),
+        .b        (slot_step_less),
+        .carry_in (1'b0),
+        .sum      (offset_less_sum)
+    );
+
+    prefix_adder #(
+        .WIDTH (12)
+    ) offset_step_adder (
+        .a        (offset),
+        .b        (step_slot),
+        .carry_in (1'b0),
+        .sum      (offset_step_sum)
+    );
+
+    wire        above_limit = ~offset_less_sum[11];
+    wire        below_base  = offset_step_sum[11];
 
     wire [11:0] less_slot = {{2{slot_step_less[9]}}, slot_step_less[9:0]};
     wire [11:0] more_slot = {{2{slot_step_more[9]}}, slot_step_more};
 
-    (* keep *)
-    wire [23:0] pointer_less_groups = prefix_lower(pointer_wide, less_slot, 1'b0);
-    wire [11:0] pointer_less_carry  = prefix_upper(pointer_less_groups);
-    wire [11:0] pointer_less_sum    = pointer_wide ^ less_slot ^ {pointer_less_carry[10:0], 1'b0};
-    wire [9:0]  pointer_less        = pointer_less_sum[9:0];
+    wire [11:0] pointer_less_sum;
+    wire [11:0] pointer_more_sum;
 
-    (* keep *)
-    wire [23:0] pointer_more_groups = prefix_lower(pointer_wide, more_slot, 1'b0);
-    wire [11:0] pointer_more_carry  = prefix_upper(pointer_more_groups);
-    wire [11:0] pointer_more_sum    = pointer_wide ^ more_slot ^ {pointer_more_carry[10:0], 1'b0};
-    wire [9:0]  pointer_more        = pointer_more_sum[9:0];
+    prefix_adder #(
+        .WIDTH (12)
+    ) pointer_less_adder (
+        .a        (pointer_wide),
+        .b        (less_slot),
+        .carry_in (1'b0),
+        .sum      (pointer_less_sum)
+    );
+
+    prefix_adder #(
+        .WIDTH (12)
+    ) pointer_more_adder (
+        .a        (pointer_wide),
+        .b        (more_slot),
+        .carry_in (1'b0),
+        .sum      (pointer_more_sum)
+    );
+
+    wire [9:0]  pointer_less = pointer_less_sum[9:0];
+    wire [9:0]  pointer_more = pointer_more_sum[9:0];
 
     wire [9:0] modulo_next = above_limit ? pointer_less
                            : below_base  ? pointer_more
@@ -345,10 +329,16 @@ module address_unit (
     wire [11:0] mirrored_pointer_wide = {{2{mirrored_pointer[9]}}, mirrored_pointer};
     wire [11:0] mirrored_step_wide    = {{2{slot_mirror_step[9]}}, slot_mirror_step};
 
-    (* keep *)
-    wire [23:0] mirrored_groups = prefix_lower(mirrored_pointer_wide, mirrored_step_wide, 1'b0);
-    wire [11:0] mirrored_carry  = prefix_upper(mirrored_groups);
-    wire [11:0] mirrored_total  = mirrored_pointer_wide ^ mirrored_step_wide ^ {mirrored_carry[10:0], 1'b0};
+    wire [11:0] mirrored_total;
+
+    prefix_adder #(
+        .WIDTH (12)
+    ) mirrored_adder (
+        .a        (mirrored_pointer_wide),
+        .b        (mirrored_step_wide),
+        .carry_in (1'b0),
+        .sum      (mirrored_total)
+    );
 
     assign mirrored_sum = mirrored_total[9:0];
 

@@ -61,66 +61,8 @@ module alu_lane (
     localparam OPERATION_ACSIN = 6'd30;
 
     // ------------------------------------------------------------------
-    // Carry tree
+    // Prefix OR tree
     // ------------------------------------------------------------------
-
-    // Kogge-Stone carries of a 33-bit sum, as {generate, propagate} after
-    // levels 1 to 3 and then the carries after levels 4 to 6. The word
-    // between the two halves is kept, because synthesis otherwise folds
-    // the tree into a ripple chain wherever the path looks shorter than
-    // the clock period.
-    function [65:0] prefix_lower;
-        input [32:0] a;
-        input [32:0] b;
-        input        carry_in;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate    = a & b;
-            group_propagate   = a ^ b;
-            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
-            for (level = 0; level < 3; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_lower = {group_generate, group_propagate};
-        end
-    endfunction
-
-    function [32:0] prefix_upper;
-        input [65:0] groups;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate  = groups[65:33];
-            group_propagate = groups[32:0];
-            for (level = 3; level < 6; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_upper = group_generate;
-        end
-    endfunction
 
     // OR of bits 0 to i at each position i, levels 1 to 3 and then 4 and 5
     function [31:0] any_lower;
@@ -168,15 +110,26 @@ module alu_lane (
     wire [32:0] extended_b = {operand_b[31], operand_b};
     wire [32:0] inverted_b = ~extended_b;
 
-    (* keep *)
-    wire [65:0] sum_groups = prefix_lower(extended_a, extended_b, 1'b0);
-    wire [32:0] sum_carry  = prefix_upper(sum_groups);
-    wire [32:0] sum        = extended_a ^ extended_b ^ {sum_carry[31:0], 1'b0};
+    wire [32:0] sum;
+    wire [32:0] difference;
 
-    (* keep *)
-    wire [65:0] difference_groups = prefix_lower(extended_a, inverted_b, 1'b1);
-    wire [32:0] difference_carry  = prefix_upper(difference_groups);
-    wire [32:0] difference        = extended_a ^ inverted_b ^ {difference_carry[31:0], 1'b1};
+    prefix_adder #(
+        .WIDTH (33)
+    ) sum_adder (
+        .a        (extended_a),
+        .b        (extended_b),
+        .carry_in (1'b0),
+        .sum      (sum)
+    );
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) difference_adder (
+        .a        (extended_a),
+        .b        (inverted_b),
+        .carry_in (1'b1),
+        .sum      (difference)
+    );
 
     wire        sum_overflow        = sum[32] ^ sum[31];
     wire        difference_overflow = difference[32] ^ difference[31];

@@ -79,68 +79,6 @@ module mac_lane #(
     );
 
     // ------------------------------------------------------------------
-    // Carry tree
-    // ------------------------------------------------------------------
-
-    // Kogge-Stone carries of a 33-bit sum, as {generate, propagate} after
-    // levels 1 to 3 and then the carries after levels 4 to 6. The word
-    // between the two halves is kept, because synthesis otherwise folds
-    // the tree into a ripple chain wherever the path looks shorter than
-    // the clock period.
-    function [65:0] prefix_lower;
-        input [32:0] a;
-        input [32:0] b;
-        input        carry_in;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate    = a & b;
-            group_propagate   = a ^ b;
-            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
-            for (level = 0; level < 3; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_lower = {group_generate, group_propagate};
-        end
-    endfunction
-
-    function [32:0] prefix_upper;
-        input [65:0] groups;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate  = groups[65:33];
-            group_propagate = groups[32:0];
-            for (level = 3; level < 6; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_upper = group_generate;
-        end
-    endfunction
-
-    // ------------------------------------------------------------------
     // E2: operation decode and Booth partial products
     // ------------------------------------------------------------------
 
@@ -236,11 +174,18 @@ module mac_lane #(
     wire [32:0] product_a = {{2{e3_partial_sum[30]}}, e3_partial_sum};
     wire [32:0] product_b = {{2{e3_partial_carry[30]}}, e3_partial_carry};
 
-    (* keep *)
-    wire [65:0] product_groups = prefix_lower(product_a, product_b, 1'b0);
-    wire [32:0] product_carry  = prefix_upper(product_groups);
-    wire [30:0] product_sum    = e3_partial_sum ^ e3_partial_carry ^ {product_carry[29:0], 1'b0};
-    wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_sum[30:0], 1'b0};
+    wire [32:0] product_total;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) product_adder (
+        .a        (product_a),
+        .b        (product_b),
+        .carry_in (1'b0),
+        .sum      (product_total)
+    );
+
+    wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_total[30:0], 1'b0};
 
     // MSU adds the one's complement here and the carry in E4. The product
     // never equals 0x80000000, so its negation cannot overflow.
@@ -298,10 +243,16 @@ module mac_lane #(
     wire [32:0] accumulator_extended = {accumulator_operand[31], accumulator_operand};
     wire [32:0] addend_extended      = {e4_addend[31], e4_addend};
 
-    (* keep *)
-    wire [65:0] sum_groups = prefix_lower(accumulator_extended, addend_extended, e4_subtract);
-    wire [32:0] sum_carry  = prefix_upper(sum_groups);
-    wire [32:0] sum        = accumulator_extended ^ addend_extended ^ {sum_carry[31:0], e4_subtract};
+    wire [32:0] sum;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) sum_adder (
+        .a        (accumulator_extended),
+        .b        (addend_extended),
+        .carry_in (e4_subtract),
+        .sum      (sum)
+    );
 
     wire        sum_overflow  = sum[32] ^ sum[31];
     wire [31:0] saturated_sum = sum_overflow ? {sum[32], {31{~sum[32]}}} : sum[31:0];
@@ -313,10 +264,16 @@ module mac_lane #(
     wire [32:0] round_row      = accumulator_extended ^ addend_extended ^ round_constant;
     wire [32:0] round_carry    = ((accumulator_extended & addend_extended) | ((accumulator_extended | addend_extended) & round_constant)) << 1;
 
-    (* keep *)
-    wire [65:0] round_groups = prefix_lower(round_row, round_carry, e4_subtract);
-    wire [32:0] round_chain  = prefix_upper(round_groups);
-    wire [32:0] round_total  = round_row ^ round_carry ^ {round_chain[31:0], e4_subtract};
+    wire [32:0] round_total;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) round_adder (
+        .a        (round_row),
+        .b        (round_carry),
+        .carry_in (e4_subtract),
+        .sum      (round_total)
+    );
 
     wire        round_overflow = round_total[32:31] == 2'b01;
     wire [15:0] overflow_round = sum[32] ? 16'h8000 : 16'h7FFF;
