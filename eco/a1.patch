@@ -240,8 +240,8 @@
 --- a/rtl/downham_dsp.v
 +++ b/rtl/downham_dsp.v
 @@ -226,8 +226,7 @@
-     wire [15:0] mac0_accumulator_select;
-     wire [15:0] mac1_accumulator_select;
+     wire [63:0] mac0_accumulator_select;
+     wire [63:0] mac1_accumulator_select;
  
 -    // The respin builds the sticky saturation flag from spares on these
 -    // nets, so they are kept although A0 reads neither.

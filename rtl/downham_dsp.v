@@ -223,8 +223,8 @@ module downham_dsp #(
     wire [3:0]  mac1_pending_destination;
     wire [31:0] mac0_accumulator;
     wire [31:0] mac1_accumulator;
-    wire [15:0] mac0_accumulator_select;
-    wire [15:0] mac1_accumulator_select;
+    wire [63:0] mac0_accumulator_select;
+    wire [63:0] mac1_accumulator_select;
 
     // The respin builds the sticky saturation flag from spares on these
     // nets, so they are kept although A0 reads neither.

@@ -18,7 +18,7 @@ module mac_lane #(
     input  wire [3:0]  destination,
 
     // E4 accumulate
-    output wire [15:0] accumulator_select,
+    output wire [63:0] accumulator_select,
     input  wire [31:0] accumulator,
     output wire        pending_valid,
     output wire [3:0]  pending_destination,
@@ -52,9 +52,18 @@ module mac_lane #(
     reg        e4_subtract;
     reg        e4_round;
     reg [3:0]  e4_destination;
-    reg [15:0] e4_accumulator_select;
-    reg        e4_take_own;
-    reg        e4_take_neighbor;
+    reg [15:0] e4_accumulator_select_byte0;
+    reg [15:0] e4_accumulator_select_byte1;
+    reg [15:0] e4_accumulator_select_byte2;
+    reg [15:0] e4_accumulator_select_byte3;
+    reg        e4_take_own_byte0;
+    reg        e4_take_own_byte1;
+    reg        e4_take_own_byte2;
+    reg        e4_take_own_byte3;
+    reg        e4_take_neighbor_byte0;
+    reg        e4_take_neighbor_byte1;
+    reg        e4_take_neighbor_byte2;
+    reg        e4_take_neighbor_byte3;
     reg [31:0] e4_addend;
     reg        e4_product_overflow;
 
@@ -212,9 +221,6 @@ module mac_lane #(
             e4_subtract           <= 1'b0;
             e4_round              <= 1'b0;
             e4_destination        <= 4'd0;
-            e4_accumulator_select <= 16'd0;
-            e4_take_own           <= 1'b0;
-            e4_take_neighbor      <= 1'b0;
             e4_addend             <= 32'd0;
             e4_product_overflow   <= 1'b0;
         end else begin
@@ -222,11 +228,42 @@ module mac_lane #(
             e4_subtract           <= e3_subtract;
             e4_round              <= e3_round;
             e4_destination        <= e3_destination;
-            e4_accumulator_select <= select_decode;
-            e4_take_own           <= take_own;
-            e4_take_neighbor      <= take_neighbor;
             e4_addend             <= addend;
             e4_product_overflow   <= e3_product_overflow;
+        end
+    end
+
+    // Accumulator operand selects, one copy for each byte of the operand,
+    // so that no select bit drives more than eight multiplexer inputs. The
+    // block is kept because synthesis otherwise merges the equal copies.
+    (* keep *)
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e4_accumulator_select_byte0 <= 16'd0;
+            e4_accumulator_select_byte1 <= 16'd0;
+            e4_accumulator_select_byte2 <= 16'd0;
+            e4_accumulator_select_byte3 <= 16'd0;
+            e4_take_own_byte0           <= 1'b0;
+            e4_take_own_byte1           <= 1'b0;
+            e4_take_own_byte2           <= 1'b0;
+            e4_take_own_byte3           <= 1'b0;
+            e4_take_neighbor_byte0      <= 1'b0;
+            e4_take_neighbor_byte1      <= 1'b0;
+            e4_take_neighbor_byte2      <= 1'b0;
+            e4_take_neighbor_byte3      <= 1'b0;
+        end else begin
+            e4_accumulator_select_byte0 <= select_decode;
+            e4_accumulator_select_byte1 <= select_decode;
+            e4_accumulator_select_byte2 <= select_decode;
+            e4_accumulator_select_byte3 <= select_decode;
+            e4_take_own_byte0           <= take_own;
+            e4_take_own_byte1           <= take_own;
+            e4_take_own_byte2           <= take_own;
+            e4_take_own_byte3           <= take_own;
+            e4_take_neighbor_byte0      <= take_neighbor;
+            e4_take_neighbor_byte1      <= take_neighbor;
+            e4_take_neighbor_byte2      <= take_neighbor;
+            e4_take_neighbor_byte3      <= take_neighbor;
         end
     end
 
@@ -236,9 +273,12 @@ module mac_lane #(
 
     // Single-cycle loop from the E5 register of either lane through this
     // adder and back into the E5 register. Never add a register on it.
+    wire [31:0] take_own_mask      = {{8{e4_take_own_byte3}}, {8{e4_take_own_byte2}}, {8{e4_take_own_byte1}}, {8{e4_take_own_byte0}}};
+    wire [31:0] take_neighbor_mask = {{8{e4_take_neighbor_byte3}}, {8{e4_take_neighbor_byte2}}, {8{e4_take_neighbor_byte1}}, {8{e4_take_neighbor_byte0}}};
+
     wire [31:0] accumulator_operand = accumulator
-                                    | ({32{e4_take_own}} & e5_result)
-                                    | ({32{e4_take_neighbor}} & neighbor_result);
+                                    | (take_own_mask & e5_result)
+                                    | (take_neighbor_mask & neighbor_result);
 
     wire [32:0] accumulator_extended = {accumulator_operand[31], accumulator_operand};
     wire [32:0] addend_extended      = {e4_addend[31], e4_addend};
@@ -284,7 +324,7 @@ module mac_lane #(
 
     wire [31:0] lane_result = e4_round ? {{16{rounded[15]}}, rounded} : saturated_sum;
 
-    assign accumulator_select  = e4_accumulator_select;
+    assign accumulator_select  = {e4_accumulator_select_byte3, e4_accumulator_select_byte2, e4_accumulator_select_byte1, e4_accumulator_select_byte0};
     assign pending_valid       = e4_valid;
     assign pending_destination = e4_destination;
 

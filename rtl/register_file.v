@@ -12,10 +12,10 @@ module register_file #(
     input  wire [4*NUMBER_OF_READ_PORTS-1:0]  read_address,
     output wire [32*NUMBER_OF_READ_PORTS-1:0] read_data,
 
-    // E4 accumulator reads, one-hot selects
-    input  wire [15:0]                        accumulator0_select,
+    // E4 accumulator reads, one-hot selects, one copy per byte
+    input  wire [63:0]                        accumulator0_select,
     output reg  [31:0]                        accumulator0_data,
-    input  wire [15:0]                        accumulator1_select,
+    input  wire [63:0]                        accumulator1_select,
     output reg  [31:0]                        accumulator1_data,
 
     // load writes, end of B
@@ -108,14 +108,20 @@ module register_file #(
     // Accumulator reads
     // ------------------------------------------------------------------
 
+    // Flat AND-OR of the one-hot selects. Byte k of the operand takes its
+    // selects from copy k (bits 16k to 16k+15), so each select bit drives
+    // eight AND inputs.
     integer entry_index;
+    integer byte_index;
 
     always @(*) begin
         accumulator0_data = 32'd0;
         accumulator1_data = 32'd0;
-        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin
-            accumulator0_data = accumulator0_data | (contents[32*entry_index +: 32] & {32{accumulator0_select[entry_index]}});
-            accumulator1_data = accumulator1_data | (contents[32*entry_index +: 32] & {32{accumulator1_select[entry_index]}});
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin
+            for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin
+                accumulator0_data[8*byte_index +: 8] = accumulator0_data[8*byte_index +: 8] | (contents[32*entry_index + 8*byte_index +: 8] & {8{accumulator0_select[16*byte_index + entry_index]}});
+                accumulator1_data[8*byte_index +: 8] = accumulator1_data[8*byte_index +: 8] | (contents[32*entry_index + 8*byte_index +: 8] & {8{accumulator1_select[16*byte_index + entry_index]}});
+            end
         end
     end
 
