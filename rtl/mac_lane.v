@@ -18,7 +18,7 @@ module mac_lane #(
     input  wire [3:0]  destination,
 
     // E4 accumulate
-    output wire [15:0] accumulator_select,
+    output wire [63:0] accumulator_select,
     input  wire [31:0] accumulator,
     output wire        pending_valid,
     output wire [3:0]  pending_destination,
@@ -52,9 +52,18 @@ module mac_lane #(
     reg        e4_subtract;
     reg        e4_round;
     reg [3:0]  e4_destination;
-    reg [15:0] e4_accumulator_select;
-    reg        e4_take_own;
-    reg        e4_take_neighbor;
+    reg [15:0] e4_accumulator_select_byte0;
+    reg [15:0] e4_accumulator_select_byte1;
+    reg [15:0] e4_accumulator_select_byte2;
+    reg [15:0] e4_accumulator_select_byte3;
+    reg        e4_take_own_byte0;
+    reg        e4_take_own_byte1;
+    reg        e4_take_own_byte2;
+    reg        e4_take_own_byte3;
+    reg        e4_take_neighbor_byte0;
+    reg        e4_take_neighbor_byte1;
+    reg        e4_take_neighbor_byte2;
+    reg        e4_take_neighbor_byte3;
     reg [31:0] e4_addend;
     reg        e4_product_overflow;
 
@@ -77,68 +86,6 @@ module mac_lane #(
         .test_enable (scan_enable),
         .gated_clock (gated_clock)
     );
-
-    // ------------------------------------------------------------------
-    // Carry tree
-    // ------------------------------------------------------------------
-
-    // Kogge-Stone carries of a 33-bit sum, as {generate, propagate} after
-    // levels 1 to 3 and then the carries after levels 4 to 6. The word
-    // between the two halves is kept, because synthesis otherwise folds
-    // the tree into a ripple chain wherever the path looks shorter than
-    // the clock period.
-    function [65:0] prefix_lower;
-        input [32:0] a;
-        input [32:0] b;
-        input        carry_in;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate    = a & b;
-            group_propagate   = a ^ b;
-            group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
-            for (level = 0; level < 3; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_lower = {group_generate, group_propagate};
-        end
-    endfunction
-
-    function [32:0] prefix_upper;
-        input [65:0] groups;
-        reg   [32:0] group_generate;
-        reg   [32:0] group_propagate;
-        reg   [32:0] next_generate;
-        reg   [32:0] next_propagate;
-        integer      level;
-        integer      position;
-        begin
-            group_generate  = groups[65:33];
-            group_propagate = groups[32:0];
-            for (level = 3; level < 6; level = level + 1) begin
-                next_generate  = group_generate;
-                next_propagate = group_propagate;
-                for (position = 1 << level; position < 33; position = position + 1) begin
-                    next_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - (1 << level)]);
-                    next_propagate[position] = group_propagate[position] & group_propagate[position - (1 << level)];
-                end
-                group_generate  = next_generate;
-                group_propagate = next_propagate;
-            end
-            prefix_upper = group_generate;
-        end
-    endfunction
 
     // ------------------------------------------------------------------
     // E2: operation decode and Booth partial products
@@ -236,11 +183,18 @@ module mac_lane #(
     wire [32:0] product_a = {{2{e3_partial_sum[30]}}, e3_partial_sum};
     wire [32:0] product_b = {{2{e3_partial_carry[30]}}, e3_partial_carry};
 
-    (* keep *)
-    wire [65:0] product_groups = prefix_lower(product_a, product_b, 1'b0);
-    wire [32:0] product_carry  = prefix_upper(product_groups);
-    wire [30:0] product_sum    = e3_partial_sum ^ e3_partial_carry ^ {product_carry[29:0], 1'b0};
-    wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_sum[30:0], 1'b0};
+    wire [32:0] product_total;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) product_adder (
+        .a        (product_a),
+        .b        (product_b),
+        .carry_in (1'b0),
+        .sum      (product_total)
+    );
+
+    wire [31:0] fractional_product = e3_product_overflow ? 32'h7FFF_FFFF : {product_total[30:0], 1'b0};
 
     // MSU adds the one's complement here and the carry in E4. The product
     // never equals 0x80000000, so its negation cannot overflow.
@@ -267,9 +221,6 @@ module mac_lane #(
             e4_subtract           <= 1'b0;
             e4_round              <= 1'b0;
             e4_destination        <= 4'd0;
-            e4_accumulator_select <= 16'd0;
-            e4_take_own           <= 1'b0;
-            e4_take_neighbor      <= 1'b0;
             e4_addend             <= 32'd0;
             e4_product_overflow   <= 1'b0;
         end else begin
@@ -277,11 +228,42 @@ module mac_lane #(
             e4_subtract           <= e3_subtract;
             e4_round              <= e3_round;
             e4_destination        <= e3_destination;
-            e4_accumulator_select <= select_decode;
-            e4_take_own           <= take_own;
-            e4_take_neighbor      <= take_neighbor;
             e4_addend             <= addend;
             e4_product_overflow   <= e3_product_overflow;
+        end
+    end
+
+    // Accumulator operand selects, one copy for each byte of the operand,
+    // so that no select bit drives more than eight multiplexer inputs. The
+    // block is kept because synthesis otherwise merges the equal copies.
+    (* keep *)
+    always @(posedge gated_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            e4_accumulator_select_byte0 <= 16'd0;
+            e4_accumulator_select_byte1 <= 16'd0;
+            e4_accumulator_select_byte2 <= 16'd0;
+            e4_accumulator_select_byte3 <= 16'd0;
+            e4_take_own_byte0           <= 1'b0;
+            e4_take_own_byte1           <= 1'b0;
+            e4_take_own_byte2           <= 1'b0;
+            e4_take_own_byte3           <= 1'b0;
+            e4_take_neighbor_byte0      <= 1'b0;
+            e4_take_neighbor_byte1      <= 1'b0;
+            e4_take_neighbor_byte2      <= 1'b0;
+            e4_take_neighbor_byte3      <= 1'b0;
+        end else begin
+            e4_accumulator_select_byte0 <= select_decode;
+            e4_accumulator_select_byte1 <= select_decode;
+            e4_accumulator_select_byte2 <= select_decode;
+            e4_accumulator_select_byte3 <= select_decode;
+            e4_take_own_byte0           <= take_own;
+            e4_take_own_byte1           <= take_own;
+            e4_take_own_byte2           <= take_own;
+            e4_take_own_byte3           <= take_own;
+            e4_take_neighbor_byte0      <= take_neighbor;
+            e4_take_neighbor_byte1      <= take_neighbor;
+            e4_take_neighbor_byte2      <= take_neighbor;
+            e4_take_neighbor_byte3      <= take_neighbor;
         end
     end
 
@@ -291,17 +273,26 @@ module mac_lane #(
 
     // Single-cycle loop from the E5 register of either lane through this
     // adder and back into the E5 register. Never add a register on it.
+    wire [31:0] take_own_mask      = {{8{e4_take_own_byte3}}, {8{e4_take_own_byte2}}, {8{e4_take_own_byte1}}, {8{e4_take_own_byte0}}};
+    wire [31:0] take_neighbor_mask = {{8{e4_take_neighbor_byte3}}, {8{e4_take_neighbor_byte2}}, {8{e4_take_neighbor_byte1}}, {8{e4_take_neighbor_byte0}}};
+
     wire [31:0] accumulator_operand = accumulator
-                                    | ({32{e4_take_own}} & e5_result)
-                                    | ({32{e4_take_neighbor}} & neighbor_result);
+                                    | (take_own_mask & e5_result)
+                                    | (take_neighbor_mask & neighbor_result);
 
     wire [32:0] accumulator_extended = {accumulator_operand[31], accumulator_operand};
     wire [32:0] addend_extended      = {e4_addend[31], e4_addend};
 
-    (* keep *)
-    wire [65:0] sum_groups = prefix_lower(accumulator_extended, addend_extended, e4_subtract);
-    wire [32:0] sum_carry  = prefix_upper(sum_groups);
-    wire [32:0] sum        = accumulator_extended ^ addend_extended ^ {sum_carry[31:0], e4_subtract};
+    wire [32:0] sum;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) sum_adder (
+        .a        (accumulator_extended),
+        .b        (addend_extended),
+        .carry_in (e4_subtract),
+        .sum      (sum)
+    );
 
     wire        sum_overflow  = sum[32] ^ sum[31];
     wire [31:0] saturated_sum = sum_overflow ? {sum[32], {31{~sum[32]}}} : sum[31:0];
@@ -313,10 +304,16 @@ module mac_lane #(
     wire [32:0] round_row      = accumulator_extended ^ addend_extended ^ round_constant;
     wire [32:0] round_carry    = ((accumulator_extended & addend_extended) | ((accumulator_extended | addend_extended) & round_constant)) << 1;
 
-    (* keep *)
-    wire [65:0] round_groups = prefix_lower(round_row, round_carry, e4_subtract);
-    wire [32:0] round_chain  = prefix_upper(round_groups);
-    wire [32:0] round_total  = round_row ^ round_carry ^ {round_chain[31:0], e4_subtract};
+    wire [32:0] round_total;
+
+    prefix_adder #(
+        .WIDTH (33)
+    ) round_adder (
+        .a        (round_row),
+        .b        (round_carry),
+        .carry_in (e4_subtract),
+        .sum      (round_total)
+    );
 
     wire        round_overflow = round_total[32:31] == 2'b01;
     wire [15:0] overflow_round = sum[32] ? 16'h8000 : 16'h7FFF;
@@ -327,7 +324,7 @@ module mac_lane #(
 
     wire [31:0] lane_result = e4_round ? {{16{rounded[15]}}, rounded} : saturated_sum;
 
-    assign accumulator_select  = e4_accumulator_select;
+    assign accumulator_select  = {e4_accumulator_select_byte3, e4_accumulator_select_byte2, e4_accumulator_select_byte1, e4_accumulator_select_byte0};
     assign pending_valid       = e4_valid;
     assign pending_destination = e4_destination;
 
