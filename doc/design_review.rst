@@ -10,7 +10,10 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. The first review gave DR-1 to
 DR-11, which were fixed in the plan before design work started. The second
 gave R2-1 to R2-5, which were checked against the specification and the
-design and fixed there. Each finding names the testbench run or the flow run
+design and fixed there. The 130 MHz grade (specification section 11) was
+reviewed twice in the same way: its plan by one reader, who found SG-1 to
+SG-3, and the specification's section by another, who had only the
+requirements and that section and found SGR-1 to SGR-5. Each finding names the testbench run or the flow run
 that covers it. Bench runs are named by their plusargs (test=NAME) and are
 listed in design.json.
 
@@ -186,3 +189,87 @@ The findings are listed in the following table.
        those of the same run without the reads. Bench test=packets reads
        the table from the host with the front end idle. The slow-corner
        setup of the routed layout is recorded in runs/.
+   * - SG-1
+     - high
+     - With sram_req_ready registered, a request shown with ready high is
+       taken again in the next cycle, and the request after it is skipped
+       while ready is low. The system SRAM answers two reads for one, and
+       every later word lands one slot off.
+     - ready keeps its same-cycle use on the hold and advance selects of
+       the request registers. The request and skid registers are fenced at
+       the system SRAM pins, and the selects are left to fanout repair at
+       the grade's period.
+     - Bench test=dma and its system SRAM protocol checker on RTL and
+       netlists, make cycle-exact, and the ports class of make speed-gap in
+       the grade's closing run.
+   * - SG-2
+     - high
+     - A bank conflict decided in D3 from the pointer registers misses the
+       post-modify of the instruction in A, so one access conflicts
+       unstalled and the next is stalled for nothing.
+     - The compare stays in stage A. The registered stall has one copy per
+       group of loads, each loaded from the same compare on the same clock
+       as the original.
+     - Bench test=conflicts and test=dma, make cycle-exact, and the
+       bank-stall paths of make speed-gap in the grade's closing run.
+   * - SG-3
+     - low
+     - The kit's clock gate has drive 1, so a tree of gates driving leaves
+       directly has 2.4 to 3.0 ns of insertion, no better than release 1.2.
+     - Each clock gate drives one strong buffer. The aim of about 2 ns of
+       insertion is kept, and no class fix depends on its gain.
+     - Insertion, levels and derate cost per class from make check-clocks
+       and make speed-gap in the grade's closing run.
+   * - SGR-1
+     - high
+     - A held copy of the fetched word in the program memory's read path
+       adds a multiplexer and a load to the macro output, which the
+       section's latency balance leaves out.
+     - The held copies load from the bank capture registers, not from the
+       macro outputs. A word fresh from the capture register passes the
+       same two multiplexers into D1 as in release 1.2.
+     - The fetch class of make speed-gap in the grade's closing run.
+   * - SGR-2
+     - medium
+     - A 0.1 ns tolerance on the macro clock pins is wider than the
+       balanced slack of program bank 1 (0.055 ns), and the offsets count
+       from the mean register arrival, not from the registers of each
+       macro's worst paths.
+     - The macro clock pins are hung on the tree nets of their capture
+       registers, and the input and read paths are timed at each corner
+       after the tree and repaired there.
+     - Macro paths of make speed-gap and sign-off's slack in the grade's
+       closing run.
+   * - SGR-3
+     - medium
+     - The section gives no reset values for the registered fetch enable,
+       the held-word select and the held word. An enable that resets to no
+       read puts the first fetch a cycle late, and a hold in the first
+       cycle could capture an undefined word.
+     - The bank enables are set only while the core runs, which a host
+       START sets, so the first read is at the same edge as in release
+       1.2. The held-word select and the held words reset to 0, and a held
+       copy is selected only after a hold has loaded it.
+     - make cycle-exact: every port at every clock edge equal to release
+       1.2 in all twelve bench runs, at 8.547 and 7.692 ns, test=core_reset
+       and test=host_reset among them. Its bad input delays the first fetch
+       after a start by a cycle, which the locked bench passes.
+   * - SGR-4
+     - medium
+     - If each bank-stall copy sat on its group's clock gate, a copy could
+       keep a stall while its group is gated, and the two lanes of one wide
+       instruction would finish a cycle apart.
+     - Every copy is loaded on the original's clock from the same compare.
+       Only its place follows its group of loads.
+     - make cycle-exact, bench test=conflicts and test=workload.
+   * - SGR-5
+     - medium
+     - One-hot read selects that load in every cycle change while stage B
+       holds, so a held instruction reads another register. A bypass
+       select folded into them would go stale the same way.
+     - The selects load on stage B's own clock gate and enable, so they
+       hold with it. The MAC result bypass is decided from the E4 state,
+       which holds with stage B. The ALU result bypass keeps its live
+       pending flag in B, and the load bypass stays in B.
+     - make cycle-exact, bench test=conflicts (bank stalls hold B) and
+       test=latency.

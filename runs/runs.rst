@@ -72,4 +72,7 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             from a clean   (signoff)                 (fast,                signoff   (signoff)      (signoff)
                             clone;                                   signoff)
                             release 1.2
+026    2026-12-22  9b7d487  global         -0.428      -2.16         +0.047      0         not run   not            76,990
+                            route, at      (global                   (fast)                          recorded       (placed)
+                            7.692 ns       route)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
