@@ -29,6 +29,17 @@ module data_memory (
     // Every stage from A to E4 holds in a cycle with bank_stall high
     output reg         bank_stall,
 
+    // Copies of bank_stall, one for each group of loads
+    output reg         bank_stall_register_file,
+    output reg         bank_stall_operand_stage,
+    output reg         bank_stall_alu_lane0,
+    output reg         bank_stall_alu_lane1,
+    output reg         bank_stall_mac_lane0,
+    output reg         bank_stall_mac_lane1,
+    output reg         bank_stall_unit0,
+    output reg         bank_stall_unit1,
+    output reg         bank_stall_wide_decode,
+
     // Loads of the instruction in stage B
     output wire        load0_valid,
     output wire [3:0]  load0_register,
@@ -36,6 +47,10 @@ module data_memory (
     output wire        load1_valid,
     output wire [3:0]  load1_register,
     output wire [31:0] load1_data,
+
+    // The same loads, as register file writes
+    output wire        load0_valid_register_file,
+    output wire        load1_valid_register_file,
 
     // DMA access
     input  wire        dma_request_valid,
@@ -132,6 +147,87 @@ module data_memory (
                 deferred_data       <= unit1_write_data;
             end
         end
+    end
+
+    // ------------------------------------------------------------------
+    // Bank stall copies
+    // ------------------------------------------------------------------
+
+    // The stall reaches every stage from A to E4 across the die, so each
+    // group of loads gets its own register, loaded from the same conflict
+    // as bank_stall. The keep on each block stops synthesis from merging
+    // the copies back into one flop.
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_register_file <= 1'b0;
+        else
+            bank_stall_register_file <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_operand_stage <= 1'b0;
+        else
+            bank_stall_operand_stage <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_alu_lane0 <= 1'b0;
+        else
+            bank_stall_alu_lane0 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_alu_lane1 <= 1'b0;
+        else
+            bank_stall_alu_lane1 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_mac_lane0 <= 1'b0;
+        else
+            bank_stall_mac_lane0 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_mac_lane1 <= 1'b0;
+        else
+            bank_stall_mac_lane1 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_unit0 <= 1'b0;
+        else
+            bank_stall_unit0 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_unit1 <= 1'b0;
+        else
+            bank_stall_unit1 <= conflict;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall_wide_decode <= 1'b0;
+        else
+            bank_stall_wide_decode <= conflict;
     end
 
     // ------------------------------------------------------------------
@@ -331,10 +427,13 @@ module data_memory (
             saved1 <= load1_data;
     end
 
-    assign load0_valid    = b_load0_valid & ~bank_stall;
+    assign load0_valid    = b_load0_valid & ~bank_stall_operand_stage;
     assign load0_register = b_load0_register;
-    assign load1_valid    = b_load1_valid & ~bank_stall;
+    assign load1_valid    = b_load1_valid & ~bank_stall_operand_stage;
     assign load1_register = b_load1_register;
+
+    assign load0_valid_register_file = b_load0_valid & ~bank_stall_register_file;
+    assign load1_valid_register_file = b_load1_valid & ~bank_stall_register_file;
 
     // ------------------------------------------------------------------
     // DMA and host reads

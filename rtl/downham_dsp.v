@@ -291,6 +291,19 @@ module downham_dsp #(
     wire [31:0] y_bank1_write_mask;
     wire [31:0] y_bank1_read_data;
 
+    // bank stall, one copy for each group of loads
+    wire        bank_stall_register_file;
+    wire        bank_stall_operand_stage;
+    wire        bank_stall_alu_lane0;
+    wire        bank_stall_alu_lane1;
+    wire        bank_stall_mac_lane0;
+    wire        bank_stall_mac_lane1;
+    wire        bank_stall_unit0;
+    wire        bank_stall_unit1;
+    wire        bank_stall_wide_decode;
+    wire        load0_valid_register_file;
+    wire        load1_valid_register_file;
+
     // DMA
     wire        dma_request_valid;
     wire        dma_request_ready;
@@ -533,7 +546,7 @@ module downham_dsp #(
         .wide_address        (wide_address),
         .wide_word_low       (wide_word_low[63:30]),
         .wide_word_high      (wide_word_high),
-        .bank_stall          (bank_stall),
+        .bank_stall          (bank_stall_wide_decode),
         .restart             (restart),
         .hold                (hold),
         .decode_busy         (decode_busy),
@@ -612,6 +625,13 @@ module downham_dsp #(
     assign advance            = ~bank_stall;
     assign core_special_valid = e2_special_valid & advance;
 
+    wire advance_register_file = ~bank_stall_register_file;
+    wire advance_operand_stage = ~bank_stall_operand_stage;
+    wire advance_alu_lane0     = ~bank_stall_alu_lane0;
+    wire advance_alu_lane1     = ~bank_stall_alu_lane1;
+    wire advance_mac_lane0     = ~bank_stall_mac_lane0;
+    wire advance_mac_lane1     = ~bank_stall_mac_lane1;
+
     // A special-register write is a MOV of Rs through ALU lane 0, so its
     // value is already in the lane's operand register. Taking it from
     // there keeps the ALU out of every special-register write path.
@@ -626,10 +646,10 @@ module downham_dsp #(
         .accumulator0_data   (mac0_accumulator),
         .accumulator1_select (mac1_accumulator_select),
         .accumulator1_data   (mac1_accumulator),
-        .load0_enable  (load0_valid & advance),
+        .load0_enable  (load0_valid_register_file & advance_register_file),
         .load0_address (load0_register),
         .load0_data    (load0_data),
-        .load1_enable  (load1_valid & advance),
+        .load1_enable  (load1_valid_register_file & advance_register_file),
         .load1_address (load1_register),
         .load1_data    (load1_data),
         .alu0_enable   (alu0_result_valid),
@@ -650,7 +670,7 @@ module downham_dsp #(
         .clock                   (core_clk),
         .reset_n                 (core_reset_n),
         .scan_enable             (scan_en),
-        .advance                 (advance),
+        .advance                 (advance_operand_stage),
         .alu0_valid              (alu0_valid),
         .alu0_function           (alu0_function),
         .alu0_destination        (alu0_destination),
@@ -722,7 +742,7 @@ module downham_dsp #(
         .clock              (core_clk),
         .reset_n            (core_reset_n),
         .scan_enable        (scan_en),
-        .advance            (advance),
+        .advance            (advance_alu_lane0),
         .valid              (e2_alu0_valid),
         .operation          (e2_alu0_function),
         .operand_a          (e2_alu0_operand_a),
@@ -746,7 +766,7 @@ module downham_dsp #(
         .clock              (core_clk),
         .reset_n            (core_reset_n),
         .scan_enable        (scan_en),
-        .advance            (advance),
+        .advance            (advance_alu_lane1),
         .valid              (e2_alu1_valid),
         .operation          (e2_alu1_function),
         .operand_a          (e2_alu1_operand_a),
@@ -772,7 +792,7 @@ module downham_dsp #(
         .clock                        (core_clk),
         .reset_n                      (core_reset_n),
         .scan_enable                  (scan_en),
-        .advance                      (advance),
+        .advance                      (advance_mac_lane0),
         .valid                        (e2_mac0_valid),
         .operation                    (e2_mac0_operation),
         .operand_a                    (e2_mac0_operand_a),
@@ -798,7 +818,7 @@ module downham_dsp #(
         .clock                        (core_clk),
         .reset_n                      (core_reset_n),
         .scan_enable                  (scan_en),
-        .advance                      (advance),
+        .advance                      (advance_mac_lane1),
         .valid                        (e2_mac1_valid),
         .operation                    (e2_mac1_operation),
         .operand_a                    (e2_mac1_operand_a),
@@ -825,7 +845,7 @@ module downham_dsp #(
     address_unit address_unit_0 (
         .clock                   (core_clk),
         .reset_n                 (core_reset_n),
-        .hold                    (bank_stall),
+        .hold                    (bank_stall_unit0),
         .issue_valid             (unit0_valid),
         .issue_op                (unit0_slot[13:12]),
         .issue_memory            (unit0_slot[11]),
@@ -865,7 +885,7 @@ module downham_dsp #(
     address_unit address_unit_1 (
         .clock                   (core_clk),
         .reset_n                 (core_reset_n),
-        .hold                    (bank_stall),
+        .hold                    (bank_stall_unit1),
         .issue_valid             (unit1_valid),
         .issue_op                (unit1_slot[13:12]),
         .issue_memory            (unit1_slot[11]),
@@ -922,12 +942,23 @@ module downham_dsp #(
         .unit1_write_data        (unit1_access_write_data),
         .unit1_register          (unit1_access_register),
         .bank_stall              (bank_stall),
+        .bank_stall_register_file  (bank_stall_register_file),
+        .bank_stall_operand_stage  (bank_stall_operand_stage),
+        .bank_stall_alu_lane0      (bank_stall_alu_lane0),
+        .bank_stall_alu_lane1      (bank_stall_alu_lane1),
+        .bank_stall_mac_lane0      (bank_stall_mac_lane0),
+        .bank_stall_mac_lane1      (bank_stall_mac_lane1),
+        .bank_stall_unit0          (bank_stall_unit0),
+        .bank_stall_unit1          (bank_stall_unit1),
+        .bank_stall_wide_decode    (bank_stall_wide_decode),
         .load0_valid             (load0_valid),
         .load0_register          (load0_register),
         .load0_data              (load0_data),
         .load1_valid             (load1_valid),
         .load1_register          (load1_register),
         .load1_data              (load1_data),
+        .load0_valid_register_file (load0_valid_register_file),
+        .load1_valid_register_file (load1_valid_register_file),
         .dma_request_valid       (dma_request_valid),
         .dma_request_ready       (dma_request_ready),
         .dma_request_memory      (dma_request_memory),
