@@ -371,6 +371,29 @@ module wide_decode (
 
     assign decode_busy = d2_valid | d3_valid;
 
+    // Each address unit decodes its slot from its own copy of the form
+    // bits that choose the field (wide, MEM, MEM on unit 1), because
+    // d3_form fans out over the whole decode. The copies load with
+    // d3_form, on the same clock gate.
+    reg [2:0] d3_unit0_form;
+    reg [2:0] d3_unit1_form;
+
+    (* keep *)
+    always @(posedge decode_clock or negedge reset_n) begin
+        if (!reset_n)
+            d3_unit0_form <= 3'd0;
+        else
+            d3_unit0_form <= {d2_form[17], d2_form[12], d2_form[1]};
+    end
+
+    (* keep *)
+    always @(posedge decode_clock or negedge reset_n) begin
+        if (!reset_n)
+            d3_unit1_form <= 3'd0;
+        else
+            d3_unit1_form <= {d2_form[17], d2_form[12], d2_form[1]};
+    end
+
     // D3 form
     wire d3_is_wide    = d3_form[17];
     wire is_alui       = d3_form[16];
@@ -413,6 +436,27 @@ module wide_decode (
             wide_skid <= 98'd0;
         else
             wide_skid <= {wide_word_high, wide_word_low[63:30]};
+    end
+
+    // Copies of held for the address-unit fields, loaded with held in
+    // every cycle, so that its select of the skid copy has fewer loads
+    reg held_unit0;
+    reg held_unit1;
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            held_unit0 <= 1'b0;
+        else
+            held_unit0 <= hold;
+    end
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            held_unit1 <= 1'b0;
+        else
+            held_unit1 <= hold;
     end
 
     // ------------------------------------------------------------------
@@ -527,6 +571,17 @@ module wide_decode (
     wire unit0_load  = unit0_field[13:12] == 2'd1;
     wire unit1_load  = unit1_field[13:12] == 2'd1;
 
+    // Address-unit slots from the copies
+    wire unit0_is_wide = d3_unit0_form[2];
+    wire unit0_is_mem  = d3_unit0_form[1] & ~d3_unit0_form[0];
+    wire unit1_is_wide = d3_unit1_form[2];
+    wire unit1_is_mem  = d3_unit1_form[1] & d3_unit1_form[0];
+
+    wire [13:0] unit0_wide_field = held_unit0 ? wide_skid[57:44] : wide_word_low[57:44];
+    wire [13:0] unit1_wide_field = held_unit1 ? wide_skid[43:30] : wide_word_low[43:30];
+    wire [13:0] unit0_slot_field = unit0_is_wide ? unit0_wide_field : (unit0_is_mem ? d3_instruction[13:0] : 14'd0);
+    wire [13:0] unit1_slot_field = unit1_is_wide ? unit1_wide_field : (unit1_is_mem ? d3_instruction[13:0] : 14'd0);
+
     // ------------------------------------------------------------------
     // D3: register use
     // ------------------------------------------------------------------
@@ -597,8 +652,8 @@ module wide_decode (
     endfunction
 
     // A scalar MEM reads its store data through port 0 for either unit.
-    assign read_address_0 = d3_is_wide ? wide_unit0[5:2] : d3_read_index;
-    assign read_address_1 = unit1_field[5:2];
+    assign read_address_0 = unit0_is_wide ? unit0_wide_field[5:2] : d3_read_index;
+    assign read_address_1 = unit1_slot_field[5:2];
 
     // F0 is never marked, because it can't be written.
     wire [15:0] load_writes = select(unit0_load, unit0_field[5:2])
@@ -758,12 +813,12 @@ module wide_decode (
     assign mac1_valid = execute & mac1_active;
     assign mac1_slot  = lane1_mac;
 
-    assign unit0_valid      = execute & (unit0_field[13:12] != 2'd0);
-    assign unit0_slot       = unit0_field[13:1];
+    assign unit0_valid      = execute & (unit0_slot_field[13:12] != 2'd0);
+    assign unit0_slot       = unit0_slot_field[13:1];
     assign unit0_store_data = read_data_0;
-    assign unit1_valid      = execute & (unit1_field[13:12] != 2'd0);
-    assign unit1_slot       = unit1_field[13:1];
-    assign unit1_store_data = d3_is_wide ? read_data_1 : read_data_0;
+    assign unit1_valid      = execute & (unit1_slot_field[13:12] != 2'd0);
+    assign unit1_slot       = unit1_slot_field[13:1];
+    assign unit1_store_data = unit1_is_wide ? read_data_1 : read_data_0;
 
     assign areg_unit0 = execute & is_areg & ~d3_instruction[23];
     assign areg_unit1 = execute & is_areg & d3_instruction[23];
