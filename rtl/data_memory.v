@@ -129,7 +129,6 @@ module data_memory (
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            bank_stall          <= 1'b0;
             deferred_write      <= 1'b0;
             deferred_write_low  <= 1'b0;
             deferred_write_high <= 1'b0;
@@ -137,7 +136,6 @@ module data_memory (
             deferred_row        <= 9'd0;
             deferred_data       <= 32'd0;
         end else begin
-            bank_stall <= conflict;
             if (conflict) begin
                 deferred_write      <= unit1_write;
                 deferred_write_low  <= unit1_write_low;
@@ -156,7 +154,15 @@ module data_memory (
     // The stall reaches every stage from A to E4 across the die, so each
     // group of loads gets its own register, loaded from the same conflict
     // as bank_stall. The keep on each block stops synthesis from merging
-    // the copies back into one flop.
+    // the copies and bank_stall into one flop.
+
+    (* keep *)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            bank_stall <= 1'b0;
+        else
+            bank_stall <= conflict;
+    end
 
     (* keep *)
     always @(posedge clock or negedge reset_n) begin

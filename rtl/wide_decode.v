@@ -137,6 +137,7 @@ module wide_decode (
     // the cycle after the front end moved.
     reg held;
 
+    (* keep *)
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             held <= 1'b0;
@@ -310,7 +311,6 @@ module wide_decode (
             d3_instruction        <= 32'd0;
             d3_next_pc            <= 10'd0;
             d3_loop_tag           <= 1'b0;
-            d3_form               <= 18'd0;
             d3_scalar_active      <= 1'b0;
             d3_scalar_function    <= 6'd0;
             d3_scalar_destination <= 4'd0;
@@ -334,7 +334,6 @@ module wide_decode (
             d3_instruction        <= d2_instruction;
             d3_next_pc            <= d2_pc + 10'd1;
             d3_loop_tag           <= d2_loop_end;
-            d3_form               <= d2_form;
             d3_scalar_active      <= scalar_active;
             d3_scalar_function    <= scalar_function;
             d3_scalar_destination <= scalar_destination;
@@ -374,9 +373,18 @@ module wide_decode (
     // Each address unit decodes its slot from its own copy of the form
     // bits that choose the field (wide, MEM, MEM on unit 1), because
     // d3_form fans out over the whole decode. The copies load with
-    // d3_form, on the same clock gate.
+    // d3_form, on the same clock gate. The keep on each block, d3_form's
+    // included, stops synthesis from merging them back into one flop.
     reg [2:0] d3_unit0_form;
     reg [2:0] d3_unit1_form;
+
+    (* keep *)
+    always @(posedge decode_clock or negedge reset_n) begin
+        if (!reset_n)
+            d3_form <= 18'd0;
+        else
+            d3_form <= d2_form;
+    end
 
     (* keep *)
     always @(posedge decode_clock or negedge reset_n) begin
@@ -439,7 +447,7 @@ module wide_decode (
     end
 
     // Copies of held for the address-unit fields, loaded with held in
-    // every cycle, so that its select of the skid copy has fewer loads
+    // every cycle, so that the skid select of those fields is off held
     reg held_unit0;
     reg held_unit1;
 
