@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
-# cts.tcl     clock trees, SRAMs hung on the register tree
+# cts.tcl     core clock trunk, gate branches and leaves
 # ------------------------------------------------------------------
 
 set input_db $::env(BUILD_DIR)/placed.odb
 source $::env(PROJECT_DIR)/flow/load.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set report_name [file join $::env(BUILD_DIR) reports cts.txt]
 set report [open $report_name w]
@@ -14,53 +15,333 @@ set report [open $report_name w]
 # SRAM clock pins
 # ------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which clocks the
-# SRAMs apart from their capture registers. Their clock pins are taken
-# off core_clk here and hung on the register tree once it is built.
+# The tree builder gives macros a tree of their own, so their clock
+# pins are taken off core_clk here and fed once the tree is built.
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set sram_clock_pins {}
 foreach iterm [$core_clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        lappend sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        lappend sram_clock_pins $iterm
     }
 }
-foreach pin $sram_clock_pins {
-    lassign $pin inst_name pin_name
-    [[$block findInst $inst_name] findITerm $pin_name] disconnect
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
 }
 note "cts: [llength $sram_clock_pins] SRAM clock pins taken off core_clk"
 
 # ------------------------------------------------------------------
-# Clock trees
+# Tree cells and nets
 # ------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 holds on clock nets too, so leaf
-# clusters take 8 sinks at most. The trunk from the core_clk pin at
-# the inner corner is buffered every 200 um. At 100 um the west end
-# of the middle band sat 25 buffers deep and core_clk spread 0.93 ns
-# at the registers, against 19 buffers and 0.76 ns at 200 um.
+# A placed clock buffer on the given net, driving a new clock net of
+# its own name
+proc clock_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master isSequential] && ![is_clock_gate $inst]}]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# ------------------------------------------------------------------
+# Arms of the L
+# ------------------------------------------------------------------
+
+# Each arm is one quadrant of the die's box, with the notch in the
+# northeast. core_clk enters at the inner corner.
+set die     [$block getDieArea]
+set width   [expr {[$die xMax] / double($dbu)}]
+set height  [expr {[$die yMax] / double($dbu)}]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {[$pin_box xCenter] / double($dbu) - 10.0}]
+set root_y [expr {[$pin_box yCenter] / double($dbu) - 10.0}]
+
+set quadrants [dict create \
+    northwest [list 0.0      $notch_y $notch_x $height] \
+    southwest [list 0.0      0.0      $notch_x $notch_y] \
+    southeast [list $notch_x 0.0      $width   $notch_y]]
+
+proc quadrant_of {x y} {
+    if {$x >= $::notch_x} {
+        return southeast
+    }
+    return [expr {$y >= $::notch_y ? "northwest" : "southwest"}]
+}
+
+# ------------------------------------------------------------------
+# Clock sinks
+# ------------------------------------------------------------------
+
+set free_sinks {}
+set gate_sinks {}
+foreach iterm [$core_clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set entry [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[is_clock_gate $inst]} {
+        lappend gate_sinks $entry
+    } else {
+        lappend free_sinks $entry
+    }
+}
+note "cts: [llength $free_sinks] free registers and [llength $gate_sinks] clock gates on core_clk"
+
+# ------------------------------------------------------------------
+# Root and arms
+# ------------------------------------------------------------------
+
+# The root drives one arm buffer a quadrant, halfway to the quadrant's
+# centre, and the arm buffer drives the quadrant buffer. Each quadrant
+# then splits in four branches and each branch in four taps, as an
+# H-tree, so that every tap is four buffers from the root over about
+# the same length of wire.
+set root_net [clock_buffer clkbuf_root sg13g2_buf_16 $root_x $root_y $core_clock_net]
+
+set arm_nets [dict create]
+set branch_sites [dict create]
+dict for {quadrant box} $quadrants {
+    lassign $box x0 y0 x1 y1
+    set center_x [expr {($x0 + $x1) / 2}]
+    set center_y [expr {($y0 + $y1) / 2}]
+    set arm_net [clock_buffer clkbuf_arm_$quadrant sg13g2_buf_16 \
+        [expr {($root_x + $center_x) / 2}] [expr {($root_y + $center_y) / 2}] $root_net]
+    dict set arm_nets $quadrant $arm_net
+    set quadrant_net [clock_buffer clkbuf_quadrant_$quadrant sg13g2_buf_16 $center_x $center_y $arm_net]
+
+    # Branches at the centres of the quarters
+    set step_x [expr {($x1 - $x0) / 4}]
+    set step_y [expr {($y1 - $y0) / 4}]
+    foreach column {0 1} {
+        foreach row {0 1} {
+            set branch_x [expr {$x0 + (2 * $column + 1) * $step_x}]
+            set branch_y [expr {$y0 + (2 * $row + 1) * $step_y}]
+            dict set branch_sites $quadrant branch_${column}_$row \
+                [list $branch_x $branch_y $quadrant_net]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+# One tap for the free registers of each sixteenth of a quadrant, at
+# their centroid
+set cells [dict create]
+foreach entry $free_sinks {
+    lassign $entry iterm x y
+    set quadrant [quadrant_of $x $y]
+    lassign [dict get $quadrants $quadrant] x0 y0 x1 y1
+    set column [expr {min(3, max(0, int(4 * ($x - $x0) / ($x1 - $x0))))}]
+    set row    [expr {min(3, max(0, int(4 * ($y - $y0) / ($y1 - $y0))))}]
+    dict lappend cells [list $quadrant $column $row] $entry
+}
+
+set branch_nets [dict create]
+set leaf_roots {}
+set taps 0
+foreach key [lsort [dict keys $cells]] {
+    lassign $key quadrant column row
+    set members [dict get $cells $key]
+    set branch branch_[expr {$column / 2}]_[expr {$row / 2}]
+    if {![dict exists $branch_nets $quadrant,$branch]} {
+        lassign [dict get $branch_sites $quadrant $branch] branch_x branch_y quadrant_net
+        dict set branch_nets $quadrant,$branch \
+            [clock_buffer clkbuf_${branch}_$quadrant sg13g2_buf_16 $branch_x $branch_y $quadrant_net]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+        lassign $entry iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set tap_net [clock_buffer clkbuf_tap_${quadrant}_${column}_$row sg13g2_buf_8 \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}] [dict get $branch_nets $quadrant,$branch]]
+    foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lappend leaf_roots [$tap_net getName]
+    incr taps
+}
+note "cts: $taps taps below [dict size $branch_nets] branches of 3 quadrants"
+
+# ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# The kit's clock gate has drive 1, so each gate drives one strong
+# buffer beside it, which takes its registers. The gates are fed two
+# levels higher than the taps, from the arm nets, so that the gate
+# and its buffer take the place of the branch and tap buffers. Gates
+# within 200 um of each other share a feed buffer, eight at most.
+#
+# A gate of more than 300 registers spread over up to 700 um needs one
+# more level of leaves than the others, so it takes the arm net
+# directly, without a feed buffer.
+set gate_feed_distance 200.0
+set gate_feeds 0
+set direct_gates 0
+set gate_groups [dict create]
+foreach entry $gate_sinks {
+    lassign $entry iterm x y
+    set gate [$iterm getInst]
+    if {[load_count [[$gate findITerm GCLK] getNet]] > 300} {
+        $iterm disconnect
+        $iterm connect [dict get $arm_nets [quadrant_of $x $y]]
+        incr direct_gates
+        continue
+    }
+    dict lappend gate_groups [quadrant_of $x $y] $entry
+}
+# Feed buffers of the other gates
+dict for {quadrant pending} $gate_groups {
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] seed seed_x seed_y
+        set members {}
+        set rest {}
+        foreach entry $pending {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_feed_distance && [llength $members] < 8} {
+                lappend members $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set pending $rest
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $members {
+            lassign $entry iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $members]
+        set feed_net [clock_buffer clkbuf_gate_feed_$gate_feeds sg13g2_buf_8 \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}] [dict get $arm_nets $quadrant]]
+        foreach entry $members {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $feed_net
+        }
+        incr gate_feeds
+    }
+}
+
+# One buffer behind each gate
+set gate_buffers 0
+foreach entry $gate_sinks {
+    set gate [[lindex $entry 0] getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [$gate getLocation] x y
+    set name clkbuf_gate_$gate_buffers
+    set buffer_net [clock_buffer $name sg13g2_buf_8 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $gated_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    $gated_net setSigType CLOCK
+    lappend leaf_roots [$buffer_net getName]
+    incr gate_buffers
+}
+note "cts: $gate_buffers clock gates, $direct_gates on the arm nets and the rest on $gate_feeds feed buffers, each gate with one sg13g2_buf_8"
+
+# ------------------------------------------------------------------
+# Leaves
+# ------------------------------------------------------------------
+
+# Only the tap and gate buffer nets are built, so the trunk stays as
+# placed. host_clk gets a tree of its own from its port. With buffers
+# every 200 um, the leaves of the acs_unit gate, which spread over the
+# southeast arm, were 6 to 7 levels deep.
+lappend leaf_roots [[[$block findBTerm host_clk] getNet] getName]
 set cluster_size     8
 set cluster_diameter 60
-set buffer_distance  200
 
 clock_tree_synthesis \
+    -clk_nets $leaf_roots \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers $buffer_distance \
+    -distance_between_buffers 400 \
     -dont_use_dummy_load \
     -repair_clock_nets
 
 report_cts -out_file [file join $::env(BUILD_DIR) reports cts_builder.txt]
 
+# The builder moves the driver of each net that it builds to the root
+# of its tree, which left a gate (drive 1) with up to 400 um of wire
+# and 0.55 ns of delay. Each gate buffer goes back beside its gate.
+foreach entry $gate_sinks {
+    set gate [[lindex $entry 0] getInst]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    $buffer setLocation {*}[$gate getLocation]
+}
+
 # ------------------------------------------------------------------
 # Tree nets across edge macros
 # ------------------------------------------------------------------
 
-# The tree builder joins its clusters without regard to the macros, so
-# tree nets that cross the wide table or program bank 0 are cut at the
-# open end, like the signal nets at placement.
 source $::env(PROJECT_DIR)/flow/crossings.tcl
 set clock_cuts 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -71,199 +352,45 @@ for {set round 1} {$round <= 3} {incr round} {
 note "cts: $clock_cuts tree nets cut at the open end of an edge macro"
 
 # ------------------------------------------------------------------
-# SRAMs on the register tree
+# Wide leaves
 # ------------------------------------------------------------------
 
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && [$master isSequential]}]
-}
-
-# Each SRAM gets its own buffer, a twin of the leaf buffer that clocks
-# most of its capture registers, driven from the same parent net. Its
-# clock pins then see the arrival of those registers.
-proc capture_leaf_nets {macro} {
-    set counts {}
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {$inst eq $macro || ![is_register $inst]} continue
-            foreach clock_iterm [$inst getITerms] {
-                if {[[$clock_iterm getMTerm] getName] eq "CLK"} {
-                    set clock_net [$clock_iterm getNet]
-                    if {$clock_net ne "NULL"} {
-                        dict incr counts [$clock_net getName]
-                    }
-                }
-            }
-        }
-    }
-    set ranked {}
-    dict for {name count} $counts {
-        lappend ranked [list $name $count]
-    }
-    return [lsort -integer -decreasing -index 1 $ranked]
-}
-
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# The clock gate that a tree net lies behind, if any
-proc gate_above {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $master]} {
-            return $inst
-        }
-        if {![string match sg13g2_buf_* $master]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-set sram_macros {}
-foreach pin $sram_clock_pins {
-    set name [lindex $pin 0]
-    if {$name ni $sram_macros} {
-        lappend sram_macros $name
-    }
-}
-
-foreach macro_name $sram_macros {
-    set macro [$block findInst $macro_name]
-    set chosen {}
-    foreach candidate [capture_leaf_nets $macro] {
-        lassign $candidate leaf_name captures
-        set leaf_net [$block findNet $leaf_name]
-        set leaf_driver [$leaf_net getFirstOutput]
-        if {$leaf_driver eq "NULL"} continue
-        set leaf_buffer [$leaf_driver getInst]
-        if {[string match sg13g2_*lgcp_* [[$leaf_buffer getMaster] getName]]} {
-            set chosen [list $leaf_buffer [[$leaf_buffer findITerm CLK] getNet] $captures]
-            break
-        }
-        if {[[$leaf_buffer getMaster] isBlock] || [is_register $leaf_buffer]} continue
-        set parent_net {}
-        foreach iterm [$leaf_buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                set parent_net [$iterm getNet]
-            }
-        }
-        if {$parent_net eq "" || $parent_net eq "NULL"} continue
-        # The wide tables' capture registers sit behind their own clock
-        # gate, which must not gate the macro: the twin then hangs on
-        # the gate's clock input instead.
-        set gate [gate_above $parent_net]
-        if {$gate ne ""} {
-            set parent_net [[$gate findITerm CLK] getNet]
-        } elseif {[load_count $parent_net] >= $cluster_size} {
-            continue
-        }
-        set chosen [list $leaf_buffer $parent_net $captures]
-        break
-    }
-    if {$chosen eq ""} {
-        puts "Error: no leaf of the register tree can take the clock of $macro_name"
-        exit 1
-    }
-    lassign $chosen leaf_buffer parent_net captures
-
-    set master [$leaf_buffer getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-        set master [[ord::get_db] findMaster sg13g2_buf_8]
-    }
-    set buffer_name "clkbuf_sram_[string map {. _} [lindex [split $macro_name .] 0]]"
-    set twin [odb::dbInst_create $block $master $buffer_name]
-    set twin_net [odb::dbNet_create $block "${buffer_name}_net"]
-    $twin_net setSigType CLOCK
-    foreach iterm [$twin getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $parent_net
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $twin_net
-        }
-    }
-    foreach pin $sram_clock_pins {
-        lassign $pin inst_name pin_name
-        if {$inst_name eq $macro_name} {
-            [$macro findITerm $pin_name] connect $twin_net
-        }
-    }
-    lassign [$leaf_buffer getLocation] x y
-    $twin setLocation $x $y
-    $twin setOrient [$leaf_buffer getOrient]
-    $twin setPlacementStatus PLACED
-    note [format "cts: %-22s clocked by %s beside %s (%d capture registers on that leaf)" \
-        [lindex [split $macro_name .] 0] $buffer_name [$leaf_buffer getName] $captures]
-}
-
-# ------------------------------------------------------------------
-# Fanout of the tree nets
-# ------------------------------------------------------------------
-
-# Liberty's fanout limit of 8 binds every clock net, but the tree
-# builder gave four buffers of the small gated trees 16 sinks each in
-# run 013. A net over the limit has its loads split, by position, among
-# new buffers of its driver's kind.
-proc clock_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            lappend nets $net
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# ------------------------------------------------------------------
-# Registers far from their tree buffer
-# ------------------------------------------------------------------
-
-# The tree builder can hang a register on a tree buffer far away: in
-# run 016 the alu1 gate's leaf buffers near lane 1 also clocked
-# operand_stage registers 1,150 um off, whose leaf net then took nine
-# antenna diodes and gave 220 ps of clock slew at the typical corner.
-# Registers farther than far_sink_distance (Manhattan) from the driver
-# of their tree net are grouped by position and get a buffer of their
-# own beside them, driven from that net, so that the long wire ends on
-# one buffer input.
-set far_sink_distance 400.0
-set far_group_distance 150.0
-set far_buffers 0
-set far_registers 0
-set dbu [$block getDbUnitsPerMicron]
+# The tree builder can leave a few registers of a leaf far apart (in
+# release 1.2 one leaf of the wide decode gate spread over 343 um),
+# whose wire then sets the clock slew. The registers within
+# leaf_group_distance of the one nearest the leaf buffer stay on it,
+# if that one lies within the same distance of the buffer (in run 025's
+# placement the alu0 gate had a leaf whose only register lay 580 um
+# from its buffer, at 227 ps of clock slew at the typical corner).
+# The others are grouped by position, and each group gets a buffer of
+# its own at its centroid, fed from the leaf's parent net so that it
+# keeps the leaf's level, or from the leaf net itself when the parent
+# has no room left.
+set leaf_group_distance 150.0
+set split_buffers 0
 foreach net [clock_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    set leaf_buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} continue
+    set parent_net [[$leaf_buffer findITerm A] getNet]
     lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
+    set registers {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || ![is_register [$iterm getInst]]} continue
+        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
         lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_sink_distance} {
-            lappend far [list $iterm $x $y]
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        lappend registers [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
+    }
+    if {[llength $registers] == 0} continue
+    set registers [lsort -real -index 3 $registers]
+    lassign [lindex $registers 0] seed seed_x seed_y seed_distance
+    set far {}
+    foreach entry $registers {
+        lassign $entry iterm x y
+        if {$seed_distance > $leaf_group_distance
+            || abs($x - $seed_x) + abs($y - $seed_y) > $leaf_group_distance} {
+            lappend far $entry
         }
     }
     while {[llength $far]} {
@@ -272,61 +399,55 @@ foreach net [clock_nets] {
         set rest {}
         foreach entry $far {
             lassign $entry iterm x y
-            if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $far_group_distance
-                && [llength $members] < $cluster_size} {
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_group_distance} {
                 lappend members $entry
             } else {
                 lappend rest $entry
             }
         }
         set far $rest
-        set pins {}
         set sum_x 0.0
         set sum_y 0.0
-        foreach member $members {
-            lassign $member iterm x y
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach entry $members {
+            lassign $entry iterm x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
-        set name clkbuf_far_$far_buffers
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-            -buffer_name $name -net_name ${name}_net
-        set new_net [[lindex $members 0 0] getNet]
-        if {$new_net eq "NULL" || $new_net eq $net} {
-            puts "Error: no new net for the far registers of [$net getName]"
-            exit 1
+        set count [llength $members]
+        set feed [expr {[load_count $parent_net] < $cluster_size ? $parent_net : $net}]
+        set split_net [clock_buffer clkbuf_split_$split_buffers [[$leaf_buffer getMaster] getName] \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}] $feed]
+        foreach entry $members {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $split_net
         }
-        $new_net setSigType CLOCK
-        puts [format "cts: %d registers of %s at (%.0f, %.0f) on a buffer of their own, %.0f um from the net's driver" \
-            [llength $members] [$net getName] {*}$location \
-            [expr {(abs($sum_x / [llength $members] - $driver_x) + abs($sum_y / [llength $members] - $driver_y)) / $dbu}]]
-        incr far_buffers
-        incr far_registers [llength $members]
+        incr split_buffers
     }
 }
-note "cts: $far_buffers buffers beside $far_registers registers more than $far_sink_distance um from their tree buffer"
-if {$far_buffers > 0} {
-    estimate_parasitics -placement
-}
+note "cts: $split_buffers leaf groups more than $leaf_group_distance um from their leaf given a buffer of their own"
 
+# ------------------------------------------------------------------
+# Fanout of the tree nets
+# ------------------------------------------------------------------
+
+# A net over Liberty's limit of 8 has its loads split, by position,
+# among new buffers of its driver's kind.
+estimate_parasitics -placement
 set fanout_splits 0
 foreach net [clock_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
+        if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $iterm $x $y]
     }
     if {[llength $loads] <= $cluster_size} continue
+    set master [[$driver getInst] getMaster]
+    set master_name [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_8"}]
     set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
-    set master [[[$driver getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
-        set master sg13g2_buf_8
-    }
     set loads [lsort -real -index 1 $loads]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * $cluster_size}] [expr {($group + 1) * $cluster_size - 1}]]
@@ -339,12 +460,11 @@ foreach net [clock_nets] {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set dbu [$block getDbUnitsPerMicron]
         set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
         set name clkbuf_fanout_$fanout_splits
         # insert_buffer appends a number to the names it is given, so
         # the new net is found from a load that it now drives.
-        insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        insert_buffer -buffer_cell $master_name -load_pins $pins -location $location \
             -buffer_name $name -net_name ${name}_net
         set new_net [[lindex $members 0 0] getNet]
         if {$new_net eq "NULL" || $new_net eq $net} {
@@ -358,34 +478,11 @@ foreach net [clock_nets] {
 note "cts: $fanout_splits buffers added where a tree net drove more than $cluster_size sinks"
 
 # ------------------------------------------------------------------
-# Clock gate balancing
+# Arrivals
 # ------------------------------------------------------------------
 
-# The tree builder balances the branches behind a clock gate against
-# the free branches only coarsely: behind the dispatch gate the
-# registers were clocked 0.33 ns ahead of the free ones. Each gate
-# whose registers run early by more than half a buffer gets one more
-# buffer in front of its clock pin, round by round, until its mean
-# arrival lies within that of the free registers, as long as its
-# latest register stays ahead of the latest free one.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return root
-        }
-        set driver_inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
-            return [$driver_inst getName]
-        }
-        set net [[$driver_inst findITerm A] getNet]
-    }
-    return root
-}
 
 proc late_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -396,444 +493,275 @@ proc late_arrival {pin} {
     return [sta::time_sta_ui [$path arrival]]
 }
 
-set gate_step 0.12
-
-# ------------------------------------------------------------------
-# Feeds of the tree nets cut at an open end
-# ------------------------------------------------------------------
-
-# A tree net cut at the open end of an edge macro keeps its driver,
-# which may lie at the macro's closed end. In run 014 the leaf of
-# spare_island_00, 212 um above its tree buffer but across
-# wide_table_low, was reached through 1,670 um of wire round the open
-# end and clocked 0.85 ns after that buffer: 4.18 ns, the latest
-# register, where the free registers averaged 3.02 ns (placement
-# estimate). Each far buffer at an open end is fed instead from the
-# register-tree net near the open end whose arrival brings the
-# registers behind it closest to the free registers' mean, when that
-# gains more than half a buffer.
-
-# Registers below an instance of the tree, through buffers and clock
-# gates, by name
-proc tree_registers {inst} {
-    set names {}
-    set pending [list $inst]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                set load_inst [$load getInst]
-                set master [$load_inst getMaster]
-                if {[$master isBlock]} continue
-                set name [$master getName]
-                if {[string match sg13g2_buf_* $name] || [string match sg13g2_*lgcp_* $name]} {
-                    if {[[$load getMTerm] getName] in {A CLK}} {
-                        lappend pending $load_inst
-                    }
-                } elseif {[$master isSequential]} {
-                    lappend names [$load_inst getName]
-                }
-            }
-        }
-    }
-    return $names
-}
-
-# True when the net's driver has the instance above it in the tree
-proc below_instance {net inst} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set driver_inst [$driver getInst]
-        if {$driver_inst eq $inst} {
-            return 1
-        }
-        set input NULL
-        foreach iterm [$driver_inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-                set input [$iterm getNet]
-            }
-        }
-        set net $input
-    }
-    return 0
-}
-
-# Late clock arrival of every core_clk register, by name, and the
-# mean over the free tree's registers
-proc register_arrivals {} {
-    set arrivals [dict create]
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set arrival [late_arrival $pin]
-        if {$arrival eq ""} continue
-        dict set arrivals [$inst getName] $arrival
-        if {[clock_source $iterm] eq "root"} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        puts "Error: no register on the free core_clk tree"
-        exit 1
-    }
-    return [list $arrivals [expr {$sum / $count}]]
-}
-
-proc mean_of {arrivals names} {
-    set sum 0.0
-    set count 0
-    foreach name $names {
-        if {![dict exists $arrivals $name]} continue
-        set sum [expr {$sum + [dict get $arrivals $name]}]
-        incr count
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-# Late arrival at an instance's pin
-proc pin_arrival {inst pin_name} {
-    set pin [get_pins -quiet [$inst getName]/$pin_name]
+proc pin_arrival {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {[llength $pin] != 1} {
         return ""
     }
     return [late_arrival $pin]
 }
 
-set feed_reach [expr {300 * [$block getDbUnitsPerMicron]}]
-set feeds_moved 0
-sta::find_timing_cmd 1
-lassign [register_arrivals] arrivals target
-foreach far_buffer [$block getInsts] {
-    if {![string match clkbuf_mouth_* [$far_buffer getName]]} continue
-    set output [[$far_buffer findITerm X] getNet]
-    set input_iterm [$far_buffer findITerm A]
-    set input [$input_iterm getNet]
-    if {$output eq "NULL" || $input eq "NULL"} continue
-    # A near buffer feeds a far one; only far buffers are fed anew.
-    set feeds_mouth 0
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [string match clkbuf_mouth_* [[$load getInst] getName]]} {
-            set feeds_mouth 1
+# The tap or gate buffer net above a register, which names its branch
+proc branch_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[$net getName] in $::leaf_roots} {
+            return [$net getName]
         }
-    }
-    if {$feeds_mouth} continue
-    set registers [tree_registers $far_buffer]
-    set behind [mean_of $arrivals $registers]
-    if {$behind eq "" || $behind - $target < $gate_step / 2} continue
-    set input_arrival [pin_arrival $far_buffer A]
-    if {$input_arrival eq ""} continue
-    set wanted [expr {$input_arrival - ($behind - $target)}]
-    lassign [$far_buffer getLocation] far_x far_y
-    set best {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net eq $input || $net eq $output} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set driver_inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} continue
-        if {[load_count $net] >= $cluster_size} continue
-        lassign [$driver_inst getLocation] x y
-        if {abs($x - $far_x) + abs($y - $far_y) > $feed_reach} continue
-        if {[clock_source $driver] ne "root" || [below_instance $net $far_buffer]} continue
-        set arrival [pin_arrival $driver_inst [[$driver getMTerm] getName]]
-        if {$arrival eq "" || $arrival > $input_arrival - $gate_step / 2} continue
-        set miss [expr {abs($arrival - $wanted)}]
-        if {$best eq "" || $miss < [lindex $best 1]} {
-            set best [list $net $miss $arrival]
-        }
+        if {$driver eq "NULL"} break
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$best eq ""} {
-        note [format "cts: %s feeds %d registers at %.3f ns, no earlier tree net within reach" \
-            [$far_buffer getName] [llength $registers] $behind]
-        continue
-    }
-    lassign $best net miss arrival
-    $input_iterm disconnect
-    $input_iterm connect $net
-    incr feeds_moved
-    note [format "cts: %s (%d registers at %.3f ns, free mean %.3f) fed from %s at %.3f ns in place of %.3f" \
-        [$far_buffer getName] [llength $registers] $behind $target [$net getName] $arrival $input_arrival]
-    # A near buffer left with no load goes.
-    if {[load_count $input] == 0} {
-        set near [$input getFirstOutput]
-        if {$near ne "NULL" && [string match clkbuf_mouth_* [[$near getInst] getName]]} {
-            odb::dbInst_destroy [$near getInst]
-        }
-        odb::dbNet_destroy $input
-    }
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-    lassign [register_arrivals] arrivals target
+    return ""
 }
-note "cts: $feeds_moved far buffers at open ends fed from a nearer tree net"
 
-# ------------------------------------------------------------------
-# Feeds of the far registers' buffers
-# ------------------------------------------------------------------
-
-# A far register's buffer hangs on the tree net that clocked the
-# register, and so comes one buffer and a long wire after the others
-# of its gate (placement estimate on run 016's placement: the alu1
-# gate's far registers 0.58 ns after its near ones). Each is fed
-# instead from the net above it in the same branch whose arrival
-# brings its registers closest to the mean of their gate's (or the
-# free tree's) registers, when that gains more than half a buffer.
-proc group_means {} {
+# Late arrival of every register clock pin, the mean and the mean of
+# each branch
+proc branch_arrivals {} {
     set sums [dict create]
     set counts [dict create]
+    set total 0.0
+    set count 0
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} continue
         set arrival [late_arrival $pin]
-        if {$arrival eq ""} continue
-        set source [clock_source $iterm]
-        dict set sums $source [expr {([dict exists $sums $source] ? [dict get $sums $source] : 0.0) + $arrival}]
-        dict incr counts $source
+        set branch [branch_of $iterm]
+        if {$arrival eq "" || $branch eq ""} continue
+        dict set sums $branch [expr {([dict exists $sums $branch] ? [dict get $sums $branch] : 0.0) + $arrival}]
+        dict incr counts $branch
+        set total [expr {$total + $arrival}]
+        incr count
     }
     set means [dict create]
-    dict for {source sum} $sums {
-        dict set means $source [expr {$sum / [dict get $counts $source]}]
+    dict for {branch sum} $sums {
+        dict set means $branch [expr {$sum / [dict get $counts $branch]}]
     }
-    return $means
+    return [list [expr {$total / $count}] $means]
 }
 
-set far_feeds 0
-lassign [register_arrivals] arrivals target
-set means [group_means]
-foreach far_buffer [$block getInsts] {
-    if {![string match clkbuf_far_* [$far_buffer getName]]} continue
-    set input_iterm [$far_buffer findITerm A]
-    set input [$input_iterm getNet]
-    if {$input eq "NULL"} continue
-    set source [clock_source $input_iterm]
-    if {![dict exists $means $source]} continue
-    set group_mean [dict get $means $source]
-    set registers [tree_registers $far_buffer]
-    set behind [mean_of $arrivals $registers]
-    if {$behind eq "" || $behind - $group_mean < $gate_step / 2} continue
-    set input_arrival [pin_arrival $far_buffer A]
-    if {$input_arrival eq ""} continue
-    set wanted [expr {$input_arrival - ($behind - $group_mean)}]
-    set best {}
-    set net $input
-    while {1} {
+# ------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------
+
+# Each SRAM gets a buffer beside its clock pins, first fed from the
+# tree net near it whose arrival brings the pins closest to the
+# register mean. Its address and enable are launched, and its read
+# data captured, by registers of the tree, so the feed is then moved
+# by half the difference between the worst slack out of the SRAM and
+# the worst slack into it, so that both paths get the same share of
+# the cycle.
+
+# A leaf net would give its registers the wire to the SRAM, and a net
+# behind a clock gate would stop the SRAM with its unit.
+proc drives_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc behind_gate {net} {
+    while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} break
-        set upper [$net getFirstOutput]
-        if {$upper eq "NULL"} break
-        if {[load_count $net] >= $cluster_size} continue
-        set arrival [pin_arrival [$upper getInst] [[$upper getMTerm] getName]]
-        if {$arrival eq "" || $arrival > $input_arrival - $gate_step / 2} continue
-        set miss [expr {abs($arrival - $wanted)}]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# The free tree net within reach of a point whose arrival, plus the
+# delay of the SRAM's buffer, comes closest to the wanted arrival
+proc sram_feed {x y wanted buffer_delay} {
+    set reach [expr {400 * $::dbu}]
+    set best {}
+    foreach net [clock_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} continue
+        if {[string match clkbuf_sram_* [$driver_inst getName]]} continue
+        if {[load_count $net] >= $::cluster_size || [drives_register $net]} continue
+        lassign [$driver_inst getLocation] net_x net_y
+        if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        if {[behind_gate $net]} continue
+        set arrival [pin_arrival $driver]
+        if {$arrival eq ""} continue
+        set miss [expr {abs($arrival + $buffer_delay - $wanted)}]
         if {$best eq "" || $miss < [lindex $best 1]} {
             set best [list $net $miss $arrival]
         }
     }
-    if {$best eq ""} continue
-    lassign $best net miss arrival
-    $input_iterm disconnect
-    $input_iterm connect $net
-    incr far_feeds
-    note [format "cts: %s (%d registers at %.3f ns, gate mean %.3f) fed from %s at %.3f ns in place of %.3f" \
-        [$far_buffer getName] [llength $registers] $behind $group_mean [$net getName] $arrival $input_arrival]
-    # A tree buffer left with no load goes.
-    if {[load_count $input] == 0} {
-        set near [$input getFirstOutput]
-        if {$near ne "NULL" && [string match sg13g2_buf_* [[[$near getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$near getInst]
-        }
-        odb::dbNet_destroy $input
-    }
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-    lassign [register_arrivals] arrivals target
+    return $best
 }
-note "cts: $far_feeds far registers' buffers fed from a net higher in their branch"
 
-set balance_buffers 0
-set balance_pulls 0
-for {set round 1} {$round <= 8} {incr round} {
-    sta::find_timing_cmd 1
-    set groups [dict create]
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock]} continue
-        set arrival [late_arrival $pin]
-        if {$arrival eq ""} continue
-        dict lappend groups [clock_source [sta::sta_to_db_pin $pin]] $arrival
-    }
-    set means [dict create]
-    set latest [dict create]
-    dict for {source arrivals} $groups {
-        set sum 0.0
-        foreach arrival $arrivals {
-            set sum [expr {$sum + $arrival}]
+# Worst setup slack into an SRAM's inputs and out of its outputs
+proc sram_slacks {macro} {
+    set worst_in 1e9
+    set worst_out 1e9
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        set name [get_property $pin lib_pin_name]
+        if {[string match *CLK* $name]} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || abs($slack) > 1e3} continue
+        if {[get_property $pin direction] eq "input"} {
+            set worst_in [expr {min($worst_in, $slack)}]
+        } else {
+            set worst_out [expr {min($worst_out, $slack)}]
         }
-        dict set means $source [expr {$sum / [llength $arrivals]}]
-        dict set latest $source [tcl::mathfunc::max {*}$arrivals]
     }
-    if {![dict exists $means root]} {
-        puts "Error: no register on the free core_clk tree"
+    return [list $worst_in $worst_out]
+}
+
+# First feed, for the register mean
+sta::find_timing_cmd 1
+lassign [branch_arrivals] target means
+set macros {}
+foreach iterm $sram_clock_pins {
+    dict lappend macros [$iterm getInst] $iterm
+}
+set sram_buffers {}
+dict for {macro pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    # One sg13g2_buf_8 and its wire come on top of the net
+    set best [sram_feed $pin_x $pin_y $target 0.2]
+    if {$best eq ""} {
+        puts "Error: no tree net within reach of the clock pins of [$macro getName]"
         exit 1
     }
-    set target [dict get $means root]
-    set limit  [dict get $latest root]
+    lassign $best net miss arrival
+    set name clkbuf_sram_[string map {. _} [lindex [split [$macro getName] .] 0]]
+    set sram_net [clock_buffer $name sg13g2_buf_8 [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $net]
+    foreach iterm $pins {
+        $iterm connect $sram_net
+    }
+    dict set sram_buffers $macro [$block findInst $name]
+}
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+# Feed moved for the slack balance
+dict for {macro buffer} $sram_buffers {
+    set pins [dict get $macros $macro]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set input [$buffer findITerm A]
+    set feed_arrival [pin_arrival [[$input getNet] getFirstOutput]]
+    set clock_arrival [pin_arrival [lindex $pins 0]]
+    lassign [sram_slacks $macro] worst_in worst_out
+    set wanted [expr {$clock_arrival + ($worst_out - $worst_in) / 2}]
+    lassign [sram_feed $pin_x $pin_y $wanted [expr {$clock_arrival - $feed_arrival}]] net miss arrival
+    if {$net ne [$input getNet] && $miss < abs($clock_arrival - $wanted) - 0.05} {
+        $input disconnect
+        $input connect $net
+    }
+    note [format "cts: %-22s slack in %.3f out %.3f ns, clock at %.3f ns, wanted %.3f, fed from %s" \
+        [lindex [split [$macro getName] .] 0] $worst_in $worst_out $clock_arrival $wanted [[$input getNet] getName]]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------
+
+# The leaves below each tap or gate have as many levels as its
+# register count and spread need. A branch whose registers run early
+# by more than half a buffer against the target gets one buffer in
+# front of its tap or gate, round by round. The target is half a
+# buffer above the mean of all registers before balancing, since the
+# latest branch (the acs_unit gate, spread over the southeast arm)
+# cannot be made earlier, and it is not moved on, or every round would
+# lift it.
+set gate_step 0.12
+set balance_buffers 0
+sta::find_timing_cmd 1
+lassign [branch_arrivals] register_mean means
+dict for {branch mean} $means {
+    puts $report [format "branch %-32s mean %.3f ns" $branch $mean]
+}
+set target [expr {$register_mean + $gate_step / 2}]
+note [format "cts: register mean before balancing %.3f ns, target %.3f ns" $register_mean $target]
+for {set round 1} {$round <= 4} {incr round} {
+    sta::find_timing_cmd 1
+    lassign [branch_arrivals] mean_now means
     set added 0
-    set pulled 0
-    dict for {source mean} $means {
-        if {$source eq "root" || $mean - $target < $gate_step / 2} continue
-        # A late gate, such as the wide tables' capture gates at the far
-        # end of the wide channel, is moved one tree level up, as long
-        # as that net stays within the fanout limit.
-        set gate [$block findInst $source]
-        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
-        set clock_iterm [$gate findITerm CLK]
-        set driver [[$clock_iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set upper_net [[[$driver getInst] findITerm A] getNet]
-        if {$upper_net eq "NULL" || [load_count $upper_net] >= $cluster_size} continue
-        set lower_net [$clock_iterm getNet]
-        $clock_iterm disconnect
-        $clock_iterm connect $upper_net
-        incr pulled
-        if {[load_count $lower_net] == 0} {
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $lower_net
+    dict for {branch mean} $means {
+        if {$target - $mean < $gate_step / 2} continue
+        set head [[[$block findNet $branch] getFirstOutput] getInst]
+        if {[string match clkbuf_gate_* [$head getName]]} {
+            set head [[[$head findITerm A] getNet] getFirstOutput]
+            set head [$head getInst]
+            set input [clock_pin $head]
+        } else {
+            set input [$head findITerm A]
         }
-    }
-    # The moves went through the database, so the parasitics are
-    # estimated again before the resizer inserts anything (EST-0104).
-    if {$pulled > 0} {
-        estimate_parasitics -placement
-    }
-    dict for {source mean} $means {
-        if {$source eq "root" || $target - $mean < $gate_step / 2} continue
-        if {[dict get $latest $source] + $gate_step > $limit} continue
-        set gate [$block findInst $source]
-        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
         set name clkbuf_balance_$balance_buffers
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $source/CLK] \
+        insert_buffer -buffer_cell sg13g2_buf_4 \
+            -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
             -buffer_name $name -net_name ${name}_net
+        [$input getNet] setSigType CLOCK
         incr balance_buffers
         incr added
     }
-    puts [format "balance round %d: free registers at %.3f ns, %d gates delayed, %d moved up" $round $target $added $pulled]
-    incr balance_pulls $pulled
-    if {$added == 0 && $pulled == 0} break
+    puts [format "balance round %d: register mean %.3f ns, %d branches delayed" $round $mean_now $added]
+    if {$added == 0} break
     estimate_parasitics -placement
 }
-note "clock gate balancing: $balance_buffers buffers in front of clock gates, $balance_pulls gates moved up a level"
+note "cts: $balance_buffers buffers in front of early taps and gates"
 
 # ------------------------------------------------------------------
 # Leaf balancing
 # ------------------------------------------------------------------
 
-# A gate whose registers run early on average may not be delayed as a
-# whole when its own far leaves are already late: in run 021 the
-# acs_unit unit gate's 368 registers spread from 2.325 to 2.768 ns
-# (tree-stage estimate), its mean 2.494 ns against the free registers'
-# 2.669 ns, and the gate balancing above left it alone, since one more
-# buffer would have put its latest register after the free tree's
-# latest (2.834 ns). After routing its near leaves were the core
-# clock's earliest registers (2.302 ns) and set the spread. Registers
-# of one tree net that all arrive more than half a buffer ahead of the
-# free registers' mean therefore get one buffer between the net and
-# their clock pins, round by round, as long as their latest stays
-# ahead of that mean.
-#
-# The registers of one tree net can lie far apart. In run 023 one such
-# buffer clocked five operand_stage registers spread over 549 um, and
-# its wire gave 147.9 ps of clock slew at the typical corner. The
-# registers are therefore grouped by position first, each group within
-# leaf_group_distance of its first register, and each early group gets
-# a buffer of its own at its centre.
-set leaf_group_distance 60.0
-
-proc leaf_groups {} {
-    set dbu [$::block getDbUnitsPerMicron]
-    set nets [dict create]
+# Within a branch, leaves hung on upper levels run early. The registers
+# of a leaf whose latest arrival lies more than half a buffer ahead of
+# the target get one sg13g2_buf_4 at their centroid, round by round.
+set leaf_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+    sta::find_timing_cmd 1
+    set leaves [dict create]
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set master [[[$driver getInst] getMaster] getName]
-        if {![string match sg13g2_buf_* $master]} continue
         set arrival [late_arrival $pin]
         if {$arrival eq ""} continue
-        lassign [$iterm getAvgXY] found x y
-        dict lappend nets [$net getName] \
-            [list [$iterm getInst] [[$iterm getMTerm] getName] $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        dict lappend leaves [[$iterm getNet] getName] [list $pin $iterm $arrival]
     }
-    set groups {}
-    dict for {net_name loads} $nets {
-        while {[llength $loads]} {
-            lassign [lindex $loads 0] seed_inst seed_pin seed_arrival seed_x seed_y
-            set members {}
-            set rest {}
-            foreach load $loads {
-                lassign $load inst pin_name arrival x y
-                if {abs($x - $seed_x) + abs($y - $seed_y) <= $::leaf_group_distance} {
-                    lappend members $load
-                } else {
-                    lappend rest $load
-                }
-            }
-            lappend groups [list $net_name $members]
-            set loads $rest
-        }
-    }
-    return $groups
-}
-
-set leaf_buffers 0
-for {set round 1} {$round <= 4} {incr round} {
-    sta::find_timing_cmd 1
-    lassign [register_arrivals] arrivals target
     set added 0
-    foreach group [leaf_groups] {
-        lassign $group net_name members
+    dict for {net_name members} $leaves {
         set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
         if {$target - $latest < $gate_step / 2} continue
-        # The buffer takes the group's register clock pins only: the
-        # tree builder also hangs single registers on upper tree nets,
-        # beside the buffers of lower levels (run 021: acs_unit's
-        # earliest registers, at 11 levels where their gate's leaves
-        # have 12).
         set pins {}
         set sum_x 0.0
         set sum_y 0.0
         foreach member $members {
-            lassign $member inst pin_name arrival x y
-            lappend pins [get_pins [$inst getName]/$pin_name]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            lassign $member pin iterm arrival
+            lappend pins $pin
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x / double($dbu)}]
+            set sum_y [expr {$sum_y + $y / double($dbu)}]
         }
-        set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set count [llength $members]
         set name clkbuf_leafdelay_$leaf_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
             -buffer_name $name -net_name ${name}_net
+        [[lindex $members 0 1] getNet] setSigType CLOCK
         incr leaf_buffers
         incr added
     }
-    puts [format "leaf round %d: free registers at %.3f ns, %d leaf groups delayed" $round $target $added]
+    puts [format "leaf round %d: %d leaves delayed" $round $added]
     if {$added == 0} break
     estimate_parasitics -placement
 }
-note "cts: $leaf_buffers leaf buffers in front of early leaves"
+note "cts: $leaf_buffers buffers in front of early leaves"
 
 detailed_placement
 check_placement -verbose
