@@ -515,9 +515,10 @@ proc branch_of {iterm} {
     return ""
 }
 
-# Late arrival of every register clock pin, the mean and the mean of
-# each branch
+# Mean late arrival of the registers, and the mean and latest of each
+# branch
 proc branch_arrivals {} {
+    set latest [dict create]
     set sums [dict create]
     set counts [dict create]
     set total 0.0
@@ -528,6 +529,9 @@ proc branch_arrivals {} {
         set arrival [late_arrival $pin]
         set branch [branch_of $iterm]
         if {$arrival eq "" || $branch eq ""} continue
+        if {![dict exists $latest $branch] || $arrival > [dict get $latest $branch]} {
+            dict set latest $branch $arrival
+        }
         dict set sums $branch [expr {([dict exists $sums $branch] ? [dict get $sums $branch] : 0.0) + $arrival}]
         dict incr counts $branch
         set total [expr {$total + $arrival}]
@@ -537,16 +541,18 @@ proc branch_arrivals {} {
     dict for {branch sum} $sums {
         dict set means $branch [expr {$sum / [dict get $counts $branch]}]
     }
-    return [list [expr {$total / $count}] $means]
+    return [list [expr {$total / $count}] $means $latest]
 }
 
 # ------------------------------------------------------------------
 # SRAM clocks
 # ------------------------------------------------------------------
 
-# Each SRAM gets a buffer beside its clock pins, first fed from the
-# tree net near it whose arrival brings the pins closest to the
-# register mean. Its address and enable are launched, and its read
+# Each SRAM gets a buffer, first fed from the tree net near it whose
+# arrival brings the pins closest to the register mean. The buffer
+# sits beside the driver of its feed, so that the wire to the SRAM
+# loads the buffer and not the tree above registers (hung at the
+# pins, it made two northwest taps 0.3 ns late). Its address and enable are launched, and its read
 # data captured, by registers of the tree, so the feed is then moved
 # by half the difference between the worst slack out of the SRAM and
 # the worst slack into it, so that both paths get the same share of
@@ -639,7 +645,8 @@ dict for {macro pins} $macros {
     }
     lassign $best net miss arrival
     set name clkbuf_sram_[string map {. _} [lindex [split [$macro getName] .] 0]]
-    set sram_net [clock_buffer $name sg13g2_buf_8 [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $net]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set sram_net [clock_buffer $name sg13g2_buf_8 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
     foreach iterm $pins {
         $iterm connect $sram_net
     }
@@ -661,6 +668,7 @@ dict for {macro buffer} $sram_buffers {
     if {$net ne [$input getNet] && $miss < abs($clock_arrival - $wanted) - 0.05} {
         $input disconnect
         $input connect $net
+        $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     }
     note [format "cts: %-22s slack in %.3f out %.3f ns, clock at %.3f ns, wanted %.3f, fed from %s" \
         [lindex [split [$macro getName] .] 0] $worst_in $worst_out $clock_arrival $wanted [[$input getNet] getName]]
@@ -678,7 +686,9 @@ estimate_parasitics -placement
 # buffer above the mean of all registers before balancing, since the
 # latest branch (the acs_unit gate, spread over the southeast arm)
 # cannot be made earlier, and it is not moved on, or every round would
-# lift it.
+# lift it. A branch whose latest register would pass two buffers after
+# the target is left to the leaf balancing below (run 026's placement:
+# an alu_lane_1 leaf at 2.328 ns behind a gate delayed twice).
 set gate_step 0.12
 set balance_buffers 0
 sta::find_timing_cmd 1
@@ -690,10 +700,11 @@ set target [expr {$register_mean + $gate_step / 2}]
 note [format "cts: register mean before balancing %.3f ns, target %.3f ns" $register_mean $target]
 for {set round 1} {$round <= 4} {incr round} {
     sta::find_timing_cmd 1
-    lassign [branch_arrivals] mean_now means
+    lassign [branch_arrivals] mean_now means latest
     set added 0
     dict for {branch mean} $means {
         if {$target - $mean < $gate_step / 2} continue
+        if {[dict get $latest $branch] + $gate_step > $target + 2 * $gate_step} continue
         set head [[[$block findNet $branch] getFirstOutput] getInst]
         if {[string match clkbuf_gate_* [$head getName]]} {
             set head [[[$head findITerm A] getNet] getFirstOutput]
