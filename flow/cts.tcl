@@ -774,6 +774,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 note "cts: $leaf_buffers buffers in front of early leaves"
 
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
 detailed_placement
 check_placement -verbose
 
