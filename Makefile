@@ -183,6 +183,7 @@ ci-function:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-bad
+	$(MAKE) --no-print-directory -j 1 cycle-exact cycle-exact-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/function
 
@@ -210,7 +211,8 @@ ci:
 # target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad check-floorplan check-floorplan-bad macro-paths \
              scan-shift scan-shift-bad power-sources-check check-clocks check-clocks-bad \
-             reset-sources reset-sources-bad route-report-bad xor-bad speed-gap speed-gap-bad
+             reset-sources reset-sources-bad route-report-bad xor-bad speed-gap speed-gap-bad \
+             cycle-exact cycle-exact-bad
 
 .PHONY: signoff own-checks
 

@@ -173,7 +173,9 @@ The findings are listed in the following table.
        after a host read request, through a clock gate enabled from
        registers. The copy of a held D3 word loads on the same registered
        condition. Issue timing is unchanged. The table is now also read in
-       every held cycle in which D1 holds a wide form.
+       every held cycle in which D1 holds a wide form. The 130 MHz grade
+       reads it in every cycle in which D1 holds a valid word, so that
+       the enable comes from a register alone.
      - Bench, every run with the same output and cycle counts as before the
        change (test=latency holds a live wide D3 for 2 to 6 cycles). Bench
        test=loops holds a wide D3 for exactly one cycle, once on its
