@@ -382,44 +382,65 @@ behind its select register (fanout41427 at 405 fF and place36205, with 1.28
 and 0.76 ns of slew). The fetch path loses 1.22 ns in the clock-to-output of
 d1_pc, which drives 208 fF.
 
-The planned fix of each class is given in the following table. A duplicated
-register is loaded from the same next-state logic on the same clock gate as
-the original, never a cycle later, so the cycle counts stay those of
-release 1.2.
+The fix of each class is given in the following table. A duplicated
+register is loaded from the same next-state logic on the same clock as the
+original, never a cycle later, so the cycle counts stay those of release
+1.2, and each copy drives only its own group of loads. Synthesis would
+merge equal registers, so every copy and its original are kept.
 
 ============================  =========  ==================================================
 Class                         Failing    Fix
 ============================  =========  ==================================================
-Accumulate loop               66         The accumulator select register is duplicated,
-                                         one copy per slice of the accumulator
-                                         multiplexers. Each lane's E3 to E5 logic is
-                                         kept in a placement region beside its operand
-                                         registers.
-Register index into lanes     16, 26     One-hot register-index selects are decoded a
-                                         stage earlier and registered at each lane's
-                                         operand multiplexers, one copy per lane.
-Program and wide-table fetch  5          The macro enables come from registered state
-                                         only, and a held copy of the fetched word serves
-                                         a held D1, as in the wide table. The macro clock
-                                         pins get the latency of section 11.4.
+Accumulate loop               66         The accumulator select of E4 and its two bypass
+                                         selects (own and neighbouring lane) have four
+                                         copies each, one per byte of the accumulator
+                                         multiplexer, so that a select bit drives 8
+                                         multiplexer inputs instead of 32.
+Register index into lanes     16, 26     Each of the eight operands (A and B of each ALU
+                                         and MAC lane) has a one-hot select register,
+                                         decoded from the stage M field and loaded on
+                                         stage B's clock gate, so that it holds with B.
+                                         An ALU operand selects one of 16 entries or a
+                                         MAC result (18 bits), a MAC operand an entry and
+                                         its half (36 bits). The MAC result bypass is
+                                         decided in M from the E4 state. The ALU result
+                                         and load bypasses are still decided in B.
+Program and wide-table fetch  5          The program banks read in every running cycle
+                                         and the wide table in every cycle that D1 holds
+                                         a valid word, so their enables come from
+                                         registers alone. A fetch parked by a hold is
+                                         copied from the bank capture register into a
+                                         parked-word register, the skid register loads
+                                         whenever it is free, and a registered select
+                                         picks the word for D1. A word fresh from the
+                                         capture register passes the same two
+                                         multiplexers as in release 1.2. The macro clock
+                                         pins take the latency of section 11.4.
 Bank stall to register file   52         The bank compare stays in stage A, because in D3
                                          it would miss the post-modify of the instruction
-                                         in A. The stall register is duplicated, one copy
-                                         per clock-gate group (register file, each lane,
-                                         each address unit), each beside its loads.
-Wide decode to address units  59         d3_form is duplicated per address unit, and the
-                                         registers that held is computed from are
-                                         duplicated to cut its fanout.
+                                         in A. The stall register has nine copies, for
+                                         the register file, the operand stage, each ALU
+                                         and MAC lane, each address unit and the wide
+                                         decode, each on the original's clock.
+Wide decode to address units  59         Each address unit takes its slot and store-data
+                                         fields from its own copies of the three form
+                                         bits that it uses and of held, loaded with the
+                                         originals on their clocks.
 System SRAM ready             18         sram_req_ready keeps its use in the same cycle on
                                          the hold and advance selects, because a
                                          registered ready would send a request twice and
                                          skip the next. The request and skid registers
-                                         are placed within about 100 um of the pins, and
-                                         the selects are driven through one buffer and
-                                         one fanout-8 level.
-Others                        about 100  Repair at placement and global route with the
-                                         grade's period.
+                                         are fenced into the channel at the system SRAM
+                                         pins (section 7), and the selects are buffered
+                                         by repair at the grade's period.
+Others                        about 100  Repair at placement, after the tree and at
+                                         global route with the grade's period.
 ============================  =========  ==================================================
+
+The two spare islands that the respin's saturation flag needs are placed
+on each lane's registered saturation event once the lanes are placed, so
+that the flag's inputs start at a spare inverter within 150 um. They are
+left out of the islands' proof of reach.
 
 11.3 Clock tree
 ---------------

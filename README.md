@@ -121,29 +121,36 @@ different number of times than expected.
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
-- The margins are thin: hold +0.025 ns at the fast corner on scan
-  shift paths from spare flops with no cell between (spare_island_01
-  to dma_engine.buffer[3][26]), and setup +0.077 ns at the slow corner,
-  where the flow's own final timing reads +0.095 ns (18 ps apart, the
-  most of the last three releases).
-- The worst setup path, the accumulate-saturate loop of lane 1, and the
-  register-index operands into both lanes (4,486 and 5,640 um, 23 and
-  19 stages, +0.143 and +0.159 ns in the flow's extraction) run through
-  trees of sg13g2_buf_2 placement buffers with up to 1.28 ns of slew
-  at the slow corner (fanout41427, 404.7 fF, of which 378.5 fF is
-  wire). This is the buffer's output slew with extracted parasitics,
-  as sign-off's own path report gives it, and it lies within the
-  cells' limits (2.507 ns, and 600 fF for sg13g2_buf_2). Sign-off's
-  electrical figures in the table above name the pin nearest its
-  limit, not the largest slew or load. At 130 MHz these classes fail
-  by 0.70 to 0.78 ns (runs/025).
-- The worst clock slew pin (107.8 ps) lies behind the tree builder's
-  own leaf for the wide decode's clock gate, whose four registers span
-  343 um; the leaf grouping of flow/cts.tcl does not touch that leaf.
-- The timing ECO's first pass repaired to +0.154 ns in its own session
-  and read +0.077 ns after routing (run 025; run 023: +0.160 and
-  -0.019 ns, mended by the second pass). Two passes are the most the
-  flow runs.
+- The locked bench checks results and many cycle counts, but not every
+  port in every cycle: with the first fetch after each start delayed by
+  a cycle it still passes all twelve runs (only its workload cycle
+  figure moves, 4,532 against 4,531). `make cycle-exact` compares every
+  port of the block at every clock edge with release 1.2 over the same
+  twelve runs at both periods, and fails on that delay. It sees only
+  the ports, in a two-state simulation from zeroed registers, under
+  the bench's own stimulus with one seed.
+- No bench run parks a fetch from program bank 1 (a hold while F2
+  holds an address of 512 or more), so the bank-1 arm of the parked
+  word's select is not exercised; a fault that ties it to bank 0 passes
+  all twelve runs and make cycle-exact. The bench is locked in this
+  release.
+- Two mutants of the draw survive and the mutant check passes with
+  them: operand_stage.e2_alu1_operand_a never reset, and
+  program_control.cycle_high[15] stuck at 0 (signoff/pending lists both).
+- The lanes' accumulate logic and the duplicated select, stall and form
+  registers are placed by timing-driven placement alone; no placement
+  region holds them beside their loads.
+- The tree's SRAM clock feeds are balanced from setup slacks read before
+  timing repair, so the X and Y data banks lose read-side slack against
+  the stock tree (y_memory_bank0 +0.291 to +0.121 ns on run 025's
+  placement). The tree still relies on about 110 branch and 65 to 100
+  leaf delay buffers, a fanout split of the builder's root nets and
+  about 100 buffers for far registers.
+- The wide table is read in every cycle that D1 holds a valid word, and
+  the program banks in every running cycle, held or not, so that their
+  enables come from registers alone. The power this costs was measured
+  only as a whole (the table below).
+- The timing ECO runs two passes at most.
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
@@ -154,10 +161,6 @@ changed:
   spare_island_62.tied_low in run 025). Only the timing
   ECO's search of the extraction finds such a net and routes it again;
   the routing stages do not look.
-- The program banks' fetch enable still follows the D3 hold of the same
-  cycle (program_control, fetch = running & ~hold), the pattern that
-  failed at the wide table. It met timing in runs 013 to 025; at 130 MHz
-  the wide table's read data reaches the program banks at -0.178 ns.
 - The three hazards of design review R3-1 are bench cases of test=loops,
   each with a planted fault that only it catches (signoff faults). A host
   read of the wide table can't meet a held D1 at the ports, because the
@@ -171,15 +174,15 @@ changed:
   probe build, not committed, counted 30 of 40). The predicate-hold
   fault is specific to the hold's cause, not to its length of one cycle;
   no fault that breaks only a one-cycle hold was found.
-- The instruction set (section 4.4) says that consumers other than JR and
-  LOOPR are not held by ALU or MAC results, but a reading of the RTL
-  during the R3-1 bench work found that the scoreboard holds an ALU
-  result's B-operand user for a cycle (test=latency holds a wide D3 for 2
-  to 6 cycles). The bench checks the RTL's cycle counts. The document was
-  not changed, and the scoreboard was not read in full.
+- The instruction set's section 4.4 now states the scoreboard's holds by
+  use and producer, read from rtl/wide_decode.v. The bench checks some of
+  them exactly (the flag hold, no hold on old registers, branch and
+  loop spacing, bank-conflict cycles), bounds MAC to MOVS source, and
+  checks only results for the others; LOOPR, a load to AREG and some
+  destination writes rest on the reading alone.
 - The A1 bench checks STATUS reads and clears by the first four
   instructions after a saturating MAC exactly, as the A1 interface text
-  now gives them by cycle from E4, with no stall, a bank-conflict stall
+  gives them by cycle from E4, with no stall, a bank-conflict stall
   inside and outside the window, a taken branch and a scoreboard hold.
   The reference model counts no cycles, so the in-window values come
   from the bench's own expectations, not from the model. A host clear
@@ -192,25 +195,14 @@ changed:
   4,183 um, and 4,486 um after the fix in commit 544573a).
 - The kit's 512x32 SRAM layout has shapes on layer 235/4, which its layer
   table does not list. The XOR declares that layer known and compares it.
-- No spare logic was placed near the lanes' saturation nets: A1's flag
-  inputs run 494 and 740 um from the lanes to spare_island_16, and the
-  respin cuts them with spare inverters from the islands along the way
-  (last stages 199.5 and 240.0 um long).
-- The parallel-prefix adder is written out as a function three times, in
-  rtl/alu_lane.v, rtl/mac_lane.v and rtl/address_unit.v, with different
-  widths. One parameterized module would serve all three.
-- The half-perimeter sum of a path's nets is written twice, as net_span
-  in scripts/speed_gap.tcl and in scripts/operand_paths.tcl (the first
-  also counts port pins). One shared file sourced by both would serve.
-  The test programs repeat runs of NOP and of hold sequences on purpose,
+- The test programs repeat runs of NOP and of hold sequences on purpose,
   because the padding sets the cycle counts that the bench measures and
   the assembler has no macros.
 - The global router's -grid_origin option had no effect on the routes in
   this tool version, so the macros' pin edges were not aligned to its
   gcells.
-- CI's time varies with the machine and what else runs on it (runs
-  listed in the table above); how much each part takes was not
-  measured.
+- CI's time varies with the machine and what else runs on it; how much
+  each part takes was not measured.
 
 ## Build
 
@@ -218,21 +210,23 @@ The tools the project needs are those of the `chip` machine image:
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, KLayout,
 Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command
 `signoff`, which judges the design and is not part of this repository. Only
-`SIGNOFF PASS` from `signoff run signoff/downham_dsp.toml` counts as signed
-off.
+`SIGNOFF PASS` from `signoff run` on the four configurations in signoff/
+(downham_dsp_130 and downham_dsp for A0 at 130 and 117 MHz,
+downham_dsp_a1_130 and downham_dsp_a1 for A1) counts as signed off.
 
 | Target | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants; the flow to placement; `signoff --early`; the floorplan, reset-source, scan-shift and IR feed-point checks |
-| `make signoff` | Every A0 stage from a clean checkout to the GDS, the timing ECO included; then side by side A0's recorded `signoff run` and views, every own check with its bad input, and the A1 respin with its recorded sign-off run and views; then the A0 to A1 XOR |
+| `make ci` | The test command: lock, design, bench, coverage and mutants, the cycle-exact comparison with release 1.2, all on the 130 MHz configuration; the flow to placement; `signoff --early`; the floorplan, reset-source, scan-shift and IR feed-point checks |
+| `make signoff` | Every A0 stage from a clean checkout to the GDS at 7.692 ns, the timing ECO included; then side by side A0's two recorded `signoff run`s (130 and 117 MHz) and views, every own check with its bad input, and the A1 respin with its two recorded sign-off runs and views; then the A0 to A1 XOR |
+| `make cycle-exact` | Every port of the block at every clock edge against release 1.2 (CYCLE_EXACT_BASE, commit e12dff8), in all twelve bench runs at 8.547 and 7.692 ns (tests/cycle_exact/) |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
 | `make cts`, `grt`, `route`, `timing-eco`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), the scripted ECO that mends slew, capacitance, setup and hold on extracted parasitics, and the final database with its slow and fast views |
 | `make views`, `views-a1` | Hand-off views of A0 or A1: GDS, LEF, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF at each RC corner, SDC of each mode (doc/integration.rst) |
 | `make xor` | KLayout XOR of the A0 and A1 GDS on every layer below Metal1 and Cont (scripts/gds_xor.py) |
 | `make operand-paths` | Worst path of each operand bus into each lane, with stages and wire, for the run records |
-| `make speed-gap` | Setup of the func mode at the slow corner with core_clk at SPEED_GAP_PERIOD (7.692 ns, 130 MHz), with the port budgets in ns: WNS, TNS and failing endpoints by path class, and each class's worst path with its stages, wire, weakest driver and clock part (scripts/speed_gap.tcl); a report, run in `make signoff` |
-| `make signoff-release` | The release bars (`signoff run --release`) of A0 and A1 on a built folder, side by side, each with an `--out` of its own |
+| `make speed-gap` | Setup of the func mode at the slow corner with core_clk at SPEED_GAP_PERIOD (7.692 ns, 130 MHz), with the port budgets in ns: WNS, TNS and failing endpoints by path class, and each class's worst path with its stages, wire, weakest driver (output slew and load with extracted parasitics) and clock part (scripts/speed_gap.tcl); a report, run in `make signoff` |
+| `make signoff-release` | The release bars (`signoff run --release`) of the four configurations on a built folder, side by side, each with an `--out` of its own |
 | `make rc-correlation`, `clock-groups` | Studies: wire estimates of one view against the kit's extraction (scripts/rc_correlation.tcl and .py, which also fit flow/rc_layers.tcl), and core clock arrivals grouped by clock gate |
 | `make layout-image-final` | Picture of the routed GDS |
 | `make check-floorplan` | Holds the placed design to the floorplan, spare and scan targets: utilization over the L, spare area and reach, routing layers |
@@ -242,7 +236,7 @@ off.
 | `make scan-shift` | Flush and pattern through every scan chain of the stitched netlist |
 | `make macro-paths` | Distance, load and slack from every macro output to its capture register |
 | `make power-sources` | Writes the IR-drop feed points under the chip's TopMetal2 straps (signoff/downham_dsp.power.toml) |
-| `make eco-bench`, `eco-synth`, `eco-respin`, `eco-final`, `eco-signoff` | The A1 respin: bench and synthesis of the patched copy, the ECO script on A0's final database, its views and its sign-off run |
+| `make eco-bench`, `eco-synth`, `eco-respin`, `eco-final`, `eco-signoff` | The A1 respin: bench and synthesis of the patched copy, the ECO script on A0's final database, its views and its sign-off runs at both grades |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 
@@ -263,10 +257,10 @@ build/ should be a link to a folder outside the checkout (for example under
 | tb/ | Self-checking top-level testbench |
 | model/ | Reference model, assembler and case generator (Python) |
 | tests/cases/ | Test programs and the case files generated from them |
-| constraints/ | SDC of the func and shift modes |
+| constraints/ | SDC of the func and shift modes; the func period comes from CORE_CLK_PERIOD |
 | flow/ | Synthesis settings and the floorplan, power grid, placement, clock tree, routing and hand-off stages |
 | scripts/ | The project's own checks |
 | eco/ | The A1 respin: RTL patch, ECO script and its make targets |
-| signoff/ | Sign-off configuration, locked limits and the list of open items |
+| signoff/ | Sign-off configurations of both grades, locked limits and the list of open items |
 | doc/ | Datasheet |
 | runs/ | Table of runs and a record of each run that decided something |
