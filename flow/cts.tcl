@@ -280,6 +280,7 @@ dict for {quadrant pending} $gate_groups {
 
 # One buffer behind each gate
 set gate_buffers 0
+set gate_roots [dict create]
 foreach entry $gate_sinks {
     set gate [[lindex $entry 0] getInst]
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -298,6 +299,7 @@ foreach entry $gate_sinks {
     }
     $gated_net setSigType CLOCK
     lappend leaf_roots [$buffer_net getName]
+    dict set gate_roots [$gate getName] [$buffer_net getName]
     incr gate_buffers
 }
 note "cts: $gate_buffers clock gates, $direct_gates on the arm nets and the rest on $gate_feeds feed buffers, each gate with one sg13g2_buf_8"
@@ -330,11 +332,7 @@ report_cts -out_file [file join $::env(BUILD_DIR) reports cts_builder.txt]
 # and 0.55 ns of delay. Each gate buffer goes back beside its gate.
 foreach entry $gate_sinks {
     set gate [[lindex $entry 0] getInst]
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
+    set buffer [[[$block findNet [dict get $gate_roots [$gate getName]]] getFirstOutput] getInst]
     $buffer setLocation {*}[$gate getLocation]
 }
 
@@ -502,6 +500,9 @@ proc pin_arrival {iterm} {
 }
 
 # The tap or gate buffer net above a register, which names its branch
+# The builder may clone a gate buffer onto the gate's own output net
+# for a far cluster (run 028: operand_stage's mac0 gate), so a walk up
+# that meets the gate takes the gate's branch.
 proc branch_of {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -510,7 +511,16 @@ proc branch_of {iterm} {
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
-        set net [[[$driver getInst] findITerm A] getNet]
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            if {[dict exists $::gate_roots [$inst getName]]} {
+                return [dict get $::gate_roots [$inst getName]]
+            }
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
     }
     return ""
 }
