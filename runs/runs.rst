@@ -75,4 +75,9 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 026    2026-12-22  9b7d487  global         -0.428      -2.16         +0.047      0         not run   not            76,990
                             route, at      (global                   (fast)                          recorded       (placed)
                             7.692 ns       route)
+027    2026-12-22  a3dfb72  stopped in     not run     not run       not run     not run   not run   not            not
+                   + tree   placement                                                                recorded       recorded
+028    2026-12-22  073ee0e  placement;     -0.75       -0.97         not run     not run   not run   not            not
+                            stopped in     (placed)    (placed)                                      recorded       recorded
+                            the tree
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
