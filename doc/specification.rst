@@ -502,6 +502,22 @@ root is 5% of both insertions, about 0.20 ns at 2.0 ns each, against 0.26 ns
 for the worst unshared paths of run 025 (2.778 and 2.448 ns). The new tree
 therefore gains at most 0.06 ns, and no fix of section 11.2 depends on it.
 
+The tree as built (flow/cts.tcl) follows that plan with sg13g2_buf_8
+where a strong buffer of its own is not needed. A root sg13g2_buf_16 beside
+the pin drives one arm buffer for each of the three quadrants of the L,
+halfway to the quadrant's centre, which drives a quadrant buffer at the
+centre. Each quadrant buffer drives four branch buffers at the centres of
+its quarters, and each branch up to four tap buffers (sg13g2_buf_8) at the
+centroid of the free registers of one sixteenth of the quadrant. The clock
+gates hang on the arm nets, through feed buffers shared by gates within
+200 um of each other, or directly for a gate of more than 300 registers,
+and each gate drives one sg13g2_buf_8 beside it. The tree builder then
+builds only the leaves below the taps and gate buffers, in clusters of at
+most 8 registers within 60 um. Registers far from their leaf get a buffer
+of their own, nets over the fanout limit are split, and early branches and
+leaves are delayed toward a common target half a buffer above the register
+mean.
+
 11.4 Macro clock latency
 ------------------------
 
@@ -539,10 +555,15 @@ y_memory_bank1        2.789       +0.49 (A_DIN)   +0.32       +0.41     +0.01
 survivor_memory       2.850       +2.62 (B_MEN)   +1.67       +2.15     -0.32
 ====================  ==========  ==============  ==========  ========  ===========
 
-The register mean is 2.690 ns in run 025. The tree must place each macro
-clock pin within 0.1 ns of its offset from the mean register arrival in the
-last column. Both clock pins of the survivor memory take its offset, because
-port A has no read path.
+The register mean is 2.690 ns in run 025. The tree aims each macro clock
+pin at its offset from the mean register arrival in the last column. Both
+clock pins of the survivor memory take its offset, because port A has no
+read path. As built, each SRAM's clock buffer is first fed for the register
+mean and then moved by half the difference between the worst setup slack
+out of the macro and into it, both measured after the tree is built and
+before timing repair. Since that balance can be wider than the slack of
+program bank 1, its paths are judged after repair, at every corner, by
+sign-off's slack.
 
 11.5 Size and power
 -------------------
