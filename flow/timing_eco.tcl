@@ -219,8 +219,14 @@ if {$limits_missed} {
 # wires, timed from placement here, cost 0.11 to 0.24 ns once routed,
 # so repair aims 0.15 ns above zero.
 set eco_setup_margin 0.15
+
+# The second pass mends what the first one's new wires cost, by sizing
+# and pin swaps alone. Its rebuffering stopped on RSZ-0074 in run 029 (a
+# route to 1 of 4 pins of a routed net, mac0_accumulator_select[29])
+# with -0.004 ns left, which a resize had already made +0.070 ns.
+set buffering [expr {$pass > 1 ? "-skip_buffering" : ""}]
 if {$setup_missed} {
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
 }
 if {$hold_missed} {
     repair_hold 0.03
