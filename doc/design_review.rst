@@ -237,9 +237,10 @@ The findings are listed in the following table.
        balanced slack of program bank 1 (0.055 ns), and the offsets count
        from the mean register arrival, not from the registers of each
        macro's worst paths.
-     - The macro clock pins are hung on the tree nets of their capture
-       registers, and the input and read paths are timed at each corner
-       after the tree and repaired there.
+     - Each SRAM's clock buffer is fed for the register mean and then
+       moved by half the difference between its worst output and input
+       setup slacks, measured after the tree. Its paths are then repaired
+       with the rest and judged by sign-off's slack at every corner.
      - Macro paths of make speed-gap and sign-off's slack in the grade's
        closing run.
    * - SGR-3
