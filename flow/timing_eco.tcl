@@ -221,10 +221,15 @@ if {$limits_missed} {
 set eco_setup_margin 0.15
 
 # The second pass mends what the first one's new wires cost, by sizing
-# and pin swaps alone. Its rebuffering stopped on RSZ-0074 in run 029 (a
-# route to 1 of 4 pins of a routed net, mac0_accumulator_select[29])
-# with -0.004 ns left, which a resize had already made +0.070 ns.
-set buffering [expr {$pass > 1 ? "-skip_buffering" : ""}]
+# and pin swaps alone, and adds no wire, so it aims 0.05 ns above zero.
+# In run 029 it read -0.004 ns, one resize made +0.070 ns, and further
+# moves toward 0.15 ns stopped on RSZ-0074 (the global route of a routed
+# net, mac0_accumulator_select[29], reached 1 of its 4 pins).
+set buffering {}
+if {$pass > 1} {
+    set eco_setup_margin 0.05
+    set buffering -skip_buffering
+}
 if {$setup_missed} {
     repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
 }
