@@ -594,6 +594,26 @@ proc behind_gate {net} {
     return 0
 }
 
+# Only core_clk's tree may clock an SRAM. In run 029 program bank 0
+# was fed from a leaf of host_clk, which the search did not tell apart.
+proc on_core_tree {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "core_clk"}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # The free tree net within reach of a point whose arrival, plus the
 # delay of the SRAM's buffer, comes closest to the wanted arrival
 proc sram_feed {x y wanted buffer_delay} {
@@ -608,7 +628,7 @@ proc sram_feed {x y wanted buffer_delay} {
         if {[load_count $net] >= $::cluster_size || [drives_register $net]} continue
         lassign [$driver_inst getLocation] net_x net_y
         if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
-        if {[behind_gate $net]} continue
+        if {[behind_gate $net] || ![on_core_tree $net]} continue
         set arrival [pin_arrival $driver]
         if {$arrival eq ""} continue
         set miss [expr {abs($arrival + $buffer_delay - $wanted)}]
