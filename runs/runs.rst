@@ -80,4 +80,10 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
 028    2026-12-22  073ee0e  placement;     -0.75       -0.97         not run     not run   not run   not            not
                             stopped in     (placed)    (placed)                                      recorded       recorded
                             the tree
+029    2026-12-22  274c80c  make signoff,  +0.070      0             +0.025      0         not run   not            not
+                   to       resumed        (final)                   (fast,                (run      recorded       recorded
+                   17ce80c  twice;                                   final)                stopped)
+                            sign-off
+                            failed (SRAM
+                            on host_clk)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
