@@ -330,11 +330,27 @@ report_cts -out_file [file join $::env(BUILD_DIR) reports cts_builder.txt]
 # The builder moves the driver of each net that it builds to the root
 # of its tree, which left a gate (drive 1) with up to 400 um of wire
 # and 0.55 ns of delay. Each gate buffer goes back beside its gate.
+#
+# The builder may also clone a gate buffer for a far cluster and hang
+# the copy on the gate's own net behind a long-wire buffer (run 029:
+# 32 registers of operand_stage's mac0 gate 500 um away, 2.870 ns
+# against a register mean of 1.815 ns). Every load of a gate's net but
+# its buffer moves to the buffer's net, so that the gate drives one
+# buffer beside it and the long wire starts at an sg13g2_buf_8.
+set moved_loads 0
 foreach entry $gate_sinks {
     set gate [[lindex $entry 0] getInst]
-    set buffer [[[$block findNet [dict get $gate_roots [$gate getName]]] getFirstOutput] getInst]
+    set buffer_net [$block findNet [dict get $gate_roots [$gate getName]]]
+    set buffer [[$buffer_net getFirstOutput] getInst]
     $buffer setLocation {*}[$gate getLocation]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $buffer_net
+        incr moved_loads
+    }
 }
+note "cts: $moved_loads loads of clock gate nets moved behind their gate buffers"
 
 # ------------------------------------------------------------------
 # Tree nets across edge macros
@@ -764,43 +780,66 @@ note "cts: $balance_buffers buffers in front of early taps and gates"
 # Within a branch, leaves hung on upper levels run early. The registers
 # of a leaf whose latest arrival lies more than half a buffer ahead of
 # the target get one sg13g2_buf_4 at their centroid, round by round.
-set leaf_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-    sta::find_timing_cmd 1
-    set leaves [dict create]
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+# host_clk's own tree, built from its port over registers spread across
+# the die, is balanced the same way against its own mean (run 029:
+# 0.561 ns of spread at the slow corner, 2 to 5 levels).
+proc clock_registers {clock} {
+    set found {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} continue
         set arrival [late_arrival $pin]
         if {$arrival eq ""} continue
-        dict lappend leaves [[$iterm getNet] getName] [list $pin $iterm $arrival]
+        lappend found [list $pin $iterm $arrival]
     }
-    set added 0
-    dict for {net_name members} $leaves {
-        set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
-        if {$target - $latest < $gate_step / 2} continue
-        set pins {}
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $members {
-            lassign $member pin iterm arrival
-            lappend pins $pin
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x / double($dbu)}]
-            set sum_y [expr {$sum_y + $y / double($dbu)}]
+    return $found
+}
+
+sta::find_timing_cmd 1
+set host_arrivals [lmap member [clock_registers host_clk] {lindex $member 2}]
+set host_target [expr {[tcl::mathfunc::max {*}$host_arrivals] - $gate_step / 2}]
+note [format "cts: host_clk registers %.3f to %.3f ns, target %.3f ns" \
+    [tcl::mathfunc::min {*}$host_arrivals] [tcl::mathfunc::max {*}$host_arrivals] $host_target]
+
+# The leaves of core_clk aim a whole buffer above the register mean, so
+# that the earliest leaf ends within half a buffer of it: with the
+# branches' target, the run 028 placement kept a spread of 0.502 ns.
+set leaf_target [expr {$target + $gate_step / 2}]
+set leaf_buffers 0
+foreach {clock clock_target} [list core_clk $leaf_target host_clk $host_target] {
+    for {set round 1} {$round <= 3} {incr round} {
+        sta::find_timing_cmd 1
+        set leaves [dict create]
+        foreach member [clock_registers $clock] {
+            dict lappend leaves [[[lindex $member 1] getNet] getName] $member
         }
-        set count [llength $members]
-        set name clkbuf_leafdelay_$leaf_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-            -buffer_name $name -net_name ${name}_net
-        [[lindex $members 0 1] getNet] setSigType CLOCK
-        incr leaf_buffers
-        incr added
+        set added 0
+        dict for {net_name members} $leaves {
+            set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
+            if {$clock_target - $latest < $gate_step / 2} continue
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                lassign $member pin iterm arrival
+                lappend pins $pin
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x / double($dbu)}]
+                set sum_y [expr {$sum_y + $y / double($dbu)}]
+            }
+            set count [llength $members]
+            set name clkbuf_leafdelay_$leaf_buffers
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+                -buffer_name $name -net_name ${name}_net
+            [[lindex $members 0 1] getNet] setSigType CLOCK
+            incr leaf_buffers
+            incr added
+        }
+        puts [format "leaf round %d, %s: %d leaves delayed" $round $clock $added]
+        if {$added == 0} break
+        estimate_parasitics -placement
     }
-    puts [format "leaf round %d: %d leaves delayed" $round $added]
-    if {$added == 0} break
-    estimate_parasitics -placement
 }
 note "cts: $leaf_buffers buffers in front of early leaves"
 
