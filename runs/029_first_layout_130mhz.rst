@@ -37,6 +37,35 @@ The first routing pass left no violation and 49 antenna nets; the route
 repair left one, which the timing ECO's rerouting cleared. The first ECO
 pass added 88 cells and resized or moved 29.
 
+make speed-gap, one of the own checks that had run, timed the final
+database with the flow's extraction at 7.692 ns: WNS +0.0701 ns, TNS 0, 0
+failing of 21,112 endpoints (run 025, release 1.2's layout: WNS
+-0.778 ns, 344 failing). Each class's worst path is listed in the
+following table, with the derate on the clock tree that launch and
+capture do not share.
+
+==============================  ==========  =========  ==========  ===========
+Class                           Run 025 ns  Run 029    Stages,     Derate cost
+                                            ns         wire um     (run 025)
+==============================  ==========  =========  ==========  ===========
+Accumulate loop                 -0.778      +0.070     25, 1,388   0.167 (0.255)
+Register index into lane 0      -0.696      +0.297     13, 3,461   0.127 (0.160)
+Register index into lane 1      -0.712      +0.267     10, 2,682   0.127 (0.160)
+Program and wide-table fetch    -0.676      +0.266     22, 4,195   0.157 (0.228)
+Register file to lane 0 / 1     +0.161 /    +0.748 /   15, 2,536   0.198 (0.255)
+                                +0.092      +0.547
+X and Y memories to the lanes   +0.613 to   +1.560 to  8 to 12     0.147 to 0.155
+                                +1.265      +2.030                 (0.254 to 0.262)
+ACS recursion                   +0.368      +0.588     30, 1,335   0.121 (0.133)
+Other macro paths               +0.243      +0.177     0, 28       0.146 (0.081)
+Ports                           -0.134      +0.621     8, 1,007    none
+Other                           -0.776      +0.099     23, 4,301   0.152 (0.261)
+==============================  ==========  =========  ==========  ===========
+
+The tree's levels above the registers on these paths are 7 to 10, against
+13 to 19 in run 025, and the launch and capture insertions 1.53 to
+2.59 ns, against 2.35 to 2.78 ns.
+
 The ECO's second pass stopped twice::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin

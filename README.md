@@ -2,10 +2,13 @@
 
 downham-dsp is the dual-MAC VLIW DSP core of a low-cost GSM/GPRS baseband: it
 runs the speech codec, the equalizer and the channel decoder. It is built in
-IHP SG13G2 at 117 MHz (slow corner, 1.08 V, 125 C) with nine of the kit's SRAM
-macros in an L-shaped outline, and is handed to chip integration as one flat
-hard block, `downham_dsp`. A metal-only respin (A1) follows the base revision
-(A0).
+IHP SG13G2 with nine of the kit's SRAM macros in an L-shaped outline, and is
+handed to chip integration as one flat hard block, `downham_dsp`. A
+metal-only respin (A1) follows the base revision (A0). Release 2.0, in
+progress, is the 130 MHz grade: one layout, closed at core_clk 7.692 ns
+(slow corner, 1.08 V, 125 C), cycle-exact with release 1.2, to be signed
+off at 130 and 117 MHz, A0 and A1 alike. Release 1.2 (commit e12dff8,
+117 MHz) is signed off and still builds from its own commit.
 
 ![Routed A0 layout of run 025 (release 1.2), from its final GDS](runs/layout.png)
 
@@ -15,34 +18,58 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-The figures below come from run 025 (runs/025_clean_clone_signoff.rst),
-**release 1.2, commit e12dff8**: one `make signoff NUM_CORES=12
-SIGNOFF_JOBS=8` from a clean clone with an empty build folder. It built
-A0 from synthesis to the GDS with the timing ECO, signed it off with
-`--record` (runs/signoff.csv), built its hand-off views, ran every own
-check with its bad input and the 130 MHz timing report, made the A1
-respin on A0's final database, signed A1 off with `--record`, built
-A1's views, and ran the A0 to A1 XOR; the make call ended with status
-0. `make signoff-release` then ran the release bars on the same build
-folder. A row that names another run or commit says so. The commits
-after e12dff8 change only scripts/operand_paths.tcl (its wire sums, a
-report outside make signoff, run by hand on run 025's database), the
-run records and this file.
+**Release 2.0 (the 130 MHz grade) is not signed off.** Its RTL is done and
+frozen as of commit 073ee0e (rtl/ has not changed since): the accumulator
+select of E4 in four copies, one-hot operand selects loaded with stage B,
+fetch enables from registers with a parked-word copy, nine copies of the
+bank stall, form and held copies per address unit, one parallel-prefix
+adder module for the ALU, MAC and address-unit adders, and two spare
+islands for the respin's flag beside the MAC lanes. It synthesizes to
+59,998 cells without ABC buffers (ceiling 64,000; release 1.2: 60,569), and
+`make cycle-exact` finds every port equal to release 1.2 at every clock
+edge in all twelve bench runs at 8.547 and 7.692 ns. The testbench is
+release 1.2's, locked, and passes unchanged.
 
-**Both revisions are signed off: SIGNOFF PASS downham_dsp and SIGNOFF
-PASS downham_dsp_a1** (run 025), and both pass the release bars
-(`signoff run ... --release`: SIGNOFF PASS for each, 30 checks passed,
-nothing open). Setup and hold are met in both modes at all three
-corners, and every electrical, clock, DRC, LVS, IR-drop, antenna,
-parasitics, equivalence, crossing, bench, coverage, mutant and fault
-check passes; A1's frozen check and its goals of no added, removed,
-moved or resized cell pass. The A0 to A1 XOR is empty on every layer
-through Cont. Every own check passes. signoff/pending holds no row:
-nothing is open. In a clean clone, which lies outside the project's
-folder, the lock check has nothing to compare (N/A); `signoff lock` in
-the working copy gives LOCK PASS.
+Run 029 (runs/029_first_layout_130mhz.rst) built the grade's first routed
+layout with the new clock tree (6 to 10 levels, 1.64 to 2.87 ns of
+insertion at slow) and closed the flow at 7.692 ns: final setup +0.070 ns
+at the slow corner, hold +0.025 ns at the fast corner, no overflow, no
+router violation. Its sign-off failed: the tree had fed program bank 0
+from a host_clk leaf (equivalence, RTL comparison, crossings and the bench
+on the final netlist failed), and the own clock check read 1.232 ns of
+core_clk spread and 0.561 ns of host_clk spread (own limit 0.50 ns).
+Commits bf6cb60 and c2a8cf0 mend the tree; on run 028's placement their
+tree stage reads 0.433 and 0.110 ns of spread (placement estimate). No
+layout with both is routed yet, and no closing run from a clean clone has
+been made. signoff/pending lists run 029's misses. CI (`.ci/run`) passed
+in 874 s from a fresh clone of commit b8602ec with an empty HOME, beside
+run 029's flow.
 
-Against release 1.1 (commit ad5498c, run 023), release 1.2 brings:
+The grade's figures so far are those of run 029's flow and own checks,
+not of sign-off, and are listed in the following table.
+
+| Target | 130 MHz grade | Run 029 (commit 274c80c to 17ce80c, not signed off) | Source |
+|---|---|---|---|
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.070 ns, TNS 0 (flow's final stage) | final stage |
+| Hold, fast corner | at least 0 | +0.025 ns | final stage |
+| Gap at 7.692 ns by class | none failing | 0 of 21,112 endpoints failing (release 1.2's layout: 344); accumulate loop +0.070, register index +0.267 and +0.297, fetch +0.266 ns | make speed-gap, runs/029 |
+| Derate on unshared tree paths | about 0.20 ns planned | 0.121 to 0.198 ns (release 1.2: 0.133 to 0.262) | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 6 to 10 levels, 1.64 to 2.87 ns at slow | check-clocks |
+| Core clock spread | 0.50 ns (own target) | 1.232 ns slow, failed; 0.433 ns at the tree stage with c2a8cf0 | check-clocks, runs/029 |
+| Cells | 64,000 ceiling | 59,998 at synthesis without ABC buffers | synthesis check |
+| Global routing | no overflow | 0 | global-route stage |
+| Utilization of the L | 40 to 55% (own check) | 54.3% placed | check-floorplan |
+| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.8 um; flag inputs 4.8 and 14.2 um to their first spares | check-floorplan, respin rehearsal |
+| Cycle counts | equal to release 1.2 | every port equal at every edge, 24 runs | make cycle-exact |
+
+**Release 1.2 (commit e12dff8) remains the signed-off release, at
+117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
+(runs/025_clean_clone_signoff.rst), one `make signoff NUM_CORES=12
+SIGNOFF_JOBS=8` from a clean clone, with the release bars passed. The
+table below gives its figures. It builds from its own commit; at that
+commit the func constraints hold 8.547 ns and the flow closes there.
+
+Against release 1.1 (commit ad5498c, run 023), release 1.2 brought:
 
 - clock slew at the registers from 147.9 to 107.8 ps at the typical
   corner: the tree stage's leaf buffers now serve groups of registers
