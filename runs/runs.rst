@@ -86,4 +86,10 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             sign-off
                             failed (SRAM
                             on host_clk)
+030    2026-12-22  bf6cb60  global         -0.018      -0.018        +0.050      0         not run   not            not
+                            route, on      (global     (global       (fast)                          recorded       recorded
+                            029's          route)      route)
+                            placement;
+                            stopped for
+                            run 031
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -41,7 +41,10 @@ core_clk spread and 0.561 ns of host_clk spread (own limit 0.50 ns).
 Commits bf6cb60 and c2a8cf0 mend the tree; on run 028's placement their
 tree stage reads 0.433 and 0.110 ns of spread (placement estimate). No
 layout with both is routed yet, and no closing run from a clean clone has
-been made. signoff/pending lists run 029's misses. CI (`.ci/run`) passed
+been made. Run 030 took run 029's placement through global routing with
+the first of the two fixes (-0.018 ns after repair, no overflow) and was
+stopped for run 031, which does the same with both and was still running
+when this was written. signoff/pending lists run 029's misses. CI (`.ci/run`) passed
 in 874 s from a fresh clone of commit b8602ec with an empty HOME, beside
 run 029's flow.
 
