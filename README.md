@@ -44,9 +44,10 @@ layout with both is routed yet, and no closing run from a clean clone has
 been made. Run 030 took run 029's placement through global routing with
 the first of the two fixes (-0.018 ns after repair, no overflow) and was
 stopped for run 031, which does the same with both and was still running
-when this was written. signoff/pending lists run 029's misses. CI (`.ci/run`) passed
-in 874 s from a fresh clone of commit b8602ec with an empty HOME, beside
-run 029's flow.
+when this was written. signoff/pending lists run 029's misses. CI
+(`.ci/run`) passed in 874 s from a fresh clone of commit b8602ec with an
+empty HOME, beside run 029's flow; the commits after it change the tree
+and ECO stages, which CI does not run, and documents.
 
 The grade's figures so far are those of run 029's flow and own checks,
 not of sign-off, and are listed in the following table.
@@ -271,7 +272,10 @@ downham_dsp_a1_130 and downham_dsp_a1 for A1) counts as signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 
 Flow stages are redone when the content of their inputs changes, not their
-dates. Each `-bad` target (for example `make check-floorplan-bad`) runs a
+dates. `make signoff` runs the four sign-off configurations side by side
+(two at once per revision); with SIGNOFF_JOBS=8 each, beside other work,
+they ran the 47 GB machine out of memory in run 029, so SIGNOFF_JOBS=4 is
+used there. Each `-bad` target (for example `make check-floorplan-bad`) runs a
 check on a bad input and succeeds only if the check fails; `make xor-bad`
 does so for the XOR with a moved cell, an added diode, an unknown layer, a
 renamed top cell and a missing or unreadable file.
