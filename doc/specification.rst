@@ -570,7 +570,9 @@ sign-off's slack.
 
 The cell ceiling stays at 64,000. Release 1.2 has 60,409 logic cells at
 sign-off, which leaves 3,591 for the duplicated registers and the earlier
-decoders. Power rises with the clock from 67.4 mW at 117 MHz (run 025,
+decoders. The grade's RTL synthesizes to 59,998 cells without ABC's
+buffers, against 60,569 for release 1.2 in the same count, because the
+flat one-hot operand read is smaller than the decoded one it replaces. Power rises with the clock from 67.4 mW at 117 MHz (run 025,
 typical corner, workload) to about 75 mW, and the static IR drop with it
 from 0.107% to about 0.12% of the supply, against the 3% allowed. Both
 figures are scaled from run 025 and not measured.
