@@ -92,4 +92,8 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             placement;
                             stopped for
                             run 031
+031    2026-12-22  e6c6ab8  timing ECO     -0.164      -0.361        +0.001      0         0         not            not
+                            on 029's       (extracted,               (fast,                (router)  recorded       recorded
+                            placement;     first pass)               extracted)
+                            stopped
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

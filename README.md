@@ -43,8 +43,12 @@ tree stage reads 0.433 and 0.110 ns of spread (placement estimate). No
 layout with both is routed yet, and no closing run from a clean clone has
 been made. Run 030 took run 029's placement through global routing with
 the first of the two fixes (-0.018 ns after repair, no overflow) and was
-stopped for run 031, which does the same with both and was still running
-when this was written. signoff/pending lists run 029's misses. CI
+stopped for run 031, which did the same with both (runs/031). Its tree
+clocked every SRAM from core_clk, but the timing ECO left -0.164 ns after
+its first pass, on the MAC operand registers of lane 0, which the mac0
+clock gate drives from 500 um away and which run 029 had clocked 1 ns
+late. It was stopped in the ECO's second pass when the session ended.
+signoff/pending lists run 029's misses. CI
 (`.ci/run`) passed in 874 s from a fresh clone of commit b8602ec with an
 empty HOME, beside run 029's flow; the commits after it change the tree
 and ECO stages, which CI does not run, and documents.
