@@ -93,7 +93,7 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             stopped for
                             run 031
 031    2026-12-22  e6c6ab8  timing ECO     -0.164      -0.361        +0.001      0         0         not            not
-                            on 029's       (extracted,               (fast,                (router)  recorded       recorded
-                            placement;     first pass)               extracted)
-                            stopped
+                            on 029's       (after the                (fast,                (router)  recorded       recorded
+                            placement;     first ECO                 extracted)
+                            stopped        pass)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
