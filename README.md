@@ -48,7 +48,10 @@ clocked every SRAM from core_clk, but the timing ECO left -0.164 ns after
 its first pass, on the MAC operand registers of lane 0, which the mac0
 clock gate drives from 500 um away and which run 029 had clocked 1 ns
 late. It was stopped in the ECO's second pass when the session ended.
-signoff/pending lists run 029's misses. CI
+signoff/pending lists the 130 MHz setup miss of run 031 for A0 and A1.
+Run 029's SRAM-clock misses are mended in the tree script and were left
+out of it; the clock spread with both fixes was measured only at the tree
+stage, not on a routed layout. CI
 (`.ci/run`) passed in 874 s from a fresh clone of commit b8602ec with an
 empty HOME, beside run 029's flow; the commits after it change the tree
 and ECO stages, which CI does not run, and documents.
