@@ -62,10 +62,13 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pas
 .PHONY: timing-eco
 timing-eco: $(BUILD_DIR)/routed_eco.odb
 
-# Two passes: the second repairs on the extraction of the nets that the
-# first created (flow/timing_eco.tcl), and leaves the database as it is
-# when nothing is missed.
-ECO_PASSES = 1 2
+# Three passes: each later one repairs, by sizing alone, on the
+# extraction of the nets that the pass before it created
+# (flow/timing_eco.tcl), and leaves the database as it is when nothing
+# is missed. In run 031 the second pass read -0.164 ns extracted and
+# +0.001 ns after three resizes, which leaves nothing in hand for the
+# rerouted nets, so a third pass times them extracted.
+ECO_PASSES = 1 2 3
 
 $(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
 	for pass in $(ECO_PASSES); do \

@@ -75,3 +75,99 @@ proc repair_hold {margin} {
     }
     note "hold repair: [llength $released] kept nets released, each still on its driver"
 }
+
+# ------------------------------------------------------------------
+# Chains of repair buffers
+# ------------------------------------------------------------------
+
+# repair_timing's rebuffering can leave a chain of buffers, each
+# driving only the next, on a critical path. In run 031 the placement
+# stage left twelve rebuffer cells (sg13g2_buf_2, about 5 fF each) in
+# series in lane 1's accumulate loop, 1.25 ns of pure delay on the
+# worst path of the layout (mac_lane_1.e5_result[1] to e5_result[5],
+# -0.164 ns extracted), and no later repair took them out; the timing
+# ECO grew two more such chains to 11 and 9. Taking the 19 chain
+# members off run 031's tree database took setup at the slow corner
+# from -0.067 to -0.006 ns before any repair.
+#
+# A chain is a run of buffers, each with its output on exactly one
+# load, which is the next buffer. Of chains of min_length or more,
+# the members that setup repair made (named rebuffer*) are removed;
+# port, wire and macro-crossing buffers stay. remove_buffers with no
+# argument would strip every buffer, clock tree included, so it is
+# called only with names.
+proc chain_next_buffer {inst} {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+
+proc buffer_chain_members {min_length} {
+    set buffers {}
+    array set has_previous {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        lappend buffers $inst
+        set next [chain_next_buffer $inst]
+        if {$next ne ""} {
+            set has_previous([$next getName]) 1
+        }
+    }
+    set members {}
+    set longest 0
+    foreach inst $buffers {
+        if {[info exists has_previous([$inst getName])]} continue
+        set chain [list $inst]
+        set current $inst
+        while {[set next [chain_next_buffer $current]] ne ""} {
+            lappend chain $next
+            set current $next
+            if {[llength $chain] > 1000} {
+                puts "Error: buffer chain from [$inst getName] does not end"
+                exit 1
+            }
+        }
+        set longest [expr {max($longest, [llength $chain])}]
+        if {[llength $chain] < $min_length} continue
+        foreach member $chain {
+            if {[string match rebuffer* [$member getName]]} {
+                lappend members [$member getName]
+            }
+        }
+    }
+    set ::buffer_chain_longest $longest
+    return $members
+}
+
+# Removes the chains' repair buffers and notes how many; returns the
+# count. The caller repairs setup again afterwards.
+proc remove_buffer_chains {stage} {
+    set names [buffer_chain_members 3]
+    note [format "buffer chains %-10s longest %d, rebuffer cells in chains of 3 or more: %d" \
+        $stage $::buffer_chain_longest [llength $names]]
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+        set left [llength [buffer_chain_members 3]]
+        if {$left > 0} {
+            puts "Error: $left rebuffer cells still in chains after remove_buffers"
+            exit 1
+        }
+    }
+    return [llength $names]
+}

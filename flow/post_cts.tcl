@@ -98,6 +98,11 @@ if {[info exists ::env(CTS_SETUP_ARGS)]} {
     set setup_args $::env(CTS_SETUP_ARGS)
 }
 repair_timing -setup -setup_margin 0.0 {*}$setup_args -verbose
+if {[remove_buffer_chains tree] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 {*}$setup_args -verbose
+    remove_buffer_chains tree
+}
 
 set before_hold {}
 foreach inst [$block getInsts] {

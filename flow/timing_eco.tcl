@@ -220,7 +220,7 @@ if {$limits_missed} {
 # so repair aims 0.15 ns above zero.
 set eco_setup_margin 0.15
 
-# The second pass mends what the first one's new wires cost, by sizing
+# Each later pass mends what the pass before it cost in wires, by sizing
 # and pin swaps alone, and adds no wire, so it aims 0.05 ns above zero.
 # In run 029 it read -0.004 ns, one resize made +0.070 ns, and further
 # moves toward 0.15 ns stopped on RSZ-0074 (the global route of a routed
@@ -232,6 +232,10 @@ if {$pass > 1} {
 }
 if {$setup_missed} {
     repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
+    if {[remove_buffer_chains eco] > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
+        remove_buffer_chains eco
+    }
 }
 if {$hold_missed} {
     repair_hold 0.03
