@@ -231,13 +231,15 @@ signoff: $(FINAL_DIR)/downham_dsp.gds
 	$(MAKE) --no-print-directory xor || status=1; \
 	exit $$status
 
-# Both grades of A0 side by side on the same database
+# Both grades of A0 on the same database, one after the other: in run
+# 032 four sign-off runs side by side (two per revision) ran out of the
+# machine's 48 GB and the kernel killed both 130 MHz runs, each of
+# which held 8.6 GB. The A1 branch runs beside this one, so at most two
+# sign-off runs are alive at once.
 signoff-a0: $(FINAL_DIR)/downham_dsp.gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record & grade_130=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_117) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record & grade_117=$$!; \
-	wait $$grade_130 || status=1; \
-	wait $$grade_117 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_117) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -248,7 +250,9 @@ signoff-a1: $(FINAL_DIR)/downham_dsp.gds
 	exit $$status
 
 # The release bars on a signed-off build, both revisions at both
-# grades side by side, each with a folder of its own
+# grades, each with a folder of its own: A0 and A1 side by side, the
+# two grades of each one after the other (two sign-off runs alive at
+# once, as in make signoff)
 RELEASE_OUT ?= build/signoff-release
 RELEASE_A0   = $(SIGNOFF_CONFIG) $(SIGNOFF_117)
 RELEASE_A1   = $(ECO_CONFIG) $(ECO_117)
@@ -257,18 +261,19 @@ RELEASE_A1   = $(ECO_CONFIG) $(ECO_117)
 
 signoff-release:
 	mkdir -p $(RELEASE_OUT)
-	status=0; jobs=""; \
-	for config in $(RELEASE_A0); do \
-	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
-	    --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
-	for config in $(RELEASE_A1); do \
-	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --release \
-	    --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
+	status=0; \
+	( st=0; for config in $(RELEASE_A0); do \
+	    name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
+	      --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 || st=1; \
+	  done; exit $$st ) & a0=$$!; \
+	( st=0; for config in $(RELEASE_A1); do \
+	    name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --release \
+	      --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 || st=1; \
+	  done; exit $$st ) & a1=$$!; \
+	wait $$a0 || status=1; \
+	wait $$a1 || status=1; \
 	tail -n 1 $(RELEASE_OUT)/*.log; \
 	exit $$status
 

@@ -94,16 +94,14 @@ $(ECO_DIR)/final/downham_dsp.gds: $(ECO_OUTPUT).odb
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/routed_eco.odb $@
 
 # The chains keep their A0 order, so the A0 chain list must flush
-# through the A1 layout as well. Both grades are signed off side by
-# side.
+# through the A1 layout as well. The two grades are signed off one
+# after the other (memory: see signoff-a0 in the Makefile).
 eco-signoff: $(ECO_DIR)/final/downham_dsp.gds $(ECO_DIR)/synth/downham_dsp.v
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_DIR)/final/downham_dsp.odb \
 	  SCAN_SIM=$(ECO_DIR)/scan_sim || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record & grade_130=$$!; \
-	$(SIGNOFF) run $(ECO_117) -j $(SIGNOFF_JOBS) --record & grade_117=$$!; \
-	wait $$grade_130 || status=1; \
-	wait $$grade_117 || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run $(ECO_117) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 endif

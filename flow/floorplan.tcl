@@ -84,24 +84,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# L of three quarters of a 1.4:1 box, at 50% utilization
-set target_utilization 0.50
-set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set height [expr {sqrt($l_area / 0.75 / 1.4)}]
-
-# The south row holds four 512x32 macros, two 80 um gaps and the
-# 200 um system SRAM gap, with the east keep-out of the last one.
+# The outline is release 1.2's, which the chip holds for this block:
+# 2,497.92 x 1,784.16 um (2602 sites by 236 rows), the L being three
+# quarters of it. Release 1.2 derived it from its cell area at 50%
+# utilization; the 130 MHz grade keeps it, since it drops into the same
+# place on the chip (the specification's die-area goal is 4,456,000 to
+# 4,457,500 um2). The south row still needs four 512x32 macros, two
+# 80 um gaps, the 200 um system SRAM gap and the last keep-out.
+set width  2497.92
+set height 1784.16
 set sram_gap      200.0
 set macro_gap      80.0
 set x_width       416.64
 set minimum_width [expr {4 * $x_width + 2 * $macro_gap + $sram_gap + 40.0}]
-if {1.4 * $height < $minimum_width} {
-    puts "floorplan: width raised to the south macro row, $minimum_width um"
-    set height [expr {$minimum_width / 1.4}]
+if {$width < $minimum_width} {
+    error "floorplan: the outline is $width um wide, the south macro row needs $minimum_width um"
 }
 
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width  [expr {ceil(1.4 * $height / (2 * $site_width)) * 2 * $site_width}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 
