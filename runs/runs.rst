@@ -96,4 +96,13 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             on 029's       (after the                (fast,                (router)  recorded       recorded
                             placement;     first ECO                 extracted)
                             stopped        pass)
+032    2026-12-22  11cb92e  make signoff;  +0.039      0             +0.008      0         0         1,214,253      79,789
+                            die area       (7.692 ns)                (fast)                          (signoff)
+                            goal failed;
+                            130 MHz runs
+                            out of memory
+033    2026-12-22  9a5f9f6  make signoff,  -0.011      -0.017        +0.050      0         not run   not            not
+                            outline of     (global                   (fast)                          recorded       recorded
+                            release 1.2;   route,
+                            unfinished     repaired)
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -30,31 +30,28 @@ islands for the respin's flag beside the MAC lanes. It synthesizes to
 edge in all twelve bench runs at 8.547 and 7.692 ns. The testbench is
 release 1.2's, locked, and passes unchanged.
 
-Run 029 (runs/029_first_layout_130mhz.rst) built the grade's first routed
-layout with the new clock tree (6 to 10 levels, 1.64 to 2.87 ns of
-insertion at slow) and closed the flow at 7.692 ns: final setup +0.070 ns
-at the slow corner, hold +0.025 ns at the fast corner, no overflow, no
-router violation. Its sign-off failed: the tree had fed program bank 0
-from a host_clk leaf (equivalence, RTL comparison, crossings and the bench
-on the final netlist failed), and the own clock check read 1.232 ns of
-core_clk spread and 0.561 ns of host_clk spread (own limit 0.50 ns).
-Commits bf6cb60 and c2a8cf0 mend the tree; on run 028's placement their
-tree stage reads 0.433 and 0.110 ns of spread (placement estimate). No
-layout with both is routed yet, and no closing run from a clean clone has
-been made. Run 030 took run 029's placement through global routing with
-the first of the two fixes (-0.018 ns after repair, no overflow) and was
-stopped for run 031, which did the same with both (runs/031). Its tree
-clocked every SRAM from core_clk, but the timing ECO left -0.164 ns after
-its first pass, on the MAC operand registers of lane 0, which the mac0
-clock gate drives from 500 um away and which run 029 had clocked 1 ns
-late. It was stopped in the ECO's second pass when the session ended.
-signoff/pending lists the 130 MHz setup miss of run 031 for A0 and A1.
-Run 029's SRAM-clock misses are mended in the tree script and were left
-out of it; the clock spread with both fixes was measured only at the tree
-stage, not on a routed layout. CI
-(`.ci/run`) passed in 874 s from a fresh clone of commit b8602ec with an
-empty HOME, beside run 029's flow; the commits after it change the tree
-and ECO stages, which CI does not run, and documents.
+Run 032 (runs/032_closing_run.rst), one `make signoff NUM_CORES=12
+SIGNOFF_JOBS=4` from a clean clone of commit 11cb92e, closed the flow
+at 7.692 ns: final setup +0.039 ns at the slow corner, hold +0.008 ns at
+the fast corner (extracted), no overflow, no router violation, three ECO
+passes, and `make speed-gap` found no failing endpoint of 21,112. Its
+sign-off did not pass. downham_dsp and downham_dsp_a1 (117 MHz) failed
+one check, the die-area goal (4.4945e6 um2, at most 4.4575e6): the
+floorplan had derived the outline from the grade's cell area instead of
+keeping release 1.2's 2,497.92 x 1,784.16 um. The 130 MHz runs were
+killed for want of memory (four sign-off runs side by side); before
+that their slack check failed only on the pending rows, which had
+nothing left to excuse. The A0 to A1 XOR was empty. The own clock check
+failed on the core clock spread, 0.577 ns at slow against the own
+0.50 ns. Commit 9a5f9f6 fixes the outline at release 1.2's, runs the
+grades of each revision one after the other and takes the 130 MHz slack
+rows out of signoff/pending. Run 033, the same from a clean clone of
+9a5f9f6, was started and could not finish in the session: it read
+-0.011 ns after global route's repair with no overflow
+(runs/033_closing_run_fixed_outline.rst). No run of 9a5f9f6 has been
+signed off. CI (`.ci/run`) passed in 738 s from a fresh clone of commit
+11cb92e with an empty HOME, beside run 032; 9a5f9f6 changes the
+floorplan, which CI's flow to placement runs, and was not run in CI.
 
 The grade's figures so far are those of run 029's flow and own checks,
 not of sign-off, and are listed in the following table.
@@ -188,7 +185,10 @@ changed:
   the program banks in every running cycle, held or not, so that their
   enables come from registers alone. The power this costs was measured
   only as a whole (the table below).
-- The timing ECO runs two passes at most.
+- The timing ECO runs three passes at most; run 032 needed all three
+  (-0.215, -0.084 and +0.039 ns extracted before each).
+- The core clock spread on registers was 0.577 ns at slow in run 032,
+  over the own 0.50 ns; the tree was not changed for it.
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
