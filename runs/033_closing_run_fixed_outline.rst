@@ -28,3 +28,7 @@ Overflow                                     0                     0
 After the tree's repair the removal step left 38 rebuffer cells in
 chains of 3 or more (longest 21); why was not looked into. After global
 routing's repair none was left.
+
+Before the first ECO pass the extraction read -0.355 ns setup (TNS
+-2.858 ns) at slow and +0.012 ns hold at fast (run 032: -0.215 ns). The
+ECO's extraction named one open net, spare_island_38.tied_low.
