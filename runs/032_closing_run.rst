@@ -68,6 +68,11 @@ Sign-off figures at 117 MHz (report of downham_dsp): clock power
 33.7 mW of 76.5 mW, clock slew 68.0 ps, core clock skew 0.549 ns, 79,789
 placed cells, 59,816 logic cells.
 
+The routed A0 layout, drawn from its final GDS by ``make
+layout-image-final`` (flow/gds_image.py), is runs/032_layout.png. Its
+outline is the larger one that failed the die-area goal, so the README
+keeps release 1.2's picture.
+
 Changes made from it (commit 9a5f9f6): the outline is fixed at release
 1.2's; the two grades of each revision run one after the other; the
 130 MHz slack rows left signoff/pending. CI (.ci/run, empty HOME, fresh

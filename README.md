@@ -53,22 +53,24 @@ signed off. CI (`.ci/run`) passed in 738 s from a fresh clone of commit
 11cb92e with an empty HOME, beside run 032; 9a5f9f6 changes the
 floorplan, which CI's flow to placement runs, and was not run in CI.
 
-The grade's figures so far are those of run 029's flow and own checks,
-not of sign-off, and are listed in the following table.
+The grade's figures so far are those of run 032's flow, own checks and
+sign-off runs at 117 MHz (commit 11cb92e, not signed off), with run 029's
+beside them, in the following table.
 
-| Target | 130 MHz grade | Run 029 (commit 274c80c to 17ce80c, not signed off) | Source |
-|---|---|---|---|
-| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.070 ns, TNS 0 (flow's final stage) | final stage |
-| Hold, fast corner | at least 0 | +0.025 ns | final stage |
-| Gap at 7.692 ns by class | none failing | 0 of 21,112 endpoints failing (release 1.2's layout: 344); accumulate loop +0.070, register index +0.267 and +0.297, fetch +0.266 ns | make speed-gap, runs/029 |
-| Derate on unshared tree paths | about 0.20 ns planned | 0.121 to 0.198 ns (release 1.2: 0.133 to 0.262) | make speed-gap |
-| Clock tree | fewer levels, about 2 ns | 6 to 10 levels, 1.64 to 2.87 ns at slow | check-clocks |
-| Core clock spread | 0.50 ns (own target) | 1.232 ns slow, failed; 0.433 ns at the tree stage with c2a8cf0 | check-clocks, runs/029 |
-| Cells | 64,000 ceiling | 59,998 at synthesis without ABC buffers | synthesis check |
-| Global routing | no overflow | 0 | global-route stage |
-| Utilization of the L | 40 to 55% (own check) | 54.3% placed | check-floorplan |
-| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.8 um; flag inputs 4.8 and 14.2 um to their first spares | check-floorplan, respin rehearsal |
-| Cycle counts | equal to release 1.2 | every port equal at every edge, 24 runs | make cycle-exact |
+| Target | 130 MHz grade | Run 029 (commit 274c80c to 17ce80c, not signed off) | Run 032 (commit 11cb92e, not signed off) | Source |
+|---|---|---|---|---|
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.070 ns, TNS 0 (flow's final stage) | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
+| Hold, fast corner | at least 0 | +0.025 ns | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
+| Gap at 7.692 ns by class | none failing | 0 of 21,112 endpoints failing (release 1.2's layout: 344); accumulate loop +0.070, register index +0.267 and +0.297, fetch +0.266 ns | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
+| Derate on unshared tree paths | about 0.20 ns planned | 0.121 to 0.198 ns (release 1.2: 0.133 to 0.262) | not read | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 6 to 10 levels, 1.64 to 2.87 ns at slow | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
+| Core clock spread | 0.50 ns (own target) | 1.232 ns slow, failed; 0.433 ns at the tree stage with c2a8cf0 | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
+| Cells | 64,000 ceiling | 59,998 at synthesis without ABC buffers | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
+| Global routing | no overflow | 0 | 0 | global-route stage |
+| Die area | 4,456,000 to 4,457,500 um2 (specification) | not read | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
+| Utilization of the L | 40 to 55% (own check) | 54.3% placed | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
+| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.8 um; flag inputs 4.8 and 14.2 um to their first spares | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
+| Cycle counts | equal to release 1.2 | every port equal at every edge, 24 runs | the target raised no error in make signoff; its lines were not read | make cycle-exact |
 
 **Release 1.2 (commit e12dff8) remains the signed-off release, at
 117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
@@ -96,7 +98,7 @@ signed off too; release 1.0 also passed the release bars, which were
 not run on release 1.1.
 
 | Target | Specification | A0, run 025 | A1, run 025 | Source |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | Setup, slow corner, func | WNS at least 0 | +0.0771 ns, TNS 0 (mac_lane_1.e4_accumulator_select[1] to saturation_registered, the accumulate-saturate loop) | +0.0688 ns, TNS 0 (mac_lane_1.e5_destination[1] to address_unit_1.areg_pending_value[14]) | signoff slack |
 | Setup, other modes and corners | WNS at least 0 | func typical +2.007, fast +2.736 ns; shift slow +6.053, typical +7.057, fast +7.613 ns | met | signoff slack |
 | Hold, every mode and corner | at least 0 | fast +0.0253 ns, typical +0.063, slow +0.145 ns, TNS 0, func and shift (scan path spare_island_01.flop_1 to dma_engine.buffer[3][26]/SCD) | fast +0.0253 ns | signoff slack |
