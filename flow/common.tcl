@@ -171,3 +171,32 @@ proc remove_buffer_chains {stage} {
     }
     return [llength $names]
 }
+
+# Setup repair with the chains taken out. Each stage used to repair,
+# remove the chains, repair again and remove the chains that the second
+# repair grew, which left the stage unrepaired when the second removal
+# found any: run 033 read -0.441 ns after the tree, with 38 rebuffer
+# cells removed after its last repair, against -0.006 ns in run 032,
+# whose second removal found none. Here the third repair runs with
+# -skip_buffering (sizing, pin swaps and cloning only), which adds no
+# buffer and so grows no chain, and the last count is only noted.
+# estimate is the command that times the nets again after a removal
+# (empty where the extraction must stay, as in the timing ECO).
+proc repair_setup_without_chains {stage estimate args} {
+    repair_timing -setup {*}$args
+    for {set round 2} {$round <= 3} {incr round} {
+        if {[remove_buffer_chains $stage] == 0} {
+            return
+        }
+        if {$estimate ne ""} {
+            {*}$estimate
+        }
+        if {$round == 3} {
+            repair_timing -setup {*}$args -skip_buffering
+        } else {
+            repair_timing -setup {*}$args
+        }
+    }
+    set left [llength [buffer_chain_members 3]]
+    note [format "buffer chains %-10s after the last repair, rebuffer cells in chains of 3 or more: %d" $stage $left]
+}

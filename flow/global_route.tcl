@@ -114,12 +114,7 @@ estimate_parasitics -global_routing
 # routes to extracted wiring
 set setup_margin 0.05
 set hold_margin  0.05
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[remove_buffer_chains repaired] > 0} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    remove_buffer_chains repaired
-}
+repair_setup_without_chains repaired {estimate_parasitics -global_routing} -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -370,12 +370,7 @@ puts "repair: $slew_left slew, $cap_left capacitance, $fanout_left fanout violat
 # ------------------------------------------------------------------
 
 # The margin leaves room for the clock tree and for legalization.
-repair_timing -setup -setup_margin 0.1
-if {[remove_buffer_chains placed] > 0} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.1
-    remove_buffer_chains placed
-}
+repair_setup_without_chains placed {estimate_parasitics -placement} -setup_margin 0.1
 
 # Repair buffers follow the straight line between pins, so nets that
 # it rebuilt across an edge macro are cut again.

@@ -97,12 +97,7 @@ set setup_args {-repair_tns 100}
 if {[info exists ::env(CTS_SETUP_ARGS)]} {
     set setup_args $::env(CTS_SETUP_ARGS)
 }
-repair_timing -setup -setup_margin 0.0 {*}$setup_args -verbose
-if {[remove_buffer_chains tree] > 0} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 {*}$setup_args -verbose
-    remove_buffer_chains tree
-}
+repair_setup_without_chains tree {estimate_parasitics -placement} -setup_margin 0.0 {*}$setup_args -verbose
 
 set before_hold {}
 foreach inst [$block getInsts] {

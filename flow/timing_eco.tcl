@@ -231,11 +231,7 @@ if {$pass > 1} {
     set buffering -skip_buffering
 }
 if {$setup_missed} {
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
-    if {[remove_buffer_chains eco] > 0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$buffering
-        remove_buffer_chains eco
-    }
+    repair_setup_without_chains eco {} -setup_margin $eco_setup_margin -verbose {*}$buffering
 }
 if {$hold_missed} {
     repair_hold 0.03
