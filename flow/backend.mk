@@ -67,8 +67,11 @@ timing-eco: $(BUILD_DIR)/routed_eco.odb
 # (flow/timing_eco.tcl), and leaves the database as it is when nothing
 # is missed. In run 031 the second pass read -0.164 ns extracted and
 # +0.001 ns after three resizes, which leaves nothing in hand for the
-# rerouted nets, so a third pass times them extracted.
-ECO_PASSES = 1 2 3
+# rerouted nets, so a third pass times them extracted. Run 033, on the
+# fixed outline, read -0.355 ns before the first pass (run 032:
+# -0.215 ns, which took three), so two more passes stand by; a pass
+# that finds nothing missed only extracts and keeps the database.
+ECO_PASSES = 1 2 3 4 5
 
 $(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
 	for pass in $(ECO_PASSES); do \

@@ -191,7 +191,7 @@ proc repair_setup_without_chains {stage estimate args} {
         if {$estimate ne ""} {
             {*}$estimate
         }
-        if {$round == 3} {
+        if {$round == 3 && "-skip_buffering" ni $args} {
             repair_timing -setup {*}$args -skip_buffering
         } else {
             repair_timing -setup {*}$args

@@ -382,6 +382,72 @@ note "cts: $clock_cuts tree nets cut at the open end of an edge macro"
 # has no room left.
 set leaf_group_distance 150.0
 set split_buffers 0
+
+# A far group was fed from its leaf's parent net wherever that lay: in
+# run 035's tree one register of operand_stage's alu0 gate, 1,400 um
+# from its parent's driver, had its clock at 2.545 ns against 2.18 ns
+# for the latest of the rest, which alone set the register spread at
+# the tree. A group is now fed from the tree net of its own branch (the
+# same gate, or any tap of the ungated tree) that costs least: the
+# feed's distance at 0.25 ps/um (run 035: 0.35 ns for the 1,400 um)
+# plus one buffer (0.12 ns) when the net is a leaf, since a buffer fed
+# from a leaf runs a level late. Nets with no room left are passed
+# over.
+proc branch_root_of_net {net} {
+    while {$net ne "NULL"} {
+        if {[$net getName] in $::leaf_roots} {
+            return [$net getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc feed_class {root} {
+    return [expr {[string match clkbuf_tap_* $root] ? "taps" : $root}]
+}
+
+proc drives_register_now {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set feed_candidates [dict create]
+foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set root [branch_root_of_net $net]
+    if {$root eq ""} continue
+    dict lappend feed_candidates [feed_class $root] $net
+}
+
+proc best_feed {class x y fallback} {
+    set best $fallback
+    set best_cost 1e9
+    if {![dict exists $::feed_candidates $class]} {
+        return $fallback
+    }
+    foreach candidate [dict get $::feed_candidates $class] {
+        if {[load_count $candidate] >= $::cluster_size} continue
+        lassign [[$candidate getFirstOutput] getAvgXY] found dx dy
+        set distance [expr {abs($dx / double($::dbu) - $x) + abs($dy / double($::dbu) - $y)}]
+        set cost [expr {0.00025 * $distance + ([drives_register_now $candidate] ? 0.12 : 0.0)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $candidate
+        }
+    }
+    return $best
+}
 foreach net [clock_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -428,7 +494,9 @@ foreach net [clock_nets] {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $members]
-        set feed [expr {[load_count $parent_net] < $cluster_size ? $parent_net : $net}]
+        set fallback [expr {[load_count $parent_net] < $cluster_size ? $parent_net : $net}]
+        set feed [best_feed [feed_class [branch_root_of_net $net]] \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}] $fallback]
         set split_net [clock_buffer clkbuf_split_$split_buffers [[$leaf_buffer getMaster] getName] \
             [expr {$sum_x / $count}] [expr {$sum_y / $count}] $feed]
         foreach entry $members {
@@ -806,8 +874,12 @@ note [format "cts: host_clk registers %.3f to %.3f ns, target %.3f ns" \
 # branches' target, the run 028 placement kept a spread of 0.502 ns.
 set leaf_target [expr {$target + $gate_step / 2}]
 set leaf_buffers 0
-foreach {clock clock_target} [list core_clk $leaf_target host_clk $host_target] {
-    for {set round 1} {$round <= 3} {incr round} {
+# core_clk's leaves get up to six rounds: a far group fed from an upper
+# net near it runs early by more than three buffers (with three rounds,
+# in a trial on run 035's placement, operand_stage.b_mac1[10] ended at
+# 1.556 ns against a register median of 1.919 ns).
+foreach {clock clock_target rounds} [list core_clk $leaf_target 6 host_clk $host_target 3] {
+    for {set round 1} {$round <= $rounds} {incr round} {
         sta::find_timing_cmd 1
         set leaves [dict create]
         foreach member [clock_registers $clock] {
