@@ -105,4 +105,12 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             outline of     (global                   (fast)                          recorded       recorded
                             release 1.2;   route,
                             unfinished     repaired)
+034    2026-12-22  9914b5f  global         -0.011      -0.017        +0.050      0         not run   not            not
+                            route,         (global                   (fast)                          recorded       recorded
+                            repeats 033;   route,
+                            stopped        repaired)
+035    2026-12-22  40aab8d  extracted      -0.475      -3.299        -0.001      0         0         not            not
+                            before the     (before                   (fast,                (router)  recorded       recorded
+                            ECO;           the ECO)                  extracted)
+                            stopped
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
