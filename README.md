@@ -30,47 +30,66 @@ islands for the respin's flag beside the MAC lanes. It synthesizes to
 edge in all twelve bench runs at 8.547 and 7.692 ns. The testbench is
 release 1.2's, locked, and passes unchanged.
 
-Run 032 (runs/032_closing_run.rst), one `make signoff NUM_CORES=12
-SIGNOFF_JOBS=4` from a clean clone of commit 11cb92e, closed the flow
-at 7.692 ns: final setup +0.039 ns at the slow corner, hold +0.008 ns at
-the fast corner (extracted), no overflow, no router violation, three ECO
-passes, and `make speed-gap` found no failing endpoint of 21,112. Its
-sign-off did not pass. downham_dsp and downham_dsp_a1 (117 MHz) failed
-one check, the die-area goal (4.4945e6 um2, at most 4.4575e6): the
-floorplan had derived the outline from the grade's cell area instead of
-keeping release 1.2's 2,497.92 x 1,784.16 um. The 130 MHz runs were
-killed for want of memory (four sign-off runs side by side); before
-that their slack check failed only on the pending rows, which had
-nothing left to excuse. The A0 to A1 XOR was empty. The own clock check
-failed on the core clock spread, 0.577 ns at slow against the own
-0.50 ns. Commit 9a5f9f6 fixes the outline at release 1.2's, runs the
-grades of each revision one after the other and takes the 130 MHz slack
-rows out of signoff/pending. Run 033, the same from a clean clone of
-9a5f9f6, was started and could not finish in the session: it read
--0.011 ns after global route's repair with no overflow
-(runs/033_closing_run_fixed_outline.rst). No run of 9a5f9f6 has been
-signed off. CI (`.ci/run`) passed in 738 s from a fresh clone of commit
-11cb92e with an empty HOME, beside run 032; 9a5f9f6 changes the
-floorplan, which CI's flow to placement runs, and was not run in CI.
+Run 032 (runs/032_closing_run.rst, commit 11cb92e) closed the flow at
+7.692 ns (+0.039 ns setup slow, +0.008 ns hold fast, extracted) but
+failed the die-area goal, since its floorplan had derived a larger
+outline; commit 9a5f9f6 fixes the outline at release 1.2's 2,497.92 x
+1,784.16 um and runs the grades of each revision one after the other
+(four sign-off runs side by side ran out of memory).
 
-The grade's figures so far are those of run 032's flow, own checks and
-sign-off runs at 117 MHz (commit 11cb92e, not signed off), with run 029's
-beside them, in the following table.
+Run 036 (runs/036_closing_run.rst), one `make signoff NUM_CORES=12
+SIGNOFF_JOBS=6` from a clean clone of commit 8fdfba4, is the latest
+closing run. Its flow closed setup at 7.692 ns on release 1.2's outline:
++0.020 ns at the slow corner after one timing ECO pass (extracted -0.382
+ns before it), no overflow, no router violation, no antenna net, 54.7%
+utilization of the L and spares at 2.30% with no cell beyond 142.7 um.
+It is not signed off. Sign-off of downham_dsp_130 failed the slack
+check on hold at the fast corner, func and shift: -0.026 ns on 10 of
+15,469 endpoints, input port dfe_data[30] to
+sample_fifo.sample_word[30], whose capture register hangs behind a leaf
+delay buffer 0.19 ns after the register that the port budget counts
+from; the flow's final stage read -0.045 ns there, while the timing
+ECO's session, with both corners loaded, had read +0.023 ns and so did
+not repair it. The other sign-off runs (downham_dsp, and the A1 respin
+with both grades) had not finished when this status was written, so
+the XOR, the hand-off views, the own checks after check-clocks
+(reset-sources, make speed-gap and the rest) and the release bars of
+run 036 are not recorded either. Of the own checks that had run,
+reset-xcheck, check-floorplan and scan-shift passed and failed on their
+bad inputs as they must, macro-paths and power-sources-check ran
+without error, and check-clocks failed on the core clock spread: 0.691 ns at slow
+(1.741 to 2.432 ns), own target 0.50 ns. Three changes to the tree have
+now missed that target (run 029: 1.232 ns; run 032: 0.577 ns; run 036,
+with the far-group feed and six leaf rounds: 0.691 ns); in runs 035 and
+036 the late end is one tap, clkbuf_tap_northwest_1_2, behind the
+buffers that split its nets to fanout 8, which the tree stage's
+placement estimate put 0.15 to 0.2 ns earlier than the extraction does.
+Runs 034 and 035 (runs/034_reproduction_killed.rst,
+runs/035_chain_repair.rst) were stopped before sign-off; run 035 led to
+commit 40aab8d, which ends each stage's setup repair on a repair instead
+of on a removal of buffer chains. CI (`.ci/run`) passed from a fresh
+clone of commit 8fdfba4 with an empty HOME in 1,994 s, over the 20
+minutes it aims at, while two flow runs shared the machine (run 032's
+commit, alone: 738 s).
 
-| Target | 130 MHz grade | Run 029 (commit 274c80c to 17ce80c, not signed off) | Run 032 (commit 11cb92e, not signed off) | Source |
+The grade's figures are those of run 036 (commit 8fdfba4, not signed
+off) beside run 032's (commit 11cb92e, not signed off), in the
+following table.
+
+| Target | 130 MHz grade | Run 036 (commit 8fdfba4, not signed off) | Run 032 (commit 11cb92e, not signed off) | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.070 ns, TNS 0 (flow's final stage) | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
-| Hold, fast corner | at least 0 | +0.025 ns | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
-| Gap at 7.692 ns by class | none failing | 0 of 21,112 endpoints failing (release 1.2's layout: 344); accumulate loop +0.070, register index +0.267 and +0.297, fetch +0.266 ns | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
-| Derate on unshared tree paths | about 0.20 ns planned | 0.121 to 0.198 ns (release 1.2: 0.133 to 0.262) | not read | make speed-gap |
-| Clock tree | fewer levels, about 2 ns | 6 to 10 levels, 1.64 to 2.87 ns at slow | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
-| Core clock spread | 0.50 ns (own target) | 1.232 ns slow, failed; 0.433 ns at the tree stage with c2a8cf0 | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
-| Cells | 64,000 ceiling | 59,998 at synthesis without ABC buffers | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.020 ns, TNS 0 (final stage; extracted -0.382 ns before the one ECO pass) | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
+| Hold, fast corner | at least 0 | -0.026 ns, 10 of 15,469 endpoints, input port dfe_data[30] to sample_fifo.sample_word[30] (sign-off, downham_dsp_130), failed; final stage -0.045 ns | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
+| Gap at 7.692 ns by class | none failing | not read (make speed-gap had not run) | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
+| Derate on unshared tree paths | about 0.20 ns planned | not read | not read | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
+| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
+| Cells | 64,000 ceiling | not read | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
 | Global routing | no overflow | 0 | 0 | global-route stage |
-| Die area | 4,456,000 to 4,457,500 um2 (specification) | not read | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
-| Utilization of the L | 40 to 55% (own check) | 54.3% placed | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
-| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.8 um; flag inputs 4.8 and 14.2 um to their first spares | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
-| Cycle counts | equal to release 1.2 | every port equal at every edge, 24 runs | the target raised no error in make signoff; its lines were not read | make cycle-exact |
+| Die area | 4,456,000 to 4,457,500 um2 (specification) | not read; outline 2,497.9 x 1,784.2 um, release 1.2's (check-floorplan) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
+| Utilization of the L | 40 to 55% (own check) | 54.7% | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
+| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
+| Cycle counts | equal to release 1.2 | not read | the target raised no error in make signoff; its lines were not read | make cycle-exact |
 
 **Release 1.2 (commit e12dff8) remains the signed-off release, at
 117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
@@ -187,10 +206,22 @@ changed:
   the program banks in every running cycle, held or not, so that their
   enables come from registers alone. The power this costs was measured
   only as a whole (the table below).
-- The timing ECO runs three passes at most; run 032 needed all three
-  (-0.215, -0.084 and +0.039 ns extracted before each).
-- The core clock spread on registers was 0.577 ns at slow in run 032,
-  over the own 0.50 ns; the tree was not changed for it.
+- The timing ECO runs five passes at most; run 032 needed three
+  (-0.215, -0.084 and +0.039 ns extracted before each), run 036 one
+  (-0.382, then +0.020 ns). A pass that finds nothing missed still
+  extracts (about 3 minutes), and the passes after it do the same.
+- The timing ECO's repair session loads both corners, and in run 036
+  it read +0.023 ns of hold at the fast corner where the final stage
+  and sign-off, one corner a session, read -0.045 and -0.026 ns on input
+  port dfe_data[30]: the port budgets count from a register at the mean
+  clock arrival, which a session with both corners chooses differently.
+  The ECO therefore did not repair the miss. Not yet mended.
+- The core clock spread on registers missed the own 0.50 ns in runs
+  029, 032 and 036 (1.232, 0.577 and 0.691 ns at slow). In runs 035 and
+  036 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
+  that split its nets to fanout 8, which the tree stage's placement
+  estimate puts 0.15 to 0.2 ns earlier than the extraction; the tree
+  stage balances on that estimate.
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
