@@ -113,4 +113,10 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             before the     (before                   (fast,                (router)  recorded       recorded
                             ECO;           the ECO)                  extracted)
                             stopped
+036    2026-12-22  8fdfba4  make signoff;  +0.020      0             -0.026      0         0         not            not
+                            hold failed    (final)                   (fast,                (router)  recorded       recorded
+                            at sign-off                              signoff,
+                            (130 MHz);                               130 MHz)
+                            clock spread
+                            0.691 ns
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
