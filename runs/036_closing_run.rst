@@ -62,3 +62,6 @@ fanout 8; the six rounds raised the median by 0.09 ns and that tap with
 it. The far-group feed took the tree estimate's outlier away, but the
 extraction's spread, about 0.69 ns, is wider than run 035's 0.624 ns:
 this change did not mend the core clock spread.
+
+runs/036_layout.png is the routed A0 layout of this run, drawn from its
+GDS by `make layout-image-final`.
