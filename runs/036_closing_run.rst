@@ -65,3 +65,25 @@ this change did not mend the core clock spread.
 
 runs/036_layout.png is the routed A0 layout of this run, drawn from its
 GDS by `make layout-image-final`.
+
+Sign-off of downham_dsp_130 failed the slack check on hold at the fast
+corner, func and shift: -0.026 ns, 10 of 15,469 endpoints, input port
+dfe_data[30] to sample_fifo.sample_word[30]; the final stage read
+-0.045 ns (TNS -0.463 ns) there and the timing ECO's passes +0.023 ns.
+The capture register hangs behind a leaf delay buffer at 1.013 ns
+(fast), 0.19 ns after alu_lane_1.e3_result[29], the register at the
+mean arrival from which sign-off's port budget counts. A hand script on
+routed_eco.odb with the second pass's extraction read the endpoint at
+-0.033 ns with the fast corner alone and at +0.08 ns with the slow and
+fast corners loaded in one session (worst hold at fast -0.033 against
++0.023 ns): the ECO's two-corner session picks the reference register
+differently, and so did not repair the miss.
+
+Of the own checks, reset-xcheck, check-floorplan and scan-shift passed
+and failed on their bad inputs; macro-paths and power-sources-check
+ran without error; check-clocks failed on core_clk_spread (0.691 ns
+slow, acs_unit.lower_metrics[14] at 1.741 ns to
+host_interface.engine.memory_request_data[10] at 2.432 ns) and passed
+the rest (7 to 10 levels; host_clk 0.180 ns). The remaining own checks,
+the other three sign-off configurations, the respin, the XOR and the
+views had not finished when this record was written.

@@ -215,7 +215,11 @@ changed:
   and sign-off, one corner a session, read -0.045 and -0.026 ns on input
   port dfe_data[30]: the port budgets count from a register at the mean
   clock arrival, which a session with both corners chooses differently.
-  The ECO therefore did not repair the miss. Not yet mended.
+  The ECO therefore did not repair the miss. A hand script on run
+  036's ECO database and its last extraction confirmed it: with the fast
+  corner alone the endpoint reads -0.033 ns (worst hold -0.033 ns), with
+  slow and fast loaded +0.08 ns (worst +0.023 ns). Not yet mended; the
+  next step is a hold repair in a session with the fast corner alone.
 - The core clock spread on registers missed the own 0.50 ns in runs
   029, 032 and 036 (1.232, 0.577 and 0.691 ns at slow). In runs 035 and
   036 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
