@@ -87,3 +87,14 @@ host_interface.engine.memory_request_data[10] at 2.432 ns) and passed
 the rest (7 to 10 levels; host_clk 0.180 ns). The remaining own checks,
 the other three sign-off configurations, the respin, the XOR and the
 views had not finished when this record was written.
+
+By 23:13 UTC the sign-off run of downham_dsp_130 had passed every
+other check that had reported (design, size, structure, placement,
+antenna, grid, bench, crossings, equiv, coverage, macros, parasitics,
+electrical, corners, exceptions, clocks, constrained, sdc, power,
+routing, rtl, ir, gatesim, lvs, mutants); drc and the goals were still
+running. The A1 respin (eco/respin.tcl, spares only) connected the
+ACS tie inputs to spare tie-high cells 22.9 to 132.5 um away and the
+lanes' saturation flags to spare_island_16 over 896.1 um (mac_lane_0)
+and 1,023.1 um (mac_lane_1) of input wire, each cut by spare inverters;
+its sign-off runs had not reported.

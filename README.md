@@ -50,8 +50,17 @@ sample_fifo.sample_word[30], whose capture register hangs behind a leaf
 delay buffer 0.19 ns after the register that the port budget counts
 from; the flow's final stage read -0.045 ns there, while the timing
 ECO's session, with both corners loaded, had read +0.023 ns and so did
-not repair it. The other sign-off runs (downham_dsp, and the A1 respin
-with both grades) had not finished when this status was written, so
+not repair it. Its other checks that had reported by 23:13 UTC passed (design,
+size, structure, placement, antenna, grid, bench, crossings, equiv,
+coverage, macros, parasitics, electrical, corners, exceptions, clocks,
+constrained, sdc, power, routing, rtl, ir, gatesim, lvs, mutants); drc
+and the goals had not reported. The A1 respin on run 036's database
+used spares only, but its saturation-flag inputs ran 896.1 and 1,023.1
+um from mac_lane_0 and mac_lane_1's saturation_registered to
+spare_island_16, against the issue's aim of under 150 um (run 029: 4.8
+and 14.2 um to their first spares). The other sign-off runs
+(downham_dsp, downham_dsp_a1_130, downham_dsp_a1) had not finished when
+this status was written, so
 the XOR, the hand-off views, the own checks after check-clocks
 (reset-sources, make speed-gap and the rest) and the release bars of
 run 036 are not recorded either. Of the own checks that had run,
