@@ -26,7 +26,7 @@ cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl flow/rc_layers.tcl f
 grt_inputs   = flow/global_route.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 route_inputs = flow/route.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 route_repair_inputs = flow/route_repair.tcl flow/stacks.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
-timing_eco_inputs = flow/timing_eco.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
+timing_eco_inputs = flow/timing_eco.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 final_inputs = flow/final.tcl flow/stacks.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256
@@ -62,25 +62,52 @@ $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.def &: $(BUILD_DIR)/routed_first_pas
 .PHONY: timing-eco
 timing-eco: $(BUILD_DIR)/routed_eco.odb
 
-# Three passes: each later one repairs, by sizing alone, on the
-# extraction of the nets that the pass before it created
-# (flow/timing_eco.tcl), and leaves the database as it is when nothing
-# is missed. In run 031 the second pass read -0.164 ns extracted and
-# +0.001 ns after three resizes, which leaves nothing in hand for the
-# rerouted nets, so a third pass times them extracted. Run 033, on the
-# fixed outline, read -0.355 ns before the first pass (run 032:
-# -0.215 ns, which took three), so two more passes stand by; a pass
-# that finds nothing missed only extracts and keeps the database.
-ECO_PASSES = 1 2 3 4 5
+# Each later pass repairs, by sizing alone, on the extraction of the
+# nets that the pass before it created (flow/timing_eco.tcl). In run
+# 031 the second pass read -0.164 ns extracted and +0.001 ns after
+# three resizes, which leaves nothing in hand for the rerouted nets, so
+# a third pass times them extracted. Run 033, on the fixed outline,
+# read -0.355 ns before the first pass (run 032: -0.215 ns, which took
+# three), so more passes stand by.
+#
+# A pass extracts its input, then runs repair sessions on it in turn,
+# the first with both corners loaded and func constraints, then one a
+# corner and mode as sign-off loads them (ECO_SESSIONS, corners:mode).
+# The first session that changes the database ends the pass, and the
+# next pass starts from what it wrote. A pass in which no session finds
+# anything missed ends the stage: its input becomes routed_eco.odb.
+# Run 036 ended after its second pass with hold met in the two-corner
+# session and missed at the fast corner alone (-0.026 ns at sign-off).
+# Should the last pass still change the database, its result is kept,
+# unconfirmed by an extraction, and the stage says so.
+ECO_PASSES   = 1 2 3 4 5 6
+ECO_SESSIONS = slow+fast:func slow:func fast:func fast:shift
 
 $(BUILD_DIR)/routed_eco.odb $(BUILD_DIR)/routed_eco.def &: $(BUILD_DIR)/routed.odb $(STAMPS)/timing_eco.sha256
+	rm -rf $(BUILD_DIR)/timing_eco $(BUILD_DIR)/routed_eco_*.odb $(BUILD_DIR)/routed_eco_*.def
+	input=$(BUILD_DIR)/routed; clean=0; \
 	for pass in $(ECO_PASSES); do \
-	  last=$$([ $$pass = $(lastword $(ECO_PASSES)) ] && echo 1 || echo 0); \
-	  export ECO_PASS=$$pass ECO_LAST=$$last; \
+	  export ECO_PASS=$$pass ECO_INPUT=$$input.odb; \
 	  (export ECO_EXTRACT=1 && $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_extract_$$pass.log flow/timing_eco.tcl) || exit 1; \
-	  $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_$$pass.log flow/timing_eco.tcl || exit 1; \
-	  grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco_$$pass.txt | sed "s/^/pass $$pass: /"; \
-	done
+	  clean=1; \
+	  for session in $(ECO_SESSIONS); do \
+	    corners=$$(echo $${session%%:*} | tr + ' '); mode=$${session##*:}; \
+	    tag=$$(echo $${session%%:*} | tr + _)_$$mode; \
+	    (export ECO_CORNERS="$$corners" ECO_MODE=$$mode && \
+	      $(STAGE) -log $(BUILD_DIR)/logs/timing_eco_$${pass}_$$tag.log flow/timing_eco.tcl) || exit 1; \
+	    grep -h "^timing\|^eco" $(BUILD_DIR)/reports/timing_eco_$${pass}_$$tag.txt | sed "s/^/pass $$pass $$tag: /"; \
+	    if [ -f $(BUILD_DIR)/routed_eco_$$pass.odb ]; then clean=0; break; fi; \
+	    [ -f $(BUILD_DIR)/timing_eco/pass_$$pass/clean_$$tag ] || { echo "Error: ECO pass $$pass session $$tag wrote neither a database nor its marker"; exit 1; }; \
+	  done; \
+	  if [ $$clean = 1 ]; then break; fi; \
+	  input=$(BUILD_DIR)/routed_eco_$$pass; \
+	done; \
+	if [ $$clean = 1 ]; then \
+	  echo "timing eco: pass $$pass found nothing missed in any session; routed_eco is $$(basename $$input).odb"; \
+	else \
+	  echo "timing eco: WARNING the last pass changed the database and no pass confirmed it; routed_eco is $$(basename $$input).odb"; \
+	fi | tee $(BUILD_DIR)/reports/timing_eco.txt; \
+	cp $$input.odb $(BUILD_DIR)/routed_eco.odb && cp $$input.def $(BUILD_DIR)/routed_eco.def
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -14,9 +14,9 @@ proc note {text} {
     }
 }
 
-# Worst and total slack of setup and hold at both corners.
+# Worst and total slack of setup and hold at each loaded corner.
 proc timing_report {stage} {
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         note [format "timing %-10s %-4s setup wns %7.3f tns %10.3f  hold wns %7.3f tns %10.3f" \
             $stage $corner \
             [sta::worst_slack -max -scene $corner] \

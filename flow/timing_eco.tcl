@@ -11,19 +11,40 @@
 # and hold where they are missed, moves only new and resized cells and
 # routes again only the nets whose connections or cells changed.
 
-# The stage runs in passes (ECO_PASS, 1 by default). Pass 1 starts
-# from routed.odb, each later pass from the database of the pass
-# before it (routed_eco_N.odb), and the last writes routed_eco.odb
-# (ECO_LAST=1). The nets that a pass creates are timed from an estimate
-# in its repair session; in run 016 one pass read +0.014 ns there and
-# -0.230 ns on the final extraction, one endpoint each at setup and
-# hold, so the next pass repairs on their extraction.
+# The stage runs in passes (ECO_PASS, 1 by default), each on the
+# database ECO_INPUT (routed.odb for the first pass, then the database
+# of the last pass that changed it). The nets that a pass creates are
+# timed from an estimate in its repair session; in run 016 one pass
+# read +0.014 ns there and -0.230 ns on the final extraction, one
+# endpoint each at setup and hold, so the next pass repairs on their
+# extraction.
+#
+# A pass's repair sessions load the corners ECO_CORNERS (slow fast by
+# default) and the mode ECO_MODE (func by default). The port budgets
+# count from the register nearest the mean clock arrival, and with
+# both corners loaded that is a register near the mean of both; sign-
+# off loads one corner at a time and, at the fast corner, takes the
+# register nearest the fast mean. In run 036 the input port dfe_data[30]
+# read +0.08 ns of hold in the two-corner session and -0.033 ns with the
+# fast corner alone on the same database, and sign-off failed it
+# (-0.026 ns). So once the two-corner session finds nothing missed,
+# sessions with one corner each, as sign-off loads them, check the same
+# database on the same extraction (backend.mk), and the first that
+# finds a miss repairs it. A session that changes the database writes
+# routed_eco_N.odb; one that finds nothing missed writes only the
+# marker timing_eco/pass_N/clean_<corners>_<mode>.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set last [expr {![info exists ::env(ECO_LAST)] || $::env(ECO_LAST)}]
 set ::clock_tree_built 1
-set input_db [expr {$pass == 1 ? "$::env(BUILD_DIR)/routed.odb" : "$::env(BUILD_DIR)/routed_eco_[expr {$pass - 1}].odb"}]
-set output_name [expr {$last ? "routed_eco" : "routed_eco_$pass"}]
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(BUILD_DIR)/routed.odb"}]
+set output_name routed_eco_$pass
+if {[info exists ::env(ECO_CORNERS)]} {
+    set corners $::env(ECO_CORNERS)
+}
+if {[info exists ::env(ECO_MODE)]} {
+    set mode $::env(ECO_MODE)
+}
 source $::env(PROJECT_DIR)/flow/load.tcl
+set session "[join $corners _]_$mode"
 
 set block [ord::get_db_block]
 set spef_dir [file join $::env(BUILD_DIR) timing_eco pass_$pass]
@@ -33,6 +54,10 @@ set spef_dir [file join $::env(BUILD_DIR) timing_eco pass_$pass]
 # ------------------------------------------------------------------
 
 if {[info exists ::env(ECO_EXTRACT)]} {
+    if {$corners ne {slow fast}} {
+        puts "Error: the extraction session loads both corners (ECO_CORNERS is '$corners')"
+        exit 1
+    }
     file mkdir $spef_dir
     define_process_corner -ext_model_index 0 X
     foreach corner {slow fast} {
@@ -49,17 +74,18 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
-set report_name [file join $::env(BUILD_DIR) reports timing_eco_$pass.txt]
+set report_name [file join $::env(BUILD_DIR) reports timing_eco_${pass}_$session.txt]
 set report [open $report_name w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
 }
 set_propagated_clock [all_clocks]
+note "eco: session with corners $corners, mode $mode, on [file tail $input_db]"
 timing_report extracted
 
 # Nets over the fanout limit of 8 are counted from the database, as
@@ -147,15 +173,20 @@ proc open_nets {} {
 set open_names [open_nets]
 note "eco: [llength $open_names] nets open in the extraction: [join $open_names {, }]"
 
-set setup_missed [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0}]
-set hold_missed  [expr {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
+set setup_missed 0
+set hold_missed 0
+foreach corner $corners {
+    set setup_missed [expr {$setup_missed || [sta::worst_slack -max -scene $corner] < 0}]
+    set hold_missed  [expr {$hold_missed  || [sta::worst_slack -min -scene $corner] < 0}]
+}
 set limits_missed [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 
 if {!$setup_missed && !$hold_missed && !$limits_missed && [llength $open_names] == 0} {
     note "eco: nothing missed, database unchanged"
     close $report
-    write_db  $::env(BUILD_DIR)/$output_name.odb
-    write_def $::env(BUILD_DIR)/$output_name.def
+    set marker [open [file join $spef_dir clean_$session] w]
+    puts $marker "[file tail $input_db]: nothing missed with corners $corners in mode $mode"
+    close $marker
     exit 0
 }
 
@@ -202,7 +233,7 @@ foreach net [$block getNets] {
 # Estimating from the global routes stopped on RSZ-0074.
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
 }
 # repair_design runs only where the own counts find a miss. OpenSTA
