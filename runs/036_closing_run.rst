@@ -97,4 +97,11 @@ running. The A1 respin (eco/respin.tcl, spares only) connected the
 ACS tie inputs to spare tie-high cells 22.9 to 132.5 um away and the
 lanes' saturation flags to spare_island_16 over 896.1 um (mac_lane_0)
 and 1,023.1 um (mac_lane_1) of input wire, each cut by spare inverters;
-its sign-off runs had not reported.
+its sign-off runs had not reported. Read again from its report
+(build/eco/reports/routed_eco.txt, "repeat" lines): each flag leaves
+its lane through a spare inverter 16.5 um (mac0_saturated,
+spare_island_68) and 19.6 um (mac1_saturated, spare_island_69) from its
+register, then runs 896.6 and 1,004.9 um in four stages each to the
+NOR2 in spare_island_16 beside the status logic. Run 029's 4.8 and
+14.2 um are the same first-spare measure; this record and the README
+had at first set the whole input wire against them.
