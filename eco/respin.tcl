@@ -509,8 +509,12 @@ if {$q_n_net eq "NULL"} {
 # from the island nearest its share of the straight line, so that no
 # gate sees more than about repeat_length of wire (run 016:
 # mac1_saturated, 740 um in one piece, broke the antenna ratio with
-# 323.6 against 200 at the NOR2's input) and the polarity stays.
-set repeat_length 300.0
+# 323.6 against 200 at the NOR2's input) and the polarity stays. At
+# 300 um, run 038's stage from spare_island_69 to spare_island_48
+# (282.7 um) broke sign-off's antenna rule on Metal3 with a ratio of
+# 224.3 against 200, which the router's own check had passed; release
+# 1.2's stages of up to 240 um passed. Stages now aim at 200 um.
+set repeat_length 200.0
 set repeaters {}
 
 proc nearest_inverter {x y} {

@@ -57,6 +57,9 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # The workload runs core_clk at the grade's period, which the bench
-# takes from its first period_ns argument.
+# takes from its first period_ns argument. The A1 bench's runs also
+# name the patched cases, so the workload is given as plusargs: given
+# as the run name test=workload, as for A0, it matched no run of the
+# A1 bench, and the power and ir checks stopped (run 038).
 [power]
-workload = "test=workload +period_ns=7.692"
+workload = "+test=workload +cases=build/eco/tests/cases +period_ns=7.692"

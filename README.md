@@ -215,20 +215,24 @@ changed:
   the program banks in every running cycle, held or not, so that their
   enables come from registers alone. The power this costs was measured
   only as a whole (the table below).
-- The timing ECO runs five passes at most; run 032 needed three
-  (-0.215, -0.084 and +0.039 ns extracted before each), run 036 one
-  (-0.382, then +0.020 ns). A pass that finds nothing missed still
-  extracts (about 3 minutes), and the passes after it do the same.
-- The timing ECO's repair session loads both corners, and in run 036
-  it read +0.023 ns of hold at the fast corner where the final stage
-  and sign-off, one corner a session, read -0.045 and -0.026 ns on input
-  port dfe_data[30]: the port budgets count from a register at the mean
-  clock arrival, which a session with both corners chooses differently.
-  The ECO therefore did not repair the miss. A hand script on run
-  036's ECO database and its last extraction confirmed it: with the fast
-  corner alone the endpoint reads -0.033 ns (worst hold -0.033 ns), with
-  slow and fast loaded +0.08 ns (worst +0.023 ns). Not yet mended; the
-  next step is a hold repair in a session with the fast corner alone.
+- The timing ECO runs six passes at most and stops at the first pass
+  in which no session finds a miss; run 032 needed three passes
+  (-0.215, -0.084 and +0.039 ns extracted before each), run 038 three
+  (setup in the first, hold at the fast corner in the second, nothing
+  in the third). Should the sixth pass still change the database, the
+  stage keeps it unconfirmed by an extraction and prints a warning
+  instead of stopping.
+- Since commit 640e2c1 the timing ECO checks the routed database with
+  one corner a session (slow func, fast func, fast shift) once the
+  two-corner session finds nothing, because the port budgets count
+  from the register nearest the mean clock arrival, which a session
+  with both corners loaded chooses differently from sign-off (run 036:
+  +0.023 ns of fast hold in the two-corner session, -0.026 ns at
+  sign-off, on input port dfe_data[30]). The fast-corner session
+  repairs hold with only the fast corner loaded, so its hold buffers
+  are not timed at the slow corner until the next pass's two-corner
+  session reads them; the typical corner and slow shift are not
+  checked by the ECO at all, only by sign-off.
 - The core clock spread on registers missed the own 0.50 ns in runs
   029, 032 and 036 (1.232, 0.577 and 0.691 ns at slow). In runs 035 and
   036 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
@@ -305,7 +309,7 @@ downham_dsp_a1_130 and downham_dsp_a1 for A1) counts as signed off.
 | `make cycle-exact` | Every port of the block at every clock edge against release 1.2 (CYCLE_EXACT_BASE, commit e12dff8), in all twelve bench runs at 8.547 and 7.692 ns (tests/cycle_exact/) |
 | `make cases` | Regenerates the test cases in tests/cases from their assembly and the reference model |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow stages, each restarting from the database of the stage before |
-| `make cts`, `grt`, `route`, `timing-eco`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), the scripted ECO that mends slew, capacitance, setup and hold on extracted parasitics, and the final database with its slow and fast views |
+| `make cts`, `grt`, `route`, `timing-eco`, `final` | Clock tree, global routing with its repair, detailed routing (a first pass, then a stage that repairs antennas and the router's last violations), the scripted ECO that mends slew, capacitance, setup and hold on extracted parasitics (both corners in one session, then one corner a session as sign-off loads them), and the final database with its slow and fast views |
 | `make views`, `views-a1` | Hand-off views of A0 or A1: GDS, LEF, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF at each RC corner, SDC of each mode (doc/integration.rst) |
 | `make xor` | KLayout XOR of the A0 and A1 GDS on every layer below Metal1 and Cont (scripts/gds_xor.py) |
 | `make operand-paths` | Worst path of each operand bus into each lane, with stages and wire, for the run records |
@@ -325,10 +329,10 @@ downham_dsp_a1_130 and downham_dsp_a1 for A1) counts as signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 
 Flow stages are redone when the content of their inputs changes, not their
-dates. `make signoff` runs the four sign-off configurations side by side
-(two at once per revision); with SIGNOFF_JOBS=8 each, beside other work,
-they ran the 47 GB machine out of memory in run 029, so SIGNOFF_JOBS=4 is
-used there. Each `-bad` target (for example `make check-floorplan-bad`) runs a
+dates. `make signoff` runs each revision's two sign-off configurations
+one after the other, A0's beside A1's, so that at most two sign-off runs
+are alive at once: four side by side ran the 47 GB machine out of memory
+in run 032, each 130 MHz run holding 8.6 GB. Each `-bad` target (for example `make check-floorplan-bad`) runs a
 check on a bad input and succeeds only if the check fails; `make xor-bad`
 does so for the XOR with a moved cell, an added diode, an unknown layer, a
 renamed top cell and a missing or unreadable file.
