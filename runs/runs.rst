@@ -119,4 +119,17 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             (130 MHz);                               130 MHz)
                             clock spread
                             0.691 ns
+037    2026-12-23  640e2c1  timing ECO     +0.020      0             +0.022      0         0         1,213,028      not
+                            on run 036's   (signoff)                 (fast,                          (signoff)      recorded
+                            ECO result;                              signoff)
+                            signed off
+                            but for the
+                            pending row
+                            (130 MHz)
+038    2026-12-23  640e2c1  make signoff;  +0.020      0             +0.022      0         0         1,213,028      79,625
+                            SIGNOFF PASS   (signoff)                 (fast,                signoff   (signoff)      (placed)
+                            downham_dsp                              signoff)
+                            _130; clock
+                            spread
+                            0.691 ns
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

@@ -17,6 +17,24 @@ downham_dsp,setup_slack_ns,0.077068
 downham_dsp,synth_cells,126044
 downham_dsp,timed_endpoints,39766
 downham_dsp,wire_length_um,6.11419e+06
+downham_dsp_130,acs_step_cycles_times_butterflies,8
+downham_dsp_130,bench_acs_butterflies,2
+downham_dsp_130,bench_acs_cycles_per_step,4
+downham_dsp_130,bench_cycles,4531
+downham_dsp_130,bench_fir_macs_per_cycle,2
+downham_dsp_130,cell_area_um2,1.21303e+06
+downham_dsp_130,core_area_um2,4.45669e+06
+downham_dsp_130,die_area_um2,4.45669e+06
+downham_dsp_130,excepted_endpoints,11638
+downham_dsp_130,exceptions,10
+downham_dsp_130,hold_slack_ns,0.022204
+downham_dsp_130,max_delays_ns,7.692
+downham_dsp_130,period_ns,7.692
+downham_dsp_130,power_mw,83.3833
+downham_dsp_130,setup_slack_ns,0.020327
+downham_dsp_130,synth_cells,125099
+downham_dsp_130,timed_endpoints,42226
+downham_dsp_130,wire_length_um,6.97268e+06
 downham_dsp_a1,acs_step_cycles_times_butterflies,8
 downham_dsp_a1,bench_acs_butterflies,2
 downham_dsp_a1,bench_acs_cycles_per_step,4

@@ -12,6 +12,8 @@ off at 130 and 117 MHz, A0 and A1 alike. Release 1.2 (commit e12dff8,
 
 ![Routed A0 layout of run 025 (release 1.2), from its final GDS](runs/layout.png)
 
+Release 2.0's layout, run 038 (commit 640e2c1), is runs/038_layout.png.
+
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
 (doc/instruction_set.rst) and the design review (doc/design_review.rst).
@@ -37,68 +39,65 @@ outline; commit 9a5f9f6 fixes the outline at release 1.2's 2,497.92 x
 1,784.16 um and runs the grades of each revision one after the other
 (four sign-off runs side by side ran out of memory).
 
-Run 036 (runs/036_closing_run.rst), one `make signoff NUM_CORES=12
-SIGNOFF_JOBS=6` from a clean clone of commit 8fdfba4, is the latest
-closing run. Its flow closed setup at 7.692 ns on release 1.2's outline:
-+0.020 ns at the slow corner after one timing ECO pass (extracted -0.382
-ns before it), no overflow, no router violation, no antenna net, 54.7%
-utilization of the L and spares at 2.30% with no cell beyond 142.7 um.
-It is not signed off. Sign-off of downham_dsp_130 failed the slack
-check on hold at the fast corner, func and shift: -0.026 ns on 10 of
-15,469 endpoints, input port dfe_data[30] to
-sample_fifo.sample_word[30], whose capture register hangs behind a leaf
-delay buffer 0.19 ns after the register that the port budget counts
-from; the flow's final stage read -0.045 ns there, while the timing
-ECO's session, with both corners loaded, had read +0.023 ns and so did
-not repair it. Its other checks that had reported by 23:13 UTC passed (design,
-size, structure, placement, antenna, grid, bench, crossings, equiv,
-coverage, macros, parasitics, electrical, corners, exceptions, clocks,
-constrained, sdc, power, routing, rtl, ir, gatesim, lvs, mutants); drc
-and the goals had not reported. The A1 respin on run 036's database
-used spares only, but its saturation-flag inputs ran 896.1 and 1,023.1
-um from mac_lane_0 and mac_lane_1's saturation_registered to
-spare_island_16, against the issue's aim of under 150 um (run 029: 4.8
-and 14.2 um to their first spares). The other sign-off runs
-(downham_dsp, downham_dsp_a1_130, downham_dsp_a1) had not finished when
-this status was written, so
-the XOR, the hand-off views, the own checks after check-clocks
-(reset-sources, make speed-gap and the rest) and the release bars of
-run 036 are not recorded either. Of the own checks that had run,
-reset-xcheck, check-floorplan and scan-shift passed and failed on their
-bad inputs as they must, macro-paths and power-sources-check ran
-without error, and check-clocks failed on the core clock spread: 0.691 ns at slow
-(1.741 to 2.432 ns), own target 0.50 ns. Three changes to the tree have
-now missed that target (run 029: 1.232 ns; run 032: 0.577 ns; run 036,
-with the far-group feed and six leaf rounds: 0.691 ns); in runs 035 and
-036 the late end is one tap, clkbuf_tap_northwest_1_2, behind the
-buffers that split its nets to fanout 8, which the tree stage's
-placement estimate put 0.15 to 0.2 ns earlier than the extraction does.
-Runs 034 and 035 (runs/034_reproduction_killed.rst,
-runs/035_chain_repair.rst) were stopped before sign-off; run 035 led to
-commit 40aab8d, which ends each stage's setup repair on a repair instead
-of on a removal of buffer chains. CI (`.ci/run`) passed from a fresh
-clone of commit 8fdfba4 with an empty HOME in 1,994 s, over the 20
-minutes it aims at, while two flow runs shared the machine (run 032's
+Run 038 (runs/038_closing_run.rst), one `make signoff NUM_CORES=12
+SIGNOFF_JOBS=6` from a clean clone of commit 640e2c1, is the latest
+closing run; before its first sign-off step the clone was
+fast-forwarded to commit 4f965c0, which changes only signoff/pending
+and a record. Its flow closed at 7.692 ns on release 1.2's outline:
+setup +0.020 ns slow, hold +0.022 ns fast, no overflow, no router
+violation, no antenna net. Commit 640e2c1 has the timing ECO check the
+routed database with one corner a session once the two-corner session
+finds nothing missed; its fast-corner session repaired the hold miss
+that failed run 036 (-0.033 ns there, 60 hold buffers).
+
+**SIGNOFF PASS downham_dsp_130** (A0 at 130 MHz) on run 038: setup
++0.0203 ns, hold +0.0222 ns, 59,816 logic cells, 83.4 mW. Sign-off of downham_dsp (A0 at 117 MHz) on the same database had not finished when this status was written.
+
+The A1 respin as run 038 first built it failed sign-off of
+downham_dsp_a1_130 on one antenna net (mac1_saturated_repeat_1 on
+Metal3, ratio 224.3 against 200, a 282.7 um repeater stage that the
+router's own check passed), and its power and ir checks stopped,
+since the configuration named its workload by a run name that the A1
+bench does not have. Commit 59f06b7 cuts the flag's repeater stages to
+about 200 um and names the workload by its plusargs. A1 was then built
+again from run 038's A0 database in a clone of 59f06b7 (the A0 folder
+shared, the A1 folder rebuilt from the respin on), and signed off
+there. Those two runs (downham_dsp_a1_130 and downham_dsp_a1), and so the XOR and A1's views, had not finished when this status was written; both had passed design, size, structure, placement, antenna, grid, crossings and bench by then.
+
+The release bars (`make signoff-release`) have not been run on run 038.
+The own checks of run 038 each passed and failed on their bad input,
+except check-clocks, which failed on the core clock spread: 0.691 ns
+at slow (1.741 to 2.432 ns), own target 0.50 ns. Three changes to the
+tree have missed that target (run 029: 1.232 ns; run 032: 0.577 ns; run
+036 and run 038, with the far-group feed and six leaf rounds: 0.691 ns);
+it stays listed with run 032's 0.577 ns as the best figure. The late
+end is one tap, clkbuf_tap_northwest_1_2, behind the buffers that split
+its nets to fanout 8, which the tree stage's placement estimate puts
+0.15 to 0.2 ns earlier than the extraction does. `make speed-gap` on
+run 038 finds 0 of 21,112 endpoints failing at 7.692 ns (run 025's
+layout: 344, WNS -0.778 ns). CI (`.ci/run`) passed from a fresh clone
+of commit 4f965c0 with an empty HOME in 1,656 s, over the 20 minutes it
+aims at, while run 038's timing ECO shared the machine (run 032's
 commit, alone: 738 s).
 
-The grade's figures are those of run 036 (commit 8fdfba4, not signed
-off) beside run 032's (commit 11cb92e, not signed off), in the
+The grade's figures are those of run 038 (commit 640e2c1, A1 at
+59f06b7) beside run 032's (commit 11cb92e, not signed off), in the
 following table.
 
-| Target | 130 MHz grade | Run 036 (commit 8fdfba4, not signed off) | Run 032 (commit 11cb92e, not signed off) | Source |
+| Target | 130 MHz grade | Run 038 (commit 640e2c1) | Run 032 (commit 11cb92e, not signed off) | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.020 ns, TNS 0 (final stage; extracted -0.382 ns before the one ECO pass) | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
-| Hold, fast corner | at least 0 | -0.026 ns, 10 of 15,469 endpoints, input port dfe_data[30] to sample_fifo.sample_word[30] (sign-off, downham_dsp_130), failed; final stage -0.045 ns | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
-| Gap at 7.692 ns by class | none failing | not read (make speed-gap had not run) | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
-| Derate on unshared tree paths | about 0.20 ns planned | not read | not read | make speed-gap |
-| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
-| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
-| Cells | 64,000 ceiling | not read | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.0203 ns, TNS 0 (sign-off, downham_dsp_130); typical +1.456, fast +2.062 ns; extracted -0.382 ns before the ECO | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
+| Hold, fast corner | at least 0 | +0.0222 ns fast, +0.0718 typical, +0.1748 slow, func and shift (sign-off, downham_dsp_130); the ECO repaired -0.033 ns at the fast corner alone | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
+| Gap at 7.692 ns by class | none failing | 0 of 21,112 failing; register index +0.090 and +0.032, accumulate loop +0.139, register file +0.143 and +0.139, fetch +0.197, ports +0.397, other +0.020 ns | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
+| Derate on unshared tree paths | about 0.20 ns planned | 0.126 to 0.172 ns on the classes' worst paths (1.2 to 1.9 ns unshared) | not read | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks); clock power 36.9 of 83.4 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 130 MHz) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
+| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed; 0.389 ns fast | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
+| Cells | 64,000 ceiling | 59,816 logic cells, 7,506 registers, 79,625 placed (sign-off) | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
 | Global routing | no overflow | 0 | 0 | global-route stage |
-| Die area | 4,456,000 to 4,457,500 um2 (specification) | not read; outline 2,497.9 x 1,784.2 um, release 1.2's (check-floorplan) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
+| Die area | 4,456,000 to 4,457,500 um2 (specification) | 4,456,688.9 um2, 2,497.92 x 1,784.16 um (sign-off goals passed) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
 | Utilization of the L | 40 to 55% (own check) | 54.7% | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
-| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
-| Cycle counts | equal to release 1.2 | not read | the target raised no error in make signoff; its lines were not read | make cycle-exact |
+| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um from one of 71 islands | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
+| Cycle counts | equal to release 1.2 | every port equal to release 1.2 at every edge, twelve runs at both periods (make cycle-exact) | the target raised no error in make signoff; its lines were not read | make cycle-exact |
 
 **Release 1.2 (commit e12dff8) remains the signed-off release, at
 117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
@@ -234,11 +233,20 @@ changed:
   session reads them; the typical corner and slow shift are not
   checked by the ECO at all, only by sign-off.
 - The core clock spread on registers missed the own 0.50 ns in runs
-  029, 032 and 036 (1.232, 0.577 and 0.691 ns at slow). In runs 035 and
-  036 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
+  029, 032, 036 and 038 (1.232, 0.577, 0.691 and 0.691 ns at slow). In
+  runs 035, 036 and 038 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
   that split its nets to fanout 8, which the tree stage's placement
   estimate puts 0.15 to 0.2 ns earlier than the extraction; the tree
   stage balances on that estimate.
+- The A1 respin's saturation flags leave their lanes through spare
+  inverters 16.5 and 19.6 um from the saturation registers, in the
+  islands beside the lanes, and then run 896.6 and 1,004.9 um in six
+  repeater stages each to the NOR2 beside the status logic (release
+  1.2: 494 and 740 um in three stages). The two registers lie about
+  350 um apart, so no one gate is within 150 um of both; the long wire
+  is in repeater stages, whose antenna ratio only sign-off judges
+  correctly (run 038: the router's check passed a 282.7 um stage that
+  sign-off failed at 224.3 against 200).
 - The placement estimate is optimistic on the paths that fail after
   routing: on run 014's layout its worst endpoint read 1.27 ns better
   than the extraction (runs/015), since long nets route longer than
