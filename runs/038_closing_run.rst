@@ -68,8 +68,17 @@ rebuilt, levels and record not applicable. Figures:
   lines 98.83%, branches 98.05%, mutants 96.7% (29 of 30) and 95.0% (19
   of 20), the two survivors being those of signoff/pending.
 
-Sign-off of downham_dsp (117 MHz) on the same database started at
-04:37 UTC and had not finished when this record was written.
+A0 at 117 MHz
+-------------
+
+``signoff run signoff/downham_dsp.toml -D build=build/flow -j 6
+--record``, 04:37 to 06:00 UTC on the same database (A1's runs beside
+it): **SIGNOFF PASS downham_dsp**, 29 checks passed, the same five not
+applicable. Setup +0.875326 ns func slow at 8.547 ns
+(wide_decode.held_unit0 to address_unit_0.slot_store_data[31]; typical
++2.311, fast +2.917 ns), hold +0.022204 ns fast, +0.071813 typical,
++0.174831 slow; power 76.31 mW on the workload (clock 33.45 mW); IR
+drop 0.073%; mutants 96.7% and 95.0% with the same two survivors.
 
 Own checks
 ----------
@@ -125,5 +134,12 @@ estimate reads +3.80 and +3.82 ns through the two flags and +0.238 ns
 of fast hold into the flag. The A1 scan chains flushed (make
 scan-shift). Both A1 sign-off runs started at 04:58 UTC, side by side;
 by 05:05 both had passed design, size, structure, placement, antenna,
-grid, crossings and bench, and neither had finished when this record
-was written, nor the XOR and A1's views after them.
+grid, crossings and bench. At about 05:25 the kernel killed the
+downham_dsp_a1_130 run for want of memory (dmesg: "Out of memory:
+Killed process 18553 (python3)", 8.6 GB resident), while three sign-off
+runs were in their DRC step with about ten KLayout processes between
+them; by then it had also passed frozen, power (the plusargs workload)
+and routing. Its orphaned DRC processes were stopped and the run was
+started again at 05:59, when A0's 117 MHz run was in its last check.
+Neither A1 run had finished when this record was written, nor the XOR
+and A1's views after them.

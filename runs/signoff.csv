@@ -4,19 +4,19 @@ downham_dsp,bench_acs_butterflies,2
 downham_dsp,bench_acs_cycles_per_step,4
 downham_dsp,bench_cycles,4531
 downham_dsp,bench_fir_macs_per_cycle,2
-downham_dsp,cell_area_um2,1.17471e+06
+downham_dsp,cell_area_um2,1.21303e+06
 downham_dsp,core_area_um2,4.45669e+06
 downham_dsp,die_area_um2,4.45669e+06
-downham_dsp,excepted_endpoints,10818
+downham_dsp,excepted_endpoints,11638
 downham_dsp,exceptions,10
-downham_dsp,hold_slack_ns,0.025336
-downham_dsp,max_delays_ns,8.547
+downham_dsp,hold_slack_ns,0.022204
+downham_dsp,max_delays_ns,16.239
 downham_dsp,period_ns,8.547
-downham_dsp,power_mw,67.3885
-downham_dsp,setup_slack_ns,0.077068
-downham_dsp,synth_cells,126044
-downham_dsp,timed_endpoints,39766
-downham_dsp,wire_length_um,6.11419e+06
+downham_dsp,power_mw,76.3056
+downham_dsp,setup_slack_ns,0.875326
+downham_dsp,synth_cells,125099
+downham_dsp,timed_endpoints,42226
+downham_dsp,wire_length_um,6.97268e+06
 downham_dsp_130,acs_step_cycles_times_butterflies,8
 downham_dsp_130,bench_acs_butterflies,2
 downham_dsp_130,bench_acs_cycles_per_step,4

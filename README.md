@@ -51,7 +51,7 @@ finds nothing missed; its fast-corner session repaired the hold miss
 that failed run 036 (-0.033 ns there, 60 hold buffers).
 
 **SIGNOFF PASS downham_dsp_130** (A0 at 130 MHz) on run 038: setup
-+0.0203 ns, hold +0.0222 ns, 59,816 logic cells, 83.4 mW. Sign-off of downham_dsp (A0 at 117 MHz) on the same database had not finished when this status was written.
++0.0203 ns, hold +0.0222 ns, 59,816 logic cells, 83.4 mW. **SIGNOFF PASS downham_dsp** (A0 at 117 MHz) on the same database: setup +0.8753 ns, hold +0.0222 ns, 76.3 mW (clock 33.5 mW).
 
 The A1 respin as run 038 first built it failed sign-off of
 downham_dsp_a1_130 on one antenna net (mac1_saturated_repeat_1 on
@@ -62,7 +62,12 @@ bench does not have. Commit 59f06b7 cuts the flag's repeater stages to
 about 200 um and names the workload by its plusargs. A1 was then built
 again from run 038's A0 database in a clone of 59f06b7 (the A0 folder
 shared, the A1 folder rebuilt from the respin on), and signed off
-there. Those two runs (downham_dsp_a1_130 and downham_dsp_a1), and so the XOR and A1's views, had not finished when this status was written; both had passed design, size, structure, placement, antenna, grid, crossings and bench by then.
+there. Its first run of downham_dsp_a1_130 was killed by the kernel for
+want of memory at about 05:25 UTC, with three sign-off runs in their
+DRC step at once (it had passed every check that had reported,
+antenna, power and routing among them), and was started again at
+05:59. Neither that run nor downham_dsp_a1, and so neither the XOR nor
+A1's views, had finished when this status was written.
 
 The release bars (`make signoff-release`) have not been run on run 038.
 The own checks of run 038 each passed and failed on their bad input,
