@@ -85,24 +85,24 @@ of commit 4f965c0 with an empty HOME in 1,656 s, over the 20 minutes it
 aims at, while run 038's timing ECO shared the machine (run 032's
 commit, alone: 738 s).
 
-The grade's figures are those of run 038 (commit 640e2c1, A1 at
-59f06b7) beside run 032's (commit 11cb92e, not signed off), in the
-following table.
+The grade's figures are those of run 038 (commit 640e2c1; A0 signed off
+at both grades) beside run 032's (commit 11cb92e, not signed off), in
+the following table.
 
-| Target | 130 MHz grade | Run 038 (commit 640e2c1) | Run 032 (commit 11cb92e, not signed off) | Source |
-|---|---|---|---|---|
-| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.0203 ns, TNS 0 (sign-off, downham_dsp_130); typical +1.456, fast +2.062 ns; extracted -0.382 ns before the ECO | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
-| Hold, fast corner | at least 0 | +0.0222 ns fast, +0.0718 typical, +0.1748 slow, func and shift (sign-off, downham_dsp_130); the ECO repaired -0.033 ns at the fast corner alone | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
-| Gap at 7.692 ns by class | none failing | 0 of 21,112 failing; register index +0.090 and +0.032, accumulate loop +0.139, register file +0.143 and +0.139, fetch +0.197, ports +0.397, other +0.020 ns | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
-| Derate on unshared tree paths | about 0.20 ns planned | 0.126 to 0.172 ns on the classes' worst paths (1.2 to 1.9 ns unshared) | not read | make speed-gap |
-| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks); clock power 36.9 of 83.4 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 130 MHz) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
-| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed; 0.389 ns fast | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
-| Cells | 64,000 ceiling | 59,816 logic cells, 7,506 registers, 79,625 placed (sign-off) | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
-| Global routing | no overflow | 0 | 0 | global-route stage |
-| Die area | 4,456,000 to 4,457,500 um2 (specification) | 4,456,688.9 um2, 2,497.92 x 1,784.16 um (sign-off goals passed) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
-| Utilization of the L | 40 to 55% (own check) | 54.7% | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
-| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um from one of 71 islands | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
-| Cycle counts | equal to release 1.2 | every port equal to release 1.2 at every edge, twelve runs at both periods (make cycle-exact) | the target raised no error in make signoff; its lines were not read | make cycle-exact |
+| Target | 130 MHz grade | Run 038 (commit 640e2c1) | Run 038 at 117 MHz | Run 032 (commit 11cb92e, not signed off) | Source |
+|---|---|---|---|---|---|
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.0203 ns, TNS 0 (sign-off, downham_dsp_130); typical +1.456, fast +2.062 ns; extracted -0.382 ns before the ECO | +0.8753 ns at 8.547 ns, TNS 0 (sign-off, downham_dsp); typical +2.311, fast +2.917 ns | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
+| Hold, fast corner | at least 0 | +0.0222 ns fast, +0.0718 typical, +0.1748 slow, func and shift (sign-off, downham_dsp_130); the ECO repaired -0.033 ns at the fast corner alone | +0.0222 ns fast, +0.0718 typical, +0.1748 slow (sign-off, downham_dsp) | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
+| Gap at 7.692 ns by class | none failing | 0 of 21,112 failing; register index +0.090 and +0.032, accumulate loop +0.139, register file +0.143 and +0.139, fetch +0.197, ports +0.397, other +0.020 ns | the same layout; the gap table is read at 7.692 ns only | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
+| Derate on unshared tree paths | about 0.20 ns planned | 0.126 to 0.172 ns on the classes' worst paths (1.2 to 1.9 ns unshared) | the same tree | not read | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks); clock power 36.9 of 83.4 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 130 MHz) | the same tree; clock power 33.5 of 76.3 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 117 MHz) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
+| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed; 0.389 ns fast | the same tree | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
+| Cells | 64,000 ceiling | 59,816 logic cells, 7,506 registers, 79,625 placed (sign-off) | 59,816 logic cells (sign-off) | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
+| Global routing | no overflow | 0 | the same layout | 0 | global-route stage |
+| Die area | 4,456,000 to 4,457,500 um2 (specification) | 4,456,688.9 um2, 2,497.92 x 1,784.16 um (sign-off goals passed) | the same layout (sign-off goals passed) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
+| Utilization of the L | 40 to 55% (own check) | 54.7% | the same layout | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
+| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um from one of 71 islands | the same layout | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
+| Cycle counts | equal to release 1.2 | every port equal to release 1.2 at every edge, twelve runs at both periods (make cycle-exact) | the same comparison covers 8.547 ns | the target raised no error in make signoff; its lines were not read | make cycle-exact |
 
 **Release 1.2 (commit e12dff8) remains the signed-off release, at
 117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
