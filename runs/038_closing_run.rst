@@ -129,7 +129,8 @@ change, were kept): each flag leaves its lane through a spare inverter
 register, then runs 896.6 and 1,004.9 um in six stages each to the NOR2
 in spare_island_16, the stages between spares at most 238.4 um and the
 last ones 196.6 and 265.4 um long, as in the first respin; 0 router violations
-and 0 antenna nets by the router's check; the respin's placement
+and 0 antenna nets by the router's check; 20 spares used, 42 nets
+touched, 203,245 cells before and after; the respin's placement
 estimate reads +3.80 and +3.82 ns through the two flags and +0.238 ns
 of fast hold into the flag. The A1 scan chains flushed (make
 scan-shift). Both A1 sign-off runs started at 04:58 UTC, side by side;
@@ -141,5 +142,23 @@ runs were in their DRC step with about ten KLayout processes between
 them; by then it had also passed frozen, power (the plusargs workload)
 and routing. Its orphaned DRC processes were stopped and the run was
 started again at 05:59, when A0's 117 MHz run was in its last check.
-Neither A1 run had finished when this record was written, nor the XOR
-and A1's views after them.
+``signoff run signoff/downham_dsp_a1.toml -j 5 --record`` (04:58 to
+06:30 UTC): **SIGNOFF PASS downham_dsp_a1**, 29 checks passed; lock,
+rebuilt, levels, faults and record not applicable. Setup +0.875328 ns
+func slow, hold +0.022208 ns fast (+0.071817 typical, +0.174831 slow);
+power 76.03 mW (clock 33.43 mW); frozen: 0 changes to ports, clock
+tree, placement, base layers, pins and pin order against A0's final
+database; goals cells_added, cells_removed, cells_moved and
+cells_resized 0 (79,625 placed cells); 0 antenna nets; equiv: 91 of 91
+outputs and 7,513 of 7,513 registers proved equal to the patched RTL's
+synthesis.
+
+``make xor XOR_REPORT=build/eco/reports/xor_a0_a1.txt`` in the A1 clone
+(06:05 UTC, 72 s on 15 threads): 0 um2 on each of the 11 layers through
+Cont that the layouts hold (Activ, GatPoly, Cont, pSD, DigiBnd, SRAM,
+NWell, TEXT, Recog.diode, prBoundary, 235/4); PASS gds_xor. The run's
+own ``make xor`` in the A0 clone compares A0 with the first, failed A1
+respin and is not the figure of record.
+
+The second downham_dsp_a1_130 run and A1's views had not finished when
+this record was written.

@@ -40,16 +40,16 @@ downham_dsp_a1,bench_acs_butterflies,2
 downham_dsp_a1,bench_acs_cycles_per_step,4
 downham_dsp_a1,bench_cycles,4531
 downham_dsp_a1,bench_fir_macs_per_cycle,2
-downham_dsp_a1,cell_area_um2,1.17471e+06
+downham_dsp_a1,cell_area_um2,1.21303e+06
 downham_dsp_a1,core_area_um2,4.45669e+06
 downham_dsp_a1,die_area_um2,4.45669e+06
-downham_dsp_a1,excepted_endpoints,10820
+downham_dsp_a1,excepted_endpoints,11640
 downham_dsp_a1,exceptions,10
-downham_dsp_a1,hold_slack_ns,0.025343
-downham_dsp_a1,max_delays_ns,8.547
+downham_dsp_a1,hold_slack_ns,0.022208
+downham_dsp_a1,max_delays_ns,16.239
 downham_dsp_a1,period_ns,8.547
-downham_dsp_a1,power_mw,67.1994
-downham_dsp_a1,setup_slack_ns,0.068823
-downham_dsp_a1,synth_cells,126407
-downham_dsp_a1,timed_endpoints,39770
-downham_dsp_a1,wire_length_um,6.11671e+06
+downham_dsp_a1,power_mw,76.0331
+downham_dsp_a1,setup_slack_ns,0.875328
+downham_dsp_a1,synth_cells,125970
+downham_dsp_a1,timed_endpoints,42230
+downham_dsp_a1,wire_length_um,6.97599e+06

@@ -66,8 +66,14 @@ there. Its first run of downham_dsp_a1_130 was killed by the kernel for
 want of memory at about 05:25 UTC, with three sign-off runs in their
 DRC step at once (it had passed every check that had reported,
 antenna, power and routing among them), and was started again at
-05:59. Neither that run nor downham_dsp_a1, and so neither the XOR nor
-A1's views, had finished when this status was written.
+05:59. **SIGNOFF PASS downham_dsp_a1** (A1 at 117 MHz): setup +0.8753
+ns, hold +0.0222 ns, frozen 0 changes to ports, clock tree, placement,
+base layers, pins, pin order, outline, TopVia1 and TopMetal1, goals
+cells_added, removed, moved and resized 0, the layout proved equal to
+the patched RTL's synthesis. The A0 to A1 XOR (`make xor`) is empty on
+all 11 layers through Cont that the layouts hold. The second
+downham_dsp_a1_130 run and A1's views had not finished when this
+status was written, so A1 at 130 MHz is not signed off.
 
 The release bars (`make signoff-release`) have not been run on run 038.
 The own checks of run 038 each passed and failed on their bad input,
