@@ -71,9 +71,11 @@ ns, hold +0.0222 ns, frozen 0 changes to ports, clock tree, placement,
 base layers, pins, pin order, outline, TopVia1 and TopMetal1, goals
 cells_added, removed, moved and resized 0, the layout proved equal to
 the patched RTL's synthesis. The A0 to A1 XOR (`make xor`) is empty on
-all 11 layers through Cont that the layouts hold. The second
-downham_dsp_a1_130 run and A1's views had not finished when this
-status was written, so A1 at 130 MHz is not signed off.
+all 11 layers through Cont that the layouts hold. The hand-off
+views of both revisions are built (`make views`, `views-a1`: 13 files
+each, with the func SDC of both grades; typical view setup +1.492 ns,
+hold +0.072 ns). The second downham_dsp_a1_130 run had not finished
+when this status was written, so A1 at 130 MHz is not signed off.
 
 The release bars (`make signoff-release`) have not been run on run 038.
 The own checks of run 038 each passed and failed on their bad input,
