@@ -160,8 +160,8 @@ NWell, TEXT, Recog.diode, prBoundary, 235/4); PASS gds_xor. The run's
 own ``make xor`` in the A0 clone compares A0 with the first, failed A1
 respin and is not the figure of record.
 
-Hand-off views: A0's by the run's own ``make views`` (06:00 to 06:25
-UTC), A1's by ``make views-a1`` in the A1 clone (06:30 to 06:55), 13
+Hand-off views: A0's by the run's own ``make views`` (06:00 to 06:05
+UTC), A1's by ``make views-a1`` in the A1 clone (06:30 to 06:34), 13
 files each (GDS, LEF, netlists with and without supply pins, Liberty
 and SPEF at the slow, typical and fast corners, func SDC of each grade
 and the shift SDC); the typical view reads setup +1.492 ns and hold
