@@ -167,5 +167,13 @@ and SPEF at the slow, typical and fast corners, func SDC of each grade
 and the shift SDC); the typical view reads setup +1.492 ns and hold
 +0.072 ns for both.
 
-The second downham_dsp_a1_130 run had not finished when this record was
-written.
+``signoff run signoff/downham_dsp_a1_130.toml -j 5 --record``, the
+second run (05:59 to 07:31 UTC, beside A0's last 117 MHz check and A1's
+117 MHz run): **SIGNOFF PASS downham_dsp_a1_130**, 29 checks passed;
+lock, rebuilt, levels, faults and record not applicable. Setup
++0.020329 ns func slow, hold +0.022208 ns fast (+0.071817 typical,
++0.174831 slow); 0 antenna nets; power 83.07 mW on the run "+test=workload
++cases=build/eco/tests/cases +period_ns=7.692" (clock 36.91 mW); goals
+passed (no cell added, removed, moved or resized).
+
+The release bars (``make signoff-release``) were not run on this build.

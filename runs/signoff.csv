@@ -53,3 +53,21 @@ downham_dsp_a1,setup_slack_ns,0.875328
 downham_dsp_a1,synth_cells,125970
 downham_dsp_a1,timed_endpoints,42230
 downham_dsp_a1,wire_length_um,6.97599e+06
+downham_dsp_a1_130,acs_step_cycles_times_butterflies,8
+downham_dsp_a1_130,bench_acs_butterflies,2
+downham_dsp_a1_130,bench_acs_cycles_per_step,4
+downham_dsp_a1_130,bench_cycles,4531
+downham_dsp_a1_130,bench_fir_macs_per_cycle,2
+downham_dsp_a1_130,cell_area_um2,1.21303e+06
+downham_dsp_a1_130,core_area_um2,4.45669e+06
+downham_dsp_a1_130,die_area_um2,4.45669e+06
+downham_dsp_a1_130,excepted_endpoints,11640
+downham_dsp_a1_130,exceptions,10
+downham_dsp_a1_130,hold_slack_ns,0.022208
+downham_dsp_a1_130,max_delays_ns,7.692
+downham_dsp_a1_130,period_ns,7.692
+downham_dsp_a1_130,power_mw,83.0738
+downham_dsp_a1_130,setup_slack_ns,0.020329
+downham_dsp_a1_130,synth_cells,125970
+downham_dsp_a1_130,timed_endpoints,42230
+downham_dsp_a1_130,wire_length_um,6.97599e+06

@@ -20,7 +20,9 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-**Release 2.0 (the 130 MHz grade) is not signed off.** Its RTL is done and
+**Release 2.0 (the 130 MHz grade) is not yet released**: run 038 (this
+section) gives SIGNOFF PASS for all four configurations, with the
+release bars not yet run. Its RTL is done and
 frozen as of commit 073ee0e (rtl/ has not changed since): the accumulator
 select of E4 in four copies, one-hot operand selects loaded with stage B,
 fetch enables from registers with a parked-word copy, nine copies of the
@@ -74,8 +76,15 @@ the patched RTL's synthesis. The A0 to A1 XOR (`make xor`) is empty on
 all 11 layers through Cont that the layouts hold. The hand-off
 views of both revisions are built (`make views`, `views-a1`: 13 files
 each, with the func SDC of both grades; typical view setup +1.492 ns,
-hold +0.072 ns). The second downham_dsp_a1_130 run had not finished
-when this status was written, so A1 at 130 MHz is not signed off.
+hold +0.072 ns). **SIGNOFF PASS downham_dsp_a1_130** (A1 at 130 MHz, the second run,
+05:59 to 07:31 UTC): setup +0.0203 ns, hold +0.0222 ns, 0 antenna nets,
+83.1 mW on the workload at 7.692 ns.
+
+All four configurations are thus signed off on run 038's layout, but
+release 2.0 is not declared: the A1 configurations come from a second
+make in a clone of 59f06b7 on run 038's A0 folder rather than from the
+one clean make signoff, the release bars (`make signoff-release`) have
+not been run, and check-clocks fails the own core clock spread target.
 
 The release bars (`make signoff-release`) have not been run on run 038.
 The own checks of run 038 each passed and failed on their bad input,
