@@ -88,6 +88,7 @@ module downham_dsp #(
     wire [31:0] cycle_count;
     wire        loop_overflow;
     wire        loop_overflow_clear;
+    wire        loop_leaves_e2;
     wire        fetch_enable_bank0;
     wire        fetch_enable_bank1;
     wire [8:0]  fetch_address;
@@ -509,6 +510,7 @@ module downham_dsp #(
         .cycle_count         (cycle_count),
         .loop_overflow       (loop_overflow),
         .loop_overflow_clear (loop_overflow_clear),
+        .loop_leaves_e2      (loop_leaves_e2),
         .fetch_enable_bank0  (fetch_enable_bank0),
         .fetch_enable_bank1  (fetch_enable_bank1),
         .fetch_address       (fetch_address),
@@ -628,6 +630,9 @@ module downham_dsp #(
 
     assign advance            = ~bank_stall;
     assign core_special_valid = e2_special_valid & advance;
+
+    // A LOOP or LOOPR leaves E2 (special access of kind 3).
+    assign loop_leaves_e2 = core_special_valid & (e2_special_kind == 2'd3);
 
     wire advance_register_file = ~bank_stall_register_file;
     wire advance_operand_stage = ~bank_stall_operand_stage;

@@ -217,7 +217,7 @@ module packet_engine #(
                             if (!word_last) begin
                                 error_event = 1'b1;
                                 next_state  = STATE_DISCARD;
-                            end else if (core_running) begin
+                            end else if (!space_known || core_running) begin
                                 error_event = 1'b1;
                             end else begin
                                 start_event = 1'b1;
@@ -227,6 +227,8 @@ module packet_engine #(
                             if (!word_last) begin
                                 error_event = 1'b1;
                                 next_state  = STATE_DISCARD;
+                            end else if (!space_known) begin
+                                error_event = 1'b1;
                             end else begin
                                 halt_event = 1'b1;
                             end

@@ -17,6 +17,7 @@ module program_control (
     output wire [31:0] cycle_count,
     output reg         loop_overflow,
     input  wire        loop_overflow_clear,
+    input  wire        loop_leaves_e2,
 
     // program memory
     output wire        fetch_enable_bank0,
@@ -267,13 +268,25 @@ module program_control (
         end
     end
 
+    // A fifth LOOP is found full one cycle after it leaves D3, while it is
+    // in A. The finding waits in overflow_pending until the LOOP leaves E2,
+    // where MOVS reads and writes STATUS, so LOOP_OVERFLOW keeps program
+    // order with them through bank-conflict stalls. The four empty issue
+    // cycles behind every LOOP keep a second one out of A to E2 meanwhile.
+    // A new overflow wins over a clear in the same cycle.
+    reg overflow_pending;
+
     always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
-            loop_overflow <= 1'b0;
-        else if (overflow)
-            loop_overflow <= 1'b1;
-        else if (loop_overflow_clear)
-            loop_overflow <= 1'b0;
+        if (!reset_n) begin
+            overflow_pending <= 1'b0;
+            loop_overflow    <= 1'b0;
+        end else begin
+            overflow_pending <= overflow | (overflow_pending & ~loop_leaves_e2);
+            if (overflow_pending & loop_leaves_e2)
+                loop_overflow <= 1'b1;
+            else if (loop_overflow_clear)
+                loop_overflow <= 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------

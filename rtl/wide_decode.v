@@ -126,6 +126,7 @@ module wide_decode (
     localparam SPECIAL_READ  = 2'd0;
     localparam SPECIAL_WRITE = 2'd1;
     localparam SPECIAL_EVENT = 2'd2;
+    localparam SPECIAL_LOOP  = 2'd3;
 
     // ------------------------------------------------------------------
     // D1: wide-table address
@@ -837,8 +838,13 @@ module wide_decode (
     assign areg_from_register = d3_instruction[17];
     assign areg_source        = d3_instruction[3:0];
 
-    assign special_valid = execute & (is_movs | is_event);
-    assign special_kind  = is_event ? SPECIAL_EVENT : (is_movs_write ? SPECIAL_WRITE : SPECIAL_READ);
+    // A LOOP or LOOPR travels to E2 as a special access of its own kind,
+    // which no special register decodes, so that LOOP_OVERFLOW is set as it
+    // leaves E2, in program order with the MOVS reads and writes of STATUS.
+    assign special_valid = execute & (is_movs | is_event | is_loop | is_loopr);
+    assign special_kind  = is_event ? SPECIAL_EVENT
+                         : (is_loop | is_loopr) ? SPECIAL_LOOP
+                         : (is_movs_write ? SPECIAL_WRITE : SPECIAL_READ);
     assign special_index = d3_instruction[22:16];
     assign special_event = d3_instruction[5:0];
 
