@@ -69,8 +69,8 @@ Code    Name     Operands
 0x0     CTRL     Bits 23:20 select the control operation (section 2.3)
 0x1     WIDE     Bits 7:0 wide-table index
 0x2     ALU      Bits 17:0 ALU slot, executed by ALU lane 0
-0x3     ALUI     Bits 23:18 function, 17:14 Rd, 13:10 Ra, 9:0 signed immediate
-                 that replaces Rb
+0x3     ALUI     Bits 23:18 function, 17:14 Rd (Fd in 16:14), 13:10 Ra, 9:0
+                 signed immediate that replaces Rb
 0x4     LDI      Bits 23:20 Rd, 15:0 immediate. Rd = sign-extended immediate
 0x5     LDIH     Bits 23:20 Rd, 15:0 immediate. Rd[31:16] = immediate,
                  Rd[15:0] kept
@@ -121,6 +121,9 @@ Bits    Field     Meaning
 3:0     Rb        Second source
 ======  ========  ===========================
 
+An ALU slot of all zeros does nothing, in an ALU instruction as in a wide
+word.
+
 The MAC slot is 17 bits.
 
 ======  ========  ======================================================
@@ -152,8 +155,7 @@ Bits    Field      Meaning
 2.5 Wide word
 -------------
 
-A wide-table entry is 128 bits, laid out as in the following table. A slot
-of all zeros does nothing.
+A wide-table entry is 128 bits, laid out as in the following table.
 
 =======  =========================
 Bits     Slot
@@ -267,7 +269,8 @@ The slots of one instruction act in this order:
    to one word, unit 1's data stays. Loads write their destinations.
 2. The ALU and MAC slots read their sources. They see the values loaded in
    step 1 of the same instruction.
-3. The ALU slots write their results, lane 1 last.
+3. The ALU slots write their results and queue their ACSIN words, lane 1
+   last.
 4. The MAC slots write their accumulators, lane 1 last. A MAC reads its
    accumulator Rd after step 3.
 
@@ -307,16 +310,17 @@ An instruction issues in one cycle unless the scoreboard holds it in D3 or a
 bank conflict stalls the execute stages for one cycle. The return from a
 loop's end address to its start costs no cycle. A taken branch, LOOP, LOOPR,
 LPOP and HALT act in D3 and restart the fetch, so the four cycles after each
-of them issue nothing.
+of them issue nothing. A LOOPR whose predicate is false restarts nothing,
+and a bank-conflict stall within those four cycles adds its cycle to them.
 
-The scoreboard holds an instruction while a register or flag that it uses
-has an older write that can't reach it yet. The hold applies to the whole
-instruction, all of its slots. Operands are read in B, where ALU results
-come from the ALU result register in E3 and MAC results from the MAC result
-register in E5. Store data and the register source of AREG are read in D3
-with the same two bypasses. JR and LOOPR read their register in D3 from the
-register file alone. A flag is written one cycle after the compare's E2
-stage.
+The scoreboard holds an instruction, whatever its own predicate, while a
+register or flag that it uses has an older write that can't reach it yet.
+The hold applies to the whole instruction, all of its slots. Operands are
+read in B, where ALU results come from the ALU result register in E3 and MAC
+results from the MAC result register in E5. Store data and the register
+source of AREG are read in D3 with the same two bypasses. JR and LOOPR read
+their register in D3 from the register file alone. A flag is written one
+cycle after the compare's E2 stage.
 
 The following table gives the earliest issue of a user, counted in cycles
 from the issue of the instruction that writes the register or flag. A user
@@ -339,9 +343,10 @@ The uses are counted as follows.
 
 - Operands are Ra of every ALU slot, Rb of the ALU functions that take a
   second operand (codes 1 to 11, 19 to 21 and 24 to 29), Ra and Rb of every
-  MAC slot, Rd of LDIH, which keeps its lower half, and Rs of a MOVS that
-  writes a special register. ALUI takes Rb from its immediate, and LDI, BRL
-  and a MOVS that reads a special register use no source.
+  MAC slot whose op is 1 to 4, Rd of LDIH, which keeps its lower half, and
+  Rs of a MOVS that writes a special register. ALUI takes Rb from its
+  immediate, and LDI, BRL and a MOVS that reads a special register use no
+  source.
 - The ALU destination is Rd of an ALU slot or ALUI whose function writes a
   register (codes 0 to 21), and of LDI, LDIH, BRL (R15) and a MOVS that
   reads a special register.
@@ -369,10 +374,10 @@ j = s' >> 1 (lower) and j + 8 (upper).
 5.2 Branch metrics
 ------------------
 
-ACSIN queues one 32-bit word for one step, in a queue of 4 words. A word
-that arrives with the queue full is dropped and sets ACS_OVERRUN. The branch
-metric m(s, b) of the transition from state s with bit b is computed as
-follows and then saturated to plus or minus 2,047.
+ACSIN queues one 32-bit word for one step, in a queue of 4 words beside the
+step in progress. A word that arrives with the queue full is dropped and
+sets ACS_OVERRUN. The branch metric m(s, b) of the transition from state s
+with bit b is computed as follows and then saturated to plus or minus 2,047.
 
 - Code mode: soft values u = w[31:16] and v = w[15:0], signed. The label
   table gives each state two code bits for b = 0, c0 = LABEL[s][1] and
@@ -428,8 +433,8 @@ Index    Name          R/W   Contents
 0x09     DMA_LOCAL     R/W   As DMA_LOCAL_ADDRESS
 0x0A     DMA_CONTROL   R/W   As DMA_CONTROL
 0x10     ACS_CONTROL   W     Section 5.4. Reads return ACS_STEPS
-0x11     ACS_TABLE     W     Section 5.4
-0x12     TRACEBACK     W     Section 5.4
+0x11     ACS_TABLE     W     Section 5.4. Reads return 0
+0x12     TRACEBACK     W     Section 5.4. Reads return 0
 0x13     ACS_CYCLES    R     As the host register ACS_CYCLES
 0x20-27  TB_WORD0-7    R     Decided bits of the last traceback
 =======  ============  ====  =====================================================

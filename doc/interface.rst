@@ -70,9 +70,15 @@ bypassed and the pins reset their domains directly.
 
 At power-on both resets are asserted together. A state that only power-on
 clears (section 6.3) is cleared while both domains are in reset at once.
-Every output reads 0 while its domain is in reset. The edge on which a reset
-leaves its domain still acts as a reset edge, so a sample at that edge is not
-stored.
+Every output reads 0 while its domain is in reset, except the system SRAM
+request port through a core reset alone. An offered request stays offered
+(section 6.3), and while sram_req_valid is low the other request outputs may
+hold any value. A reset of both domains clears the port.
+
+The edge on which a reset leaves its domain still acts as a reset edge, so a
+sample at that edge is not stored. A system SRAM response with no read
+outstanding at the edge on which a core reset alone leaves is counted as
+stray (section 6.2).
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -82,8 +88,9 @@ The following table gives what a reset of one domain alone does.
 ===========================  ==============================  ==============================
 Part                         core_rst_n alone                host_rst_n alone
 ===========================  ==============================  ==============================
-Core pipeline, registers     Reset. The core is halted       Keeps running
-                             with PC 0
+Core pipeline, registers     Reset to 0 (R0 to R15, F1 to    Keeps running
+                             F7, every P, M and L). The
+                             core is halted with PC 0
 Memories (program, wide,     Contents kept                   Contents kept
 X, Y, survivor)
 Packet engine (core side)    Reset                           Reset
@@ -107,17 +114,18 @@ progress. A core reset reaches the host side through a synchronizer, so
 host_in_ready falls within three host_clk cycles after the core domain enters
 reset. A word accepted in that window belongs to a packet that the reset cut
 and is discarded with the rest of that packet, so a host that sends a packet
-across a core reset must expect no reply and send it again. A host reset clears host_out_valid, host_out_last and host_out_data, which
-read 0 until the port next offers a word. sram_req_valid rises for
-no new request during a core reset. Samples that arrive during a core reset
-are not stored and set no flag.
+across a core reset must expect no reply and send it again. A host reset
+clears host_out_valid, host_out_last and host_out_data, which read 0 until
+the port next offers a word. sram_req_valid rises for no new request during a
+core reset. Samples that arrive during a core reset are not stored and set no
+flag.
 
 After a core reset alone the host framing state discards the rest of an
 inbound packet that the reset cut, up to and including its word with
-host_in_last. An outbound packet that the reset cut is closed with the abort
-word 0xF000_0000, which carries host_out_last. An outbound word that was valid
-when the reset came stays valid until it is accepted, and the abort word
-follows it.
+host_in_last, without PACKET_ERROR. An outbound packet that the reset cut is
+closed with the abort word 0xF000_0000, which carries host_out_last. An
+outbound word that was valid when the reset came stays valid until it is
+accepted, and the abort word follows it.
 
 3 Host packets
 ==============
@@ -146,7 +154,8 @@ The commands are listed in the following table.
 Code     Name     Packet
 =======  =======  ========================================================
 0x1      WRITE    Header, then 1 to 256 data words to consecutive addresses
-0x2      READ     Header, then one count word (bits 8:0, 1 to 256)
+0x2      READ     Header, then one count word (bits 8:0, 1 to 256, bits
+                  31:9 ignored)
 0x3      START    Header alone. The core starts at the header's address
 0x4      HALT     Header alone. The core stops fetching
 0x8      REPLY    Outbound: header, then count + 1 data words
@@ -156,9 +165,9 @@ Code     Name     Packet
 A READ is answered with one REPLY packet. Its header repeats the space and
 address and gives the number of words less one in bits 23:16. A WRITE header
 with host_in_last writes nothing. A READ whose header carries host_in_last, a
-packet with an unknown command or space, a START or HALT with more than one
-word, and a START while the core runs are discarded to their last word and
-set PACKET_ERROR. Words past the 256th of a
+READ of more than two words, a packet with an unknown command or space, a
+START or HALT with more than one word, and a START while the core runs are
+discarded to their last word and set PACKET_ERROR. Words past the 256th of a
 WRITE are discarded and set PACKET_ERROR. START clears the loop stack and the
 cycle counter, and HALT lets every instruction already past fetch complete.
 
@@ -178,12 +187,16 @@ Code   Space          Words    Notes
 4      Registers      16       Section 4
 =====  =============  =======  ===============================================
 
+A packet's addresses count modulo the size of its space, so a packet that
+runs past the end wraps to word 0.
+
 The wide table is 64 bits wide on each macro and has no write mask, so host
 writes to it go in aligned pairs. An even word is held and written together
 with the following odd word of the same packet. An even word without its odd
-partner is discarded. While the core runs, a write to space 0 or 1 is
-discarded and a read of space 0 or 1 is answered with a full REPLY whose
-data words are zero, and both set REFUSED.
+partner, or an odd word without its even partner, is discarded. While the
+core runs, a write to space 0 or 1 is discarded and a read of space 0 or 1
+is answered with a full REPLY whose data words are zero, and both set
+REFUSED.
 
 4 Registers
 ===========
@@ -198,14 +211,21 @@ Address  Name                Access  Contents
 =======  ==================  ======  =============================================
 0x0      STATUS              R/W1C   Table below
 0x1      PC                  R       Address of the next instruction to fetch
-0x2      CYCLES              R       Core cycles since START while running
+                                     (after a HALT instruction, the address
+                                     after it)
+0x2      CYCLES              R       Core cycles since START while running. A
+                                     program's first instruction issues in the
+                                     fifth counted cycle, and the cycle in which
+                                     a HALT instruction issues is the last
+                                     counted
 0x3      EVENTS              R/W     evt_out value in bits 3:0
 0x4      DMA_SYSTEM_ADDRESS  R/W     System SRAM word address, bits 17:0
 0x5      DMA_LOCAL_ADDRESS   R/W     Bit 10 memory (0 X, 1 Y), bits 9:0 word address
 0x6      DMA_CONTROL         R/W     Write: bits 9:0 length less one, bit 16
                                      direction (0 system to local, 1 local to
                                      system), bit 31 start. Read: bit 31 busy,
-                                     bits 9:0 words still to transfer
+                                     bits 9:0 words still to transfer, modulo
+                                     1024
 0x7      SAMPLE_COUNT        R       Words in the sample FIFO, 0 to 16
 0x8      ACS_STEPS           R       Trellis steps since the last ACS start
 0x9      ACS_CYCLES          R       Cycles in which the recursion worked on a
@@ -213,6 +233,10 @@ Address  Name                Access  Contents
 0xA      STRAY_RESPONSES     R       System SRAM responses with nothing
                                      outstanding, saturating at 255
 =======  ==================  ======  =============================================
+
+A transfer leaves DMA_SYSTEM_ADDRESS and DMA_LOCAL_ADDRESS as written. During
+a transfer the local word address counts modulo 1024 within the memory given
+by bit 10, and the system address modulo 2^18.
 
 Writes to a read-only register, and writes to the DMA registers while the DMA
 is busy, are ignored. Addresses 0xB to 0xF read as zero.

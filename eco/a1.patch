@@ -4,7 +4,7 @@
 
 --- a/doc/instruction_set.rst
 +++ b/doc/instruction_set.rst
-@@ -385,9 +385,9 @@
+@@ -390,9 +390,9 @@
  
  Path metrics are 16-bit and wrap. For each new state s', with lower = PM[j]
  + m(j, b) and upper = PM[j + 8] + m(j + 8, b), the compare forms
@@ -18,7 +18,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -232,11 +232,47 @@
+@@ -256,11 +256,47 @@
  6     DMA_BUSY          state   The DMA has a transfer in progress
  7     ACS_BUSY          state   The ACS has a step queued or in progress
  8     TRACEBACK_BUSY    state   A traceback is in progress
