@@ -688,7 +688,7 @@ class Host:
         command = header >> 28
         space = bits(header, 27, 24)
         address = header & 0xFFFF
-        if command not in (1, 2, 3, 4) or (command in (1, 2) and space > 4):
+        if command not in (1, 2, 3, 4) or space > 4:
             core.status |= PACKET_ERROR
             return
         if command == 1:

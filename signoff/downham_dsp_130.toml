@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 include = ["signoff/downham_dsp_130.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml",
-           "signoff/downham_dsp.layout.toml", "signoff/downham_dsp.faults.toml"]
+           "signoff/downham_dsp.layout.toml", "signoff/downham_dsp.faults.toml",
+           "signoff/downham_dsp.bench.toml"]
 design  = "design.json"
 patience = 4
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 include = ["signoff/downham_dsp.limits.toml", "signoff/downham_dsp.power.toml", "signoff/downham_dsp.crossings.toml",
-           "signoff/downham_dsp.layout.toml"]
+           "signoff/downham_dsp.layout.toml", "signoff/downham_dsp_a1.bench.toml"]
 design  = "eco/downham_dsp_a1.json"
 patience = 4
 

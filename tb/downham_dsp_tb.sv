@@ -1988,6 +1988,68 @@ module downham_dsp_tb;
         test_plain("store_loop", 200000);
     endtask
 
+    // ------------------------------------------------------------------
+    // status_order: LOOP_OVERFLOW in program order, START and HALT spaces
+    // ------------------------------------------------------------------
+
+    // BR to itself, which runs until a HALT. PC reads up to five past it,
+    // because fetch runs on for four words while the BR reaches D3.
+    localparam logic [31:0] SPIN_BRANCH  = 32'h0020_02BC;
+    localparam int          SPIN_ADDRESS = 700;
+    localparam int          SPIN_FETCH   = 5;
+
+    // One-word START or HALT, then RUNNING and PACKET_ERROR as expected
+    task automatic send_control(input logic [31:0] word, input bit running, input bit error, input string what);
+        host_put(word, 1'b1);
+        expect_register(REGISTER_STATUS, RUN_AND_ERRORS,
+                        (32'(running) << STATUS_RUNNING) | (32'(error) << STATUS_PACKET_ERROR), what);
+        if (error)
+            register_write(REGISTER_STATUS, 32'h1 << STATUS_PACKET_ERROR);
+    endtask
+
+    task automatic expect_spin(input bit running, input string what);
+        logic [31:0] pc;
+        logic [31:0] first;
+        logic [31:0] second;
+        register_read(REGISTER_PC, pc);
+        if (pc < SPIN_ADDRESS || pc > SPIN_ADDRESS + SPIN_FETCH)
+            fail($sformatf("%s: PC reads %h, the spin loop is at %h", what, pc, SPIN_ADDRESS));
+        register_read(REGISTER_CYCLES, first);
+        core_wait(50);
+        register_read(REGISTER_CYCLES, second);
+        if ((second != first) != running)
+            fail($sformatf("%s: CYCLES reads %0d, then %0d 50 cycles later", what, first, second));
+    endtask
+
+    task automatic test_status_order();
+        longint      cycles;
+        logic [31:0] words [$];
+
+        run_case("status_order", 20000, cycles);
+
+        // the core halted with PC 0 after power-on
+        power_on();
+        words.push_back(SPIN_BRANCH);
+        host_write(SPACE_PROGRAM, 16'(SPIN_ADDRESS), words);
+        expect_register(REGISTER_PC, 32'h3FF, 32'd0, "PC after power-on");
+
+        // START of an unknown space is discarded
+        send_control(header(COMMAND_START, 4'd15, 16'(SPIN_ADDRESS)), 1'b0, 1'b1, "START of space 15");
+        send_control(header(COMMAND_START, 4'd5, 16'(SPIN_ADDRESS)), 1'b0, 1'b1, "START of space 5");
+        expect_register(REGISTER_PC, 32'h3FF, 32'd0, "PC after a START of an unknown space");
+        send_control(header(COMMAND_START, SPACE_PROGRAM, 16'(SPIN_ADDRESS)), 1'b1, 1'b0, "START of space 0");
+        expect_spin(1'b1, "START of space 0");
+
+        // HALT of an unknown space is discarded
+        send_control(header(COMMAND_HALT, 4'd9, 16'h000), 1'b1, 1'b1, "HALT of space 9");
+        expect_spin(1'b1, "HALT of space 9");
+        send_control(header(COMMAND_HALT, 4'd5, 16'h000), 1'b1, 1'b1, "HALT of space 5");
+        expect_spin(1'b1, "HALT of space 5");
+        send_control(header(COMMAND_HALT, SPACE_REGISTERS, 16'h000), 1'b0, 1'b0, "HALT of space 4");
+        expect_spin(1'b0, "HALT of space 4");
+        expect_register(REGISTER_STATUS, 32'hFFE, 32'd0, "STATUS at the end");
+    endtask
+
     // ==================================================================
     // Main
     // ==================================================================
@@ -2007,7 +2069,7 @@ module downham_dsp_tb;
         void'($value$plusargs("cases=%s", case_directory));
         verbose = $test$plusargs("verbose");
         system_sram.verbose = verbose;
-        if (!(test_name inside {"workload", "latency", "core_reset", "host_reset", "dma", "conflicts", "loops", "packets", "equalizer", "acs_saturation", "samples_events", "store_loop"}))
+        if (!(test_name inside {"workload", "latency", "core_reset", "host_reset", "dma", "conflicts", "loops", "packets", "equalizer", "acs_saturation", "samples_events", "store_loop", "status_order"}))
             fatal($sformatf("unknown test %s", test_name));
         started = 1'b1;
     end
@@ -2104,6 +2166,14 @@ module downham_dsp_tb;
         wait (started);
         if (test_name == "store_loop") begin
             test_backpressure();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "status_order") begin
+            test_status_order();
             finish_run();
         end
     end
