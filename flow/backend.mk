@@ -23,10 +23,10 @@ export FINAL_DIR
 cts: $(BUILD_DIR)/cts.odb
 
 cts_inputs   = flow/cts.tcl flow/post_cts.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl constraints/func.sdc constraints/ports.tcl
-grt_inputs   = flow/global_route.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
+grt_inputs   = flow/global_route.tcl flow/weak_drivers.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 route_inputs = flow/route.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 route_repair_inputs = flow/route_repair.tcl flow/stacks.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
-timing_eco_inputs = flow/timing_eco.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+timing_eco_inputs = flow/timing_eco.tcl flow/weak_drivers.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 final_inputs = flow/final.tcl flow/stacks.tcl flow/load.tcl flow/rc_layers.tcl flow/common.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha256

@@ -104,6 +104,8 @@ if {[lindex $overflow 2] > 0} {
 # come after detailed routing (run 013: the worst slew miss, 4.05 ns,
 # lay on a net with a diode).
 repair_design -slew_margin 20 -cap_margin 20
+source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
+buffer_weak_drivers routed
 global_route -start_incremental
 detailed_placement
 set overflow [routed -end_incremental \

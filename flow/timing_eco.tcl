@@ -262,6 +262,10 @@ if {$pass > 1} {
     set buffering -skip_buffering
 }
 if {$setup_missed} {
+    if {$pass == 1} {
+        source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
+        buffer_weak_drivers eco
+    }
     repair_setup_without_chains eco {} -setup_margin $eco_setup_margin -verbose {*}$buffering
 }
 if {$hold_missed} {
