@@ -9,9 +9,13 @@
 # an sg13g2_o21ai_1 drove 720 um alone at 2.47 ns of slew, under the
 # library's 2.51 ns limit, and repair_timing stayed at -1.68 ns for
 # 500 moves; after global-route repair an sg13g2_a221oi_1 in the ACS
-# recursion (1.41 ns of delay) left -0.426 ns. Each output on a failing
-# setup path whose slew passes weak_slew and whose net has one load and
-# no port gets a buffer at the driver, which repair_timing can size.
+# recursion (1.41 ns of delay) left -0.426 ns. Each output pin within
+# weak_slack of failing setup whose slew passes weak_slew and whose net
+# has one load and no port gets a buffer at the driver, which
+# repair_timing can size. Pins are taken by their own slack: a list of
+# the worst path to each failing endpoint, tried first in run 040, did
+# not reach that a221oi_1.
+set weak_slack  0.3
 set weak_slew   0.8
 set weak_buffer sg13g2_buf_8
 
@@ -19,32 +23,30 @@ proc buffer_weak_drivers {stage} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
 
-    set nets [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 \
-                          -endpoint_path_count 1] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            if {[get_property $pin slew_max] < $::weak_slew} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL"} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} continue
-            if {[llength [$net getBTerms]] > 0} continue
-            set loads 0
-            foreach load [$net getITerms] {
-                if {[$load getIoType] eq "INPUT"} {
-                    incr loads
-                }
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $::weak_slack} continue
+        if {[get_property $pin slew_max] < $::weak_slew} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} continue
+        if {[llength [$net getBTerms]] > 0} continue
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                incr loads
             }
-            if {$loads == 1} {
-                dict set nets [$net getName] $iterm
-            }
+        }
+        if {$loads == 1} {
+            lappend drivers [list [$net getName] $iterm]
         }
     }
 
     set count 0
-    dict for {name iterm} $nets {
+    foreach driver $drivers {
+        lassign $driver name iterm
         lassign [[$iterm getInst] getLocation] x y
         set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
         if {[llength $sta_net] != 1} {
@@ -56,6 +58,6 @@ proc buffer_weak_drivers {stage} {
             -buffer_name weak_drive_${stage}_$count -net_name weak_drive_${stage}_${count}_net
         incr count
     }
-    note "weak drivers $stage: $count buffers on nets of one load at over $::weak_slew ns of slew"
+    note "weak drivers $stage: $count buffers on nets of one load, slack under $::weak_slack ns, slew over $::weak_slew ns"
     return $count
 }
