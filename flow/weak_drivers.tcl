@@ -8,13 +8,15 @@
 # load. In run 039 these stood on every failing path after the tree:
 # an sg13g2_o21ai_1 drove 720 um alone at 2.47 ns of slew, under the
 # library's 2.51 ns limit, and repair_timing stayed at -1.68 ns for
-# 500 moves; after global-route repair an sg13g2_a221oi_1 in the ACS
-# recursion (1.41 ns of delay) left -0.426 ns. Each output pin within
-# weak_slack of failing setup whose slew passes weak_slew and whose net
-# has one load and no port gets a buffer at the driver, which
-# repair_timing can size. Pins are taken by their own slack: a list of
-# the worst path to each failing endpoint, tried first in run 040, did
-# not reach that a221oi_1.
+# 500 moves. With buffers on one-load nets alone (run 041), the worst
+# path after global-route repair ran through an sg13g2_a221oi_1 of the
+# ACS recursion with two loads at 1.77 ns of slew (1.49 ns of delay,
+# -0.798 ns), which repair_timing had not buffered either. So each
+# output pin within weak_slack of failing setup whose slew passes
+# weak_slew, and whose net reaches no port, gets a buffer at the
+# driver that takes all its loads and that repair_timing can size.
+# Pins are taken by their own slack: a list of the worst path to each
+# failing endpoint, tried first in run 040, did not reach such a gate.
 set weak_slack  0.3
 set weak_slew   0.8
 set weak_buffer sg13g2_buf_8
@@ -33,24 +35,16 @@ proc buffer_weak_drivers {stage} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} continue
         if {[llength [$net getBTerms]] > 0} continue
-        set loads 0
-        foreach load [$net getITerms] {
-            if {[$load getIoType] eq "INPUT"} {
-                incr loads
-            }
-        }
-        if {$loads == 1} {
-            lappend drivers [list [$net getName] $iterm]
-        }
+        lappend drivers [list $pin $iterm]
     }
 
     set count 0
     foreach driver $drivers {
-        lassign $driver name iterm
+        lassign $driver pin iterm
         lassign [[$iterm getInst] getLocation] x y
-        set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        set sta_net [get_nets -of_objects $pin]
         if {[llength $sta_net] != 1} {
-            puts "Error: weak driver net $name not found"
+            puts "Error: no single net on weak driver [get_full_name $pin]"
             exit 1
         }
         insert_buffer -buffer_cell $::weak_buffer -net $sta_net \
@@ -58,6 +52,6 @@ proc buffer_weak_drivers {stage} {
             -buffer_name weak_drive_${stage}_$count -net_name weak_drive_${stage}_${count}_net
         incr count
     }
-    note "weak drivers $stage: $count buffers on nets of one load, slack under $::weak_slack ns, slew over $::weak_slew ns"
+    note "weak drivers $stage: $count buffers, slack under $::weak_slack ns, slew over $::weak_slew ns"
     return $count
 }
