@@ -207,7 +207,7 @@ different number of times than expected.
 Known weaknesses, found by reading the code or by the runs and not yet
 changed:
 
-- The locked bench checks results and many cycle counts, but not every
+- The bench checks results and many cycle counts, but not every
   port in every cycle: with the first fetch after each start delayed by
   a cycle it still passes all twelve runs (only its workload cycle
   figure moves, 4,532 against 4,531). `make cycle-exact` compares every
@@ -218,11 +218,23 @@ changed:
 - No bench run parks a fetch from program bank 1 (a hold while F2
   holds an address of 512 or more), so the bank-1 arm of the parked
   word's select is not exercised; a fault that ties it to bank 0 passes
-  all twelve runs and make cycle-exact. The bench is locked in this
-  release.
+  all twelve runs and make cycle-exact.
 - Two mutants of the draw survive and the mutant check passes with
   them: operand_stage.e2_alu1_operand_a never reset, and
   program_control.cycle_high[15] stuck at 0 (signoff/pending lists both).
+- The bench check of `signoff` takes twelve runs at most, which
+  design.json holds, so test=status_order (LOOP_OVERFLOW in program
+  order, START and HALT of an unknown space) is a second bench of the
+  same top (signoff/downham_dsp.bench.toml). Coverage and mutants run
+  it and fail when it fails (shown on the RTL of commit a7fc049), but
+  the bench check does not, a release counts it for neither, and make
+  cycle-exact leaves it out.
+- LOOP_OVERFLOW is set when any LOOP or LOOPR leaves E2 while an
+  overflow found in A waits. That it is the same LOOP rests on the four
+  empty issue cycles behind every LOOP, which keep a second one out of
+  A to E2 meanwhile. A host clear in the cycle in which the LOOP leaves
+  E2 loses to it, as the interface gives for a new event, but no bench
+  run places one there.
 - The lanes' accumulate logic and the duplicated select, stall and form
   registers are placed by timing-driven placement alone; no placement
   region holds them beside their loads.
