@@ -132,4 +132,16 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             _130; clock
                             spread
                             0.691 ns
+039    2026-12-23  4ef4065  global         -0.426      -3.610        +0.034      0         not run   not            76,843
+                            route,                                   (fast)                          recorded       (placed)
+                            stopped in
+                            routing
+040    2026-12-23  64537c7  global         -0.738      -11.544       +0.028      0         not run   not            76,843
+                            route,                                   (fast)                          recorded       (placed)
+                            stopped in
+                            routing
+041    2026-12-23  fd28dea  global         -0.798      -9.212        +0.054      0         not run   not            76,843
+                            route,                                   (fast)                          recorded       (placed)
+                            stopped in
+                            routing
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========
