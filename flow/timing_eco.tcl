@@ -256,17 +256,21 @@ set eco_setup_margin 0.15
 # In run 029 it read -0.004 ns, one resize made +0.070 ns, and further
 # moves toward 0.15 ns stopped on RSZ-0074 (the global route of a routed
 # net, mac0_accumulator_select[29], reached 1 of its 4 pins).
-set buffering {}
 if {$pass > 1} {
     set eco_setup_margin 0.05
-    set buffering -skip_buffering
 }
+
+# The first pass buffers weak drivers itself, and repair_timing only
+# sizes and swaps pins. Its own buffers can form a chain, whose removal
+# under the incremental global route merges two nets that have no global
+# route in this session: run 042's first pass stopped there on GRT-0703
+# (2 buffers inserted, 1 chain member to remove).
 if {$setup_missed} {
     if {$pass == 1} {
         source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
         buffer_weak_drivers eco
     }
-    repair_setup_without_chains eco {} -setup_margin $eco_setup_margin -verbose {*}$buffering
+    repair_setup_without_chains eco {} -setup_margin $eco_setup_margin -verbose -skip_buffering
 }
 if {$hold_missed} {
     repair_hold 0.03
