@@ -261,16 +261,20 @@ if {$pass > 1} {
 }
 
 # The first pass buffers weak drivers itself, and repair_timing only
-# sizes and swaps pins. Its own buffers can form a chain, whose removal
-# under the incremental global route merges two nets that have no global
-# route in this session: run 042's first pass stopped there on GRT-0703
-# (2 buffers inserted, 1 chain member to remove).
+# sizes and swaps pins, so it grows no chain of its own buffers, and
+# chains are counted but not removed. Removing a buffer under the
+# incremental global route merges two nets that have no global route in
+# this session, and run 042's first pass stopped there twice on GRT-0703:
+# with repair's buffering (2 inserted), and without it, on one rebuffer
+# cell in a chain of three that a weak-driver buffer probably closed.
 if {$setup_missed} {
     if {$pass == 1} {
         source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
         buffer_weak_drivers eco
     }
-    repair_setup_without_chains eco {} -setup_margin $eco_setup_margin -verbose -skip_buffering
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose -skip_buffering
+    note [format "buffer chains eco        rebuffer cells in chains of 3 or more, kept: %d" \
+        [llength [buffer_chain_members 3]]]
 }
 if {$hold_missed} {
     repair_hold 0.03
