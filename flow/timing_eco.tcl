@@ -173,11 +173,16 @@ proc open_nets {} {
 set open_names [open_nets]
 note "eco: [llength $open_names] nets open in the extraction: [join $open_names {, }]"
 
+# Hold under hold_guard counts as missed. In run 042 the fast session
+# read +0.001 ns on pass 2's extraction and found nothing, and the final
+# stage, with fill in, read -0.002 ns on the same scan path
+# (spare_island_56.flop_1 to mac_lane_1.e5_result[17]/SCD).
+set hold_guard 0.01
 set setup_missed 0
 set hold_missed 0
 foreach corner $corners {
     set setup_missed [expr {$setup_missed || [sta::worst_slack -max -scene $corner] < 0}]
-    set hold_missed  [expr {$hold_missed  || [sta::worst_slack -min -scene $corner] < 0}]
+    set hold_missed  [expr {$hold_missed  || [sta::worst_slack -min -scene $corner] < $hold_guard}]
 }
 set limits_missed [expr {$slew_misses + $capacitance_misses + $fanout_misses > 0}]
 
