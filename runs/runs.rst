@@ -144,4 +144,13 @@ Run    Date        Commit   Stage          WNS (ns)    TNS (ns)      Hold       
                             route,                                   (fast)                          recorded       (placed)
                             stopped in
                             routing
+042    2026-12-23  79da35a  final stage;   +0.014      0             -0.002      0         0         not            not
+                   d4f5a46  hold missed    (final)                   (fast,                router    recorded       recorded
+                   69f89b9                                           final)
+043    2026-12-23  609a4d6  make signoff;  +0.013      0             +0.023      0         0         1,229,975      80,633
+                            SIGNOFF PASS   (signoff)                 (fast,                signoff   (signoff)      (placed)
+                            downham_dsp                              signoff)
+                            _130; clock
+                            spread
+                            0.570 ns
 =====  ==========  =======  =============  ==========  ============  ==========  ========  ========  =============  ========

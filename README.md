@@ -4,15 +4,15 @@ downham-dsp is the dual-MAC VLIW DSP core of a low-cost GSM/GPRS baseband: it
 runs the speech codec, the equalizer and the channel decoder. It is built in
 IHP SG13G2 with nine of the kit's SRAM macros in an L-shaped outline, and is
 handed to chip integration as one flat hard block, `downham_dsp`. A
-metal-only respin (A1) follows the base revision (A0). Release 2.0, in
-progress, is the 130 MHz grade: one layout, closed at core_clk 7.692 ns
-(slow corner, 1.08 V, 125 C), cycle-exact with release 1.2, to be signed
-off at 130 and 117 MHz, A0 and A1 alike. Release 1.2 (commit e12dff8,
-117 MHz) is signed off and still builds from its own commit.
+metal-only respin (A1) follows the base revision (A0). The design is the
+130 MHz grade (core_clk 7.692 ns at the slow corner, 1.08 V, 125 C), to be
+signed off at 130 and 117 MHz, A0 and A1 alike. Release 1.2 (commit
+e12dff8, 117 MHz) is the signed-off release and still builds from its own
+commit; release 2.0 is not declared.
 
 ![Routed A0 layout of run 025 (release 1.2), from its final GDS](runs/layout.png)
 
-Release 2.0's layout, run 038 (commit 640e2c1), is runs/038_layout.png.
+The routed A0 layout of run 043, the current RTL's, is runs/043_layout.png.
 
 The datasheet is in doc/: the specification (doc/specification.rst), the
 ports, registers and host packets (doc/interface.rst), the instruction set
@@ -20,106 +20,86 @@ ports, registers and host packets (doc/interface.rst), the instruction set
 
 ## Status
 
-**Release 2.0 (the 130 MHz grade) is not yet released**: run 038 (this
-section) gives SIGNOFF PASS for all four configurations, with the
-release bars not yet run. Its RTL is done and
-frozen as of commit 073ee0e (rtl/ has not changed since): the accumulator
-select of E4 in four copies, one-hot operand selects loaded with stage B,
-fetch enables from registers with a parked-word copy, nine copies of the
-bank stall, form and held copies per address unit, one parallel-prefix
-adder module for the ALU, MAC and address-unit adders, and two spare
-islands for the respin's flag beside the MAC lanes. It synthesizes to
-59,998 cells without ABC buffers (ceiling 64,000; release 1.2: 60,569), and
-`make cycle-exact` finds every port equal to release 1.2 at every clock
-edge in all twelve bench runs at 8.547 and 7.692 ns. The testbench is
-release 1.2's, locked, and passes unchanged.
+Its figures come from run 043, made at commit 609a4d6; the commits after
+it change only documents, records and signoff/pending.
 
-Run 032 (runs/032_closing_run.rst, commit 11cb92e) closed the flow at
-7.692 ns (+0.039 ns setup slow, +0.008 ns hold fast, extracted) but
-failed the die-area goal, since its floorplan had derived a larger
-outline; commit 9a5f9f6 fixes the outline at release 1.2's 2,497.92 x
-1,784.16 um and runs the grades of each revision one after the other
-(four sign-off runs side by side ran out of memory).
+Run 043 (runs/042_closing_run.rst) is the closing run of the current
+RTL and flow: `make signoff NUM_CORES=12 SIGNOFF_JOBS=6` in a clone of
+commit 609a4d6, on a copy of the stages up to the clock tree that run
+039 had built from the same inputs and of run 042's routed database
+(the record gives why). **SIGNOFF PASS downham_dsp_130** (A0 at 130
+MHz): setup +0.0133 ns, hold +0.0230 ns, 60,197 logic cells, 83.0 mW.
+**SIGNOFF PASS downham_dsp** (A0 at 117 MHz): setup +0.8683 ns, hold
++0.0230 ns, 76.0 mW (clock 32.8 mW). **SIGNOFF PASS
+downham_dsp_a1_130** (A1 at 130 MHz): setup +0.0118 ns, hold +0.0229
+ns, cells added, removed, moved and resized 0, 16 spares used, 35 nets
+touched, 82.7 mW. **SIGNOFF PASS downham_dsp_a1** (A1 at 117 MHz): setup +0.8668 ns, hold
++0.0229 ns, cells added, removed, moved and resized 0. The A0 to A1 XOR
+(`make xor`) is empty on all 11 layers through Cont that the layouts
+hold, and the hand-off views of both revisions are built (13 files
+each; typical view setup +1.477 and +1.475 ns, hold +0.068 ns). The own checks passed and failed on
+their bad inputs, except check-clocks: the core clock spread is 0.570
+ns at slow against the own 0.50 ns (signoff/pending). The release bars
+(`make signoff-release`) have not been run, and release 2.0 is not
+declared.
 
-Run 038 (runs/038_closing_run.rst), one `make signoff NUM_CORES=12
-SIGNOFF_JOBS=6` from a clean clone of commit 640e2c1, is the latest
-closing run; before its first sign-off step the clone was
-fast-forwarded to commit 4f965c0, which changes only signoff/pending
-and a record. Its flow closed at 7.692 ns on release 1.2's outline:
-setup +0.020 ns slow, hold +0.022 ns fast, no overflow, no router
-violation, no antenna net. Commit 640e2c1 has the timing ECO check the
-routed database with one corner a session once the two-corner session
-finds nothing missed; its fast-corner session repaired the hold miss
-that failed run 036 (-0.033 ns there, 60 hold buffers).
+The RTL changed at commit 4ef4065, which mends two defects. LOOP_OVERFLOW
+was set one cycle after a fifth LOOP left D3, so an older MOVS saw or
+cleared the flag of a younger LOOP; a LOOP now travels to E2 as a special
+access of its own kind, and the flag is set as it leaves E2, in program
+order with every MOVS of STATUS. A one-word START or HALT of an unknown
+space acted; both are now discarded with PACKET_ERROR. The bench run
+test=status_order checks both (18 checks fail on the RTL of commit
+a7fc049) and runs as an extra bench, because the bench check takes
+twelve runs at most. On the current RTL the bench, coverage (lines
+98.7%, branches 97.9%) and mutants (96.7% and 95.0%, the same two
+survivors) pass, and `make cycle-exact` finds every port equal to
+release 1.2 at every clock edge in the twelve runs of design.json at
+8.547 and 7.692 ns. The RTL synthesizes to 60,364 cells without ABC
+buffers (ceiling 64,000; release 1.2: 60,569).
 
-**SIGNOFF PASS downham_dsp_130** (A0 at 130 MHz) on run 038: setup
-+0.0203 ns, hold +0.0222 ns, 59,816 logic cells, 83.4 mW. **SIGNOFF PASS downham_dsp** (A0 at 117 MHz) on the same database: setup +0.8753 ns, hold +0.0222 ns, 76.3 mW (clock 33.5 mW).
+The new netlist placed the logic differently, and the flow of run 038
+no longer closed on it (runs/039_weak_drivers.rst). After the tree,
+every failing path ran through a complex gate of the kit's only size,
+such as an sg13g2_o21ai_1 driving one load 720 um away at 2.47 ns of
+slew, under the library's 2.51 ns limit. repair_timing buffers only nets
+of two loads or more and cannot size such a gate, and it stayed at
+-1.68 ns. flow/weak_drivers.tcl (commits 64537c7, fd28dea, 79da35a)
+puts an sg13g2_buf_8 at each output within 0.3 ns of failing setup
+with over 0.8 ns of slew, at global route and in the first timing ECO
+pass. On the same tree database, global route then read -0.217 ns
+after repair (run 042) against -0.426 ns without these buffers (run
+039). The timing ECO now repairs by sizing and pin swaps only and keeps
+chains of buffers (a chain removal under the incremental global route
+stopped run 042 twice on GRT-0703), and counts hold under 0.01 ns as
+missed (run 042 ended at +0.001 ns in the ECO and -0.002 ns in the
+final stage).
 
-The A1 respin as run 038 first built it failed sign-off of
-downham_dsp_a1_130 on one antenna net (mac1_saturated_repeat_1 on
-Metal3, ratio 224.3 against 200, a 282.7 um repeater stage that the
-router's own check passed), and its power and ir checks stopped,
-since the configuration named its workload by a run name that the A1
-bench does not have. Commit 59f06b7 cuts the flag's repeater stages to
-about 200 um and names the workload by its plusargs. A1 was then built
-again from run 038's A0 database in a clone of 59f06b7 (the A0 folder
-shared, the A1 folder rebuilt from the respin on), and signed off
-there. Its first run of downham_dsp_a1_130 was killed by the kernel for
-want of memory at about 05:25 UTC, with three sign-off runs in their
-DRC step at once (it had passed every check that had reported,
-antenna, power and routing among them), and was started again at
-05:59. **SIGNOFF PASS downham_dsp_a1** (A1 at 117 MHz): setup +0.8753
-ns, hold +0.0222 ns, frozen 0 changes to ports, clock tree, placement,
-base layers, pins, pin order, outline, TopVia1 and TopMetal1, goals
-cells_added, removed, moved and resized 0, the layout proved equal to
-the patched RTL's synthesis. The A0 to A1 XOR (`make xor`) is empty on
-all 11 layers through Cont that the layouts hold. The hand-off
-views of both revisions are built (`make views`, `views-a1`: 13 files
-each, with the func SDC of both grades; typical view setup +1.492 ns,
-hold +0.072 ns). **SIGNOFF PASS downham_dsp_a1_130** (A1 at 130 MHz, the second run,
-05:59 to 07:31 UTC): setup +0.0203 ns, hold +0.0222 ns, 0 antenna nets,
-83.1 mW on the workload at 7.692 ns.
+Run 038 (runs/038_closing_run.rst, commit 640e2c1) signed off all four
+configurations on the RTL before commit 4ef4065; its layout no longer
+matches the RTL, and its figures stand in its record only.
 
-All four configurations are thus signed off on run 038's layout, but
-release 2.0 is not declared: the A1 configurations come from a second
-make in a clone of 59f06b7 on run 038's A0 folder rather than from the
-one clean make signoff, the release bars (`make signoff-release`) have
-not been run, and check-clocks fails the own core clock spread target.
+Run 043's figures (commit 609a4d6, A0 at 130 MHz signed off) stand
+beside run 038's (commit 640e2c1, the RTL before commit 4ef4065) in the
+following table.
 
-The release bars (`make signoff-release`) have not been run on run 038.
-The own checks of run 038 each passed and failed on their bad input,
-except check-clocks, which failed on the core clock spread: 0.691 ns
-at slow (1.741 to 2.432 ns), own target 0.50 ns. Three changes to the
-tree have missed that target (run 029: 1.232 ns; run 032: 0.577 ns; run
-036 and run 038, with the far-group feed and six leaf rounds: 0.691 ns);
-it stays listed with run 032's 0.577 ns as the best figure. The late
-end is one tap, clkbuf_tap_northwest_1_2, behind the buffers that split
-its nets to fanout 8, which the tree stage's placement estimate puts
-0.15 to 0.2 ns earlier than the extraction does. `make speed-gap` on
-run 038 finds 0 of 21,112 endpoints failing at 7.692 ns (run 025's
-layout: 344, WNS -0.778 ns). CI (`.ci/run`) passed from a fresh clone
-of commit 4f965c0 with an empty HOME in 1,656 s, over the 20 minutes it
-aims at, while run 038's timing ECO shared the machine (run 032's
-commit, alone: 738 s).
-
-The grade's figures are those of run 038 (commit 640e2c1; A0 signed off
-at both grades) beside run 032's (commit 11cb92e, not signed off), in
-the following table.
-
-| Target | 130 MHz grade | Run 038 (commit 640e2c1) | Run 038 at 117 MHz | Run 032 (commit 11cb92e, not signed off) | Source |
-|---|---|---|---|---|---|
-| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.0203 ns, TNS 0 (sign-off, downham_dsp_130); typical +1.456, fast +2.062 ns; extracted -0.382 ns before the ECO | +0.8753 ns at 8.547 ns, TNS 0 (sign-off, downham_dsp); typical +2.311, fast +2.917 ns | +0.039 ns, TNS 0 (final stage and make speed-gap) | final stage |
-| Hold, fast corner | at least 0 | +0.0222 ns fast, +0.0718 typical, +0.1748 slow, func and shift (sign-off, downham_dsp_130); the ECO repaired -0.033 ns at the fast corner alone | +0.0222 ns fast, +0.0718 typical, +0.1748 slow (sign-off, downham_dsp) | +0.008 ns (final stage; sign-off at 117 MHz +0.0079 ns) | final stage, signoff |
-| Gap at 7.692 ns by class | none failing | 0 of 21,112 failing; register index +0.090 and +0.032, accumulate loop +0.139, register file +0.143 and +0.139, fetch +0.197, ports +0.397, other +0.020 ns | the same layout; the gap table is read at 7.692 ns only | 0 of 21,112 failing; accumulate loop +0.039, register index +0.102 and +0.149, fetch +0.178 ns | make speed-gap, runs/029 |
-| Derate on unshared tree paths | about 0.20 ns planned | 0.126 to 0.172 ns on the classes' worst paths (1.2 to 1.9 ns unshared) | the same tree | not read | make speed-gap |
-| Clock tree | fewer levels, about 2 ns | 7 to 10 levels, 1.741 to 2.432 ns at slow (check-clocks); clock power 36.9 of 83.4 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 130 MHz) | the same tree; clock power 33.5 of 76.3 mW, clock slew 86.3 ps typical, port skew 0.177 ns (sign-off, 117 MHz) | 7 to 10 levels, 1.707 to 2.283 ns at slow; clock power 33.7 of 76.5 mW, clock slew 68.0 ps (sign-off, 117 MHz) | check-clocks, signoff |
-| Core clock spread | 0.50 ns (own target) | 0.691 ns slow, failed; 0.389 ns fast | the same tree | 0.577 ns slow, failed; 0.254 ns fast | check-clocks |
-| Cells | 64,000 ceiling | 59,816 logic cells, 7,506 registers, 79,625 placed (sign-off) | 59,816 logic cells (sign-off) | 59,816 logic cells, 79,789 placed (sign-off) | synthesis check |
-| Global routing | no overflow | 0 | the same layout | 0 | global-route stage |
-| Die area | 4,456,000 to 4,457,500 um2 (specification) | 4,456,688.9 um2, 2,497.92 x 1,784.16 um (sign-off goals passed) | the same layout (sign-off goals passed) | 4,494,494 um2, failed; fixed in 9a5f9f6, not yet measured | signoff goals |
-| Utilization of the L | 40 to 55% (own check) | 54.7% | the same layout | 54.3%, on the larger outline that failed the die-area goal | check-floorplan |
-| Spare islands | 2%, 150 um | 2.30%, farthest cell 142.7 um from one of 71 islands | the same layout | 2.30%, farthest cell 142.8 um | check-floorplan, respin rehearsal |
-| Cycle counts | equal to release 1.2 | every port equal to release 1.2 at every edge, twelve runs at both periods (make cycle-exact) | the same comparison covers 8.547 ns | the target raised no error in make signoff; its lines were not read | make cycle-exact |
+| Target | 130 MHz grade | Run 043 (commit 609a4d6) | Run 038 (commit 640e2c1, earlier RTL) | Source |
+|---|---|---|---|---|
+| Setup, slow corner, func, 7.692 ns | WNS at least 0 | +0.0133 ns, TNS 0 (sign-off, downham_dsp_130); typical +1.434, fast +2.033 ns; extracted -0.117 ns before the ECO | +0.0203 ns (sign-off); extracted -0.382 ns before the ECO | signoff slack |
+| Hold, every mode and corner | at least 0 | +0.0230 ns fast, +0.0678 typical, +0.1558 slow, func and shift (sign-off, downham_dsp_130) | +0.0222 ns fast (sign-off) | signoff slack |
+| Gap at 7.692 ns by class | none failing | 0 of 21,115 failing; register index +0.318 and +0.302, register file +0.432 and +0.525, accumulate loop +0.158, fetch +0.179, ACS +0.746, ports +0.344, other +0.013 ns (path WNS) | 0 of 21,112 failing; register index +0.090 and +0.032, accumulate loop +0.139, fetch +0.197, ACS +1.023 ns | make speed-gap |
+| Clock tree | fewer levels, about 2 ns | 6 to 10 levels, 1.756 to 2.325 ns at slow (check-clocks); clock power 36.2 of 83.0 mW, clock slew 77.9 ps typical, port skew 0.177 ns (sign-off) | 7 to 10 levels, 1.741 to 2.432 ns; 36.9 of 83.4 mW, 86.3 ps, 0.177 ns | check-clocks, signoff |
+| Core clock spread | 0.50 ns (own target) | 0.570 ns slow, failed; 0.319 ns fast | 0.691 ns slow, failed | check-clocks |
+| Cells | 64,000 ceiling | 60,197 logic cells, 7,507 registers, 80,633 placed (sign-off); 60,364 at synthesis without ABC buffers | 59,816 logic cells, 79,625 placed | signoff, synthesis check |
+| Weak-driver buffers | none planned | 294 at global route, 63 in the timing ECO | none | flow logs |
+| Global routing | no overflow | 0 | 0 | global-route stage |
+| Detailed routing, antennas | none | 0 router violations, 0 antenna nets (332 diodes) | 0, 0 | route repair, signoff |
+| Die area | 4,456,000 to 4,457,500 um2 (specification) | 4,456,688.9 um2, 2,497.92 x 1,784.16 um (sign-off goals passed) | the same outline | signoff goals |
+| Utilization of the L | 40 to 55% (own check) | 55.0% at placement, passed at the limit | 54.7% | check-floorplan |
+| Spare islands | 2%, 150 um | 2.28%, farthest cell 142.2 um from one of 71 islands | 2.30%, 142.7 um | check-floorplan |
+| Power, IR drop | reported, 3% per rail | 83.0 mW on the workload at 7.692 ns; IR drop 1.27 mV (0.106%) | 83.4 mW | signoff power, ir |
+| DRC, LVS | clean | 0 violations; LVS clean | 0; clean | signoff drc, lvs |
+| Cycle counts | equal to release 1.2 | every port equal to release 1.2 at every edge, twelve runs at both periods (make cycle-exact, in run 043's own checks) | the same | make cycle-exact |
 
 **Release 1.2 (commit e12dff8) remains the signed-off release, at
 117 MHz:** SIGNOFF PASS downham_dsp and downham_dsp_a1 in run 025
@@ -252,9 +232,15 @@ changed:
   in which no session finds a miss; run 032 needed three passes
   (-0.215, -0.084 and +0.039 ns extracted before each), run 038 three
   (setup in the first, hold at the fast corner in the second, nothing
-  in the third). Should the sixth pass still change the database, the
+  in the third), run 043 two (setup and hold in the first). Should the sixth pass still change the database, the
   stage keeps it unconfirmed by an extraction and prints a warning
   instead of stopping.
+- The weak-driver step (flow/weak_drivers.tcl) buffers by the slack and
+  slew that it reads when it runs, at global route and in the ECO's
+  first pass; a weak driver that fails only later is left to sizing.
+  The ECO keeps chains of buffers, because removing one under the
+  incremental global route stopped run 042 (GRT-0703); run 043's ECO
+  kept one rebuffer cell in such a chain.
 - Since commit 640e2c1 the timing ECO checks the routed database with
   one corner a session (slow func, fast func, fast shift) once the
   two-corner session finds nothing, because the port budgets count
@@ -267,17 +253,19 @@ changed:
   session reads them; the typical corner and slow shift are not
   checked by the ECO at all, only by sign-off.
 - The core clock spread on registers missed the own 0.50 ns in runs
-  029, 032, 036 and 038 (1.232, 0.577, 0.691 and 0.691 ns at slow). In
-  runs 035, 036 and 038 the late end is tap clkbuf_tap_northwest_1_2 behind the buffers
-  that split its nets to fanout 8, which the tree stage's placement
-  estimate puts 0.15 to 0.2 ns earlier than the extraction; the tree
-  stage balances on that estimate.
+  029, 032, 036, 038 and 043 (1.232, 0.577, 0.691, 0.691 and 0.570 ns
+  at slow; run 043 from spare_island_05.flop_0 at 1.756 ns to
+  wide_decode.wide_skid[111] at 2.325 ns). In runs 035, 036 and 038 the
+  late end was tap clkbuf_tap_northwest_1_2 behind the buffers that
+  split its nets to fanout 8, which the tree stage's placement estimate
+  puts 0.15 to 0.2 ns earlier than the extraction; the tree stage
+  balances on that estimate.
 - The A1 respin's saturation flags leave their lanes through spare
-  inverters 16.5 and 19.6 um from the saturation registers, in the
-  islands beside the lanes, and then run 896.6 and 1,004.9 um in six
-  repeater stages each to the NOR2 beside the status logic (release
-  1.2: 494 and 740 um in three stages). The two registers lie about
-  350 um apart, so no one gate is within 150 um of both; the long wire
+  inverters 9.1 and 22.1 um from the saturation registers, in the
+  islands beside the lanes, and then run 908.5 um in six repeater
+  stages (lane 0) and 222.7 um in two (lane 1) to the spare flop
+  beside the status logic (run 043; release 1.2: 494 and 740 um in
+  three stages). No one gate is within 150 um of both registers; the long wire
   is in repeater stages, whose antenna ratio only sign-off judges
   correctly (run 038: the router's check passed a 282.7 um stage that
   sign-off failed at 224.3 against 200).
