@@ -256,7 +256,7 @@ The findings are listed in the following table.
      - make cycle-exact: every port at every clock edge equal to release
        1.2 in all twelve bench runs, at 8.547 and 7.692 ns, test=core_reset
        and test=host_reset among them. Its bad input delays the first fetch
-       after a start by a cycle, which the locked bench passes.
+       after a start by a cycle, which the twelve bench runs pass.
    * - SGR-4
      - medium
      - If each bank-stall copy sat on its group's clock gate, a copy could
