@@ -41,7 +41,8 @@ each; typical view setup +1.477 and +1.475 ns, hold +0.068 ns). The own checks p
 their bad inputs, except check-clocks: the core clock spread is 0.570
 ns at slow against the own 0.50 ns (signoff/pending). The release bars
 (`make signoff-release`) have not been run, and release 2.0 is not
-declared.
+declared. CI (`.ci/run`) passed from a fresh clone of commit 08be9b6
+with an empty HOME in 980 s, with nothing else running.
 
 The RTL changed at commit 4ef4065, which mends two defects. LOOP_OVERFLOW
 was set one cycle after a fifth LOOP left D3, so an older MOVS saw or
