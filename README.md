@@ -202,7 +202,11 @@ changed:
   all twelve runs and make cycle-exact.
 - Two mutants of the draw survive and the mutant check passes with
   them: operand_stage.e2_alu1_operand_a never reset, and
-  program_control.cycle_high[15] stuck at 0 (signoff/pending lists both).
+  program_control.cycle_high[15] stuck at 0 (96.7% and 95.0%, run 043).
+  Neither changes a port in a bench run: lane 1 uses the first register
+  only with a valid instruction in E2, which loads it, and the second
+  needs 2^31 counted cycles. No check fails on them, so signoff/pending
+  holds no row for them.
 - The bench check of `signoff` takes twelve runs at most, which
   design.json holds, so test=status_order (LOOP_OVERFLOW in program
   order, START and HALT of an unknown space) is a second bench of the
